@@ -1,0 +1,33 @@
+// Search grid memory wrapper
+module sram_512x32 (
+  input  logic        test_mode,
+
+  // port 0, read and write
+  input  logic        clk_0,
+  input  logic        select_0,
+  input  logic        write_0,
+  input  logic [3:0]  wmask_0,
+  input  logic [8:0]  addr_0,
+  input  logic [31:0] wdata_0,
+  output logic [31:0] rdata_0
+);
+
+  // tie off the unused read port
+  logic [31:0] unused_rdata_1;
+
+  // deselect every port in test mode
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0  (clk_0),
+    .csb0  (~(select_0 & ~test_mode)),
+    .web0  (~write_0),
+    .wmask0(wmask_0),
+    .addr0 (addr_0),
+    .din0  (wdata_0),
+    .dout0 (rdata_0),
+    .clk1  (1'b0),
+    .csb1  (1'b1),
+    .addr1 (9'd0),
+    .dout1 (unused_rdata_1)
+  );
+
+endmodule

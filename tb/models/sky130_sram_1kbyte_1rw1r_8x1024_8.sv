@@ -1,0 +1,62 @@
+// sky130_sram_1kbyte_1rw1r_8x1024_8 simulation model
+module sky130_sram_1kbyte_1rw1r_8x1024_8 (
+  input  logic            clk0,
+  input  logic            csb0,
+  input  logic            web0,
+  input  logic [0:0]      wmask0,
+  input  logic [9:0]      addr0,
+  input  logic [7:0]     din0,
+  output logic [7:0]     dout0,
+  input  logic            clk1,
+  input  logic            csb1,
+  input  logic [9:0]      addr1,
+  output logic [7:0]     dout1
+);
+
+  logic [7:0] mem [0:1023];
+  logic        csb0_q;
+  logic        web0_q;
+  logic [0:0]  wmask0_q;
+  logic [9:0]  addr0_q;
+  logic [7:0] din0_q;
+  logic        csb1_q;
+  logic [9:0]  addr1_q;
+
+  // register the inputs and drop the old read data at each rising edge
+  always_ff @(posedge clk0) begin
+    csb0_q <= csb0;
+    web0_q <= web0;
+    wmask0_q <= wmask0;
+    addr0_q <= addr0;
+    din0_q <= din0;
+    dout0 <= 'x;
+  end
+
+  always_ff @(posedge clk1) begin
+    csb1_q <= csb1;
+    addr1_q <= addr1;
+    dout1 <= 'x;
+  end
+
+  // write and read port 0 at the falling edge
+  always @(negedge clk0) begin
+    if (!csb0_q && !web0_q) begin
+      for (int b = 0; b <= 0; b++) begin
+        if (wmask0_q[b]) begin
+          mem[addr0_q][b*8 +: 8] = din0_q[b*8 +: 8];
+        end
+      end
+    end
+    if (!csb0_q && web0_q) begin
+      dout0 <= mem[addr0_q];
+    end
+  end
+
+  // read port 1 at the falling edge
+  always @(negedge clk1) begin
+    if (!csb1_q) begin
+      dout1 <= mem[addr1_q];
+    end
+  end
+
+endmodule
