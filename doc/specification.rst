@@ -118,7 +118,9 @@ Acquisition
 ~~~~~~~~~~~
 
 A free-running 13-bit counter E numbers the baseband cycles within the local
-code period (0 to 8191). A sweep starts at the next E = 0 after ACQ_START,
+code period (0 to 8191). E is 0 in the first clk_smp cycle in which the
+domain is out of reset, and counts every cycle after it. The pair sampled at
+the port in the cycle numbered u reaches the baseband in cycle u + L_FE. A sweep starts at the next E = 0 after ACQ_START,
 with ENABLE at 1, and runs bins b = 0 to B − 1 (B = ACQ_BIN_COUNT). During
 bin b the carrier offset is ACQ_BIN_FIRST + b · ACQ_BIN_STEP; it is applied
 at the NCO from the first cycle of the bin, so the first L_FE baseband
