@@ -443,10 +443,33 @@ reset, the load is whole or absent:
 
 The record FIFO closes when clk_pay is seen stopped or in reset: the clk_smp
 half discards what clk_pay has not taken and refuses new records. When
-clk_smp is seen stopped, the clk_pay half keeps delivering the committed
-records, and raises its stop flag only when the FIFO has drained or when
-clk_smp's heartbeat returns, whichever comes first. Both halves are then
-cleared and reopen empty.
+clk_smp is seen stopped, the clk_pay half raises its stop flag at once, which
+clears the clk_smp half and keeps it closed, but the clk_pay half itself is
+cleared only when it has delivered every record whose commit it had seen, or
+when clk_smp's heartbeat returns, whichever comes first. The two halves
+therefore have different crossing-reset inputs: the clk_smp half's is the AND
+of both raw resets and both stop flags, the clk_pay half's the AND of both
+raw resets, the clk_smp half's stop flag, and the clk_pay half's stop flag
+only once it has drained or seen clk_smp return. The clk_pay half's stop flag
+drops after its half is cleared and clk_smp's heartbeat is seen, and both
+halves reopen empty. A record captured after clk_smp restarts and before the
+FIFO reopens is refused and counted, never lost unseen. The time-out of 10
+clk_pay cycles outlasts the write pointer's synchronizers, so the clk_pay
+half has seen the last commit before it decides that it has drained.
+
+This behaviour was model-checked before the FIFO's RTL was written, with the
+Murphi model ``model/murphi/record_fifo.m`` (``make model``). The model has two
+slots, two-bit record pointers and five records. It abstracts each Gray
+pointer synchronizer as a copy taken at any later step, lets either clock
+stop and restart and either reset assert and release at any step, and checks
+that a half reopens empty, that no pointer arrives that its receiver cannot
+expect, that no slot is read before it is committed, that records reach the
+link in order and never twice, and that no record committed before a clk_smp
+stop is discarded while clk_pay can deliver it. Two deliberate faults are run
+against it and must fail: clearing only the stopped half (the first plan's
+fault) and clearing the clk_pay half without draining. The model leaves out
+the link's output register timing beyond its two beats, the sequence
+numbers' width and the clk_apb bridge.
 
 The APB slave counts each bridged access from its setup cycle and ends it
 with PSLVERR on the 16th cycle whatever the heartbeat shows. A time-out
