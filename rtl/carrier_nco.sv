@@ -3,15 +3,14 @@ module carrier_nco (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] carr_word,
-  output logic [31:0] phase,
+  output logic [31:1] phase,
   output logic [7:0]  phase_next_index,
-  output logic [23:0] cycles
+  output logic        wrap
 );
 
   // Bit 0 of the phase never moves, because the phase advances by twice the word.
   logic [30:0] accum_q;
   logic        carry_q;
-  logic [23:0] cycles_q;
   logic [30:0] phase_q;
   logic [7:0]  next_index_q;
 
@@ -24,16 +23,14 @@ module carrier_nco (
   // phase of the second sample
   assign half_step = {accum_q, 1'b0} + carr_word;
 
-  // accumulate phase and count wraps
+  // accumulate phase and flag each wrap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accum_q <= '0;
       carry_q <= 1'b0;
-      cycles_q <= '0;
     end else begin
       accum_q <= advance[30:0];
       carry_q <= advance[31];
-      cycles_q <= cycles_q + {23'd0, carry_q};
     end
   end
 
@@ -43,8 +40,8 @@ module carrier_nco (
     next_index_q <= half_step[31:24];
   end
 
-  assign phase = {phase_q, 1'b0};
+  assign phase = phase_q;
   assign phase_next_index = next_index_q;
-  assign cycles = cycles_q;
+  assign wrap = carry_q;
 
 endmodule

@@ -26,16 +26,17 @@ module orr_frontend (
   logic [LATENCY:1]  valid_q;
   logic [7:0]        sample0_q [1:3];
   logic [7:0]        sample1_q [1:3];
-  logic [31:0]       phase_q [1:LATENCY];
-  logic [23:0]       cycles_q [1:LATENCY];
+  logic [31:1]       phase_q [1:LATENCY];
+  logic [LATENCY:1]  wrap_q;
+  logic [23:0]       cycles_q;
   logic [7:0]        bb_i0_q;
   logic [7:0]        bb_q0_q;
   logic [7:0]        bb_i1_q;
   logic [7:0]        bb_q1_q;
 
-  logic [31:0]       phase;
+  logic [31:1]       phase;
   logic [7:0]        phase_next_index;
-  logic [23:0]       cycles;
+  logic              wrap;
   logic signed [5:0] cos0;
   logic signed [5:0] sin_negated0;
   logic signed [5:0] cos1;
@@ -66,7 +67,7 @@ module orr_frontend (
     .carr_word       (carr_word),
     .phase           (phase),
     .phase_next_index(phase_next_index),
-    .cycles          (cycles)
+    .wrap            (wrap)
   );
 
   // coefficients, three stages
@@ -121,21 +122,24 @@ module orr_frontend (
     bb_q1_q <= quadrature1;
   end
 
-  // align valid and carrier phase with the baseband
+  // Count the wraps at the output, so that the count needs no delay line of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
+      wrap_q <= '0;
+      cycles_q <= '0;
     end else begin
       valid_q <= {valid_q[LATENCY-1:1], pair_valid_q};
+      wrap_q <= {wrap_q[LATENCY-1:1], wrap};
+      cycles_q <= cycles_q + {23'd0, wrap_q[LATENCY]};
     end
   end
 
+  // align the carrier phase with the baseband
   always_ff @(posedge clk) begin
     phase_q[1] <= phase;
-    cycles_q[1] <= cycles;
     for (int stage = 2; stage <= LATENCY; stage++) begin
       phase_q[stage] <= phase_q[stage - 1];
-      cycles_q[stage] <= cycles_q[stage - 1];
     end
   end
 
@@ -147,7 +151,8 @@ module orr_frontend (
   assign bb_q0 = bb_q0_q;
   assign bb_i1 = bb_i1_q;
   assign bb_q1 = bb_q1_q;
-  assign bb_carr_phase = phase_q[LATENCY];
-  assign bb_carr_cycles = cycles_q[LATENCY];
+  // Bit 0 of the phase is always 0, because the phase advances by twice the word.
+  assign bb_carr_phase = {phase_q[LATENCY], 1'b0};
+  assign bb_carr_cycles = cycles_q;
 
 endmodule
