@@ -53,15 +53,13 @@ module orr_snap (
   // stop the index and data registers while idle
   clock_gate u_gate (
     .clk      (clk),
-    .enable   (busy_q || snap_start),
+    .enable   (busy_q),
     .scan_en  (scan_en),
     .gated_clk(gated_clk)
   );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_q <= '0;
-    end else if (begin_capture) begin
       index_q <= '0;
     end else if (take) begin
       index_q <= index_q + 10'd1;
