@@ -35,8 +35,10 @@ module record_capture (
   logic         slip_q;
   logic         sync_pending_q;
   logic         command_pending_q;
-  logic [127:0] sync_record_q;
-  logic [127:0] command_record_q;
+  logic [59:0]  sync_word0_q;
+  logic [63:0]  sync_phase_q;
+  logic [58:0]  command_word0_q;
+  logic [63:0]  command_phase_q;
   logic [15:0]  committed_q;
   logic [15:0]  refused_q;
 
@@ -53,16 +55,12 @@ module record_capture (
 
   always_ff @(posedge clk) begin
     if (sync_take) begin
-      sync_record_q[31:0] <= time_count[31:0];
-      sync_record_q[63:32] <= {3'd0, lock, slip_seen, sync_inverted, 1'b0, time_valid, sequence_q, time_count[47:32]};
-      sync_record_q[95:64] <= code_phase;
-      sync_record_q[127:96] <= {carr_cycles, carr_phase_top};
+      sync_word0_q <= {lock, slip_seen, sync_inverted, time_valid, sequence_q, time_count};
+      sync_phase_q <= {carr_cycles, carr_phase_top, code_phase};
     end
     if (command_take) begin
-      command_record_q[31:0] <= time_count[31:0];
-      command_record_q[63:32] <= {3'd0, lock, slip_seen && !sync_match, 1'b0, 1'b1, time_valid, command_sequence, time_count[47:32]};
-      command_record_q[95:64] <= code_phase;
-      command_record_q[127:96] <= {carr_cycles, carr_phase_top};
+      command_word0_q <= {lock, slip_seen && !sync_match, time_valid, command_sequence, time_count};
+      command_phase_q <= {carr_cycles, carr_phase_top, code_phase};
     end
   end
 
@@ -117,8 +115,9 @@ module record_capture (
 
   assign sync_pending = sync_pending_q;
   assign command_pending = command_pending_q;
-  assign sync_record = sync_record_q;
-  assign command_record = command_record_q;
+  // place the fields, with SOURCE and the zero bits fixed per slot
+  assign sync_record = {sync_phase_q, 3'd0, sync_word0_q[59:57], 1'b0, sync_word0_q[56:0]};
+  assign command_record = {command_phase_q, 3'd0, command_word0_q[58:57], 1'b0, 1'b1, command_word0_q[56:0]};
   assign records_committed = committed_q;
   assign records_refused = refused_q;
 
