@@ -580,6 +580,10 @@ module orr_apb_tb;
 
     $display("stops at each phase of a write");
     for (int domain = 0; domain < 3; domain++) begin
+      int refused;
+      int taken;
+      refused = 0;
+      taken = 0;
       for (int offset = 0; offset < 520; offset += 13) begin
         old_value = random32();
         value = ~old_value;
@@ -593,6 +597,8 @@ module orr_apb_tb;
           end
         join
         check(cycles <= 16, "stopped access ended late");
+        if (error) refused++;
+        else taken++;
         if (error) begin
           repeat (14) @(posedge clk_apb);
           expect_error(scratch_addr(domain), 1'b0, 2);
@@ -603,6 +609,8 @@ module orr_apb_tb;
         check(rdata == (error ? old_value : value),
               $sformatf("domain %0d offset %0d: err %0d read %h old %h new %h", domain, offset, error, rdata, old_value, value));
       end
+      $display("  domain %0d: %0d writes refused, %0d taken", domain, refused, taken);
+      check(refused > 5 && taken > 5, "stop points cover both outcomes");
     end
 
     $display("clk_smp stopped in the cycle after the write strobe");
