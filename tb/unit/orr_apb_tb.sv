@@ -372,6 +372,18 @@ module orr_apb_tb;
   logic [31:0] time_low;
   int          base_errors;
 
+  // report and stop
+  task automatic finish_run();
+    $display("%0d accesses, worst %0d cycles", accesses, worst_cycles);
+    if (failures == 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $display("FAIL %0d", failures);
+      $fatal(1, "orr_apb bench failed");
+    end
+  endtask
+
   // scenarios
   initial begin
     $display("reset and first access");
@@ -388,6 +400,41 @@ module orr_apb_tb;
     check(!error && rdata == 32'h0000_0007, $sformatf("STATUS after reset %h", rdata));
     poll_until_ok(12'h0E4, 20, rdata, tries);
     read_expect(12'h004, 32'h0000_0000);
+
+    // pause clk_ref for about the stop time-out after a request, alone
+    if ($test$plusargs("pause")) begin
+      $display("short pauses of clk_ref after the request");
+      begin
+        int limited;
+        int late;
+        apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
+        limited = int'(rdata[31:16]);
+        late = 0;
+        for (int pause = 100; pause < 700; pause += 17) begin
+          old_value = random32();
+          value = ~old_value;
+          write_ok(12'h108, old_value);
+          fork
+            apb(12'h108, 1'b1, value, rdata, error, cycles);
+            begin
+              @(posedge clk_apb);
+              #41;
+              run_ref = 1'b0;
+              #(pause);
+              run_ref = 1'b1;
+            end
+          join
+          repeat (10) @(posedge clk_apb);
+          poll_until_ok(12'h108, 30, rdata, tries);
+          if (error && rdata == value) late++;
+          check(rdata == (error ? old_value : value),
+                $sformatf("pause %0d: err %0d cycle %0d read %h old %h new %h", pause, error, cycles, rdata, old_value, value));
+        end
+        apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
+        $display("  %0d accesses ended by the limit, %0d refused writes took effect", int'(rdata[31:16]) - limited, late);
+      end
+      finish_run();
+    end
 
     $display("clk_apb registers and error rules");
     read_expect(12'h000, 32'h4F52_0001);
@@ -690,14 +737,7 @@ module orr_apb_tb;
       end
     end
 
-    $display("%0d accesses, worst %0d cycles", accesses, worst_cycles);
-    if (failures == 0) begin
-      $display("PASS");
-      $finish;
-    end else begin
-      $display("FAIL %0d", failures);
-      $fatal(1, "orr_apb bench failed");
-    end
+    finish_run();
   end
 
   // stop a bench that hangs
