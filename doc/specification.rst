@@ -97,7 +97,8 @@ signed values. A pair with smp_valid low is replaced by zeros.
 
 The carrier NCO holds a 32-bit phase θ. With the carrier word f, the two
 samples of a cycle take the phases θ and θ + f, and θ advances by 2f in one
-cycle. The 32-bit update closes in one cycle. Each carry out of the phase
+cycle, whether or not the pair is valid. θ and the whole-cycle count are 0
+for the pair taken in the first cycle out of reset. The 32-bit update closes in one cycle. Each carry out of the phase
 adds one to a 24-bit count of whole NCO cycles, which with the top eight
 bits of θ forms the integrated carrier phase of the records.
 
@@ -195,20 +196,29 @@ atan2(Q_P, I_P) in 2^-16 cycles, within ±8 of the exact angle. From it:
 * FLL error e_f = ((φ_k − φ_(k−1) + 2^14) mod 2^15) − 2^14, or 0 on the
   first dump after hand-off or after a change between pull-in and lock
 
-The filter, with the left shifts G1, G2 and GF of the present state (pull-in
-or lock), is
+The filter keeps the frequency integrator w with eight fraction bits. A gain
+field G scales by 2^(G − 8), so that the lock dumps, sixteen times longer
+than the pull-in dumps, can take loop gains below one. With the fields G1, G2
+and GF of the present state (pull-in or lock),
 
 * w ← w + (e_f << GF) + (e_p << G2)
-* offset = w + (e_p << G1)
+* offset = (w + (e_p << G1)) >>> 8
 
-with w initialised to the detected bin's offset at hand-off. The new carrier
-word CARR_NOM + offset reaches the NCO at most 24 cycles after the dump
-cycle, the delay that the filter gains are designed for. In lock, a dump with
-|e_p| > SLIP_LIMIT counts a cycle slip in SLIPS and marks the next record.
+with w set to the detected bin's offset (shifted left by 8) at hand-off. The
+CORDIC takes (I_P, Q_P) as 25-bit values, turns them by half a cycle when I_P
+is negative, and normalizes them before its 16 iterations. The new carrier
+word CARR_NOM + offset reaches the NCO 23 cycles after the prompt dump leaves
+tracking, within the 24 cycles that the filter gains are designed for. In
+lock, a dump with |e_p| > SLIP_LIMIT counts a cycle slip in SLIPS (wrapping)
+and marks the next record.
 
-Typical gains, for a bin width of up to 80 kHz, are GF = 4, G2 = 0 and G1 = 6
-in pull-in, and GF = 0, G2 = 0 and G1 = 4 in lock, with KC = 2 and
-LOCK_COUNT = 16. They may be refined by the carrier loop's unit simulation.
+Typical gains are G1 = 12, G2 = 10 and GF = 10 in pull-in and G1 = 10,
+G2 = 7 and GF = 0 in lock, with KC = 2 and LOCK_COUNT = 16. In a discrete
+model of the loop (prompt phasors with the interval's mean phase, data
+symbols, noise) they pulled in residuals of up to ±30 kHz within 45 pull-in
+dumps and held lock. Residuals near ±40 kHz lie at the edge of the frequency
+discriminator's range and pulled in about half the time, so Doppler bins
+should be at most 60 kHz apart.
 
 Time transfer
 ~~~~~~~~~~~~~

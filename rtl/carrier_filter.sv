@@ -25,27 +25,28 @@ module carrier_filter (
   logic        previous_lock_q;
   logic [14:0] previous_phase_q;
   logic [15:0] pll_err_q;
-  logic [31:0] proportional_q;
-  logic [31:0] integral_q;
-  logic [31:0] frequency_q;
-  logic [31:0] accumulator_q;
+  logic [39:0] proportional_q;
+  logic [39:0] integral_q;
+  logic [39:0] frequency_q;
+  logic [39:0] accumulator_q;
+  logic [39:0] offset_sum;
   logic [31:0] offset_q;
 
   logic        first;
   logic [14:0] phase_step;
-  logic [31:0] pll_error;
-  logic [31:0] fll_error;
+  logic [39:0] pll_error;
+  logic [39:0] fll_error;
   logic [15:0] pll_magnitude;
   logic [3:0]  gain_proportional;
   logic [3:0]  gain_integral;
   logic [3:0]  gain_frequency;
-  logic [31:0] accumulator_next;
+  logic [39:0] accumulator_next;
 
   // Both errors are taken modulo half a cycle, so a data symbol's sign does not move them.
   assign first = !have_previous_q || (previous_lock_q != lock);
   assign phase_step = phase[14:0] - previous_phase_q;
-  assign pll_error = {{17{phase[14]}}, phase[14:0]};
-  assign fll_error = first ? 32'd0 : {{17{phase_step[14]}}, phase_step};
+  assign pll_error = {{25{phase[14]}}, phase[14:0]};
+  assign fll_error = first ? 40'd0 : {{25{phase_step[14]}}, phase_step};
   assign pll_magnitude = phase[14] ? 16'd0 - pll_error[15:0] : pll_error[15:0];
 
   // select the gains of the dump
@@ -92,16 +93,18 @@ module carrier_filter (
     end
   end
 
-  // integrate and add the proportional term
+  // Integrate with eight fraction bits, so that a gain field G scales by 2^(G-8) and
+  // the lock dumps, sixteen times longer than pull-in, can still take gains below one.
   assign accumulator_next = accumulator_q + frequency_q + integral_q;
+  assign offset_sum = accumulator_next + proportional_q;
 
   always_ff @(posedge clk) begin
     if (handoff) begin
-      accumulator_q <= handoff_offset;
+      accumulator_q <= {handoff_offset, 8'h00};
       offset_q <= handoff_offset;
     end else if (err_valid_q) begin
       accumulator_q <= accumulator_next;
-      offset_q <= accumulator_next + proportional_q;
+      offset_q <= offset_sum[39:8];
     end
   end
 

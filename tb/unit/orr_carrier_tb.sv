@@ -77,7 +77,8 @@ module orr_carrier_tb;
   endfunction
 
   // loop state of the model
-  logic [31:0] model_w;
+  logic [39:0] model_w;
+  logic [39:0] model_sum;
   logic [31:0] model_offset;
   int          model_previous;
   logic        model_have_previous;
@@ -91,7 +92,7 @@ module orr_carrier_tb;
     track_state = 2'd2;
     @(negedge clk);
     handoff = 1'b0;
-    model_w = offset;
+    model_w = {offset, 8'h00};
     model_offset = offset;
     model_have_previous = 1'b0;
     model_slips = 0;
@@ -146,8 +147,9 @@ module orr_carrier_tb;
     g1 = lock ? int'(carr_gains[15:12]) : int'(carr_gains[3:0]);
     g2 = lock ? int'(carr_gains[19:16]) : int'(carr_gains[7:4]);
     gf = lock ? int'(carr_gains[23:20]) : int'(carr_gains[11:8]);
-    model_w = model_w + (32'(e_f) << gf) + (32'(e_p) << g2);
-    model_offset = model_w + (32'(e_p) << g1);
+    model_w = model_w + (40'(e_f) << gf) + (40'(e_p) << g2);
+    model_sum = model_w + (40'(e_p) << g1);
+    model_offset = model_sum[39:8];
     model_previous = e_p;
     model_have_previous = 1'b1;
     model_previous_lock = lock;
@@ -304,7 +306,7 @@ module orr_carrier_tb;
 
     // closed loop with the typical gains
     slip_limit = 16'd8192;
-    carr_gains = {4'd0, 4'd0, 4'd4, 4'd4, 4'd0, 4'd6};
+    carr_gains = {4'd0, 4'd7, 4'd10, 4'd10, 4'd10, 4'd12};
     $display("closed loop, typical gains");
     closed_loop(15000.0, 0.1, 48, 12, pulled_at, lock_worst);
     $display("residual 15 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
