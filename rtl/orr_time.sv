@@ -77,6 +77,7 @@ module orr_time (
   logic         smp_stopped;
   logic         smp_changed;
   logic         drain_stop;
+  logic         write_far_stop;
   logic         wr_rst_n;
   logic         rd_rst_n;
   logic [6:0]   wr_gray;
@@ -169,13 +170,17 @@ module orr_time (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Close the write half as soon as clk_pay sees clk_smp stopped, and keep it closed
+  // while the read half drains, so that no record committed after the restart is lost.
+  assign write_far_stop = smp_stopped | drain_stop;
+
   crossing_reset u_write_reset (
     .clk       (clk_smp),
     .test_mode (test_mode),
     .near_rst_n(raw_rst_smp_n),
     .far_rst_n (raw_rst_pay_n),
     .near_stop (pay_stopped),
-    .far_stop  (drain_stop),
+    .far_stop  (write_far_stop),
     .rst_n     (wr_rst_n)
   );
 

@@ -19,6 +19,7 @@ module record_fifo_read (
 
   logic [6:0]   wr_sync;
   logic [6:0]   wr_ptr;
+  logic [6:0]   wr_seen_q;
   logic [6:0]   rd_ptr_q;
   logic [6:0]   rd_gray_q;
   logic [6:0]   level;
@@ -55,7 +56,17 @@ module record_fifo_read (
     .binary(wr_ptr)
   );
 
-  assign level = wr_ptr - rd_ptr_q;
+  // Hold the last write pointer seen before clk_smp was seen stopped: the write half is
+  // then cleared, and the read half must drain the records it had seen committed.
+  always_ff @(posedge clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_seen_q <= '0;
+    end else if (!smp_stopped) begin
+      wr_seen_q <= wr_ptr;
+    end
+  end
+
+  assign level = wr_seen_q - rd_ptr_q;
 
   // fetch the next committed record while the held registers are free
   assign start = !reading_q && !held_full_q && level != 7'd0;
