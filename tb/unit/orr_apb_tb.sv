@@ -99,6 +99,7 @@ module orr_apb_tb;
   logic [15:0] records_refused = '0;
   logic        snap_busy = 1'b0;
   logic        snap_complete = 1'b0;
+  logic        busy_force = 1'b0;
   logic [47:0] time_count;
   logic [31:0] delivered = '0;
   logic [6:0]  pay_level = '0;
@@ -159,7 +160,7 @@ module orr_apb_tb;
     .freq_offset(freq_offset), .prompt_i(prompt_i), .prompt_q(prompt_q), .slip_count(slip_count),
     .pair_valid(pair_valid), .time_valid(time_valid), .ref_stopped(ref_stopped), .fifo_closed(fifo_closed),
     .fifo_full(fifo_full), .fifo_level(fifo_level), .records_committed(records_committed),
-    .records_refused(records_refused), .snap_busy(snap_busy), .snap_complete(snap_complete),
+    .records_refused(records_refused), .snap_busy(snap_busy | busy_force), .snap_complete(snap_complete),
     .acq_correlators(6'd24),
     .time_count(time_count), .delivered(delivered), .pay_level(pay_level),
     .code_select(code_select), .code_write(code_write), .code_addr(code_addr), .code_wdata(code_wdata),
@@ -582,6 +583,8 @@ module orr_apb_tb;
     write_ok(12'h400 + 12'(4 * (64 + 5)), 32'h89AB_CDEF);
     read_expect(12'h400 + 12'(4 * (96 + 5)), 32'h0123_4567);
     write_ok(12'h080, 32'h0000_0031);
+    apb(12'h400 + 12'(4 * (96 + 5)), 1'b1, 32'hDEAD_BEEF, rdata, error, cycles, 1'b1);
+    check(error && cycles == 2, "code write right after ENABLE not refused");
     read_expect(12'h004, 32'h0000_0700);
     expect_error(12'h400 + 12'(4 * (96 + 5)), 1'b1, 2);
     read_expect(12'h400 + 12'(4 * (96 + 5)), 32'h0123_4567);
@@ -602,6 +605,13 @@ module orr_apb_tb;
     #1 snap_fill = 1'b0;
     expect_error(12'h800, 1'b0, 2);
     write_ok(12'h084, 32'h0000_0008);
+    wait (snap_complete);
+    repeat (3) @(posedge clk_apb);
+    read_expect(12'h800, 32'hC35B_C35A);
+    apb(12'h084, 1'b1, 32'h0000_0008, rdata, error, cycles);
+    check(!error, "SNAP_START refused");
+    apb(12'h804, 1'b0, 32'd0, rdata, error, cycles, 1'b1);
+    check(error && cycles == 2, "snapshot read right after SNAP_START not refused");
     expect_error(12'h804, 1'b0, 2);
     wait (snap_complete);
     expect_error(12'h808, 1'b0, 2);
@@ -611,6 +621,13 @@ module orr_apb_tb;
       read_expect(12'h800 + 12'(4 * m), value);
     end
     read_expect(12'h004, 32'h0000_0620);
+    busy_force = 1'b1;
+    repeat (3) @(posedge clk_apb);
+    read_expect(12'h004, 32'h0000_0630);
+    expect_error(12'h800, 1'b0, 2);
+    busy_force = 1'b0;
+    repeat (3) @(posedge clk_apb);
+    read_expect(12'h800, 32'hC35B_C35A);
     expect_error(12'hFFC, 1'b1, 2);
 
     $display("back-to-back accesses to clk_ref");
