@@ -373,6 +373,20 @@ module orr_apb_tb;
   logic [31:0] time_low;
   int          base_errors;
 
+  // poll STATUS back to back until every bridge is open
+  task automatic wait_open(input int waited, input logic [31:0] status);
+    logic [31:0] rdata;
+    bit error;
+    int cycles;
+    rdata = status;
+    while (rdata[2:0] != 3'b000 && waited < 60) begin
+      apb(12'h004, 1'b0, 32'd0, rdata, error, cycles, 1'b1);
+      waited += cycles;
+    end
+    $display("  bridges open %0d clk_apb cycles after the reset port", waited);
+    check(rdata[2:0] == 3'b000 && waited <= 30, "bridges open within 30 cycles");
+  endtask
+
   // report and stop
   task automatic finish_run();
     $display("%0d accesses, worst %0d cycles", accesses, worst_cycles);
@@ -399,8 +413,8 @@ module orr_apb_tb;
     check(!pready, "pready high in reset");
     apb(12'h004, 1'b0, 32'd0, rdata, error, cycles, 1'b1);
     check(!error && rdata == 32'h0000_0007, $sformatf("STATUS after reset %h", rdata));
-    poll_until_ok(12'h0E4, 20, rdata, tries);
-    read_expect(12'h004, 32'h0000_0000);
+    wait_open(8 + cycles, rdata);
+    read_expect(12'h0E4, 32'h0000_0000);
 
     // pause clk_ref for about the stop time-out after a request, alone
     if ($test$plusargs("pause")) begin
@@ -443,7 +457,7 @@ module orr_apb_tb;
     read_expect(12'h010, 32'hA5A5_1234);
     apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
     base_errors = int'(rdata[15:0]);
-    check(rdata[31:16] == 16'd0 && base_errors > 0, "errors while the bridges open");
+    check(rdata[31:16] == 16'd0, "limit count after reset");
     expect_error(12'h000, 1'b1, 2);
     expect_error(12'h014, 1'b0, 2);
     expect_error(12'h012, 1'b0, 2);
@@ -720,6 +734,20 @@ module orr_apb_tb;
           check(!error && cycles <= 13, "poll after return");
         end
       end
+    end
+
+    $display("long clk_apb reset");
+    for (int i = 0; i < 6; i++) begin
+      @(posedge clk_apb);
+      #($urandom_range(1, 39));
+      rst_apb_n = 1'b0;
+      #(2000 + 97 * i);
+      rst_apb_n = 1'b1;
+      @(posedge rst_apb_sync_n);
+      #1;
+      apb(12'h004, 1'b0, 32'd0, rdata, error, cycles, 1'b1);
+      check(!error && rdata[2:0] == 3'b111, $sformatf("STATUS after a long reset %h", rdata));
+      wait_open(8 + cycles, rdata);
     end
 
     $display("resets in each cycle of a bridged write");
