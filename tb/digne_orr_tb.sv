@@ -1,0 +1,484 @@
+// DIGNE-ORR top-level testbench
+`timescale 1ns/1ps
+module digne_orr_tb;
+  import orr_model_pkg::*;
+  import orr_bench_pkg::*;
+
+  // Clocks, resets and stops
+
+  logic clk_smp = 1'b0;
+  logic clk_ref = 1'b0;
+  logic clk_pay = 1'b0;
+  logic clk_apb = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic rst_ref_n = 1'b0;
+  logic rst_pay_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+  bit stop_smp = 0;
+  bit stop_ref = 0;
+  bit stop_pay = 0;
+  bit stop_apb = 0;
+  real smp_half_ns = 6.1;
+  real ref_half_ns = 12.2;
+  real pay_half_ns = 10.0;
+  real apb_half_ns = 20.0;
+
+  // Ports
+
+  logic [15:0] smp_data;
+  logic        smp_valid;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [63:0] rec_data;
+  logic        rec_valid;
+  logic        rec_ready;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0000;
+  logic [15:0] scan_out;
+
+  digne_orr dut (
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .clk_ref(clk_ref),
+    .rst_ref_n(rst_ref_n),
+    .clk_pay(clk_pay),
+    .rst_pay_n(rst_pay_n),
+    .clk_apb(clk_apb),
+    .rst_apb_n(rst_apb_n),
+    .smp_data(smp_data),
+    .smp_valid(smp_valid),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .rec_data(rec_data),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  orr_signal_source samples (
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .smp_data(smp_data),
+    .smp_valid(smp_valid)
+  );
+
+  orr_record_sink sink (
+    .clk_pay(clk_pay),
+    .rst_pay_n(rst_pay_n),
+    .rec_data(rec_data),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready)
+  );
+
+  orr_apb_master apb (
+    .clk_apb(clk_apb),
+    .rst_apb_n(rst_apb_n),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // toggle each clock unless stopped, holding its level
+  initial forever begin
+    #(smp_half_ns);
+    if (!stop_smp) clk_smp = ~clk_smp;
+  end
+
+  initial forever begin
+    #(ref_half_ns);
+    if (!stop_ref) clk_ref = ~clk_ref;
+  end
+
+  initial forever begin
+    #(pay_half_ns);
+    if (!stop_pay) clk_pay = ~clk_pay;
+  end
+
+  initial forever begin
+    #(apb_half_ns);
+    if (!stop_apb) clk_apb = ~clk_apb;
+  end
+
+  // model the time count from the clk_ref edges after its reset
+  longint ref_edges = 0;
+  always @(posedge clk_ref or negedge rst_ref_n) begin
+    if (!rst_ref_n) begin
+      ref_edges = 0;
+      ref_count = 0;
+    end else begin
+      ref_edges = ref_edges + 1;
+      ref_count = (ref_edges > 8) ? ref_edges - 8 : 0;
+    end
+  end
+
+  // edges of clk_apb and clk_pay since their resets
+  int apb_edges = 0;
+  always @(posedge clk_apb or negedge rst_apb_n) begin
+    if (!rst_apb_n) apb_edges = 0;
+    else apb_edges = apb_edges + 1;
+  end
+
+  int pay_reset_edges = 0;
+  always @(posedge clk_pay or negedge rst_pay_n) begin
+    if (!rst_pay_n) pay_reset_edges = 0;
+    else pay_reset_edges = pay_reset_edges + 1;
+  end
+
+  // Run state
+
+  string test_name;
+  int seed;
+  int correlators;
+  register_model registers;
+  int capture_number;
+  bit sequence_known;
+  real fifo_settle_ns;
+  real valid_settle_ns;
+  real last_disruption_ns;
+  int lock_expect_now;
+  int valid_expect_now;
+
+  // Waits
+
+  task automatic wait_apb(input int cycles);
+    repeat (cycles) @(posedge clk_apb);
+  endtask
+
+  task automatic wait_smp(input longint cycles);
+    repeat (cycles) @(posedge clk_smp);
+  endtask
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  // APB accesses with checks
+
+  task automatic access(
+    input  bit          write,
+    input  logic [11:0] address,
+    input  logic [31:0] data,
+    output logic [31:0] read_data,
+    output bit          error,
+    output int          cycles
+  );
+    bit ended;
+    apb.access(write, address, data, read_data, error, cycles, ended);
+    check(ended, $sformatf("%s of %03h did not end within %0d clk_apb cycles", write ? "write" : "read", address, cycles));
+    if (!ended) error = 1;
+    if (address_area(address) inside {AREA_SMP, AREA_REF, AREA_PAY}) begin
+      check(cycles <= BRIDGE_LIMIT_CYCLES,
+            $sformatf("bridged access to %03h ended in cycle %0d, beyond %0d", address, cycles, BRIDGE_LIMIT_CYCLES));
+    end
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int cycles;
+    access(0, address, 32'h0, data, error, cycles);
+    check(!error, $sformatf("read of %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    int cycles;
+    logic [31:0] unused;
+    access(1, address, data, unused, error, cycles);
+    check(!error, $sformatf("write of %08h to %03h ended with PSLVERR", data, address));
+    if (!error) registers.write(address, data);
+  endtask
+
+  task automatic expect_refused(input bit write, input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    int cycles;
+    logic [31:0] unused;
+    access(write, address, data, unused, error, cycles);
+    check(error, $sformatf("%s of %03h ended without PSLVERR", write ? "write" : "read", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    read_ok(address, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  // retry an access to a bridged domain until it answers, within a bound in clk_apb cycles
+  task automatic read_when_open(input logic [11:0] address, input int bound, output logic [31:0] data, output int waited);
+    bit error;
+    int cycles;
+    int start;
+    start = apb_edges;
+    error = 1;
+    while (error && (apb_edges - start) <= bound + BRIDGE_LIMIT_CYCLES) begin
+      access(0, address, 32'h0, data, error, cycles);
+    end
+    waited = apb_edges - start;
+    check(!error, $sformatf("%03h still refused %0d clk_apb cycles after the domain left reset", address, waited));
+  endtask
+
+  // wait until STATUS shows every bridge open
+  task automatic wait_bridges_open(input int bound);
+    logic [31:0] status;
+    int start;
+    start = apb_edges;
+    status = 32'h7;
+    while (status[2:0] != 3'b000 && (apb_edges - start) <= bound + 4) begin
+      read_ok(REG_STATUS, status);
+    end
+    check(status[2:0] == 3'b000, $sformatf("bridges still closed (STATUS %08h) %0d clk_apb cycles on", status, apb_edges - start));
+  endtask
+
+  // wait until the FIFO shows open from clk_smp
+  task automatic wait_fifo_open(input int bound);
+    logic [31:0] status;
+    int start;
+    start = apb_edges;
+    status = 32'h20;
+    while (status[5] && (apb_edges - start) <= bound) begin
+      read_ok(REG_RX_STATUS, status);
+    end
+    check(!status[5], $sformatf("FIFO still closed %0d clk_apb cycles on", apb_edges - start));
+    if (!status[5] && fifo_settle_ns > $realtime) fifo_settle_ns = $realtime;
+  endtask
+
+  // Resets
+
+  task automatic set_reset(input area_e area, input logic level);
+    case (area)
+      AREA_SMP: rst_smp_n = level;
+      AREA_REF: rst_ref_n = level;
+      AREA_PAY: rst_pay_n = level;
+      default: rst_apb_n = level;
+    endcase
+  endtask
+
+  // apply a reset's outcome to the model
+  function automatic void reset_outcome(input area_e area);
+    case (area)
+      AREA_SMP: begin
+        link.release_before($realtime);
+        capture_number = 0;
+        carrier_reference_valid = 0;
+        track_reference_valid = 0;
+        fifo_settle_ns = 1.0e12;
+        last_disruption_ns = $realtime;
+      end
+      AREA_REF: begin
+        carrier_reference_valid = 0;
+        track_reference_valid = 0;
+        valid_settle_ns = $realtime + 2000.0;
+      end
+      AREA_PAY: begin
+        link.release_before($realtime);
+        fifo_settle_ns = 1.0e12;
+        last_disruption_ns = $realtime;
+      end
+      default: ;
+    endcase
+    registers.reset_area(area);
+  endfunction
+
+  task automatic pulse_reset(input area_e area, input real length_ns);
+    set_reset(area, 1'b0);
+    reset_outcome(area);
+    #(length_ns);
+    set_reset(area, 1'b1);
+    reset_outcome(area);
+  endtask
+
+  // wait for the eighth clean edge of a domain after its reset port rose
+  task automatic wait_domain_out(input area_e area);
+    case (area)
+      AREA_SMP: repeat (8) @(posedge clk_smp);
+      AREA_REF: repeat (8) @(posedge clk_ref);
+      AREA_PAY: repeat (8) @(posedge clk_pay);
+      default: repeat (8) @(posedge clk_apb);
+    endcase
+  endtask
+
+  function automatic logic [11:0] scratch_of(input area_e area);
+    case (area)
+      AREA_SMP: return REG_SMP_SCRATCH;
+      AREA_REF: return REG_REF_SCRATCH;
+      AREA_PAY: return REG_PAY_SCRATCH;
+      default: return REG_SCRATCH;
+    endcase
+  endfunction
+
+  task automatic set_stop(input area_e area, input bit level);
+    case (area)
+      AREA_SMP: stop_smp = level;
+      AREA_REF: stop_ref = level;
+      AREA_PAY: stop_pay = level;
+      default: stop_apb = level;
+    endcase
+  endtask
+
+  // Record commands
+
+  task automatic capture_command(output bit accepted);
+    bit error;
+    int cycles;
+    logic [31:0] unused;
+    expected_record_t entry;
+    access(1, REG_RX_CMD, CMD_CAPTURE, unused, error, cycles);
+    accepted = !error;
+    if (error) return;
+    entry.source = 1;
+    entry.issue_ns = apb.setup_ns;
+    entry.end_ns = apb.end_ns;
+    entry.sequence_expect = sequence_known ? (capture_number % 256) : -1;
+    entry.time_known = (apb.setup_ns > valid_settle_ns);
+    entry.time_low = apb.setup_ref_count - 3;
+    entry.time_high = apb.end_ref_count + 2;
+    entry.valid_expect = (apb.setup_ns > valid_settle_ns) ? valid_expect_now : -1;
+    entry.lock_expect = lock_expect_now;
+    entry.optional = (apb.setup_ns < fifo_settle_ns) || (last_disruption_ns >= apb.setup_ns - 200.0) ||
+                     (link.outstanding() >= FIFO_RECORDS - 4);
+    void'(link.add(entry));
+    capture_number = capture_number + 1;
+  endtask
+
+  // wait until every open capture has been delivered or a bound passes
+  task automatic wait_drained(input real bound_ns);
+    real start;
+    start = $realtime;
+    while (link.outstanding() > 0 && ($realtime - start) < bound_ns) begin
+      #(100.0);
+    end
+  endtask
+
+  // Bring-up from power-on, every reset low from time zero
+
+  task automatic bring_up();
+    logic [31:0] data;
+    int waited;
+    rst_smp_n = 1'b0;
+    rst_ref_n = 1'b0;
+    rst_pay_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(200.0);
+
+    // release the far domains first, clk_apb last
+    rst_ref_n = 1'b1;
+    #(37.0);
+    rst_pay_n = 1'b1;
+    #(53.0);
+    rst_smp_n = 1'b1;
+    #(71.0);
+    rst_apb_n = 1'b1;
+    wait_domain_out(AREA_APB);
+
+    // STATUS right after the clk_apb reset
+    read_ok(REG_STATUS, data);
+    check(data == 32'h7, $sformatf("STATUS right after rst_apb_n is %08h, expected 00000007", data));
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+    wait_fifo_open(60);
+
+    // learn N
+    read_ok(REG_ACQ_INFO, data);
+    correlators = int'(data[5:0]);
+    check(correlators >= 16 && correlators <= 32, $sformatf("ACQ_INFO gives N = %0d, outside 16 to 32", correlators));
+    check(data[31:16] == 16'h0, $sformatf("ACQ_INFO.PERIODS is %0d after reset", data[31:16]));
+    if (correlators < 16 || correlators > 32) correlators = 24;
+    registers = new(correlators);
+    $display("[%0t] bring-up done, N = %0d", $realtime, correlators);
+  endtask
+
+  // load the code book into the code memory
+  task automatic load_codes(input int partner_first, input int partner_last);
+    for (int w = partner_first * 32; w < (partner_last + 1) * 32; w++) begin
+      write_ok(CODE_WINDOW + 12'(4 * w), codes.words[w]);
+    end
+  endtask
+
+  `include "orr_tb_runs.svh"
+
+  // Verdict, the last line of every run
+
+  task automatic finish_run();
+    $display("[%0t] run %s: %0d checks, %0d mismatches, %0d records delivered, %0d smp cycles",
+             $realtime, test_name, checks, errors, delivered.size(), smp_edges);
+    if (errors == 0 && checks > 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
+    $finish;
+  endtask
+
+  // stop a run that hangs
+  initial begin
+    real watchdog_ns;
+    watchdog_ns = 20.0e6;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // Run selection
+
+  initial begin
+    real period_ns;
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns)) smp_half_ns = period_ns / 2.0;
+    void'($urandom(seed));
+    $display("[%0t] run %s seed %0d, clk_smp period %0.2f ns", $realtime, test_name, seed, 2.0 * smp_half_ns);
+
+    // shared state
+    link = new();
+    codes = new();
+    codes.randomize_codes(seed);
+    source = new();
+    signal.enabled = 0;
+    signal.pattern_length = 1;
+    capture_number = 0;
+    sequence_known = 1;
+    fifo_settle_ns = 0.0;
+    valid_settle_ns = 0.0;
+    last_disruption_ns = -1.0e9;
+    lock_expect_now = -1;
+    valid_expect_now = 1;
+    source_mode = 2;
+    valid_mode = 1;
+    ready_mode = 0;
+
+    case (test_name)
+      "workload": run_workload();
+      "registers": run_registers();
+      "bridges": run_bridges();
+      "resets": run_resets();
+      "stop_smp": run_stops(AREA_SMP);
+      "stop_ref": run_stops(AREA_REF);
+      "stop_pay": run_stops(AREA_PAY);
+      "stop_apb": run_stops(AREA_APB);
+      "acquisition": run_acquisition();
+      "snapshot": run_snapshot();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// APB3 master
+`timescale 1ns/1ps
+module orr_apb_master (
+  input  logic        clk_apb,
+  input  logic        rst_apb_n,
+  output logic [11:0] apb_paddr,
+  output logic        apb_psel,
+  output logic        apb_penable,
+  output logic        apb_pwrite,
+  output logic [31:0] apb_pwdata,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr
+);
+  import orr_bench_pkg::*;
+
+  // times of the last access, for the record model
+  real setup_ns;
+  real end_ns;
+  longint setup_ref_count;
+  longint end_ref_count;
+  longint setup_smp_cycle;
+  longint end_smp_cycle;
+  int accesses;
+  int give_up_cycles;
+
+  // Drive one access at the falling edges; ended is 0 when it was abandoned
+  task automatic access(
+    input  bit          write,
+    input  logic [11:0] address,
+    input  logic [31:0] data,
+    output logic [31:0] read_data,
+    output bit          error,
+    output int          cycles,
+    output bit          ended
+  );
+    read_data = 32'h0;
+    error = 0;
+    ended = 0;
+
+    // setup cycle
+    @(negedge clk_apb);
+    #1;
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = data;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    cycles = 1;
+    setup_ns = $realtime;
+    setup_ref_count = ref_count;
+    setup_smp_cycle = smp_cycle;
+    accesses = accesses + 1;
+
+    // access cycles until ready
+    @(negedge clk_apb);
+    #1;
+    apb_penable = 1'b1;
+    cycles = 2;
+    forever begin
+      #1;
+      if (!rst_apb_n) break;
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        @(posedge clk_apb);
+        ended = 1;
+        break;
+      end
+      if (cycles >= give_up_cycles) break;
+      @(negedge clk_apb);
+      cycles = cycles + 1;
+    end
+
+    // return to idle
+    end_ns = $realtime;
+    end_ref_count = ref_count;
+    end_smp_cycle = smp_cycle;
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // check that no access ends while the domain is in reset
+  always @(negedge clk_apb) begin
+    if (!rst_apb_n && $realtime > 1.0) begin
+      check(!apb_pready, "apb_pready high while rst_apb_n is low");
+    end
+  end
+
+  initial begin
+    apb_paddr = 12'h000;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+    accesses = 0;
+    give_up_cycles = 40;
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+// DIGNE-ORR bench state and record checks
+`timescale 1ns/1ps
+package orr_bench_pkg;
+  import orr_model_pkg::*;
+
+  // verdict
+  int errors = 0;
+  int checks = 0;
+
+  // cycle counts kept by the bench itself
+  longint smp_cycle = -1;
+  longint smp_edges = 0;
+  longint ref_count = -1;
+  longint pay_edges = 0;
+
+  // sample bus stimulus
+  int source_mode = 0;
+  int valid_mode = 0;
+  int noise = 0;
+  signal_t signal;
+  code_book codes;
+  beat_source source;
+  longint pattern_count = 0;
+
+  // record link
+  link_model link;
+  record_t delivered [$];
+  real delivered_ns [$];
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  // carrier phase against time, in idle
+  bit carrier_check = 0;
+  bit carrier_reference_valid = 0;
+  longint carrier_reference = 0;
+  longint carrier_per_count = 0;
+
+  // lock-mode record checks
+  bit track_check = 0;
+  bit track_reference_valid = 0;
+  record_t track_reference;
+  longint code_offset = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("[%0t] MISMATCH %s", $realtime, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    checks++;
+    if (!condition) fail(text);
+  endfunction
+
+  function automatic longint wrap32(longint value);
+    return signed32(32'(value));
+  endfunction
+
+  // Check the carrier phase against the time count in idle
+
+  function automatic void check_carrier(record_t record);
+    longint offset;
+    if (!carrier_check || !record.time_valid) return;
+    offset = wrap32(longint'(record.carrier_phase) - carrier_per_count * longint'(record.time_count));
+    if (!carrier_reference_valid) begin
+      carrier_reference = offset;
+      carrier_reference_valid = 1;
+      return;
+    end
+    check(wrap32(offset - carrier_reference) <= 4 * carrier_per_count &&
+          wrap32(offset - carrier_reference) >= -4 * carrier_per_count,
+          $sformatf("record seq %0d: carrier phase %08h off the time count by %0d units",
+                    record.sequence_number, record.carrier_phase, wrap32(offset - carrier_reference)));
+  endfunction
+
+  // Check code and carrier phase of a locked record against the signal
+
+  function automatic void check_tracking(record_t record);
+    longint cycle_estimate;
+    longint expected_code;
+    longint code_error;
+    longint cycles_between;
+    longint step;
+    real exact_cycles;
+    real expected_carrier;
+    real carrier_error;
+    if (!track_check || !record.lock || !record.time_valid) return;
+
+    // code phase from the capture cycle that the time count gives
+    cycle_estimate = 2 * longint'(record.time_count) + code_offset;
+    expected_code = cycle_estimate * (longint'(1) << 19) - longint'(signal.delay_chips) * (longint'(1) << 22);
+    code_error = wrap32(longint'(record.code_phase) - expected_code);
+    check(code_error < (longint'(1) << 23) && code_error > -(longint'(1) << 23),
+          $sformatf("record seq %0d: code phase %08h, expected about %08h (error %0d chips / 2^22)",
+                    record.sequence_number, record.code_phase, 32'(expected_code), code_error));
+
+    // carrier phase advance against the true carrier over the exact cycle count
+    if (track_reference_valid) begin
+      cycles_between = 2 * (longint'(record.time_count) - longint'(track_reference.time_count));
+      step = wrap32(longint'(record.code_phase) - longint'(track_reference.code_phase) - cycles_between * (longint'(1) << 19));
+      exact_cycles = real'(cycles_between) + real'(step) / real'(longint'(1) << 19);
+      expected_carrier = 2.0 * real'(signal.carrier_word) * exact_cycles / 16777216.0;
+      carrier_error = real'(longint'(record.carrier_phase) - longint'(track_reference.carrier_phase)) - expected_carrier;
+      carrier_error = carrier_error - 4294967296.0 * $floor(carrier_error / 4294967296.0 + 0.5);
+      check(carrier_error < 48.0 && carrier_error > -48.0,
+            $sformatf("record seq %0d: carrier phase advance off the signal by %0.1f / 256 cycles over %0.1f cycles",
+                      record.sequence_number, carrier_error, exact_cycles));
+    end
+    track_reference = record;
+    track_reference_valid = 1;
+  endfunction
+
+  // Take one delivered record
+
+  function automatic void record_delivered(logic [63:0] beat0, logic [63:0] beat1);
+    record_t record;
+    int matched;
+    record = unpack_record(beat0, beat1);
+    delivered.push_back(record);
+    delivered_ns.push_back($realtime);
+    $display("[%0t] record %s", $realtime, record_text(record));
+
+    check(record.spare == 3'b000, $sformatf("record seq %0d: bits 63:61 of beat 0 are %0b", record.sequence_number, record.spare));
+    check(link.sequence_ok(record), $sformatf("record seq %0d: sequence follows %0d without a cause",
+                                              record.sequence_number, link.last_sequence));
+    if (record.source) begin
+      check(!record.inverted, $sformatf("record seq %0d: command record marked inverted", record.sequence_number));
+      if (!link.accept(record, matched)) begin
+        fail($sformatf("record %s does not match: %s", record_text(record), link.last_error));
+      end
+    end
+    check_carrier(record);
+    check_tracking(record);
+  endfunction
+
+endpackage

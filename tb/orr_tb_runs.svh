@@ -1,0 +1,1196 @@
+// DIGNE-ORR bench runs
+
+  // Register map, reset values and error rules
+
+  task automatic run_registers();
+    logic [31:0] data;
+    
+    logic [31:0] errors_before;
+    logic [31:0] patterns [3];
+    register_info_t info;
+    logic [11:0] refused [$];
+    logic [31:0] time_first;
+    logic [31:0] time_second;
+    bit error;
+    int cycles;
+
+    bring_up();
+
+    // reset values of every mapped register
+    $display("[%0t] registers: reset values", $realtime);
+    for (int address = 0; address < 'h200; address += 4) begin
+      info = register_info(12'(address), correlators);
+      if (!info.mapped || info.moving || address == REG_TIME_LO) continue;
+      expect_register(12'(address), registers.expected(12'(address)), 32'hFFFF_FFFF);
+    end
+    expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_ERROR_ADDR, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_RX_STATUS, 32'h0000_0010, 32'hFFFF_FFFF);
+    foreach (patterns[i]) patterns[i] = 32'h0;
+    for (int address = 'h0A4; address <= 'h0AC; address += 4) expect_register(12'(address), 32'h0, 32'hFFFF_FFFF);
+    for (int address = 'h0C0; address <= 'h0CC; address += 4) expect_register(12'(address), 32'h0, 32'hFFFF_FFFF);
+    for (int address = 'h0D8; address <= 'h0E0; address += 4) expect_register(12'(address), 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_TIME_HI, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_DELIVERED, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_PAY_LEVEL, 32'h0, 32'hFFFF_FFFF);
+
+    // write and read back every writable register
+    $display("[%0t] registers: write and read back", $realtime);
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5C3_5A3C;
+    patterns[2] = 32'h0000_0000;
+    foreach (patterns[p]) begin
+      for (int address = 0; address < 'h200; address += 4) begin
+        info = register_info(12'(address), correlators);
+        if (!info.mapped || !info.writable || address == REG_RX_CMD) continue;
+        write_ok(12'(address), patterns[p] ^ 32'(address));
+        expect_register(12'(address), registers.expected(12'(address)), 32'hFFFF_FFFF);
+      end
+    end
+    for (int address = 0; address < 'h200; address += 4) begin
+      info = register_info(12'(address), correlators);
+      if (!info.mapped || !info.writable || address == REG_RX_CMD) continue;
+      expect_register(12'(address), registers.expected(12'(address)), 32'hFFFF_FFFF);
+    end
+    write_ok(REG_RX_CMD, 32'h0);
+    expect_register(REG_RX_CMD, 32'h0, 32'hFFFF_FFFF);
+
+    // the time count and its high half
+    read_ok(REG_TIME_LO, time_first);
+    check(longint'(time_first) >= apb.setup_ref_count - 4 && longint'(time_first) <= apb.end_ref_count + 1,
+          $sformatf("TIME_LO %0d outside the count %0d to %0d", time_first, apb.setup_ref_count, apb.end_ref_count));
+    read_ok(REG_TIME_LO, time_second);
+    check(time_second > time_first, "TIME_LO does not advance");
+    expect_register(REG_TIME_HI, 32'h0, 32'hFFFF_FFFF);
+
+    // error rules, each ending with PSLVERR, counted and its address kept
+    $display("[%0t] registers: error rules", $realtime);
+    refused = '{12'h001, 12'h012, 12'h082, 12'h0E6, 12'h103, 12'h186, 12'h402, 12'h801,
+                12'h014, 12'h07C, 12'h0E8, 12'h0FC, 12'h10C, 12'h17C, 12'h18C, 12'h1FC, 12'h200, 12'h3FC};
+    foreach (refused[i]) begin
+      for (int write = 0; write < 2; write++) begin
+        read_ok(REG_ERRORS, errors_before);
+        access(write[0], refused[i], 32'hDEAD_BEEF, data, error, cycles);
+        check(error, $sformatf("%s of %03h ended without PSLVERR", write ? "write" : "read", refused[i]));
+        expect_register(REG_ERROR_ADDR, 32'(refused[i]), 32'hFFFF_FFFF);
+        expect_register(REG_ERRORS, {errors_before[31:16], errors_before[15:0] + 16'd1}, 32'hFFFF_FFFF);
+      end
+    end
+
+    // writes to read-only registers change nothing
+    refused = '{REG_ID, REG_STATUS, REG_ERRORS, REG_ERROR_ADDR, REG_RX_STATUS, REG_ACQ_RESULT, REG_ACQ_PEAK,
+                REG_ACQ_MEAN, REG_ACQ_INFO, REG_TRACK_CODE, REG_TRACK_FREQ, REG_PROMPT_I, REG_PROMPT_Q,
+                REG_SLIPS, REG_SAMPLES, REG_RECORDS, REG_TIME_LO, REG_TIME_HI, REG_DELIVERED, REG_PAY_LEVEL};
+    foreach (refused[i]) begin
+      read_ok(REG_ERRORS, errors_before);
+      expect_refused(1, refused[i], 32'h1234_5678);
+      expect_register(REG_ERRORS, {errors_before[31:16], errors_before[15:0] + 16'd1}, 32'hFFFF_FFFF);
+      if (!register_info(refused[i], correlators).moving && refused[i] != REG_TIME_LO) begin
+        expect_register(refused[i], registers.expected(refused[i]), 32'hFFFF_FFFF);
+      end
+    end
+    expect_register(REG_SCRATCH, registers.expected(REG_SCRATCH), 32'hFFFF_FFFF);
+    expect_register(REG_SMP_SCRATCH, registers.expected(REG_SMP_SCRATCH), 32'hFFFF_FFFF);
+
+    // code window and its write protection
+    $display("[%0t] registers: code memory window", $realtime);
+    write_ok(CODE_WINDOW + 12'h0C4, 32'h1357_9BDF);
+    expect_register(CODE_WINDOW + 12'h0C4, 32'h1357_9BDF, 32'hFFFF_FFFF);
+    write_ok(REG_RX_CTRL, 32'h0000_0021);
+    expect_refused(1, CODE_WINDOW + 12'h100, 32'h0BAD_0BAD);
+    expect_refused(1, CODE_WINDOW + 12'h17C, 32'h0BAD_0BAD);
+    write_ok(CODE_WINDOW + 12'h0C8, 32'h2468_ACE0);
+    write_ok(CODE_WINDOW + 12'h180, 32'h0F0F_0F0F);
+    expect_register(CODE_WINDOW + 12'h0C4, 32'h1357_9BDF, 32'hFFFF_FFFF);
+    expect_register(CODE_WINDOW + 12'h0C8, 32'h2468_ACE0, 32'hFFFF_FFFF);
+    expect_register(CODE_WINDOW + 12'h100, 32'h0, 32'h0);
+    wait_apb(8);
+    expect_register(REG_STATUS, 32'h0000_0500, 32'h0000_0F00);
+
+    // a code write right after the RX_CTRL write is judged by the new value
+    write_ok(REG_RX_CTRL, 32'h0000_0000);
+    write_ok(CODE_WINDOW + 12'h104, 32'h5555_AAAA);
+    write_ok(REG_RX_CTRL, 32'h0000_0021);
+    expect_refused(1, CODE_WINDOW + 12'h104, 32'h0BAD_0BAD);
+    expect_register(CODE_WINDOW + 12'h104, 32'h5555_AAAA, 32'hFFFF_FFFF);
+    write_ok(REG_RX_CTRL, 32'h0000_0000);
+    write_ok(CODE_WINDOW + 12'h104, 32'hAAAA_5555);
+    expect_register(CODE_WINDOW + 12'h104, 32'hAAAA_5555, 32'hFFFF_FFFF);
+    wait_apb(8);
+    expect_register(REG_STATUS, 32'h0000_0000, 32'h0000_0100);
+
+    // snapshot window
+    $display("[%0t] registers: snapshot window", $realtime);
+    expect_refused(0, SNAP_WINDOW, 32'h0);
+    expect_refused(0, 12'hFFC, 32'h0);
+    expect_refused(1, SNAP_WINDOW, 32'h0);
+    expect_refused(1, 12'hFFC, 32'h0);
+    write_ok(REG_RX_CMD, CMD_SNAP_START);
+    expect_refused(0, SNAP_WINDOW, 32'h0);
+    wait_smp(1100);
+    wait_apb(8);
+    expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0030);
+    read_ok(SNAP_WINDOW, data);
+    expect_refused(1, SNAP_WINDOW + 12'h10, 32'h0);
+
+    // ERRORS counts and ERROR_ADDR keep their values until rst_apb_n
+    read_ok(REG_ERRORS, data);
+    check(data[31:16] == 16'h0, $sformatf("ERRORS counts %0d time-outs with every domain running", data[31:16]));
+    pulse_reset(AREA_APB, 40.0);
+    wait_domain_out(AREA_APB);
+    expect_register(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_ERROR_ADDR, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF);
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+    expect_register(REG_SMP_SCRATCH, registers.expected(REG_SMP_SCRATCH), 32'hFFFF_FFFF);
+    expect_register(REG_PAY_SCRATCH, registers.expected(REG_PAY_SCRATCH), 32'hFFFF_FFFF);
+  endtask
+
+  // Bridges against stops, back-to-back traffic and domains leaving reset
+
+  task automatic stop_trial(input area_e area, input real offset_ns, input bit write, output bit ended_error);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int cycles;
+    bit ended;
+    int closed_bit;
+    int start;
+
+    address = scratch_of(area);
+    closed_bit = (area == AREA_SMP) ? 0 : (area == AREA_REF) ? 1 : 2;
+    old_value = $urandom();
+    new_value = ~old_value;
+    write_ok(address, old_value);
+
+    // start the access and stop the clock at the offset from its setup
+    fork
+      apb.access(write, address, new_value, data, error, cycles, ended);
+      begin
+        @(negedge clk_apb);
+        #(1.0 + offset_ns);
+        set_stop(area, 1);
+      end
+    join
+    check(ended, $sformatf("access to %03h with its clock stopped %0.1f ns after setup never ended", address, offset_ns));
+    check(cycles <= BRIDGE_LIMIT_CYCLES,
+          $sformatf("access to %03h with its clock stopped %0.1f ns after setup ended in cycle %0d", address, offset_ns, cycles));
+    if (!write && !error) begin
+      check(data == old_value, $sformatf("read of %03h gave %08h, expected %08h", address, data, old_value));
+    end
+    ended_error = error;
+
+    // a later access finds the crossing closed and ends at once
+    start = apb_edges;
+    status = 32'h0;
+    while (!status[closed_bit] && apb_edges - start < 40) read_ok(REG_STATUS, status);
+    check(status[closed_bit], $sformatf("%s seen stopped for 40 cycles but STATUS %08h", area_name(area), status));
+    access(0, address, 32'h0, data, error, cycles);
+    check(error && cycles <= 2, $sformatf("access to closed %s ended in cycle %0d, error %0d", area_name(area), cycles, error));
+
+    // restart, reopen and read back the whole old or new value
+    wait_apb(4);
+    set_stop(area, 0);
+    wait_bridges_open(60);
+    read_ok(address, data);
+    if (write && ended_error) begin
+      check(data == old_value, $sformatf("write of %08h to %03h ended with PSLVERR at stop offset %0.1f ns but reads back %08h",
+                                         new_value, address, offset_ns, data));
+    end
+    if (write && !ended_error) begin
+      check(data == new_value, $sformatf("write of %08h to %03h ended without error at stop offset %0.1f ns but reads back %08h",
+                                         new_value, address, offset_ns, data));
+    end
+    if (write && !ended_error) registers.write(address, new_value);
+    else registers.write(address, old_value);
+  endtask
+
+  task automatic run_bridges();
+    area_e areas [3];
+    real step_ns;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    bit error;
+    int cycles;
+    int refused_count;
+    int waited;
+    int worst;
+    real release_ns;
+    int first_ok;
+    int start;
+
+    bring_up();
+    areas = '{AREA_SMP, AREA_REF, AREA_PAY};
+
+    foreach (areas[a]) begin
+      // back-to-back accesses to a running domain
+      worst = 0;
+      for (int i = 0; i < 40; i++) begin
+        value = $urandom();
+        access(1, scratch_of(areas[a]), value, data, error, cycles);
+        check(!error, $sformatf("back-to-back write to %s ended with PSLVERR", area_name(areas[a])));
+        if (cycles > worst) worst = cycles;
+        access(0, (areas[a] == AREA_REF && i % 2 == 1) ? REG_TIME_LO : scratch_of(areas[a]), 32'h0, data, error, cycles);
+        check(!error, $sformatf("back-to-back read of %s ended with PSLVERR", area_name(areas[a])));
+        if (areas[a] != AREA_REF || i % 2 == 0) begin
+          check(data == value, $sformatf("back-to-back read of %s gave %08h, expected %08h", area_name(areas[a]), data, value));
+        end
+        if (cycles > worst) worst = cycles;
+        registers.write(scratch_of(areas[a]), value);
+      end
+      check(worst <= BRIDGE_ANSWER_CYCLES, $sformatf("back-to-back accesses to running %s took up to %0d cycles",
+                                                     area_name(areas[a]), worst));
+      $display("[%0t] bridges: %s back-to-back, worst %0d cycles", $realtime, area_name(areas[a]), worst);
+
+      // stop the domain at every phase of a write and of a read
+      step_ns = (areas[a] == AREA_SMP) ? 2.0 * smp_half_ns : (areas[a] == AREA_REF) ? 2.0 * ref_half_ns : 2.0 * pay_half_ns;
+      read_ok(REG_ERRORS, errors_before);
+      refused_count = 0;
+      for (real offset = 0.0; offset < 17.0 * 40.0; offset += step_ns) begin
+        bit ended_error;
+        stop_trial(areas[a], offset, 1, ended_error);
+        refused_count += ended_error + 1;
+      end
+      for (real offset = 0.0; offset < 17.0 * 40.0; offset += 4.0 * step_ns) begin
+        bit ended_error;
+        stop_trial(areas[a], offset, 0, ended_error);
+        refused_count += ended_error + 1;
+      end
+      read_ok(REG_ERRORS, errors_after);
+      check(errors_after[15:0] - errors_before[15:0] == 16'(refused_count),
+            $sformatf("ERRORS rose by %0d over %s stops, %0d accesses ended with PSLVERR",
+                      errors_after[15:0] - errors_before[15:0], area_name(areas[a]), refused_count));
+      check(errors_after[31:16] != errors_before[31:16],
+            $sformatf("no time-out counted over the %s stops", area_name(areas[a])));
+      $display("[%0t] bridges: %s stopped at every phase, %0d refused, %0d time-outs", $realtime, area_name(areas[a]),
+               refused_count, errors_after[31:16] - errors_before[31:16]);
+
+      // poll a domain back-to-back while it leaves reset
+      set_reset(areas[a], 1'b0);
+      reset_outcome(areas[a]);
+      start = apb_edges;
+      while (apb_edges - start < 60) access(0, scratch_of(areas[a]), 32'h0, data, error, cycles);
+      set_reset(areas[a], 1'b1);
+      release_ns = $realtime;
+      wait_domain_out(areas[a]);
+      start = apb_edges;
+      first_ok = -1;
+      for (int i = 0; i < 60; i++) begin
+        access(0, scratch_of(areas[a]), 32'h0, data, error, cycles);
+        if (!error && first_ok < 0) first_ok = apb_edges - start;
+        if (first_ok >= 0) begin
+          check(!error, $sformatf("poll %0d of %s refused after it had answered", i, area_name(areas[a])));
+          check(data == 32'h0, $sformatf("%s scratch reads %08h after reset", area_name(areas[a]), data));
+        end
+      end
+      check(first_ok >= 0 && first_ok <= BRIDGE_REOPEN_CYCLES + BRIDGE_ANSWER_CYCLES,
+            $sformatf("continuous polling of %s answered only %0d cycles after it left reset", area_name(areas[a]), first_ok));
+      $display("[%0t] bridges: %s polled out of reset, first answer after %0d cycles", $realtime, area_name(areas[a]), first_ok);
+    end
+  endtask
+
+  // Resets alone, together, from random states and across crossing transfers
+
+  task automatic issue_captures(input int count);
+    bit accepted;
+    repeat (count) begin
+      capture_command(accepted);
+      wait_apb($urandom_range(1, 6));
+    end
+  endtask
+
+  task automatic set_scratches();
+    write_ok(REG_SCRATCH, 32'h1111_AAAA);
+    write_ok(REG_SMP_SCRATCH, 32'h2222_BBBB);
+    write_ok(REG_REF_SCRATCH, 32'h3333_CCCC);
+    write_ok(REG_PAY_SCRATCH, 32'h4444_DDDD);
+  endtask
+
+  task automatic check_scratches();
+    logic [31:0] data;
+    int waited;
+    expect_register(REG_SCRATCH, registers.expected(REG_SCRATCH), 32'hFFFF_FFFF);
+    read_when_open(REG_SMP_SCRATCH, BRIDGE_REOPEN_CYCLES, data, waited);
+    check(data == registers.expected(REG_SMP_SCRATCH), $sformatf("SMP_SCRATCH %08h, expected %08h", data, registers.expected(REG_SMP_SCRATCH)));
+    read_when_open(REG_REF_SCRATCH, BRIDGE_REOPEN_CYCLES, data, waited);
+    check(data == registers.expected(REG_REF_SCRATCH), $sformatf("REF_SCRATCH %08h, expected %08h", data, registers.expected(REG_REF_SCRATCH)));
+    read_when_open(REG_PAY_SCRATCH, BRIDGE_REOPEN_CYCLES, data, waited);
+    check(data == registers.expected(REG_PAY_SCRATCH), $sformatf("PAY_SCRATCH %08h, expected %08h", data, registers.expected(REG_PAY_SCRATCH)));
+  endtask
+
+  task automatic check_drained(input string where);
+    wait_drained(60000.0);
+    check(link.missing() == 0, $sformatf("%s: %0d captures never delivered", where, link.missing()));
+  endtask
+
+  task automatic setup_capture_traffic();
+    write_ok(REG_CARR_NOM, 32'h0400_0000);
+    carrier_per_count = 16;
+    carrier_check = 1;
+    carrier_reference_valid = 0;
+    source_mode = 2;
+    valid_mode = 0;
+    ready_mode = 2;
+    ready_percent = 60;
+    fifo_settle_ns = $realtime + 500.0;
+  endtask
+
+  // first access after a reset of one domain ends, retried for a bridged domain
+  task automatic first_access_after(input area_e area);
+    logic [31:0] data;
+    int waited;
+    wait_domain_out(area);
+    if (area == AREA_APB) begin
+      wait_apb(1);
+      read_ok(REG_ID, data);
+      check(data == ID_VALUE, $sformatf("ID reads %08h in the first cycle after rst_apb_n", data));
+    end else begin
+      read_when_open(scratch_of(area), BRIDGE_REOPEN_CYCLES, data, waited);
+      check(data == 32'h0, $sformatf("%s scratch %08h after its reset", area_name(area), data));
+      $display("[%0t] resets: first access to %s answered after %0d cycles", $realtime, area_name(area), waited);
+    end
+  endtask
+
+  task automatic run_resets();
+    area_e areas [4];
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    longint count_before;
+    real reference_ns;
+    real valid_delay_ns;
+    real step_ns;
+    real align_ns;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit accepted;
+    bit error;
+    int cycles;
+    bit ended;
+    int order [4];
+    int waited;
+
+    bring_up();
+    setup_capture_traffic();
+    areas = '{AREA_SMP, AREA_REF, AREA_PAY, AREA_APB};
+
+    // each reset alone in mid-traffic, at its minimum length
+    foreach (areas[a]) begin
+      set_scratches();
+      issue_captures(3);
+      read_ok(REG_TIME_LO, time_before);
+      count_before = apb.end_ref_count;
+      fork
+        issue_captures(4);
+        begin
+          #($urandom_range(100, 900) * 1.0);
+          pulse_reset(areas[a], 40.0);
+        end
+      join
+      if (areas[a] == AREA_APB) begin
+        wait_drained(4000.0);
+      end
+      first_access_after(areas[a]);
+      check_scratches();
+      issue_captures(3);
+      check_drained($sformatf("reset of %s", area_name(areas[a])));
+
+      // the time count runs on through every reset but its own
+      read_ok(REG_TIME_LO, time_after);
+      if (areas[a] == AREA_REF) begin
+        check(longint'(time_after) <= apb.end_ref_count + 1,
+              $sformatf("TIME_LO %0d after rst_ref_n, the count restarted %0d cycles ago", time_after, apb.end_ref_count));
+      end else begin
+        check(longint'(time_after) >= longint'(time_before) + (apb.setup_ref_count - count_before) - 2,
+              $sformatf("TIME_LO %0d after rst_%s_n, expected about %0d", time_after, area_name(areas[a]),
+                        longint'(time_before) + apb.setup_ref_count - count_before));
+      end
+      $display("[%0t] resets: %s alone at 40 ns done, %0d records so far", $realtime, area_name(areas[a]), delivered.size());
+    end
+
+    // records captured while clk_ref is in reset carry TIME_VALID = 0
+    set_reset(AREA_REF, 1'b0);
+    reset_outcome(AREA_REF);
+    valid_settle_ns = 0.0;
+    valid_expect_now = 0;
+    #(300.0);
+    issue_captures(3);
+    set_reset(AREA_REF, 1'b1);
+    valid_expect_now = 1;
+    valid_settle_ns = $realtime + 1500.0;
+    #(1500.0);
+    issue_captures(3);
+    check_drained("captures across rst_ref_n");
+    $display("[%0t] resets: records across rst_ref_n flagged", $realtime);
+
+    // resets together, in a random order and overlap
+    for (int round = 0; round < 3; round++) begin
+      set_scratches();
+      issue_captures(2);
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      foreach (order[i]) begin
+        set_reset(areas[order[i]], 1'b0);
+        reset_outcome(areas[order[i]]);
+        #($urandom_range(0, 30) * 1.0);
+      end
+      #(40.0);
+      order.shuffle();
+      foreach (order[i]) begin
+        set_reset(areas[order[i]], 1'b1);
+        reset_outcome(areas[order[i]]);
+        #($urandom_range(0, 200) * 1.0);
+      end
+      wait_domain_out(AREA_APB);
+      wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+      check_scratches();
+      wait_fifo_open(60);
+      expect_register(REG_PAY_LEVEL, 32'h0, 32'hFFFF_FFFF);
+      write_ok(REG_CARR_NOM, 32'h0400_0000);
+      issue_captures(3);
+      check_drained("resets together");
+      $display("[%0t] resets: together, round %0d done", $realtime, round);
+    end
+
+    // resets from a random state with clocks stopped at random
+    for (int round = 0; round < 3; round++) begin
+      fork
+        issue_captures(4);
+        begin
+          #($urandom_range(200, 1500) * 1.0);
+          foreach (areas[a]) if ($urandom_range(1)) set_stop(areas[a], 1);
+          #($urandom_range(0, 300) * 1.0);
+          order.shuffle();
+          foreach (order[i]) begin
+            set_reset(areas[order[i]], 1'b0);
+            reset_outcome(areas[order[i]]);
+            #($urandom_range(0, 50) * 1.0);
+          end
+        end
+      join
+      #(100.0);
+      foreach (areas[a]) set_stop(areas[a], 0);
+      #(40.0);
+      order.shuffle();
+      foreach (order[i]) begin
+        set_reset(areas[order[i]], 1'b1);
+        reset_outcome(areas[order[i]]);
+      end
+      wait_domain_out(AREA_APB);
+      wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+      wait_fifo_open(60);
+      write_ok(REG_CARR_NOM, 32'h0400_0000);
+      issue_captures(3);
+      check_drained("resets from a random state");
+      $display("[%0t] resets: random state, round %0d done", $realtime, round);
+    end
+
+    // rst_pay_n between the two beats of a record, the receiver reset with it
+    ready_mode = 3;
+    issue_captures(2);
+    #(600.0);
+    check(sink.have_first, "no first beat taken before the rst_pay_n pulse");
+    pulse_reset(AREA_PAY, 40.0);
+    ready_mode = 2;
+    wait_domain_out(AREA_PAY);
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+    wait_fifo_open(60);
+    issue_captures(3);
+    check_drained("rst_pay_n between beats");
+    $display("[%0t] resets: rst_pay_n between beats done", $realtime);
+
+    // the load of a record into the link against rst_smp_n and rst_pay_n in each cycle
+    ready_mode = 0;
+    align_ns = 2440.0;
+    #(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
+    reference_ns = $realtime;
+    capture_command(accepted);
+    wait (rec_valid);
+    valid_delay_ns = $realtime - reference_ns;
+    check_drained("reference record load");
+    $display("[%0t] resets: record reaches rec_valid %0.1f ns after the aligned start", $realtime, valid_delay_ns);
+    for (int domain = 0; domain < 2; domain++) begin
+      step_ns = (domain == 0) ? 4.0 : 5.0;
+      for (real offset = -160.0; offset <= 20.0; offset += step_ns) begin
+        #(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
+        fork
+          capture_command(accepted);
+          begin
+            #(valid_delay_ns + offset);
+            pulse_reset(domain == 0 ? AREA_SMP : AREA_PAY, 40.0);
+          end
+        join
+        wait_domain_out(domain == 0 ? AREA_SMP : AREA_PAY);
+        #(2000.0);
+        wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+        wait_fifo_open(60);
+        write_ok(REG_CARR_NOM, 32'h0400_0000);
+        #(align_ns * 2.0);
+      end
+      $display("[%0t] resets: %s swept across the record load", $realtime, domain == 0 ? "rst_smp_n" : "rst_pay_n");
+    end
+    issue_captures(3);
+    check_drained("record load sweep");
+
+    // a bridge write against rst_apb_n in each cycle, the register whole afterwards
+    for (int target = 0; target < 3; target++) begin
+      for (real offset = 0.0; offset < 16.0 * 40.0; offset += 10.0) begin
+        old_value = $urandom();
+        write_ok(scratch_of(areas[target]), old_value);
+        fork
+          apb.access(1, scratch_of(areas[target]), ~old_value, data, error, cycles, ended);
+          begin
+            @(negedge clk_apb);
+            #(1.0 + offset);
+            pulse_reset(AREA_APB, 40.0);
+          end
+        join
+        wait_domain_out(AREA_APB);
+        read_when_open(scratch_of(areas[target]), BRIDGE_REOPEN_CYCLES, data, waited);
+        check(data == old_value || data == ~old_value,
+              $sformatf("%s scratch %08h after rst_apb_n %0.0f ns into a write of %08h over %08h",
+                        area_name(areas[target]), data, offset, ~old_value, old_value));
+        if (ended && !error) check(data == ~old_value, "write ended without error before rst_apb_n but did not take effect");
+        registers.write(scratch_of(areas[target]), data);
+      end
+      $display("[%0t] resets: rst_apb_n swept across a write to %s", $realtime, area_name(areas[target]));
+    end
+  endtask
+
+  // Stop and restart of one domain, twenty times
+
+  task automatic run_stops(input area_e area);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    longint count_before;
+    longint smp_start;
+    real stop_ns;
+    real length_ns;
+    int delivered_before;
+    int open_before;
+    int missing_before;
+    bit accepted;
+    bit error;
+    int cycles;
+    bit ended;
+    int waited;
+
+    bring_up();
+    setup_capture_traffic();
+    sequence_known = 1;
+    smp_start = smp_edges;
+
+    // fill the FIFO until a capture is refused
+    if (area == AREA_PAY) begin
+      ready_mode = 1;
+      #(1000.0);
+      data = 32'h0;
+      for (int i = 0; i < FIFO_RECORDS + 4 && data[31:16] == 16'h0; i++) begin
+        issue_captures(1);
+        if (i >= FIFO_RECORDS - 2) read_ok(REG_RECORDS, data);
+      end
+      read_ok(REG_RX_STATUS, status);
+      check(status[14:8] == 7'd64 && status[6], $sformatf("RX_STATUS %08h when a capture is refused", status));
+      check(data[31:16] == 16'd1 && data[15:0] >= 16'd64 && data[15:0] <= 16'd66,
+            $sformatf("RECORDS %08h when the FIFO refuses its first capture", data));
+      $display("[%0t] FIFO full: RECORDS %08h, RX_STATUS %08h", $realtime, data, status);
+      ready_mode = 2;
+      check_drained("full FIFO");
+    end
+
+    for (int stop = 0; stop < 20; stop++) begin
+      delivered_before = delivered.size();
+      missing_before = link.outstanding();
+      if (area != AREA_APB) begin
+        issue_captures($urandom_range(1, 4));
+      end else begin
+        ready_mode = 1;
+        issue_captures($urandom_range(2, 5));
+      end
+      if (area != AREA_REF) begin
+        read_ok(REG_TIME_LO, time_before);
+        count_before = apb.end_ref_count;
+      end
+      open_before = link.outstanding();
+      #($urandom_range(0, 400) * 1.0);
+
+      // stop for a varied time, short ones included
+      length_ns = (stop % 5 == 4) ? $urandom_range(20, 120) * 1.0 : $urandom_range(1500, 5000) * 1.0;
+      stop_ns = $realtime;
+      set_stop(area, 1);
+      case (area)
+        AREA_SMP: begin
+          if (length_ns > 900.0) link.release_after(stop_ns - 300.0);
+          else link.release_before(stop_ns + length_ns);
+          fifo_settle_ns = 1.0e12;
+          last_disruption_ns = stop_ns;
+          fork
+            begin
+              access(1, REG_SMP_SCRATCH, 32'h0BAD_CAFE, data, error, cycles);
+              if (length_ns > 900.0) check(error, "write to stopped clk_smp ended without PSLVERR");
+            end
+            #(length_ns);
+          join
+        end
+        AREA_REF: begin
+          valid_expect_now = 0;
+          valid_settle_ns = 0.0;
+          fork
+            begin
+              if (length_ns > 900.0) begin
+                issue_captures(2);
+                read_ok(REG_RX_STATUS, status);
+                check(status[7] && !status[4], $sformatf("RX_STATUS %08h with clk_ref stopped", status));
+                access(1, REG_REF_SCRATCH, 32'h0BAD_CAFE, data, error, cycles);
+                check(error, "write to stopped clk_ref ended without PSLVERR");
+              end
+            end
+            #(length_ns);
+          join
+        end
+        AREA_PAY: begin
+          link.release_before(stop_ns + length_ns);
+          fifo_settle_ns = 1.0e12;
+          last_disruption_ns = stop_ns;
+          fork
+            begin
+              if (length_ns > 900.0) begin
+                #(600.0);
+                issue_captures(2);
+                read_ok(REG_RX_STATUS, status);
+                check(status[5], $sformatf("RX_STATUS %08h with clk_pay stopped", status));
+                access(1, REG_PAY_SCRATCH, 32'h0BAD_CAFE, data, error, cycles);
+                check(error, "write to stopped clk_pay ended without PSLVERR");
+              end
+            end
+            #(length_ns);
+          join
+        end
+        default: begin
+          // records flow on while clk_apb is stopped
+          ready_mode = 0;
+          #(length_ns);
+          if (length_ns > 900.0) begin
+            check(link.outstanding() == 0, $sformatf("%0d records still held after %0.0f ns with clk_apb stopped",
+                                                     link.outstanding(), length_ns));
+          end
+        end
+      endcase
+      // committed records are delivered while clk_smp is stopped
+      if (area == AREA_SMP && length_ns > 900.0) begin
+        check(link.missing() == 0, $sformatf("stop %0d: %0d committed records not delivered while clk_smp was stopped",
+                                             stop, link.missing()));
+      end
+      set_stop(area, 0);
+      ready_mode = 2;
+
+      // reopen, check both FIFO sides empty and the time count
+      wait_bridges_open(60);
+      if (area == AREA_REF) begin
+        valid_expect_now = 1;
+        valid_settle_ns = $realtime + 600.0;
+        #(600.0);
+        track_reference_valid = 0;
+        carrier_reference_valid = 0;
+      end
+      if (area == AREA_SMP || area == AREA_PAY) begin
+        if (length_ns > 900.0) begin
+          read_ok(REG_RX_STATUS, status);
+          check(status[14:8] == 7'd0, $sformatf("FIFO_LEVEL %0d after the restart", status[14:8]));
+          read_ok(REG_PAY_LEVEL, data);
+          check(data == 32'h0, $sformatf("PAY_LEVEL %0d after the restart", data));
+        end
+        link.release_before($realtime);
+        last_disruption_ns = $realtime;
+        carrier_reference_valid = 0;
+        wait_fifo_open(80);
+      end
+      if (area == AREA_SMP) carrier_reference_valid = 0;
+      if (area != AREA_REF) begin
+        read_ok(REG_TIME_LO, time_after);
+        check(longint'(time_after) >= longint'(time_before) + (apb.setup_ref_count - count_before) - 3 &&
+              longint'(time_after) <= longint'(time_before) + (apb.end_ref_count - count_before) + 3,
+              $sformatf("TIME_LO %0d after a %s stop, expected about %0d", time_after, area_name(area),
+                        longint'(time_before) + apb.setup_ref_count - count_before));
+      end
+      issue_captures(2);
+      wait_drained(20000.0);
+      check(link.missing() == 0, $sformatf("stop %0d: %0d captures never delivered", stop, link.missing()));
+      read_ok(REG_RX_STATUS, status);
+      read_ok(REG_PAY_LEVEL, data);
+      check(status[14:8] == 7'd0 && data[6:0] == 7'd0,
+            $sformatf("stop %0d: FIFO_LEVEL %0d and PAY_LEVEL %0d after delivery", stop, status[14:8], data[6:0]));
+      $display("[%0t] stop %0d of %s at %0.0f ns for %0.0f ns: %0d open before, %0d records delivered since, %0d missing, levels %0d/%0d",
+               $realtime, stop, area_name(area), stop_ns, length_ns, open_before, delivered.size() - delivered_before,
+               link.missing(), status[14:8], data[6:0]);
+    end
+    $display("[%0t] %s stops done within %0d clk_smp cycles", $realtime, area_name(area), smp_edges - smp_start);
+    check(smp_edges - smp_start <= 50000, "twenty stops took more than 50,000 clk_smp cycles");
+  endtask
+
+  // Acquisition sweeps
+
+  // start a sweep away from an epoch, so that its first period is known
+  task automatic start_sweep(output longint sweep_start);
+    while ((smp_cycle % CYCLES_PER_PERIOD) < 1000 || (smp_cycle % CYCLES_PER_PERIOD) > 6000) @(posedge clk_smp);
+    write_ok(REG_RX_CMD, CMD_ACQ_START);
+    sweep_start = (apb.end_smp_cycle / CYCLES_PER_PERIOD + 1) * CYCLES_PER_PERIOD;
+    check(apb.end_smp_cycle / CYCLES_PER_PERIOD == apb.setup_smp_cycle / CYCLES_PER_PERIOD, "ACQ_START crossed an epoch");
+  endtask
+
+  // wait for ACQ_DONE and compare the result with the model
+  task automatic finish_sweep(input acquisition_model model, input longint sweep_start, input string where,
+                              output longint done_cycle);
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] peak;
+    logic [31:0] mean;
+    logic [31:0] info;
+    longint limit;
+    int bin;
+    limit = sweep_start + longint'(model.periods_used + 2) * CYCLES_PER_PERIOD;
+    status = 32'h0;
+    while (!status[2] && smp_cycle < limit) begin
+      read_ok(REG_RX_STATUS, status);
+      if (!status[2]) wait_apb(20);
+    end
+    done_cycle = apb.end_smp_cycle;
+    check(status[2], $sformatf("%s: ACQ_DONE not seen by cycle %0d", where, limit));
+    read_ok(REG_ACQ_RESULT, result);
+    read_ok(REG_ACQ_PEAK, peak);
+    read_ok(REG_ACQ_MEAN, mean);
+    read_ok(REG_ACQ_INFO, info);
+    bin = model.result_bin;
+    $display("[%0t] %s: ACQ_RESULT %08h PEAK %0d MEAN %0d PERIODS %0d; model bin %0d phase %0d peak %0d mean %0d detected %0d periods %0d",
+             $realtime, where, result, peak, mean, info[31:16], bin, model.peak_phase[bin < 0 ? 0 : bin],
+             model.peak[bin < 0 ? 0 : bin], model.mean[bin < 0 ? 0 : bin],
+             model.result_detected, model.periods_used);
+    check(info[31:16] == 16'(model.periods_used), $sformatf("%s: PERIODS %0d, expected %0d", where, info[31:16], model.periods_used));
+    check(info[5:0] == 6'(correlators), $sformatf("%s: ACQ_INFO.N changed to %0d", where, info[5:0]));
+    check(done_cycle >= sweep_start + longint'(model.periods_used) * CYCLES_PER_PERIOD,
+          $sformatf("%s: ACQ_DONE seen at cycle %0d, before %0d periods from %0d", where, done_cycle, model.periods_used, sweep_start));
+    check(result[31] == model.result_detected, $sformatf("%s: DETECTED %0d, expected %0d", where, result[31], model.result_detected));
+    check(status[3] == model.result_detected, $sformatf("%s: RX_STATUS.ACQ_DETECTED %0d", where, status[3]));
+    if (bin < 0) begin
+      check(longint'(mean) < 4 * longint'(model.length) + 256, $sformatf("%s: MEAN %0d on noise alone", where, mean));
+      return;
+    end
+    if (model.result_detected || model.margin[bin] < 0.5) begin
+      check(int'(result[25:16]) == bin, $sformatf("%s: BIN %0d, expected %0d", where, result[25:16], bin));
+      check(int'(result[9:0]) == model.peak_phase[bin], $sformatf("%s: PHASE %0d, expected %0d", where, result[9:0], model.peak_phase[bin]));
+      check(real'(peak) > 0.75 * real'(model.peak[bin]) && real'(peak) < 1.25 * real'(model.peak[bin]),
+            $sformatf("%s: PEAK %0d, model %0d", where, peak, model.peak[bin]));
+    end
+    check(longint'(mean) >= longint'(peak) / model.length, $sformatf("%s: MEAN %0d below PEAK / W", where, mean));
+    check(real'(mean) < 1.5 * real'(model.mean[bin]) + 4.0 * real'(model.length) + 64.0 &&
+          real'(mean) > 0.5 * real'(model.mean[bin]) - 64.0,
+          $sformatf("%s: MEAN %0d, model %0d", where, mean, model.mean[bin]));
+  endtask
+
+  function automatic acquisition_model new_sweep(input int start, input int length, input int bin_total,
+                                                 input logic [31:0] first, input logic [31:0] step, input int threshold,
+                                                 input longint sweep_start);
+    acquisition_model model;
+    model = new();
+    model.correlators = correlators;
+    model.start = start;
+    model.length = length;
+    model.bin_total = bin_total;
+    model.threshold = threshold;
+    model.carrier_nominal = registers.expected(REG_CARR_NOM);
+    model.bin_first = first;
+    model.bin_step = step;
+    model.sweep_start = sweep_start;
+    model.run(signal, codes, source);
+    for (int b = 0; b < model.peak.size(); b++) begin
+      $display("[%0t] model bin %0d: peak %0d at phase %0d, mean %0d, 16 peak / (R mean) = %0.2f",
+               $realtime, b, model.peak[b], model.peak_phase[b], model.mean[b], model.margin[b]);
+    end
+    return model;
+  endfunction
+
+  task automatic configure_sweep(input int partner, input int start, input int length, input int bin_total,
+                                 input logic [31:0] first, input logic [31:0] step, input int threshold, input bit handoff);
+    write_ok(REG_RX_CTRL, 32'h1 | (32'(partner) << 4) | (32'(handoff) << 8) | (32'(handoff) << 9));
+    write_ok(REG_ACQ_WINDOW, 32'(start) | (32'(length) << 16));
+    write_ok(REG_ACQ_BIN_FIRST, first);
+    write_ok(REG_ACQ_BIN_STEP, step);
+    write_ok(REG_ACQ_BIN_COUNT, 32'(bin_total));
+    write_ok(REG_ACQ_THRESHOLD, 32'(threshold));
+  endtask
+
+  task automatic run_acquisition();
+    acquisition_model model;
+    longint sweep_start;
+    longint done_cycle;
+    logic [31:0] status;
+    int length;
+    int start;
+
+    bring_up();
+    source_mode = 0;
+    valid_mode = 0;
+    noise = 3;
+    load_codes(2, 2);
+    write_ok(REG_CARR_NOM, 32'h3C00_0000);
+
+    // noise alone over two bin_total of a window that N does not divide
+    length = correlators + correlators / 2 + 1;
+    signal.enabled = 0;
+    signal.partner = 2;
+    signal.pattern_length = 1;
+    configure_sweep(2, 100, length, 2, 32'h0, 32'h0040_0000, 250, 0);
+    start_sweep(sweep_start);
+    model = new_sweep(100, length, 2, 32'h0, 32'h0040_0000, 250, sweep_start);
+    model.result_detected = 0;
+    model.result_bin = -1;
+    model.periods_used = 2 * periods_per_bin(length, correlators);
+    finish_sweep(model, sweep_start, "noise sweep", done_cycle);
+    check(model.periods_used == 2 * periods_per_bin(length, correlators), "model periods");
+    check(done_cycle <= sweep_start + longint'(model.periods_used) * CYCLES_PER_PERIOD + 2500,
+          $sformatf("noise sweep: ACQ_DONE %0d cycles after its last period", done_cycle - sweep_start - model.periods_used * CYCLES_PER_PERIOD));
+    read_ok(REG_RX_STATUS, status);
+    check(status[1:0] == 2'd0, $sformatf("noise sweep: STATE %0d after the sweep", status[1:0]));
+
+    // a signal in the partial last period, the window wrapping past phase 1023
+    length = correlators + 3;
+    start = 1000;
+    signal.enabled = 1;
+    signal.amplitude = 24;
+    signal.delay_chips = (start + correlators + 2) % CODE_CHIPS;
+    signal.carrier_word = 32'h3C00_0000 + 32'h0002_0000;
+    signal.phase_offset = $urandom();
+    signal.data_pattern = 32'h0;
+    configure_sweep(2, start, length, 1, 32'h0002_0000, 32'h0, 96, 0);
+    start_sweep(sweep_start);
+    model = new_sweep(start, length, 1, 32'h0002_0000, 32'h0, 96, sweep_start);
+    check(model.result_detected && model.peak_phase[0] == signal.delay_chips, "model misses the signal in the last period");
+    finish_sweep(model, sweep_start, "partial-period sweep", done_cycle);
+
+    // ACQ_START while acquiring restarts the sweep, STOP returns to idle
+    configure_sweep(2, start, length, 3, 32'h0002_0000, 32'h0, 255, 0);
+    start_sweep(sweep_start);
+    wait_smp(CYCLES_PER_PERIOD + 2000);
+    start_sweep(sweep_start);
+    model = new_sweep(start, length, 3, 32'h0002_0000, 32'h0, 255, sweep_start);
+    finish_sweep(model, sweep_start, "restarted sweep", done_cycle);
+    configure_sweep(2, start, length, 3, 32'h0002_0000, 32'h0, 255, 0);
+    start_sweep(sweep_start);
+    wait_smp(CYCLES_PER_PERIOD);
+    read_ok(REG_RX_STATUS, status);
+    check(status[1:0] == 2'd1, $sformatf("STATE %0d during a sweep", status[1:0]));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    read_ok(REG_RX_STATUS, status);
+    check(status[1:0] == 2'd0, $sformatf("STATE %0d after STOP", status[1:0]));
+  endtask
+
+  // Snapshot and code memory
+
+  task automatic check_snapshot(input longint first_low, input longint first_high, input int words, input string where);
+    logic [31:0] data;
+    logic [15:0] first;
+    logic [15:0] expected;
+    bit error;
+    int cycles;
+    int bad;
+    bad = 0;
+    for (int m = 0; m < 512; m++) begin
+      if (words < 512 && m >= words / 2 && m < 512 - words / 2) continue;
+      access(0, SNAP_WINDOW + 12'(4 * m), 32'h0, data, error, cycles);
+      check(!error, $sformatf("%s: snapshot read of word %0d refused", where, m));
+      if (m == 0) begin
+        first = data[15:0];
+        check(longint'(first) >= (first_low & 16'hFFFF) && longint'(first) <= (first_high & 16'hFFFF) + 4,
+              $sformatf("%s: snapshot starts at pair %0d, outside %0d to %0d", where, first, first_low & 16'hFFFF, first_high & 16'hFFFF));
+      end
+      expected = first + 16'(2 * m);
+      if (data[15:0] != expected || data[31:16] != expected + 16'd1) bad++;
+      if (bad == 1 && (data[15:0] != expected || data[31:16] != expected + 16'd1)) begin
+        fail($sformatf("%s: snapshot word %0d is %08h, expected %04h%04h", where, m, data, expected + 16'd1, expected));
+      end
+    end
+    check(bad == 0, $sformatf("%s: %0d snapshot words wrong", where, bad));
+  endtask
+
+  task automatic snapshot_capture(input string where, input int words);
+    logic [31:0] status;
+    longint low;
+    longint high;
+    write_ok(REG_RX_CMD, CMD_SNAP_START);
+    low = apb.setup_smp_cycle;
+    high = apb.end_smp_cycle;
+    expect_refused(0, SNAP_WINDOW + 12'h20, 32'h0);
+    status = 32'h10;
+    while (status[4] || !status[5]) begin
+      wait_apb(20);
+      read_ok(REG_STATUS, status);
+    end
+    check_snapshot(pattern_at(low), pattern_at(high), words, where);
+  endtask
+
+  // pattern count seen at a port cycle, with smp_valid held high
+  longint pattern_base;
+  function automatic longint pattern_at(input longint cycle);
+    return pattern_base + cycle;
+  endfunction
+
+  task automatic run_snapshot();
+    logic [31:0] data;
+    logic [31:0] status;
+    int captures;
+
+    bring_up();
+    valid_mode = 0;
+    source_mode = 1;
+    @(posedge clk_smp);
+    #1;
+    pattern_base = pattern_count - smp_cycle - 1;
+
+    // write and read the whole code memory
+    $display("[%0t] snapshot: code memory", $realtime);
+    load_codes(0, 7);
+    for (int w = 0; w < 256; w++) begin
+      expect_register(CODE_WINDOW + 12'(4 * w), codes.words[w], 32'hFFFF_FFFF);
+    end
+
+    // one word of every partner with each partner in use
+    for (int partner = 0; partner < 8; partner++) begin
+      write_ok(REG_RX_CTRL, 32'h1 | (32'(partner) << 4));
+      for (int other = 0; other < 8; other++) begin
+        if (other == partner) begin
+          expect_refused(1, CODE_WINDOW + 12'(128 * other + 4 * partner), 32'hFFFF_0000);
+        end else begin
+          write_ok(CODE_WINDOW + 12'(128 * other + 4 * partner), codes.words[32 * other + partner] ^ 32'(partner + 1));
+          codes.words[32 * other + partner] ^= 32'(partner + 1);
+        end
+      end
+    end
+    write_ok(REG_RX_CTRL, 32'h0);
+    for (int w = 0; w < 256; w++) begin
+      expect_register(CODE_WINDOW + 12'(4 * w), codes.words[w], 32'hFFFF_FFFF);
+    end
+
+    // capture and read back against the driven pattern
+    $display("[%0t] snapshot: captures", $realtime);
+    snapshot_capture("first capture", 512);
+    captures = 1;
+
+    // SNAP_START during a capture is ignored
+    write_ok(REG_RX_CMD, CMD_SNAP_START);
+    fork
+      begin
+        wait_apb(4);
+        write_ok(REG_RX_CMD, CMD_SNAP_START);
+      end
+    join
+    status = 32'h10;
+    while (status[4] || !status[5]) begin
+      wait_apb(20);
+      read_ok(REG_STATUS, status);
+    end
+    check_snapshot(pattern_at(apb.setup_smp_cycle) - 1200, pattern_at(apb.setup_smp_cycle), 16, "capture with a second start");
+    captures = 2;
+
+    // rst_smp_n during a capture after an even and after an odd number of captures
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity == 1) begin
+        snapshot_capture("capture before the odd case", 16);
+        captures = captures + 1;
+      end
+      write_ok(REG_RX_CMD, CMD_SNAP_START);
+      wait_smp(400);
+      pulse_reset(AREA_SMP, 40.0);
+      wait_domain_out(AREA_SMP);
+      for (int i = 0; i < 20; i++) begin
+        read_ok(REG_STATUS, status);
+        check(!status[5], $sformatf("SNAP_COMPLETE set after rst_smp_n cut capture %0d (STATUS %08h)", captures + 1, status));
+        expect_refused(0, SNAP_WINDOW + 12'(4 * i), 32'h0);
+        wait_apb(10);
+      end
+      wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+      @(posedge clk_smp);
+      #1;
+      pattern_base = pattern_count - smp_cycle - 1;
+      snapshot_capture("capture after rst_smp_n", 16);
+      captures = 1;
+      $display("[%0t] snapshot: rst_smp_n in a capture after %s captures refused reads", $realtime, parity ? "odd" : "even");
+    end
+
+    // rst_apb_n during a capture never reports it complete early
+    write_ok(REG_RX_CMD, CMD_SNAP_START);
+    wait_smp(300);
+    pulse_reset(AREA_APB, 40.0);
+    wait_domain_out(AREA_APB);
+    read_ok(REG_STATUS, status);
+    check(!(status[5] && !status[4]), $sformatf("snapshot shown complete %08h during a capture after rst_apb_n", status));
+    status = 32'h10;
+    while (status[4] || !status[5]) begin
+      wait_apb(20);
+      read_ok(REG_STATUS, status);
+    end
+    read_ok(SNAP_WINDOW, data);
+    $display("[%0t] snapshot: rst_apb_n during a capture done", $realtime);
+  endtask
+
+  // Sustained workload
+
+  task automatic run_workload();
+    acquisition_model model;
+    longint sweep_start;
+    longint done_cycle;
+    longint lock_cycle;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] samples_first;
+    logic [31:0] samples_last;
+    longint edges_first;
+    longint edges_last;
+    int lock_periods;
+    int length;
+    int bin_total;
+    int sync_records;
+    int command_records;
+    int inverted_records;
+    bit accepted;
+    record_t previous_sync;
+    bit have_sync;
+    real next_capture_ns;
+    longint time_before;
+
+    if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
+    bring_up();
+    source_mode = 0;
+    valid_mode = 0;
+    noise = 2;
+    ready_mode = 2;
+    ready_percent = 50;
+    sequence_known = 0;
+    lock_expect_now = -1;
+
+    // partner 5 at a known delay in the third Doppler bin
+    signal.enabled = 1;
+    signal.amplitude = 28;
+    signal.partner = 5;
+    signal.delay_chips = 337 + correlators / 2;
+    signal.carrier_word = 32'h3C00_0000 + 32'h0080_0000 + 32'h0000_6000;
+    signal.phase_offset = $urandom();
+    signal.data_pattern = 32'b0110;
+    signal.pattern_length = 4;
+    load_codes(5, 5);
+
+    // tracking settings at the typical gains
+    write_ok(REG_CARR_NOM, 32'h3C00_0000);
+    write_ok(REG_DLL_GAIN, 32'd2);
+    write_ok(REG_CARR_GAINS, 32'h0040_0406);
+    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    write_ok(REG_SYNC_WORD, 32'b01);
+    write_ok(REG_SYNC_LEN, 32'd2);
+
+    // sweep three bin_total of a window of 2N phases
+    length = 2 * correlators;
+    bin_total = 3;
+    configure_sweep(5, 337, length, bin_total, 32'h0, 32'h0040_0000, 128, 1);
+    read_ok(REG_SAMPLES, samples_first);
+    edges_first = apb.setup_smp_cycle;
+    start_sweep(sweep_start);
+    model = new_sweep(337, length, bin_total, 32'h0, 32'h0040_0000, 128, sweep_start);
+    check(model.result_detected && model.result_bin == 2 && model.peak_phase[2] == signal.delay_chips,
+          "model does not detect the signal in bin 2");
+    finish_sweep(model, sweep_start, "workload sweep", done_cycle);
+    $display("FIGURE acq_phases_per_correlator_period %0.4f",
+             real'(length * model.peak.size()) / real'(correlators * model.periods_used));
+
+    // pull-in and lock
+    status = 32'h0;
+    while (status[1:0] != 2'd3 && smp_cycle < done_cycle + 6 * CYCLES_PER_PERIOD) begin
+      wait_apb(100);
+      read_ok(REG_RX_STATUS, status);
+    end
+    lock_cycle = apb.end_smp_cycle;
+    check(status[1:0] == 2'd3, $sformatf("no lock within 6 code periods of the hand-off (STATE %0d)", status[1:0]));
+    $display("[%0t] workload: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
+    read_ok(REG_TRACK_FREQ, data);
+    check(signed32(data) - signed32(signal.carrier_word - 32'h3C00_0000) < 32'sd20000 &&
+          signed32(data) - signed32(signal.carrier_word - 32'h3C00_0000) > -32'sd20000,
+          $sformatf("TRACK_FREQ %08h, the signal's offset is %08h", data, signal.carrier_word - 32'h3C00_0000));
+
+    // records in lock under back-pressure
+    code_offset = smp_cycle - 2 * ref_count + 3;
+    track_check = 1;
+    track_reference_valid = 0;
+    lock_expect_now = 1;
+    next_capture_ns = $realtime;
+    for (int period = 0; period < lock_periods; period++) begin
+      while (smp_cycle < lock_cycle + longint'(period + 1) * CYCLES_PER_PERIOD) begin
+        if ($realtime >= next_capture_ns) begin
+          capture_command(accepted);
+          next_capture_ns = $realtime + $urandom_range(8000, 30000) * 1.0;
+        end
+        wait_apb(50);
+      end
+      read_ok(REG_RX_STATUS, status);
+      check(status[1:0] == 2'd3, $sformatf("STATE %0d in lock period %0d", status[1:0], period));
+
+      // a clk_apb reset in lock leaves tracking and the time count alone
+      if (period == lock_periods / 2) begin
+        read_ok(REG_TIME_LO, data);
+        time_before = longint'(data) - apb.end_ref_count;
+        pulse_reset(AREA_APB, 40.0);
+        wait_domain_out(AREA_APB);
+        wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+        read_ok(REG_RX_STATUS, status);
+        check(status[1:0] == 2'd3, $sformatf("STATE %0d after rst_apb_n in lock", status[1:0]));
+        read_ok(REG_TIME_LO, data);
+        check(longint'(data) - apb.end_ref_count <= time_before + 2 && longint'(data) - apb.end_ref_count >= time_before - 3,
+              "time count disturbed by rst_apb_n");
+        $display("[%0t] workload: rst_apb_n in lock left tracking and time alone", $realtime);
+      end
+    end
+    read_ok(REG_SAMPLES, samples_last);
+    edges_last = apb.setup_smp_cycle;
+    $display("FIGURE samples_per_cycle %0.4f", 2.0 * real'(samples_last - samples_first) / real'(edges_last - edges_first));
+    check(2.0 * real'(samples_last - samples_first) / real'(edges_last - edges_first) > 1.99,
+          "fewer than two samples per cycle taken");
+    wait_drained(40000.0);
+    check(link.missing() == 0, $sformatf("%0d command records never delivered", link.missing()));
+
+    // sync-word records: alternate polarity, two code periods apart, on an epoch
+    sync_records = 0;
+    command_records = 0;
+    inverted_records = 0;
+    have_sync = 0;
+    foreach (delivered[i]) begin
+      if (delivered[i].source) begin
+        command_records++;
+        continue;
+      end
+      sync_records++;
+      inverted_records += delivered[i].inverted;
+      check(delivered[i].lock, $sformatf("sync record seq %0d without LOCK", delivered[i].sequence_number));
+      check(!delivered[i].slip, $sformatf("sync record seq %0d with SLIP", delivered[i].sequence_number));
+      check(signed32(delivered[i].code_phase) < 32'sd2097152 && signed32(delivered[i].code_phase) > -32'sd2097152,
+            $sformatf("sync record seq %0d at code phase %08h, not at a period start", delivered[i].sequence_number, delivered[i].code_phase));
+      if (have_sync) begin
+        check(delivered[i].inverted != previous_sync.inverted,
+              $sformatf("sync records seq %0d and %0d with the same polarity", previous_sync.sequence_number, delivered[i].sequence_number));
+        check(longint'(delivered[i].time_count) - longint'(previous_sync.time_count) >= 8190 &&
+              longint'(delivered[i].time_count) - longint'(previous_sync.time_count) <= 8194,
+              $sformatf("sync records %0d time counts apart", longint'(delivered[i].time_count) - longint'(previous_sync.time_count)));
+      end
+      previous_sync = delivered[i];
+      have_sync = 1;
+    end
+    check(sync_records >= lock_periods / 2 - 2, $sformatf("only %0d sync records in %0d locked periods", sync_records, lock_periods));
+    check(inverted_records > 0 && inverted_records < sync_records, "sync records of one polarity only");
+    read_ok(REG_SLIPS, data);
+    check(data[15:0] == 16'h0, $sformatf("SLIPS %0d on a clean signal", data[15:0]));
+    $display("[%0t] workload: %0d sync records (%0d inverted), %0d command records", $realtime,
+             sync_records, inverted_records, command_records);
+  endtask
