@@ -691,6 +691,35 @@ module orr_apb_tb;
       check(refused > 5 && taken > 5, "stop points cover both outcomes");
     end
 
+    $display("16-cycle limit with the clk_ref stop monitor held off");
+    begin
+      int limited;
+      apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
+      limited = int'(rdata[31:16]);
+      old_value = random32();
+      value = ~old_value;
+      write_ok(12'h108, old_value);
+      force dut.u_ref_initiator.peer_stopped = 1'b0;
+      fork
+        apb(12'h108, 1'b1, value, rdata, error, cycles);
+        begin
+          @(posedge clk_apb);
+          #1 run_ref = 1'b0;
+        end
+      join
+      check(error && cycles == 16, $sformatf("limit: err %0d in cycle %0d", error, cycles));
+      apb(12'h004, 1'b0, 32'd0, rdata, error, cycles, 1'b1);
+      check(!error && rdata[1], "limit left the clk_ref bridge open");
+      expect_error(12'h108, 1'b0, 2);
+      apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
+      check(int'(rdata[31:16]) == limited + 1, $sformatf("limit count %0d after %0d", rdata[31:16], limited));
+      repeat (30) @(posedge clk_apb);
+      run_ref = 1'b1;
+      poll_until_ok(12'h108, 30, rdata, tries);
+      check(rdata == old_value, $sformatf("limit: write acted on after restart, %h", rdata));
+      release dut.u_ref_initiator.peer_stopped;
+    end
+
     $display("clk_smp stopped in the cycle after the write strobe");
     for (int level = 0; level < 2; level++) begin
       old_value = random32();
