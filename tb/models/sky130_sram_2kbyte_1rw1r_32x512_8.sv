@@ -22,39 +22,37 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        csb1_q;
   logic [8:0]  addr1_q;
 
-  // register the inputs and drop the old read data at each rising edge
-  always_ff @(posedge clk0) begin
-    csb0_q <= csb0;
-    web0_q <= web0;
-    wmask0_q <= wmask0;
-    addr0_q <= addr0;
-    din0_q <= din0;
-    dout0 <= 'x;
-  end
-
-  always_ff @(posedge clk1) begin
-    csb1_q <= csb1;
-    addr1_q <= addr1;
-    dout1 <= 'x;
-  end
-
-  // write and read port 0 at the falling edge
-  always @(negedge clk0) begin
-    if (!csb0_q && !web0_q) begin
-      for (int b = 0; b <= 3; b++) begin
-        if (wmask0_q[b]) begin
-          mem[addr0_q][b*8 +: 8] = din0_q[b*8 +: 8];
+  // Port 0: take the inputs and drop the old read data at the rising edge,
+  // write or read at the falling edge
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      csb0_q <= csb0;
+      web0_q <= web0;
+      wmask0_q <= wmask0;
+      addr0_q <= addr0;
+      din0_q <= din0;
+      dout0 <= 'x;
+    end else begin
+      if (!csb0_q && !web0_q) begin
+        for (int b = 0; b <= 3; b++) begin
+          if (wmask0_q[b]) begin
+            mem[addr0_q][b*8 +: 8] = din0_q[b*8 +: 8];
+          end
         end
       end
-    end
-    if (!csb0_q && web0_q) begin
-      dout0 <= mem[addr0_q];
+      if (!csb0_q && web0_q) begin
+        dout0 <= mem[addr0_q];
+      end
     end
   end
 
-  // read port 1 at the falling edge
-  always @(negedge clk1) begin
-    if (!csb1_q) begin
+  // Port 1: the same, read only
+  always @(posedge clk1 or negedge clk1) begin
+    if (clk1) begin
+      csb1_q <= csb1;
+      addr1_q <= addr1;
+      dout1 <= 'x;
+    end else if (!csb1_q) begin
       dout1 <= mem[addr1_q];
     end
   end
