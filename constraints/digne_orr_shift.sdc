@@ -1,0 +1,76 @@
+# DIGNE-ORR scan shift
+
+# Clocks
+# The tester drives one 25 MHz clock into all four clock ports, so the
+# four clocks share one waveform and are timed against each other.
+create_clock -name clk_smp -period 40.0 -waveform {0 20} [get_ports clk_smp]
+create_clock -name clk_ref -period 40.0 -waveform {0 20} [get_ports clk_ref]
+create_clock -name clk_pay -period 40.0 -waveform {0 20} [get_ports clk_pay]
+create_clock -name clk_apb -period 40.0 -waveform {0 20} [get_ports clk_apb]
+
+set_clock_uncertainty -setup 1.0 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# Hold scan_en high because every chain shifts in this mode
+set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high so that internal resets stay off and the SRAMs deselected
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Slew limit
+# Hold every pin to 0.5 ns, the SRAM library's own default, because the
+# 0.04 ns that the SRAMs give their address and mask pins lies below any
+# cell's reach
+set_max_transition 0.5 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Derate the SRAMs by 10% because the kit gives them a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Scan chains by domain
+set chains {
+  clk_smp {0 1 2 3 4 5 6 7 8 9 10 11}
+  clk_apb {12 13}
+  clk_pay {14}
+  clk_ref {15}
+}
+foreach {clock bits} $chains {
+  set outside [at_mean_arrival $clock]
+  set scan_inputs [get_ports [lmap bit $bits { format {scan_in[%d]} $bit }]]
+  set scan_outputs [get_ports [lmap bit $bits { format {scan_out[%d]} $bit }]]
+  set_input_delay {*}$outside -max 16.0 $scan_inputs
+  set_input_delay {*}$outside -min 0.0 $scan_inputs
+  set_output_delay {*}$outside -max 16.0 $scan_outputs
+  set_output_delay {*}$outside -min 0.0 $scan_outputs
+}
+
+# Functional ports
+# Bound the functional ports like asynchronous ones, because the tester
+# neither drives nor reads them while the chains shift
+set functional_inputs [get_ports {smp_data[*] smp_valid rec_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set functional_outputs [get_ports {rec_data[*] rec_valid apb_prdata[*] apb_pready apb_pslverr}]
+set_max_delay 40.0 -ignore_clock_latency -from $functional_inputs
+set_max_delay 40.0 -ignore_clock_latency -to $functional_outputs
+# Leave out hold on the functional ports for the same reason
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
+
+# Resets
+# Bound each raw reset by the shortest functional period because it
+# asserts asynchronously and reaches only reset synchronizers
+set_max_delay 12.2 -ignore_clock_latency -from [get_ports {rst_smp_n rst_ref_n rst_pay_n rst_apb_n}]
+# Leave out removal on the raw resets because their release is synchronized
+set_false_path -hold -from [get_ports {rst_smp_n rst_ref_n rst_pay_n rst_apb_n}]
