@@ -1,0 +1,71 @@
+# digne_orr flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+BUILD_ROOT := $(PROJECT_ROOT)/build/flow
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export DESIGN_NAME = digne_orr
+export DESIGN_NICKNAME = digne_orr
+export PLATFORM = sky130hd
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_ROOT)/synth/digne_orr.v
+export SDC_FILE = $(FLOW_SCRIPTS)/digne_orr.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# SRAM views, run-time copies without the slew limit and with gate areas
+SRAM_VIEWS := $(BUILD_ROOT)/views
+SRAM_LIBS := $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+             $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Floorplan
+# The outline comes from the synthesized area (floorplan.tcl).
+-include $(BUILD_ROOT)/outline.mk
+export CORE_UTILIZATION_TARGET = 0.45
+export CORE_ASPECT = 1.8
+export CORE_MARGIN_UM = 10
+export MACRO_EDGE_UM = 30
+export MACRO_GAP_UM = 60
+export MACRO_SPARE_MIN_UM = 60
+export MACRO_TOP_PITCH_UM = 6.9
+export MACRO_TOP_OFFSET_UM = 0.8
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+
+# Clock tree and repair
+# Port budgets follow the tree, so the SDC is read again once the tree is
+# built, and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+# Signals stay on met1 to met4; met4 and met5 carry the supply straps.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
