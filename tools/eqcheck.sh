@@ -34,7 +34,9 @@ PY
 
 libs=$(for lib in $EQ_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'digne_orr'
 verilog_design2_top: 'digne_orr'
 liberty_files: [${libs%, }]
