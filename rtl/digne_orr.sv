@@ -1,6 +1,6 @@
 // DIGNE-ORR ranging receiver
 module digne_orr #(
-  parameter int ACQ_CORRELATORS = 24
+  parameter int ACQ_CORRELATORS = 32
 ) (
   // clocks and resets
   input  logic        clk_smp,
