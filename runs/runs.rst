@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is the functional mode's
+clk_smp at ss_100C_1v60 with 5% derates and the SDC's uncertainty; before the
+clock tree it is taken with ideal clocks, and so is hold. Area is the
+standard-cell area of the layout (taps and fill left out). A dash marks a
+figure that the stage reached does not give yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 10 10 10 8 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place-001
+     - detailed placement
+     - +0.337
+     - 0.000
+     - +0.180
+     - \-
+     - \-
+     - 369,501
+   * - place-002
+     - detailed placement
+     - -0.016
+     - -0.016
+     - +0.177
+     - \-
+     - \-
+     - 401,215
