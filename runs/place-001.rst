@@ -38,10 +38,12 @@ Outline
 -------
 
 At 45% over the placeable core the outline came to 2,071.38 by 1,150.56 um.
-The first try printed a spare width of 2.1 um and stopped, because the script
-took both 60 um channels east of grid1 off the spare. With the spare counted
-past one channel, the row leaves 62.1 um, just over the 60 um margin, and the
-band under the west column is 157.6 um high::
+The first try printed a spare width of 2.1 um and failed, because the script
+took both 60 um channels east of grid1 off the spare; a pipe in the Makefile
+hid that exit code, so the floorplan went on with the outline of an earlier
+trial until the recipe was mended. With the spare counted past one channel,
+the row leaves 62.1 um, just over the 60 um margin, and the band under the
+west column is 157.6 um high::
 
     floorplan: placeable core              715316 um2
     floorplan: utilization                   45.2 %
