@@ -52,11 +52,13 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
 # Clock tree and repair
 # Port budgets follow the tree, so the SDC is read again once the tree is
 # built, and timing is repaired there.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
