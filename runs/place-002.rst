@@ -43,3 +43,7 @@ and routing will take more than the 0.016 ns that is missing now.
 
 Not checked at this stage: the clock tree, hold with real clocks, global
 routing and congestion, and the SRAM pin slews.
+
+place-003 repeats this run with conb_1 padded by a site on each side ahead
+of detailed placement. The failing endpoint stays the same, at -0.018 ns, and
+the cell area is unchanged.

@@ -35,3 +35,11 @@ figure that the stage reached does not give yet.
      - \-
      - \-
      - 401,215
+   * - place-003
+     - detailed placement
+     - -0.018
+     - -0.018
+     - +0.180
+     - \-
+     - \-
+     - 401,215
