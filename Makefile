@@ -84,7 +84,7 @@ place: floorplan
 # Sign-off's early checks on the placed layout
 early: place
 	@test -f signoff/$(DESIGN).toml || { echo "early: signoff/$(DESIGN).toml is missing"; exit 1; }
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/placed.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(FLOW_DIR)/signoff_early --early $(FLOW_DIR)/placed.def
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: place
