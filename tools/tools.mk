@@ -13,4 +13,5 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 # Equivalence: eqcheck proves the last netlist of the flow against the RTL.
-EQUIV_RUN = tools/eqcheck.sh
+EQUIV_SCRIPT := tools/equivalence.sh
+EQUIV_RUN = $(EQUIV_SCRIPT)

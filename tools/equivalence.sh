@@ -13,13 +13,13 @@ rm -rf "$work/in/stages"
 cp -r "$EQ_STAGES" "$work/in/stages"
 
 # Reference from the RTL, without the scan outputs that only layout drives
-echo "eqcheck.sh: writing the reference"
+echo "equivalence.sh: writing the reference"
 gatesyn ref --top digne_orr $(for lib in $EQ_LIBS; do printf ' --lib %s' "$lib"; done) \
   --remove-port scan_out --ignore-assertions --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $EQ_RTL > "$work/ref.log" 2>&1
 
 # Netlist copy without the scan outputs
-echo "eqcheck.sh: copying the netlist without scan_out"
+echo "equivalence.sh: copying the netlist without scan_out"
 python3 - "$EQ_NETLIST" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -28,7 +28,7 @@ ports = [port.strip() for port in header.group(1).split(",") if port.strip() != 
 text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"output\s+\[15:0\]\s+scan_out\s*;", "wire [15:0] scan_out;", text)
 if count != 1:
-    sys.exit("eqcheck.sh: no scan_out declaration in the netlist")
+    sys.exit("equivalence.sh: no scan_out declaration in the netlist")
 open(sys.argv[2], "w").write(text)
 PY
 
@@ -54,14 +54,14 @@ threads: $EQ_THREADS
 budget_wall_s: 1800
 JOB
 
-echo "eqcheck.sh: proving $EQ_NETLIST against the RTL"
+echo "equivalence.sh: proving $EQ_NETLIST against the RTL"
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
 case $status in
-  0) echo "eqcheck.sh: equivalent" ;;
-  1) echo "eqcheck.sh: NOT equivalent, see $work/run.log" ;;
-  *) echo "eqcheck.sh: no answer (exit $status), see $work/run.log" ;;
+  0) echo "equivalence.sh: equivalent" ;;
+  1) echo "equivalence.sh: NOT equivalent, see $work/run.log" ;;
+  *) echo "equivalence.sh: no answer (exit $status), see $work/run.log" ;;
 esac
 exit $status
