@@ -88,8 +88,8 @@ early: place
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: place
-	$(STAGE) eqcheck --after place --inputs tools/eqcheck.sh $(RTL_FILES) -- \
-	  env EQ_DIR=$(FLOW_DIR)/eqcheck EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_STAGES=$(SYNTH_DIR)/stages \
+	$(STAGE) equivalence --after place --inputs $(EQUIV_SCRIPT) $(RTL_FILES) -- \
+	  env EQ_DIR=$(FLOW_DIR)/equivalence EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_STAGES=$(SYNTH_DIR)/stages \
 	  EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIB_FILES)" EQ_THREADS=$(THREADS) $(EQUIV_RUN)
 
 # Floorplan and scan targets, on the floorplan and the placed layout
