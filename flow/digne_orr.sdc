@@ -7,9 +7,16 @@ source $::env(PROJECT_ROOT)/constraints/digne_orr_func.sdc
 # so that repair buffers their nets and the scan paths get hold repair
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Time both from clk_smp with 40% of its period, the share that the scan
+# Time scan_en from clk_smp with 40% of its period, the share that the scan
 # ports have in shift; paths into other domains take the bounds between
-# clocks
-set outside [at_mean_arrival clk_smp]
-set_input_delay {*}$outside -max 4.88 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+# clocks. The delay counts from the clock's source, not its mean arrival,
+# since those bounds leave out clock latency and would else charge the
+# tree's depth to these paths twice.
+set_input_delay -clock clk_smp -max 4.88 [get_ports scan_en]
+set_input_delay -clock clk_smp -min 0.0 [get_ports scan_en]
+
+# Bound test_mode by the longest period, since it holds still in every
+# mode and only its net's drive needs repair
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports test_mode]
+# Leave out hold on test_mode for the same reason
+set_false_path -hold -from [get_ports test_mode]

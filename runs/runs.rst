@@ -43,3 +43,19 @@ figure that the stage reached does not give yet.
      - \-
      - \-
      - 401,215
+   * - place-004
+     - detailed placement
+     - -0.166
+     - -0.345
+     - +0.167
+     - \-
+     - \-
+     - 401,521
+   * - cts-001
+     - clock tree, repaired (trial)
+     - +0.684
+     - 0.000
+     - +0.327 (shift -1.468)
+     - \-
+     - \-
+     - \-
