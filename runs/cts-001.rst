@@ -13,7 +13,8 @@ both modes, where sign-off holds it by case analysis, so the flow now bounds
 it by 40 ns only, which leaves its net's drive to repair.
 
 Placement then came out at -0.166 ns on clk_smp with five endpoints failing,
-all in the tracking correlators' sums (u_track.u_late.sum_i[23] worst). A
+four in the tracking correlators' sums (u_track.u_late.sum_i[23] worst)
+and one in the acquisition squarer (u_acq.u_squarer.high_low[10]). A
 trial of the clock tree stage with the timing repair after it, outside the
 Makefile's targets, gave these at the slow corner on placement parasitics,
 with propagated clocks:
