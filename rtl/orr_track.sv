@@ -76,6 +76,7 @@ module orr_track (
   logic [5:0]  s1_late1;
 
   logic        s2_run;
+  logic        dump_pending;
   logic        s2_first;
   logic        s2_dump;
   logic        s2_lock;
@@ -162,12 +163,14 @@ module orr_track (
       running_before <= 1'b0;
       s1_run <= 1'b0;
       s2_run <= 1'b0;
+      dump_pending <= 1'b0;
       dump_valid <= 1'b0;
     end else begin
       running_before <= running;
       s1_run <= running;
       s2_run <= s1_run & ~stop;
-      dump_valid <= s2_run & s2_dump & ~s2_first & ~stop;
+      dump_pending <= s2_run & s2_dump & ~s2_first & ~stop;
+      dump_valid <= dump_pending & ~stop;
     end
   end
 

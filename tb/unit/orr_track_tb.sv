@@ -178,13 +178,13 @@ module orr_track_tb;
           sum[j] = 0;
         end
         dumps++;
-        // expect the dump three cycles after the boundary cycle
+        // expect the dump four cycles after the boundary cycle
         fork
           begin
-            repeat (1) @(posedge clk);
+            repeat (2) @(posedge clk);
             #1;
             if (!dump_valid) begin
-              $display("FAIL no dump 3 cycles after the boundary at cycle %0d", cycle - 3);
+              $display("FAIL no dump 4 cycles after the boundary at cycle %0d", cycle - 4);
               errors++;
             end else if (32'(prompt_i) !== 32'(closed[2]) || 32'(prompt_q) !== 32'(closed[3])) begin
               $display("FAIL dump %0d prompt %0d %0d, expected %0d %0d", dumps, $signed(prompt_i), $signed(prompt_q), closed[2], closed[3]);
