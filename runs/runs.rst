@@ -59,3 +59,11 @@ figure that the stage reached does not give yet.
      - \-
      - \-
      - \-
+   * - place-005
+     - detailed placement
+     - +0.407
+     - 0.000
+     - +0.156
+     - \-
+     - \-
+     - 404,004
