@@ -11,8 +11,9 @@ module crossing_reset (
 
   logic clear_n;
 
-  // either raw reset or either stop flag clears both halves
-  assign clear_n = near_rst_n & far_rst_n & ~near_stop & ~far_stop;
+  // Either raw reset or either stop flag clears both halves. Scan shift holds the
+  // clear off, since the stop flags are on the chains and toggle while they shift.
+  assign clear_n = (near_rst_n & far_rst_n & ~near_stop & ~far_stop) | test_mode;
 
   reset_sync u_sync (
     .clk        (clk),
