@@ -121,6 +121,8 @@ views:
 # Bench targets
 # The testbench's own targets come from tb/tb.mk.
 -include tb/tb.mk
+-include model/model.mk
+-include ci.mk
 
 clean:
 	rm -rf $(FLOW_DIR)

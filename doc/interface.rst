@@ -203,7 +203,7 @@ hold with every other clock running.
        effect, also not when clk_smp restarts.
    * - clk_ref
      - Records captured while clk_ref is seen stopped carry TIME_VALID = 0.
-       A stop is seen within 6 clk_smp cycles. APB accesses to clk_ref
+       A stop is seen within 9 clk_smp cycles of the last clk_ref edge. APB accesses to clk_ref
        registers end with PSLVERR. When clk_ref runs again, TIME_VALID
        returns without any reset, within 8 clk_smp cycles of the count
        changing again.
@@ -587,8 +587,14 @@ handshake.
 * Every bridged access ends at the latest in the 16th clk_apb cycle counted
   from its setup cycle as the first. An access ended so, whose request had
   crossed, closes the crossing until the domain's heartbeat is seen again.
-* A write that ended with PSLVERR never takes effect. A write that ended
-  without error has taken effect whole.
+* A write that ended with PSLVERR is never acted on after it has ended, also
+  not when a stopped domain restarts. If the domain's clock ran again before
+  the access ended, the write may have taken effect just before its end, so
+  read such a register back. A write that ended without error has taken
+  effect whole.
+* After rst_apb_n each bridge starts closed, and opens when it has seen the
+  domain's heartbeat change and both halves have left their crossing
+  resets.
 
 Outcomes where requests meet
 ----------------------------
@@ -612,14 +618,21 @@ Outcomes where requests meet
    * - SNAP_START while a capture runs
      - Ignored; the running capture goes on.
    * - ACQ_START while acquiring or tracking
-     - Restarts acquisition: tracking stops and a new sweep starts.
+     - Restarts acquisition: tracking stops and a new sweep starts. ACQ_START
+       clears ACQ_DONE and DETECTED; while a sweep runs, ACQ_RESULT,
+       ACQ_PEAK and ACQ_MEAN show the best bin so far. Change ACQ_WINDOW,
+       the ACQ_BIN registers and ACQ_THRESHOLD only between sweeps.
+   * - STOP or ENABLE = 0 during a sweep
+     - The sweep ends with ACQ_DONE at 0 and the state returns to idle.
    * - CAPTURE in the same cycle as a sync-word capture
      - Two records, the sync word's first.
    * - Capture with the FIFO full or closed
      - Refused and counted in RECORDS[31:16]; its sequence number is used.
    * - FIFO full and empty
-     - FIFO_LEVEL counts to 64. A record is taken by the clk_pay side only
-       when all four words are committed.
+     - FIFO_LEVEL and PAY_LEVEL count the records in the rec memory, up to
+       64. The link's output register holds one more, so with rec_ready low
+       65 captures are committed before the next is refused. A record is
+       taken by the clk_pay side only when all four words are committed.
    * - APB access against a reset or stop of its domain
      - Ends with PSLVERR as above; never acted on later.
    * - Resets together, in any order and overlap
