@@ -123,6 +123,7 @@ views:
 -include tb/tb.mk
 -include model/model.mk
 -include ci.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(FLOW_DIR)
