@@ -23,7 +23,7 @@ include tools/tools.mk
 STAGE := scripts/stage
 
 .PHONY: all sram-views synth outline floorplan place early eqcheck check-floorplan \
-        check-floorplan-selftest route gds views clean
+        check-floorplan-selftest cts stage-timing grt route final gds views pictures signoff clean
 
 all: place
 
@@ -110,13 +110,114 @@ check-floorplan-selftest:
 	  cat $(FLOW_DIR)/check_floorplan_bad.log; echo "check-floorplan-selftest: the bad case was not caught"; exit 1; \
 	fi
 
-# Later stages
-route:
-	@echo "route: not set up yet"; exit 1
-gds:
-	@echo "gds: not set up yet"; exit 1
-views:
-	@echo "views: not set up yet"; exit 1
+# Clock trees, with timing repaired in both modes
+cts: place
+	$(STAGE) cts --after place \
+	  --inputs flow/finish.mk flow/post_cts.tcl flow/shift_hold.tcl flow/cell_padding.tcl \
+	    flow/digne_orr.sdc constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
+	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc -- \
+	  sh -c '$(FLOW_MAKE) do-4_1_cts && \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null'
+	$(STAGE) cts-timing --after cts \
+	  --inputs flow/corner_timing.tcl constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
+	  --outputs $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/cts_$(mode)_$(corner).txt)) -- \
+	  $(MAKE) --no-print-directory stage-timing TIMING_STAGE=cts TIMING_DB=$(RESULTS)/4_cts.odb
+	@grep -h "^timing:.*\(VIOLATED\|failing\)\|^clock:" $(REPORT_DIR)/cts_*.txt | grep -v " 0 failing" || true
+
+# Timing of a stage in both modes at both corners, one session each
+TIMING_RULES = placement
+stage-timing:
+	@mkdir -p $(REPORT_DIR)
+	@for mode in func shift; do for corner in slow fast; do \
+	  parasitics=placement; \
+	  if [ "$(TIMING_RULES)" = extracted ]; then \
+	    if [ $$corner = slow ]; then parasitics=$(RCX_RULES_slow); else parasitics=$(RCX_RULES_fast); fi; \
+	  fi; \
+	  report=$(REPORT_DIR)/$(TIMING_STAGE)_$${mode}_$$corner; \
+	  TIMING_DB=$(TIMING_DB) TIMING_SDC=constraints/$(DESIGN)_$$mode.sdc TIMING_MODE=$$mode \
+	  TIMING_CORNER=$$corner TIMING_PARASITICS=$$parasitics TIMING_REPORT=$$report.txt \
+	    $(PNR_RUN) flow/corner_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	done; done
+
+# Extraction rules by corner
+RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RCX_RULES_typical := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# Global routing with antenna repair
+grt: cts
+	$(STAGE) grt --after cts \
+	  --inputs flow/finish.mk flow/antennas.tcl flow/route_adjust.tcl flow/route_layers.tcl flow/write_def.tcl \
+	  --outputs $(RESULTS)/5_1_grt.odb $(FLOW_DIR)/grt.def -- \
+	  sh -c '$(FLOW_MAKE) do-5_1_grt && \
+	    STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(FLOW_DIR)/grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null'
+	@grep -h "GRT-9038\] Overflow\|GRT-0752\|GRT-9010\|GRT-9011" $(FLOW_DIR)/logs/sky130hd/$(DESIGN)/base/5_1_grt.log | tail -4
+
+# Detailed routing and filler cells
+route: grt
+	$(STAGE) route --after grt \
+	  --inputs flow/finish.mk \
+	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
+	  $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, and timing on extracted parasitics
+final: route
+	$(STAGE) final --after route \
+	  --inputs flow/finish.mk \
+	  --outputs $(RESULTS)/6_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v -- \
+	  sh -c '$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	    cp $(RESULTS)/6_final.def $(FLOW_DIR)/final.def && cp $(RESULTS)/6_final.v $(FLOW_DIR)/final.v'
+	$(STAGE) final-timing --after final \
+	  --inputs flow/corner_timing.tcl constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
+	  --outputs $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORT_DIR)/final_$(mode)_$(corner).txt)) -- \
+	  $(MAKE) --no-print-directory stage-timing TIMING_STAGE=final TIMING_DB=$(RESULTS)/6_final.odb TIMING_RULES=extracted
+	@grep -h "^timing:\|^clock:" $(REPORT_DIR)/final_*.txt
+
+# GDS with the SRAM layouts merged and the block's pin shapes drawn as metal
+gds: final
+	$(STAGE) gds --after final \
+	  --inputs flow/finish.mk flow/pin_shapes.py \
+	  --outputs $(FLOW_DIR)/final.gds -- \
+	  sh -c '$(FLOW_MAKE) do-gds > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }; \
+	    klayout -b -r flow/pin_shapes.py -rd source=$(RESULTS)/6_final.gds -rd target=$(FLOW_DIR)/final.gds'
+
+# Hand-off views
+VIEW_DIR := $(FLOW_DIR)/handoff
+views: gds
+	$(STAGE) views --after gds \
+	  --inputs flow/views.tcl flow/finish.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
+	  --outputs $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
+	    $(foreach corner,slow fast typical,$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+	    $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc -- \
+	  sh -c 'mkdir -p $(VIEW_DIR) && cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds && \
+	    for view in func:slow func:fast func:typical shift:slow; do \
+	      mode=$${view%%:*}; corner=$${view##*:}; \
+	      case $$corner in slow) rules=$(RCX_RULES_slow);; fast) rules=$(RCX_RULES_fast);; *) rules=$(RCX_RULES_typical);; esac; \
+	      VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RULES=$$rules \
+	        $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$${mode}_$$corner.log 2>&1 || \
+	        { tail -20 $(VIEW_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    done'
+	@ls -l $(VIEW_DIR)
+
+# Layout pictures: the placed and the final layout, and the congestion map
+# of the global routes
+PICTURE_DIR := $(FLOW_DIR)/pictures
+pictures: final grt
+	@mkdir -p $(PICTURE_DIR)
+	@for picture in placed:placed congestion:grt routed:final; do \
+	  stage=$${picture%%:*}; def=$(FLOW_DIR)/$${picture##*:}.def; \
+	  PICTURE_STAGE=$$stage PICTURE_DEF=$$def PICTURE_FILE=$(PICTURE_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit -threads $(THREADS) flow/pictures.tcl > $(PICTURE_DIR)/$$stage.log 2>&1 || \
+	    { tail -20 $(PICTURE_DIR)/$$stage.log; exit 1; }; \
+	  grep "^pictures:" $(PICTURE_DIR)/$$stage.log; \
+	done
+
+# Sign-off from a clean checkout: the layout, the sign-off command and the
+# project's own checks
+SIGNOFF_DIR := build/signoff/full
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory check-clocks check-scan check-xprop check-floorplan bench-stop-restart
 
 # Bench targets
 # The testbench's own targets come from tb/tb.mk.

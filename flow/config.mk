@@ -55,15 +55,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
-# Clock tree and repair
-# Port budgets follow the tree, so the SDC is read again once the tree is
-# built, and timing is repaired there.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
-
 # Routing
 # Signals stay on met1 to met4; met4 and met5 carry the supply straps.
 export MIN_ROUTING_LAYER = met1
@@ -71,3 +62,6 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+
+# Clock tree, routing and finishing
+include $(FLOW_SCRIPTS)/finish.mk

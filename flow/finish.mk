@@ -1,0 +1,34 @@
+# digne_orr settings from the clock tree on
+
+# Clock tree
+# Each clock gets its own tree from its port, with the SRAM clock pins among
+# its registers' sinks. Skew is held to 0.3 ns at the slow corner, half the
+# 0.6 ns that every corner must meet, to leave room for routing.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export CTS_ARGS = -max_skew 0.3 -apply_ndr half
+
+# Repair after the tree
+# Port budgets follow the tree, so the SDC is read again once the tree is
+# built, and timing is repaired there (post_cts.tcl under the functional
+# constraints, shift_hold.tcl under the shift constraints).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/digne_orr_shift.sdc
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export ANTENNA_RATIO_MARGIN = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export OR_SEED = 1
+
+# GDS
+# The SRAMs' layouts come from the kit and are merged into the stream.
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+export ADDITIONAL_GDS = $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                        $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
+
+# Typical corner, for the hand-off views
+export TYPICAL_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)

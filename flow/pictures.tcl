@@ -1,0 +1,54 @@
+# Layout pictures
+
+# Pictures are drawn from the stage DEFs, since the layout tool draws none.
+# The congestion map comes from a global route of the post-tree DEF on the
+# same layers and capacities as the flow's own.
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set views $::env(PROJECT_ROOT)/build/flow/views
+set stage $::env(PICTURE_STAGE)
+set out $::env(PICTURE_FILE)
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef [glob $views/*.lef] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Keep the picture small
+set width 1200
+
+# Draw in the viewer, which runs hidden and leaves once the picture is saved
+if {$stage eq "congestion"} {
+  source $::env(PROJECT_ROOT)/flow/route_layers.tcl
+  source $::env(PROJECT_ROOT)/flow/route_adjust.tcl
+  global_route -congestion_report_file [file rootname $out].rpt -allow_congestion
+}
+set draw {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  switch $stage {
+    congestion {
+      gui::set_display_controls "Instances/StdCells/*" visible false
+      gui::set_display_controls "Instances/Physical/*" visible false
+      gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+      gui::set_heatmap Routing ShowLegend 1
+    }
+    placed {
+      gui::set_display_controls "Instances/Physical/*" visible false
+    }
+    routed {
+      gui::set_display_controls "Nets/*" visible true
+      gui::set_display_controls "Nets/Power" visible false
+      gui::set_display_controls "Nets/Ground" visible false
+      gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    }
+  }
+  save_image -width $width $out
+  puts "pictures: wrote $out"
+}
+gui::show $draw false
