@@ -139,11 +139,6 @@ stage-timing:
 	    $(PNR_RUN) flow/corner_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
 	done; done
 
-# Extraction rules by corner
-RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-RCX_RULES_typical := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-
 # Global routing with antenna repair
 grt: cts
 	$(STAGE) grt --after cts \
@@ -156,7 +151,7 @@ grt: cts
 # Detailed routing and filler cells
 route: grt
 	$(STAGE) route --after grt \
-	  --inputs flow/finish.mk \
+	  --inputs flow/finish.mk flow/routed_repair.tcl \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -23,6 +23,20 @@ export ANTENNA_RATIO_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export OR_SEED = 1
 
+# Repair on the routed design
+# Sign-off extracts with the kit's rules, which read slews up to 11% over
+# what the global routes foretold, so the routed design is repaired on that
+# extraction with 10% of the slew and load limits kept in hand.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_repair.tcl
+export ROUTED_LIMIT_MARGIN = 10
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Extraction rules by corner
+KIT_RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_slow = $(KIT_RCX)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_fast = $(KIT_RCX)/rules.openrcx.sky130A.min.calibre
+export RCX_RULES_typical = $(KIT_RCX)/rules.openrcx.sky130A.nom.calibre
+
 # GDS
 # The SRAMs' layouts come from the kit and are merged into the stream.
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
