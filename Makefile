@@ -207,12 +207,19 @@ pictures: final grt
 	  grep "^pictures:" $(PICTURE_DIR)/$$stage.log; \
 	done
 
-# Sign-off from a clean checkout: the layout, the sign-off command and the
-# project's own checks
+# Sign-off from a clean checkout: the layout and its views, the sign-off
+# command and the project's own checks. Every part runs, and any failure,
+# a missing check target too, fails the target.
 SIGNOFF_DIR := build/signoff/full
-signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory check-clocks check-scan check-xprop check-floorplan bench-stop-restart
+SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Bench targets
 # The testbench's own targets come from tb/tb.mk.
