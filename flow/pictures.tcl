@@ -16,8 +16,9 @@ foreach lef [glob $views/*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Keep the picture small
-set width 1200
+# Keep the pictures small, the congestion map the smallest since its
+# cells compress least
+set width [expr {$stage eq "congestion" ? 480 : 640}]
 
 # Draw in the viewer, which runs hidden and leaves once the picture is saved
 if {$stage eq "congestion"} {
@@ -26,26 +27,20 @@ if {$stage eq "congestion"} {
   global_route -congestion_report_file [file rootname $out].rpt -allow_congestion
 }
 set draw {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   switch $stage {
     congestion {
+      gui::set_display_controls "Nets/*" visible false
       gui::set_display_controls "Instances/StdCells/*" visible false
-      gui::set_display_controls "Instances/Physical/*" visible false
       gui::set_display_controls "Heat Maps/Routing Congestion" visible true
       gui::set_heatmap Routing ShowLegend 1
     }
     placed {
-      gui::set_display_controls "Instances/Physical/*" visible false
-    }
-    routed {
-      gui::set_display_controls "Nets/*" visible true
-      gui::set_display_controls "Nets/Power" visible false
-      gui::set_display_controls "Nets/Ground" visible false
-      gui::set_display_controls "Instances/Physical/Fill cell" visible false
+      gui::set_display_controls "Nets/*" visible false
     }
   }
   save_image -width $width $out
