@@ -3,7 +3,10 @@ Runs
 
 Each row is one run of the flow at full size. Slack is the functional mode's
 clk_smp at ss_100C_1v60 with 5% derates and the SDC's uncertainty; before the
-clock tree it is taken with ideal clocks, and so is hold. Area is the
+clock tree it is taken with ideal clocks, and so is hold. After routing,
+slack comes from the kit's extraction rules, and hold is the worst over both
+modes at both corners. Overflow is the global router's, in tracks over the
+derated capacity, and DRC the detailed router's count. Area is the
 standard-cell area of the layout (taps and fill left out). A dash marks a
 figure that the stage reached does not give yet.
 
@@ -67,3 +70,11 @@ figure that the stage reached does not give yet.
      - \-
      - \-
      - 404,004
+   * - route-001
+     - GDS, full sign-off
+     - +1.005
+     - 0.000
+     - +0.084
+     - 97
+     - 0
+     - 433,950
