@@ -63,6 +63,9 @@ proc sram_plan {core sizes} {
     rec [list $code_x $rec_y MX $code_w $code_h]]
 
   # Edge strips and channels, none overlapping another
+  # The east channel is kept free across its whole width, since it carries
+  # the code and rec SRAMs' port nets to the stem; with only 60 um free
+  # beside grid1, global routing overflowed at its mouth.
   set blockages [list \
     [list $cx0 $snap0_y $snap_x $cy1] \
     [list $snap_x [expr {$snap1_y + $snap_h}] $snap_x1 $cy1] \
@@ -70,7 +73,7 @@ proc sram_plan {core sizes} {
     [list $snap_x1 $grid_y $grid0_x $cy1] \
     [list $grid0_x [expr {$grid_y + $grid_h}] $grid1_x1 $cy1] \
     [list [expr {$grid0_x + $grid_w}] $grid_y $grid1_x [expr {$grid_y + $grid_h}]] \
-    [list $grid1_x1 $grid_y [expr {$grid1_x1 + $gap}] $cy1] \
+    [list $grid1_x1 $grid_y $code_x $cy1] \
     [list $code_x1 $rec_y $cx1 $cy1] \
     [list $code_x [expr {$code_y + $code_h}] $code_x1 $cy1] \
     [list $code_x [expr {$rec_y + $code_h}] $code_x1 $code_y]]
