@@ -213,7 +213,8 @@ lock, a dump with |e_p| > SLIP_LIMIT counts a cycle slip in SLIPS (wrapping)
 and marks the next record.
 
 Typical gains are G1 = 12, G2 = 10 and GF = 10 in pull-in and G1 = 10,
-G2 = 7 and GF = 0 in lock, with KC = 2 and LOCK_COUNT = 16. In a discrete
+G2 = 7 and GF = 0 in lock (CARR_GAINS = 0x0007_AAAC), with KC = 2 and
+LOCK_COUNT = 16. In a discrete
 model of the loop (prompt phasors with the interval's mean phase, data
 symbols, noise) they pulled in residuals of up to ±30 kHz within 45 pull-in
 dumps and held lock. Residuals near ±40 kHz lie at the edge of the frequency
@@ -230,8 +231,12 @@ through one synchronizer per bit and is converted back to binary there.
 In lock, each dump decides one data symbol, 1 when I_P is negative. With
 SYNC_ENABLE at 1, the last LEN symbols are compared with SYNC_WORD[LEN−1:0]
 (oldest symbol in bit LEN − 1) and with its inverse. A match captures a
-record with INVERTED set for the inverse, at the dump cycle of the last
-symbol, and the detector then needs LEN new symbols for the next match. The
+record with INVERTED set for the inverse, in the cycle in which the last
+symbol's dump leaves tracking, and the detector then needs LEN new symbols
+for the next match. That cycle lies four cycles after the first cycle of the
+new code period, so the record's CODE_PHASE is chip 0 plus about half a
+chip (4 · 2^19 above the period start), and its time count is taken in the
+same cycle. The
 CAPTURE command captures a record in the cycle its register write reaches
 clk_smp.
 
