@@ -1,0 +1,191 @@
+DIGNE-ORR design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second review of the plan followed with six more
+cases. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none), and the bench run or flow run that
+covers it. Bench runs are named by their plusargs (see the DIGNE-ORR
+verification plan); flow runs are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - clk_pay stops with three records queued. The clk_smp half discards
+       them by moving its pointer back; on restart the clk_pay half still
+       holds the old write pointer, reads stale slots and delivers records
+       twice. A bridge write that ended with PSLVERR is acted on when
+       clk_smp restarts.
+     - blocker
+     - Each half's crossing reset takes the AND of both raw resets and both
+       stop flags, so a stopped half is cleared while stopped and reopens
+       only after the peer's heartbeat returns and eight clean edges.
+     - Bench runs ``test=stop_pay`` and ``test=stop_smp`` (no record twice or
+       in part, FIFO empty after each restart); ``test=bridges`` (write to a
+       stopped clk_smp read back unchanged); the FIFO model's fault
+       record_fifo_keeps_read_half.
+   * - R2
+     - Back-to-back reads of clk_ref registers with clk_ref stopping before
+       its acknowledge end after about 19 cycles when only a heartbeat
+       time-out ends them.
+     - major
+     - The APB slave ends every bridged access with PSLVERR on the 16th
+       cycle from its setup cycle.
+     - Bench run ``test=bridges`` (stops at every phase of an access, end
+       within 16 cycles; back-to-back accesses to a running clk_ref end
+       within 13).
+   * - R3
+     - rst_smp_n asserts just before the clk_pay edge that loads a record
+       into the link's output register, and rec_valid rises on a mix of two
+       records. The same for a bridge write into a 32-bit register.
+     - major
+     - Every hand-over from a crossing reset to a single-domain reset
+       registers its strobe under the receiving reset and loads from held
+       registers; bridge writes load through a clock gate.
+     - Bench run ``test=resets`` (a reset in each cycle of a record
+       load and of a bridge write; every record and register whole).
+   * - R4
+     - The rule that a reset clears both sides of every crossing reaches the
+       time counter and the code readers.
+     - major
+     - The rule covers handshake and FIFO control only. The time count and
+       its Gray register are under rst_ref_n alone, the code readers under
+       rst_smp_n alone.
+     - Bench run ``test=resets`` (rst_smp_n and rst_apb_n pulses leave the
+       count running and tracking in lock; rst_ref_n restarts the count and
+       records show TIME_VALID = 0 until valid again).
+   * - R5
+     - A record captured within 270 ns after clk_ref stops carries an old
+       time count without a flag.
+     - minor
+     - In clk_smp the synchronized time count is clk_ref's heartbeat; a stop
+       is seen within 6 cycles.
+     - Bench run ``test=stop_ref`` (captures right after each stop are
+       flagged).
+   * - R6
+     - With N = 24 a sweep of 1,024 phases takes 43 periods with 8 idle
+       correlators in the last, so the rate over the full grid is 0.992.
+     - major
+     - A window of W phases takes ceil(W/N) periods per bin, idle
+       correlators are clock-gated, and the rate is measured over a window
+       that is a multiple of N.
+     - Bench runs ``test=workload`` (the rate figure) and ``test=acquisition``
+       (ceil(W/N) periods for a W that N does not divide).
+   * - R7
+     - A bypass for back-to-back updates of one grid cell can never fire and
+       would be dead code.
+     - minor
+     - No bypass; a cell is updated at most once per dump, asserted in the
+       grid pipeline.
+     - The assertion, live in every run that acquires.
+   * - R8
+     - At 400,000 um2 of cells, 45% over the core outside the macros gives a
+       core narrower than the macro row.
+     - major
+     - Utilization is taken over the placeable core; the outline is derived
+       from the first synthesis and the floorplan script checks the macro
+       row's spare width.
+     - The floorplan run (runs/) and the floorplan check.
+   * - R9
+     - The turned grid macros' met4 supply bars run parallel to the met5
+       straps, so no strap crosses them and their supplies stay open.
+     - major
+     - Each turned grid gets a macro grid with a met5 strap along every
+       supply bar.
+     - Placement with the grid: the flow's supply check and the early
+       sign-off run; later the grid and IR checks.
+   * - R10
+     - With both grids turned alike, grid1's pins face the east channel,
+       which must carry more nets than it has tracks.
+     - major
+     - grid1 is mirrored against grid0, so both port-0 faces look into the
+       channel between them.
+     - Global route with no overflow, with the congestion map in the run
+       record.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - clk_ref stops past the time-out. The crossing reset then holds the
+       time-count synchronizers at zero, and since they are also clk_ref's
+       heartbeat, the stop flag never drops and every later record is
+       flagged until rst_smp_n.
+     - major
+     - The time-count synchronizers are under rst_smp_n alone; only the
+       TIME_VALID flag is under the crossing reset.
+     - Bench run ``test=stop_ref`` (TIME_VALID returns after each restart
+       without a reset).
+   * - S2
+     - The bridge's write strobe, under rst_smp_n alone, is set on the last
+       clk_smp edge before a stop. The access ends with PSLVERR, and the
+       first edge of the next pass performs the write, perhaps with another
+       access's address or data.
+     - major
+     - The strobe is cleared by the crossing reset and enables a clock gate
+       for each register, so a load is whole or absent, and a strobe cleared
+       during a stop loads nothing.
+     - Bench run ``test=bridges`` (clk_smp stopped in the cycle after the
+       write reaches the domain; the register reads back unchanged).
+   * - S3
+     - Records waiting for the payload processor are discarded when clk_smp
+       stops after a pass, though clk_pay could deliver them.
+     - major
+     - The clk_pay half delivers every committed record while clk_smp is
+       stopped and is cleared when drained or when clk_smp returns. The
+       FIFO model found that the write half must close at once, or it
+       commits records after the restart that are then discarded unseen.
+     - Bench run ``test=stop_smp`` (20 records queued with rec_ready low,
+       all delivered after the stop); the FIFO model and its fault
+       record_fifo_no_drain.
+   * - S4
+     - The payload processor takes beat 0 of a record and resets without
+       rst_pay_n; after restart the link offers beat 1, and every later
+       record is split wrongly.
+     - major
+     - The interface requires rst_pay_n to be asserted before clk_pay
+       restarts after a payload processor reset; the link then starts on a
+       record boundary.
+     - Bench run ``test=resets`` (rst_pay_n between the two beats, with the
+       receiver model reset too).
+   * - S5
+     - Continuous polling of a clk_ref register while the domain returns
+       from reset: each time-out raises the stop flag again, so the domain
+       stays unreachable.
+     - major
+     - A time-out raises the stop flag only if the access's request had
+       crossed; an access that finds the crossing closed ends at once and
+       leaves the flag alone.
+     - Bench run ``test=bridges`` (continuous polling through a reset
+       succeeds once the domain is back).
+   * - S6
+     - A single-domain reset during a second capture flips the snapshot's
+       done toggle, so an unfinished snapshot reads as complete, or a
+       finished one never does.
+     - major
+     - Busy and complete are levels from clk_smp, synchronized to clk_apb:
+       a start clears complete, rst_smp_n clears both, and reads are refused
+       unless complete and not busy.
+     - Bench run ``test=snapshot`` (rst_smp_n during a capture after an even
+       and an odd number of captures).
