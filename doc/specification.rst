@@ -494,6 +494,22 @@ A running domain answers within 13 cycles at worst, so a time-out means the
 domain is stopped, and the raised flag clears the far half, so a late
 request is never acted on.
 
+The bridge's rules were model-checked with the Murphi model
+``model/murphi/bridge.m`` (``make model``): one clk_apb half, one far half,
+four writes, the far clock stopping and restarting and either reset
+asserting at any step, and the 16-cycle limit firing at any step of an open
+access. It checks that no write is acted on after its access has ended, that
+an access that ends without error has had exactly one write, and that no
+acknowledge or request arrives that its receiver cannot expect. The clear of
+the far half is taken as part of the step that raises the stop flag, since
+the flag clears it asynchronously and the access ends only a cycle later. Two
+deliberate faults fail it: a write strobe under the domain's reset alone,
+and a limit that ends the access without closing the crossing. The model
+leaves out reads, the heartbeat's timing and the read data path. It does not
+cover a write acted on in the cycles just before its access ends with
+PSLVERR, which the interface allows when the clock resumes within the
+time-out.
+
 Modes
 ~~~~~
 
