@@ -78,3 +78,11 @@ figure that the stage reached does not give yet.
      - 97
      - 0
      - 433,950
+   * - route-002
+     - GDS, slack and electrical
+     - +0.971
+     - 0.000
+     - +0.060
+     - 10
+     - 0
+     - 418,036
