@@ -18,17 +18,21 @@ sdc = ["constraints/digne_orr_func.sdc"]
 name = "shift"
 sdc = ["constraints/digne_orr_shift.sdc"]
 
-# kit memories, with the project's own simulation models
+# kit memories, with the project's own simulation models and the run-time LEF
+# copies that give their input pins an antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [power]
@@ -96,3 +100,8 @@ reason = "held address, data and direction of a bridged access, used only after 
 scheme = "qualified"
 from = ["u_apb.u_smp_target.data_q", "u_apb.u_ref_target.data_q", "u_apb.u_pay_target.data_q", "u_apb.u_smp_target.error_q", "u_apb.u_ref_target.error_q", "u_apb.u_pay_target.error_q"]
 reason = "held read data and error of a bridged access, taken by the slave only once the synchronized acknowledge is seen"
+
+# registers that synthesis joins
+[[retimed]]
+registers = ["u_frontend.phase_q"]
+reason = "synthesis joins the carrier phase's delay registers with the NCO phase bits that equal them from reset on; the equivalence step of the flow (make eqcheck) proves the netlist equal to the RTL"
