@@ -453,7 +453,8 @@ clk_smp registers
      - TRACK_CODE
      - R
      - 0
-     - [31:0] prompt code phase
+     - [31:0] prompt code phase; the code NCO holds while the state is
+       idle or acquiring
    * - 0x0C4
      - TRACK_FREQ
      - R

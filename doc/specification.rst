@@ -163,7 +163,8 @@ Tracking
 ~~~~~~~~
 
 The code NCO holds the prompt code phase p, with the chip index in bits
-31:22 and the fraction in bits 21:0. The code rate is 2^18 + r per sample,
+31:22 and the fraction in bits 21:0. It runs only in pull-in and lock, and
+holds its value otherwise. The code rate is 2^18 + r per sample,
 so in one cycle sample 0 takes phase p, sample 1 takes p + 2^18 + r, and p
 advances by 2 · (2^18 + r). The early and late replicas are half a chip
 (2^21) ahead of and behind the prompt. The code generator reads the words of

@@ -103,12 +103,13 @@ module orr_track (
   assign phase_next = code_phase + 32'h0008_0000 + {{19{rate[11]}}, rate, 1'b0};
   assign sample1_top = 11'((code_phase + 32'h0004_0000 + {{20{rate[11]}}, rate}) >> 21);
 
+  // hold the NCO while not tracking
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_phase <= 32'd0;
     end else if (handoff) begin
       code_phase <= handoff_code;
-    end else begin
+    end else if ((state == STATE_PULL) | (state == STATE_LOCK)) begin
       code_phase <= phase_next;
     end
   end
