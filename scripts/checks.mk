@@ -40,3 +40,29 @@ check-clocks-selftest:
 	  tail -20 $(CHECK_DIR)/check_clocks_bad.log; echo "check-clocks-selftest: the bad case was not caught"; exit 1; \
 	fi
 
+# Scan chains
+.PHONY: check-scan check-scan-selftest
+
+CHECK_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_REPORT := $(REPORT_DIR)/sky130hd/$(DESIGN)/base/scan_chains.txt
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_CELLS = --cells $(KIT_VERILOG)/primitives.v --cells $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+  $(addprefix --model ,$(wildcard tb/models/sky130_sram_*.sv))
+
+check-scan:
+	python3 scripts/check_scan --netlist $(CHECK_NETLIST) --chains $(SCAN_REPORT) $(SCAN_CELLS) --out $(CHECK_DIR)/scan
+
+# The flush must fail on a copy of the netlist with one scan input cut
+check-scan-selftest:
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/scan_break/break_chain $(CHECK_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan_broken.v
+	@python3 scripts/check_scan --netlist $(CHECK_DIR)/scan_broken.v --chains $(SCAN_REPORT) $(SCAN_CELLS) \
+	    --out $(CHECK_DIR)/scan_bad > $(CHECK_DIR)/check_scan_bad.log 2>&1; status=$$?; \
+	grep "^check_scan: FAIL" $(CHECK_DIR)/check_scan_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_scan: FAIL chain 5 " $(CHECK_DIR)/check_scan_bad.log \
+	    && [ $$(grep -c "^check_scan: FAIL chain" $(CHECK_DIR)/check_scan_bad.log) -eq 1 ]; then \
+	  echo "check-scan-selftest: the cut chain was caught, and only that one"; \
+	else \
+	  tail -30 $(CHECK_DIR)/check_scan_bad.log; echo "check-scan-selftest: the cut chain was not caught"; exit 1; \
+	fi
+
