@@ -66,3 +66,29 @@ check-scan-selftest:
 	  tail -30 $(CHECK_DIR)/check_scan_bad.log; echo "check-scan-selftest: the cut chain was not caught"; exit 1; \
 	fi
 
+# X propagation in the four-state simulator
+.PHONY: check-xprop check-xprop-selftest
+
+# SIM_RUN comes from the tool bindings, a shell command that reads
+# $$SIM_FILES, $$SIM_TOP and $$SIM_SEED, and holds no single quote.
+XPROP_SOURCES = $(wildcard tb/models/*.sv) $(RTL_FILES)
+
+check-xprop:
+	python3 scripts/check_xprop --sim '$(SIM_RUN)' $(addprefix --source ,$(XPROP_SOURCES)) --out $(CHECK_DIR)/xprop
+
+# The bench must fail on a copy of the APB slave whose scratch register has
+# no reset, read before it is written
+check-xprop-selftest:
+	@mkdir -p $(CHECK_DIR)/xprop_bad
+	@cp rtl/apb_slave.sv $(CHECK_DIR)/xprop_bad/apb_slave.sv
+	patch -s $(CHECK_DIR)/xprop_bad/apb_slave.sv tests/cases/xprop_no_reset/scratch_no_reset.patch
+	@python3 scripts/check_xprop --sim '$(SIM_RUN)' \
+	    $(addprefix --source ,$(subst rtl/apb_slave.sv,$(CHECK_DIR)/xprop_bad/apb_slave.sv,$(XPROP_SOURCES))) \
+	    --out $(CHECK_DIR)/xprop_bad > $(CHECK_DIR)/check_xprop_bad.log 2>&1; status=$$?; \
+	grep "unknown apb_prdata\|^check_xprop: FAIL" $(CHECK_DIR)/check_xprop_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "xprop: unknown apb_prdata .* reading 0x010" $(CHECK_DIR)/check_xprop_bad.log; then \
+	  echo "check-xprop-selftest: the register without reset was caught"; \
+	else \
+	  tail -20 $(CHECK_DIR)/check_xprop_bad.log; echo "check-xprop-selftest: the register without reset was not caught"; exit 1; \
+	fi
+
