@@ -92,3 +92,21 @@ check-xprop-selftest:
 	  tail -20 $(CHECK_DIR)/check_xprop_bad.log; echo "check-xprop-selftest: the register without reset was not caught"; exit 1; \
 	fi
 
+# Floorplan, utilization and scan targets on the final layout
+.PHONY: check-final-floorplan check-final-floorplan-selftest
+
+check-final-floorplan:
+	python3 scripts/check_floorplan --def $(CHECK_DEF) --stage final --config flow/config.mk
+
+# The utilization check must fail under a bound below the layout's own
+check-final-floorplan-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_floorplan --def $(CHECK_DEF) --stage final --config flow/config.mk --util-max 40 \
+	    > $(CHECK_DIR)/check_floorplan_util.log 2>&1; status=$$?; \
+	grep "^check_floorplan: FAIL" $(CHECK_DIR)/check_floorplan_util.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_floorplan: FAIL utilization: .* over 40 %" $(CHECK_DIR)/check_floorplan_util.log; then \
+	  echo "check-final-floorplan-selftest: the utilization over the bound was caught"; \
+	else \
+	  cat $(CHECK_DIR)/check_floorplan_util.log; echo "check-final-floorplan-selftest: not caught"; exit 1; \
+	fi
+
