@@ -110,3 +110,28 @@ check-final-floorplan-selftest:
 	  cat $(CHECK_DIR)/check_floorplan_util.log; echo "check-final-floorplan-selftest: not caught"; exit 1; \
 	fi
 
+# Stop-restart runs of the bench, summarized for hand-off
+.PHONY: bench-stop-restart bench-stop-restart-selftest
+
+# The bench is built by its own rule into a folder of these checks, so that
+# a build of the shared bench folder running at the same time is left alone.
+HANDOFF_DIR := build/handoff
+STOP_BENCH_DIR := $(CHECK_DIR)/bench
+STOP_BENCH = $(STOP_BENCH_DIR)/obj/Vdigne_orr_tb
+
+bench-stop-restart:
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(STOP_BENCH_DIR)
+	python3 scripts/bench_stop_restart --bench $(STOP_BENCH) --summary $(HANDOFF_DIR)/stop_restart.txt \
+	  --logs $(CHECK_DIR)/stop_restart
+
+# The runs must fail when the watchdog ends them early
+bench-stop-restart-selftest:
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(STOP_BENCH_DIR)
+	@python3 scripts/bench_stop_restart --bench $(STOP_BENCH) --summary $(CHECK_DIR)/stop_restart_bad.txt \
+	    --logs $(CHECK_DIR)/stop_restart_bad --plusarg +watchdog_ns=20000 > $(CHECK_DIR)/stop_restart_bad.log 2>&1; \
+	status=$$?; grep "FAIL" $(CHECK_DIR)/stop_restart_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^0 passed, 4 failed" $(CHECK_DIR)/stop_restart_bad.txt; then \
+	  echo "bench-stop-restart-selftest: the runs cut short were caught"; \
+	else \
+	  cat $(CHECK_DIR)/stop_restart_bad.log; echo "bench-stop-restart-selftest: not caught"; exit 1; \
+	fi
