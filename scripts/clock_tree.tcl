@@ -5,6 +5,7 @@
 #   sink CLOCK PIN CELL LATENCY
 #   unclocked PIN CELL DRIVER
 #   tree CLOCK PIN CELL SLEW
+#   unannotated PIN (a clock driver that the SPEF leaves out)
 # Latencies leave out the SDC's derates, so that they measure the tree
 # itself.
 
@@ -30,9 +31,28 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Parasitics
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+# A SPEF of another netlist leaves drivers unannotated or partly so, and
+# reads without an error, so the drivers it misses are kept for the checks.
+set with_spef [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""}]
+set missed {}
+set partial 0
+if {$with_spef} {
   read_spef $::env(CLOCK_SPEF)
   puts "clock_tree: parasitics from $::env(CLOCK_SPEF)"
+  with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set partial $count
+      set listing 0
+    } elseif {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set listing 1
+    } elseif {$listing && [string trim $line] ne ""} {
+      dict set missed [string trim $line] 1
+    }
+  }
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -placement
@@ -40,7 +60,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 set out [open $out_file w]
-puts $out "parasitics [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? "spef" : "estimate"}]"
+puts $out "parasitics [expr {$with_spef ? "spef" : "estimate"}]"
+puts $out "annotation [dict size $missed] $partial"
 
 # Half periods, to refer a falling source edge back to the rising one
 set half {}
@@ -97,6 +118,10 @@ foreach clock [all_clocks] {
     set next {}
     foreach source $frontier {
       foreach net [get_nets -quiet -of_objects $source] {
+        # Skip an output that drives no net, as on a buffer left as a load
+        if {$net eq "NULL"} {
+          continue
+        }
         if {[dict exists $visited [get_full_name $net]]} {
           continue
         }
@@ -109,6 +134,10 @@ foreach clock [all_clocks] {
           incr tree
           foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
             if {[sta::is_clock $output]} {
+              set driven [expr {[get_nets -quiet -of_objects $output] ni {"" NULL}}]
+              if {$driven && [dict exists $missed [get_full_name $output]]} {
+                puts $out "unannotated [get_full_name $output]"
+              }
               set slew [tcl::mathfunc::max [get_property $output slew_max_rise] [get_property $output slew_max_fall]]
               puts $out "tree $clock_name [get_full_name $output] $cell $slew"
               incr tree
