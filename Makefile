@@ -65,7 +65,7 @@ floorplan: outline
 # Placement through global and detailed placement, then timing by mode
 place: floorplan
 	$(STAGE) place --after floorplan \
-	  --inputs flow/scan_stitch.tcl flow/place_checks.tcl flow/setup_gaps.tcl flow/cell_padding.tcl flow/write_def.tcl \
+	  --inputs flow/scan_stitch.tcl flow/place_checks.tcl flow/setup_gaps.tcl flow/cell_padding.tcl flow/detail_place_prep.tcl flow/write_def.tcl \
 	  --outputs $(RESULTS)/3_place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v -- \
 	  sh -c '$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	      do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \

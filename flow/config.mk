@@ -48,11 +48,14 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
 
 # Placement
+# In the thinned box west of rec's corner (macro_plan.tcl) the density cap
+# of 40 left about 22% of the area to cells, against 55% elsewhere.
 export PLACE_DENSITY = 0.55
+export THINNED_DENSITY = 40
 export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_prep.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
 # Routing

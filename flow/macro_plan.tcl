@@ -24,8 +24,9 @@ proc site_down {x origin} {
 # Plan the macros and the soft blockages for a core box
 # sizes: dict of snap, grid and code, each {width height} in R0.
 # Returns a dict: macros (name {x y orient width height}), blockages
-# (list of {x0 y0 x1 y1}), spare (width left for the east channel) and
-# band (height left under the west column).
+# (list of {x0 y0 x1 y1}), thinned (boxes of lower density, same form),
+# spare (width left for the east channel) and band (height left under the
+# west column).
 proc sram_plan {core sizes} {
   lassign $core cx0 cy0 cx1 cy1
   set edge $::env(MACRO_EDGE_UM)
@@ -65,7 +66,10 @@ proc sram_plan {core sizes} {
   # Edge strips and channels, none overlapping another
   # The east channel is kept free across its whole width, since it carries
   # the code and rec SRAMs' port nets to the stem; with only 60 um free
-  # beside grid1, global routing overflowed at its mouth.
+  # beside grid1, global routing overflowed at its mouth. Its last 60 um
+  # beside rec stay free down past rec's south-west corner, and so do the
+  # first 60 um under rec, because the port nets turn there into the
+  # traffic that enters the band under rec.
   set blockages [list \
     [list $cx0 $snap0_y $snap_x $cy1] \
     [list $snap_x [expr {$snap1_y + $snap_h}] $snap_x1 $cy1] \
@@ -76,11 +80,21 @@ proc sram_plan {core sizes} {
     [list $grid1_x1 $grid_y $code_x $cy1] \
     [list $code_x1 $rec_y $cx1 $cy1] \
     [list $code_x [expr {$code_y + $code_h}] $code_x1 $cy1] \
-    [list $code_x [expr {$rec_y + $code_h}] $code_x1 $code_y]]
+    [list $code_x [expr {$rec_y + $code_h}] $code_x1 $code_y] \
+    [list [expr {$code_x - $gap}] [expr {$rec_y - $gap}] $code_x $grid_y] \
+    [list $code_x [expr {$rec_y - $gap}] [expr {$code_x + $gap}] $rec_y]]
+
+  # Thinned approach to the band under rec
+  # Every net into the band under rec passes west of its corner, between
+  # the corner's height and 150 um below it, so the cells there are spread
+  # thinner to leave tracks for that traffic. The box reaches 300 um west
+  # of the corner, to where the overflowed edges ended.
+  set thinned [list [list [expr {$code_x - 5 * $gap}] [expr {$rec_y - 2.5 * $gap}] \
+    [expr {$code_x + $gap}] $rec_y]]
 
   set spare [expr {$code_x - $grid1_x1 - $gap}]
   set band [expr {$snap0_y - $cy0}]
-  return [dict create macros $macros blockages $blockages spare $spare band $band]
+  return [dict create macros $macros blockages $blockages thinned $thinned spare $spare band $band]
 }
 
 # Area that cells may take in a core box

@@ -57,3 +57,11 @@ foreach box [dict get $plan blockages] {
 }
 puts [format "macros: %d soft blockages, %.1f um spare across" \
   [llength [dict get $plan blockages]] [dict get $plan spare]]
+
+# Cap the density in the thinned boxes
+# The cap binds global placement only, and detail_place_prep.tcl removes it
+# before legalization.
+foreach box [dict get $plan thinned] {
+  create_blockage -region $box -max_density $::env(THINNED_DENSITY)
+}
+puts [format "macros: %d boxes thinned to %s%% density" [llength [dict get $plan thinned]] $::env(THINNED_DENSITY)]
