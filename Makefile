@@ -194,14 +194,15 @@ views: gds
 	    done'
 	@ls -l $(VIEW_DIR)
 
-# Layout pictures: the placed and the final layout, and the congestion map
-# of the global routes
+# Layout pictures: the placed layout and the congestion map of the global
+# routes in the build, and the final layout as doc/layout.png
 PICTURE_DIR := $(FLOW_DIR)/pictures
 pictures: final grt
 	@mkdir -p $(PICTURE_DIR)
-	@for picture in placed:placed congestion:grt routed:final; do \
-	  stage=$${picture%%:*}; def=$(FLOW_DIR)/$${picture##*:}.def; \
-	  PICTURE_STAGE=$$stage PICTURE_DEF=$$def PICTURE_FILE=$(PICTURE_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	@for picture in placed:placed:$(PICTURE_DIR)/placed.png congestion:grt:$(PICTURE_DIR)/congestion.png \
+	    routed:final:doc/layout.png; do \
+	  stage=$${picture%%:*}; rest=$${picture#*:}; def=$(FLOW_DIR)/$${rest%%:*}.def; file=$${rest#*:}; \
+	  PICTURE_STAGE=$$stage PICTURE_DEF=$$def PICTURE_FILE=$$file QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit -threads $(THREADS) flow/pictures.tcl > $(PICTURE_DIR)/$$stage.log 2>&1 || \
 	    { tail -20 $(PICTURE_DIR)/$$stage.log; exit 1; }; \
 	  grep "^pictures:" $(PICTURE_DIR)/$$stage.log; \

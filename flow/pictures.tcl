@@ -1,6 +1,8 @@
-# Layout pictures
+# Layout pictures, doc/layout.png among them
 
 # Pictures are drawn from the stage DEFs, since the layout tool draws none.
+# The final layout's picture is written straight to doc/layout.png by the
+# pictures target, so the committed picture is always this script's output.
 # The congestion map comes from a global route of the post-tree DEF on the
 # same layers and capacities as the flow's own.
 
@@ -19,6 +21,7 @@ read_def $::env(PICTURE_DEF)
 # Keep the pictures small, the congestion map the smallest since its
 # cells compress least
 set width [expr {$stage eq "congestion" ? 480 : 640}]
+set limit [expr {[info exists ::env(PICTURE_LIMIT_KB)] ? $::env(PICTURE_LIMIT_KB) : 300}]
 
 # Draw in the viewer, which runs hidden and leaves once the picture is saved
 if {$stage eq "congestion"} {
@@ -44,6 +47,11 @@ set draw {
     }
   }
   save_image -width $width $out
-  puts "pictures: wrote $out"
+  puts [format "pictures: wrote %s, %.0f kB" $out [expr {[file size $out] / 1024.0}]]
 }
 gui::show $draw false
+
+# Keep every picture small enough to commit
+if {[file size $out] > $limit * 1024} {
+  error "pictures: $out is over $limit kB"
+}
