@@ -15,3 +15,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Equivalence: eqcheck proves the last netlist of the flow against the RTL.
 EQUIV_SCRIPT := tools/equivalence.sh
 EQUIV_RUN = $(EQUIV_SCRIPT)
+
+# Simulation: poppy runs the project's four-state checks; the caller sets
+# SIM_FILES, SIM_TOP and SIM_SEED.
+SIM_RUN = poppy sim -f $$SIM_FILES --top $$SIM_TOP --seed $$SIM_SEED
