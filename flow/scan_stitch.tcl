@@ -236,6 +236,7 @@ foreach {domain count} $::env(SCAN_CHAINS) {
 
 # Stitch
 set scan_enable [port_net scan_en]
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -263,10 +264,20 @@ foreach chain $chains {
     }
     $port disconnect
   }
-  $port connect $previous
   foreach iterm $loads {
     $iterm connect $previous
   }
+
+  # Drive the port through a buffer of its own
+  # Global placement buffers no port that is tied off, as the scan outputs
+  # were until now, and the last flop's output feeds logic as well.
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
+  $buffer setLocation {*}[[lindex $flops end] getLocation]
+  $buffer setPlacementStatus PLACED
 
   puts [format "scan_stitch: chain %2d on %s, %5d flops, %s to %s" $index $domain \
     [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
@@ -277,4 +288,5 @@ foreach chain $chains {
   incr index
 }
 close $report
-puts "scan_stitch: $index chains"
+global_connect
+puts "scan_stitch: $index chains, each scan output behind a buffer"
