@@ -616,7 +616,7 @@ package orr_model_pkg;
     int first_open;
     int errors;
     int delivered_count;
-    bit gap_allowed;
+    real gap_until_ns;
     bit have_last;
     logic [7:0] last_sequence;
     string last_error;
@@ -625,7 +625,7 @@ package orr_model_pkg;
       first_open = 0;
       errors = 0;
       delivered_count = 0;
-      gap_allowed = 1;
+      gap_until_ns = 0.0;
       have_last = 0;
     endfunction
 
@@ -643,7 +643,7 @@ package orr_model_pkg;
           expected[i].optional = 1;
         end
       end
-      gap_allowed = 1;
+      gap_until_ns = $realtime + 5000.0;
     endfunction
 
     // records issued after a time may not have been committed
@@ -653,7 +653,7 @@ package orr_model_pkg;
           expected[i].optional = 1;
         end
       end
-      gap_allowed = 1;
+      gap_until_ns = $realtime + 5000.0;
     endfunction
 
     function bit fits(expected_record_t entry, record_t record, output string why);
@@ -682,32 +682,33 @@ package orr_model_pkg;
       return 1;
     endfunction
 
-    // match a delivered command record with the oldest open entry that fits
+    // match a delivered command record with the oldest open entry that fits, or that has its sequence number
     function bit accept(record_t record, output int matched);
       string why;
-      string first_why;
+      bit good;
       matched = -1;
-      first_why = "no capture outstanding";
+      last_error = "no capture outstanding";
       for (int i = first_open; i < expected.size(); i++) begin
         if (expected[i].delivered) continue;
-        if (fits(expected[i], record, why)) begin
+        good = fits(expected[i], record, why);
+        if (good || (!expected[i].optional && expected[i].sequence_expect >= 0 && record.source == expected[i].source &&
+                     record.sequence_number == 8'(expected[i].sequence_expect))) begin
           for (int j = first_open; j < i; j++) begin
             if (!expected[j].delivered && !expected[j].optional) begin
-              last_error = $sformatf("capture %0d lost before capture %0d", j, i);
-              return 0;
+              good = 0;
+              why = $sformatf("capture %0d lost before capture %0d", j, i);
             end
           end
+          if (i > first_open) gap_until_ns = $realtime + 1.0;
           expected[i].delivered = 1;
           first_open = i + 1;
           matched = i;
-          return 1;
+          last_error = $sformatf("capture %0d: %s", i, why);
+          return good;
         end
-        if (i == first_open || first_why == "no capture outstanding") begin
-          first_why = $sformatf("capture %0d: %s", i, why);
-        end
+        last_error = $sformatf("capture %0d issued at %0.1f ns: %s", i, expected[i].issue_ns, why);
         if (!expected[i].optional) break;
       end
-      last_error = first_why;
       return 0;
     endfunction
 
@@ -716,14 +717,12 @@ package orr_model_pkg;
       logic [7:0] step;
       bit ok;
       ok = 1;
-      if (have_last) begin
+      if (have_last && $realtime > gap_until_ns) begin
         step = record.sequence_number - last_sequence;
-        if (gap_allowed) ok = (step != 0) && (step < 8'd128);
-        else ok = (step == 8'd1);
+        ok = (step == 8'd1);
       end
       last_sequence = record.sequence_number;
       have_last = 1;
-      gap_allowed = 0;
       return ok;
     endfunction
 

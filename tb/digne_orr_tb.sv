@@ -266,6 +266,7 @@ module digne_orr_tb;
   // Resets
 
   task automatic set_reset(input area_e area, input logic level);
+    if (level == 1'b0) $display("[%0t] rst_%s_n low", $realtime, area == AREA_SMP ? "smp" : area == AREA_REF ? "ref" : area == AREA_PAY ? "pay" : "apb");
     case (area)
       AREA_SMP: rst_smp_n = level;
       AREA_REF: rst_ref_n = level;
@@ -280,6 +281,7 @@ module digne_orr_tb;
       AREA_SMP: begin
         link.release_before($realtime);
         capture_number = 0;
+        carrier_check = 0;
         carrier_reference_valid = 0;
         track_reference_valid = 0;
         fifo_settle_ns = 1.0e12;
@@ -423,13 +425,13 @@ module digne_orr_tb;
              $realtime, test_name, checks, errors, delivered.size(), smp_edges);
     if (errors == 0 && checks > 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
-    $finish;
+    $finish(0);
   endtask
 
   // stop a run that hangs
   initial begin
     real watchdog_ns;
-    watchdog_ns = 20.0e6;
+    watchdog_ns = 4.0e6;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));

@@ -23,6 +23,22 @@ module orr_apb_master (
   longint end_smp_cycle;
   int accesses;
   int give_up_cycles;
+  bit reset_seen;
+
+  int edges_out;
+  real reset_fall_ns;
+
+  // catch a reset pulse shorter than a clock period
+  always @(negedge rst_apb_n) begin
+    reset_seen = 1;
+    reset_fall_ns = $realtime;
+  end
+
+  // count edges since the reset port rose; the domain is out after eight
+  always @(posedge clk_apb or negedge rst_apb_n) begin
+    if (!rst_apb_n) edges_out = 0;
+    else if (edges_out < 1000) edges_out = edges_out + 1;
+  end
 
   // Drive one access at the falling edges; ended is 0 when it was abandoned
   task automatic access(
@@ -37,9 +53,11 @@ module orr_apb_master (
     read_data = 32'h0;
     error = 0;
     ended = 0;
+    reset_seen = 0;
 
-    // setup cycle
+    // setup cycle, once the domain is out of reset
     @(negedge clk_apb);
+    while (edges_out < 8) @(negedge clk_apb);
     #1;
     apb_paddr = address;
     apb_pwrite = write;
@@ -59,7 +77,7 @@ module orr_apb_master (
     cycles = 2;
     forever begin
       #1;
-      if (!rst_apb_n) break;
+      if (!rst_apb_n || reset_seen) break;
       if (apb_pready) begin
         read_data = apb_prdata;
         error = apb_pslverr;
@@ -83,7 +101,7 @@ module orr_apb_master (
 
   // check that no access ends while the domain is in reset
   always @(negedge clk_apb) begin
-    if (!rst_apb_n && $realtime > 1.0) begin
+    if (!rst_apb_n && $realtime - reset_fall_ns > 1.0) begin
       check(!apb_pready, "apb_pready high while rst_apb_n is low");
     end
   end
@@ -95,6 +113,8 @@ module orr_apb_master (
     apb_pwrite = 1'b0;
     apb_pwdata = 32'h0;
     accesses = 0;
+    edges_out = 0;
+    reset_fall_ns = 0.0;
     give_up_cycles = 40;
   end
 

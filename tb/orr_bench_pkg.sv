@@ -60,6 +60,9 @@ package orr_bench_pkg;
   function automatic void check_carrier(record_t record);
     longint offset;
     if (!carrier_check || !record.time_valid) return;
+
+    // skip a record from before the last restart of the time count
+    if (longint'(record.time_count) > ref_count + 4) return;
     offset = wrap32(longint'(record.carrier_phase) - carrier_per_count * longint'(record.time_count));
     if (!carrier_reference_valid) begin
       carrier_reference = offset;
@@ -114,20 +117,22 @@ package orr_bench_pkg;
   function automatic void record_delivered(logic [63:0] beat0, logic [63:0] beat1);
     record_t record;
     int matched;
+    logic [7:0] previous;
     record = unpack_record(beat0, beat1);
     delivered.push_back(record);
     delivered_ns.push_back($realtime);
     $display("[%0t] record %s", $realtime, record_text(record));
 
     check(record.spare == 3'b000, $sformatf("record seq %0d: bits 63:61 of beat 0 are %0b", record.sequence_number, record.spare));
-    check(link.sequence_ok(record), $sformatf("record seq %0d: sequence follows %0d without a cause",
-                                              record.sequence_number, link.last_sequence));
     if (record.source) begin
       check(!record.inverted, $sformatf("record seq %0d: command record marked inverted", record.sequence_number));
       if (!link.accept(record, matched)) begin
         fail($sformatf("record %s does not match: %s", record_text(record), link.last_error));
       end
     end
+    previous = link.last_sequence;
+    check(link.sequence_ok(record), $sformatf("record seq %0d: sequence follows %0d without a cause",
+                                              record.sequence_number, previous));
     check_carrier(record);
     check_tracking(record);
   endfunction

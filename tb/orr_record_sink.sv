@@ -15,10 +15,13 @@ module orr_record_sink (
   bit have_first;
   logic [63:0] first_beat;
   int beats;
+  real reset_fall_ns;
+
+  always @(negedge rst_pay_n) reset_fall_ns = $realtime;
 
   // see the beat that the next rising edge takes
   always @(negedge clk_pay) begin
-    if (!rst_pay_n && $realtime > 1.0) begin
+    if (!rst_pay_n && $realtime - reset_fall_ns > 1.0) begin
       check(!rec_valid, "rec_valid high while rst_pay_n is low");
     end
 
@@ -59,6 +62,7 @@ module orr_record_sink (
     pending = 0;
     have_first = 0;
     beats = 0;
+    reset_fall_ns = 0.0;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module orr_signal_source (
   import orr_bench_pkg::*;
 
   longint edges;
+  longint port_cycle;
   int first;
   int second;
   logic valid_next;
@@ -24,9 +25,10 @@ module orr_signal_source (
       smp_edges = smp_edges + 1;
       smp_cycle = (edges >= 8) ? edges - 8 : -1;
     end
+    port_cycle = (edges >= 7) ? edges - 7 : -1;
   end
 
-  // drive the pair of the cycle that this edge starts
+  // drive the pair that the next edge samples, the edge that starts cycle port_cycle
   always @(posedge clk_smp) begin
     case (valid_mode)
       0: valid_next = 1'b1;
@@ -37,8 +39,8 @@ module orr_signal_source (
     case (source_mode)
       // beat signal with uniform noise
       0: begin
-        first = source.sample(signal, codes, smp_cycle, 0);
-        second = source.sample(signal, codes, smp_cycle, 1);
+        first = source.sample(signal, codes, port_cycle, 0);
+        second = source.sample(signal, codes, port_cycle, 1);
         if (noise > 0) begin
           first = first + $urandom_range(2 * noise) - noise;
           second = second + $urandom_range(2 * noise) - noise;

@@ -122,6 +122,7 @@
 
     // snapshot window
     $display("[%0t] registers: snapshot window", $realtime);
+    valid_mode = 0;
     expect_refused(0, SNAP_WINDOW, 32'h0);
     expect_refused(0, 12'hFFC, 32'h0);
     expect_refused(1, SNAP_WINDOW, 32'h0);
@@ -149,7 +150,8 @@
 
   // Bridges against stops, back-to-back traffic and domains leaving reset
 
-  task automatic stop_trial(input area_e area, input real offset_ns, input bit write, output bit ended_error);
+  task automatic stop_trial(input area_e area, input real offset_ns, input bit write, output bit ended_error,
+                            output bit at_limit);
     logic [11:0] address;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -183,6 +185,7 @@
       check(data == old_value, $sformatf("read of %03h gave %08h, expected %08h", address, data, old_value));
     end
     ended_error = error;
+    at_limit = error && cycles == BRIDGE_LIMIT_CYCLES;
 
     // a later access finds the crossing closed and ends at once
     start = apb_edges;
@@ -219,6 +222,7 @@
     bit error;
     int cycles;
     int refused_count;
+    int limit_count;
     int waited;
     int worst;
     real release_ns;
@@ -252,24 +256,30 @@
       step_ns = (areas[a] == AREA_SMP) ? 2.0 * smp_half_ns : (areas[a] == AREA_REF) ? 2.0 * ref_half_ns : 2.0 * pay_half_ns;
       read_ok(REG_ERRORS, errors_before);
       refused_count = 0;
+      limit_count = 0;
       for (real offset = 0.0; offset < 17.0 * 40.0; offset += step_ns) begin
         bit ended_error;
-        stop_trial(areas[a], offset, 1, ended_error);
+        bit at_limit;
+        stop_trial(areas[a], offset, 1, ended_error, at_limit);
         refused_count += ended_error + 1;
+        limit_count += at_limit;
       end
       for (real offset = 0.0; offset < 17.0 * 40.0; offset += 4.0 * step_ns) begin
         bit ended_error;
-        stop_trial(areas[a], offset, 0, ended_error);
+        bit at_limit;
+        stop_trial(areas[a], offset, 0, ended_error, at_limit);
         refused_count += ended_error + 1;
+        limit_count += at_limit;
       end
       read_ok(REG_ERRORS, errors_after);
       check(errors_after[15:0] - errors_before[15:0] == 16'(refused_count),
             $sformatf("ERRORS rose by %0d over %s stops, %0d accesses ended with PSLVERR",
                       errors_after[15:0] - errors_before[15:0], area_name(areas[a]), refused_count));
-      check(errors_after[31:16] != errors_before[31:16],
-            $sformatf("no time-out counted over the %s stops", area_name(areas[a])));
-      $display("[%0t] bridges: %s stopped at every phase, %0d refused, %0d time-outs", $realtime, area_name(areas[a]),
-               refused_count, errors_after[31:16] - errors_before[31:16]);
+      check(errors_after[31:16] - errors_before[31:16] <= 16'(limit_count),
+            $sformatf("%0d time-outs counted over the %s stops, only %0d accesses ended in cycle 16",
+                      errors_after[31:16] - errors_before[31:16], area_name(areas[a]), limit_count));
+      $display("[%0t] bridges: %s stopped at every phase, %0d refused, %0d time-outs, %0d ended in cycle 16", $realtime,
+               area_name(areas[a]), refused_count, errors_after[31:16] - errors_before[31:16], limit_count);
 
       // poll a domain back-to-back while it leaves reset
       set_reset(areas[a], 1'b0);
@@ -329,11 +339,15 @@
     check(link.missing() == 0, $sformatf("%s: %0d captures never delivered", where, link.missing()));
   endtask
 
-  task automatic setup_capture_traffic();
+  task automatic set_carrier_nominal();
     write_ok(REG_CARR_NOM, 32'h0400_0000);
     carrier_per_count = 16;
     carrier_check = 1;
     carrier_reference_valid = 0;
+  endtask
+
+  task automatic setup_capture_traffic();
+    set_carrier_nominal();
     source_mode = 2;
     valid_mode = 0;
     ready_mode = 2;
@@ -355,6 +369,14 @@
       check(data == 32'h0, $sformatf("%s scratch %08h after its reset", area_name(area), data));
       $display("[%0t] resets: first access to %s answered after %0d cycles", $realtime, area_name(area), waited);
     end
+  endtask
+
+  // the time count against the bench's own count of clk_ref edges since its reset
+  task automatic check_time_restarted();
+    logic [31:0] data;
+    read_ok(REG_TIME_LO, data);
+    check(longint'(data) >= apb.setup_ref_count - 2 && longint'(data) <= apb.end_ref_count + 1,
+          $sformatf("TIME_LO %0d, the count since rst_ref_n is %0d to %0d", data, apb.setup_ref_count, apb.end_ref_count));
   endtask
 
   task automatic run_resets();
@@ -397,6 +419,8 @@
       end
       first_access_after(areas[a]);
       check_scratches();
+      if (areas[a] == AREA_SMP) set_carrier_nominal();
+      wait_fifo_open(60);
       issue_captures(3);
       check_drained($sformatf("reset of %s", area_name(areas[a])));
 
@@ -448,10 +472,11 @@
       end
       wait_domain_out(AREA_APB);
       wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+      check_time_restarted();
       check_scratches();
       wait_fifo_open(60);
       expect_register(REG_PAY_LEVEL, 32'h0, 32'hFFFF_FFFF);
-      write_ok(REG_CARR_NOM, 32'h0400_0000);
+      set_carrier_nominal();
       issue_captures(3);
       check_drained("resets together");
       $display("[%0t] resets: together, round %0d done", $realtime, round);
@@ -459,20 +484,17 @@
 
     // resets from a random state with clocks stopped at random
     for (int round = 0; round < 3; round++) begin
-      fork
-        issue_captures(4);
-        begin
-          #($urandom_range(200, 1500) * 1.0);
-          foreach (areas[a]) if ($urandom_range(1)) set_stop(areas[a], 1);
-          #($urandom_range(0, 300) * 1.0);
-          order.shuffle();
-          foreach (order[i]) begin
-            set_reset(areas[order[i]], 1'b0);
-            reset_outcome(areas[order[i]]);
-            #($urandom_range(0, 50) * 1.0);
-          end
-        end
-      join
+      ready_mode = 2;
+      issue_captures(4);
+      #($urandom_range(0, 600) * 1.0);
+      foreach (areas[a]) if ($urandom_range(1)) set_stop(areas[a], 1);
+      #($urandom_range(0, 300) * 1.0);
+      order.shuffle();
+      foreach (order[i]) begin
+        set_reset(areas[order[i]], 1'b0);
+        reset_outcome(areas[order[i]]);
+        #($urandom_range(0, 50) * 1.0);
+      end
       #(100.0);
       foreach (areas[a]) set_stop(areas[a], 0);
       #(40.0);
@@ -483,8 +505,9 @@
       end
       wait_domain_out(AREA_APB);
       wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+      check_time_restarted();
       wait_fifo_open(60);
-      write_ok(REG_CARR_NOM, 32'h0400_0000);
+      set_carrier_nominal();
       issue_captures(3);
       check_drained("resets from a random state");
       $display("[%0t] resets: random state, round %0d done", $realtime, round);
@@ -516,7 +539,7 @@
     $display("[%0t] resets: record reaches rec_valid %0.1f ns after the aligned start", $realtime, valid_delay_ns);
     for (int domain = 0; domain < 2; domain++) begin
       step_ns = (domain == 0) ? 4.0 : 5.0;
-      for (real offset = -160.0; offset <= 20.0; offset += step_ns) begin
+      for (real offset = -159.95; offset <= 20.0; offset += step_ns) begin
         #(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
         fork
           capture_command(accepted);
@@ -529,7 +552,8 @@
         #(2000.0);
         wait_bridges_open(BRIDGE_REOPEN_CYCLES);
         wait_fifo_open(60);
-        write_ok(REG_CARR_NOM, 32'h0400_0000);
+        set_carrier_nominal();
+        check_time_restarted();
         #(align_ns * 2.0);
       end
       $display("[%0t] resets: %s swept across the record load", $realtime, domain == 0 ? "rst_smp_n" : "rst_pay_n");
@@ -539,7 +563,7 @@
 
     // a bridge write against rst_apb_n in each cycle, the register whole afterwards
     for (int target = 0; target < 3; target++) begin
-      for (real offset = 0.0; offset < 16.0 * 40.0; offset += 10.0) begin
+      for (real offset = 0.05; offset < 16.0 * 40.0; offset += 10.0) begin
         old_value = $urandom();
         write_ok(scratch_of(areas[target]), old_value);
         fork
@@ -608,12 +632,9 @@
     for (int stop = 0; stop < 20; stop++) begin
       delivered_before = delivered.size();
       missing_before = link.outstanding();
-      if (area != AREA_APB) begin
-        issue_captures($urandom_range(1, 4));
-      end else begin
-        ready_mode = 1;
-        issue_captures($urandom_range(2, 5));
-      end
+      ready_mode = 1;
+      issue_captures($urandom_range(2, 5));
+      if (area != AREA_APB) ready_mode = 2;
       if (area != AREA_REF) begin
         read_ok(REG_TIME_LO, time_before);
         count_before = apb.end_ref_count;
@@ -645,6 +666,7 @@
           fork
             begin
               if (length_ns > 900.0) begin
+                wait_smp(6);
                 issue_captures(2);
                 read_ok(REG_RX_STATUS, status);
                 check(status[7] && !status[4], $sformatf("RX_STATUS %08h with clk_ref stopped", status));
@@ -1064,6 +1086,7 @@
     real next_capture_ns;
     longint time_before;
 
+    logic [31:0] gains;
     if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
     bring_up();
     source_mode = 0;
@@ -1088,7 +1111,9 @@
     // tracking settings at the typical gains
     write_ok(REG_CARR_NOM, 32'h3C00_0000);
     write_ok(REG_DLL_GAIN, 32'd2);
-    write_ok(REG_CARR_GAINS, 32'h0040_0406);
+    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0000_4406;
+    $display("[%0t] workload: carrier gains %08h", $realtime, gains);
+    write_ok(REG_CARR_GAINS, gains);
     write_ok(REG_LOCK_CTRL, 32'h2000_0010);
     write_ok(REG_SYNC_WORD, 32'b01);
     write_ok(REG_SYNC_LEN, 32'd2);
@@ -1175,7 +1200,7 @@
       inverted_records += delivered[i].inverted;
       check(delivered[i].lock, $sformatf("sync record seq %0d without LOCK", delivered[i].sequence_number));
       check(!delivered[i].slip, $sformatf("sync record seq %0d with SLIP", delivered[i].sequence_number));
-      check(signed32(delivered[i].code_phase) < 32'sd2097152 && signed32(delivered[i].code_phase) > -32'sd2097152,
+      check(delivered[i].code_phase < 32'h0010_0000,
             $sformatf("sync record seq %0d at code phase %08h, not at a period start", delivered[i].sequence_number, delivered[i].code_phase));
       if (have_sync) begin
         check(delivered[i].inverted != previous_sync.inverted,

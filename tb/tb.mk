@@ -12,7 +12,7 @@ BENCH_THREADS ?= 1
 
 $(BENCH_BIN): $(BENCH_SOURCES) tb/orr_tb_runs.svh $(BENCH_RTL) $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing --quiet-stats -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module digne_orr_tb -Itb -Irtl --Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || \
 	  (tail -40 $(BENCH_DIR)/build.log; exit 1)
