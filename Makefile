@@ -139,14 +139,21 @@ stage-timing:
 	    $(PNR_RUN) flow/corner_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
 	done; done
 
-# Global routing with antenna repair
+# Global routing with antenna repair, and a fresh route of the result that
+# fails on any overflow
 grt: cts
 	$(STAGE) grt --after cts \
 	  --inputs flow/finish.mk flow/antennas.tcl flow/route_adjust.tcl flow/route_layers.tcl flow/write_def.tcl \
+	    flow/route_check.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb $(FLOW_DIR)/grt.def -- \
 	  sh -c '$(FLOW_MAKE) do-5_1_grt && \
-	    STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(FLOW_DIR)/grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null'
+	    STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(FLOW_DIR)/grt.def $(PNR_RUN) flow/write_def.tcl > /dev/null && \
+	    mkdir -p $(REPORT_DIR) && \
+	    { STAGE_DB=$(RESULTS)/5_1_grt.odb ROUTE_CHECK_REPORT=$(REPORT_DIR)/route_check.rpt \
+	        $(PNR_RUN) flow/route_check.tcl > $(FLOW_DIR)/route_check.log 2>&1 || \
+	      { grep "GRT-9010\|route_check" $(FLOW_DIR)/route_check.log; exit 1; }; }'
 	@grep -h "GRT-9038\] Overflow\|GRT-0752\|GRT-9010\|GRT-9011" $(FLOW_DIR)/logs/sky130hd/$(DESIGN)/base/5_1_grt.log | tail -4
+	@grep -h "^route_check:" $(FLOW_DIR)/route_check.log
 
 # Detailed routing and filler cells
 route: grt
