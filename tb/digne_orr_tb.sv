@@ -153,6 +153,7 @@ module digne_orr_tb;
   register_model registers;
   int capture_number;
   bit sequence_known;
+  bit sequence_default;
   real fifo_settle_ns;
   real valid_settle_ns;
   real last_disruption_ns;
@@ -281,6 +282,7 @@ module digne_orr_tb;
       AREA_SMP: begin
         link.release_before($realtime);
         capture_number = 0;
+        sequence_known = sequence_default;
         carrier_check = 0;
         carrier_reference_valid = 0;
         track_reference_valid = 0;
@@ -345,7 +347,29 @@ module digne_orr_tb;
     int cycles;
     logic [31:0] unused;
     expected_record_t entry;
-    access(1, REG_RX_CMD, CMD_CAPTURE, unused, error, cycles);
+    bit ended;
+    apb.access(1, REG_RX_CMD, CMD_CAPTURE, unused, error, cycles, ended);
+    check(ended || apb.reset_seen, $sformatf("CAPTURE write did not end within %0d clk_apb cycles", cycles));
+    check(cycles <= BRIDGE_LIMIT_CYCLES, $sformatf("CAPTURE write ended in cycle %0d", cycles));
+
+    // a write cut by rst_apb_n may or may not have reached clk_smp
+    if (!ended) begin
+      entry.source = 1;
+      entry.issue_ns = apb.setup_ns;
+      entry.end_ns = apb.end_ns;
+      entry.sequence_expect = -1;
+      entry.time_known = 1;
+      entry.time_low = apb.setup_ref_count - 3;
+      entry.time_high = apb.end_ref_count + 2;
+      entry.valid_expect = -1;
+      entry.lock_expect = -1;
+      entry.optional = 1;
+      void'(link.add(entry));
+      sequence_known = 0;
+      link.gap_until_ns = $realtime + 20000.0;
+      accepted = 0;
+      return;
+    end
     accepted = !error;
     if (error) return;
     entry.source = 1;
@@ -458,6 +482,7 @@ module digne_orr_tb;
     signal.pattern_length = 1;
     capture_number = 0;
     sequence_known = 1;
+    sequence_default = 1;
     fifo_settle_ns = 0.0;
     valid_settle_ns = 0.0;
     last_disruption_ns = -1.0e9;

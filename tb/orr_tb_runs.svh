@@ -1095,6 +1095,7 @@
     ready_mode = 2;
     ready_percent = 50;
     sequence_known = 0;
+    sequence_default = 0;
     lock_expect_now = -1;
 
     // partner 5 at a known delay in the third Doppler bin

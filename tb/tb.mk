@@ -20,17 +20,17 @@ $(BENCH_BIN): $(BENCH_SOURCES) tb/orr_tb_runs.svh $(BENCH_RTL) $(BENCH_MODELS)
 .PHONY: bench bench-one bench-build
 bench-build: $(BENCH_BIN)
 
-# run every run; a run passes when its last line is BENCH PASS
+# run every run; a run passes when its last line, Verilator's own lines aside, is BENCH PASS
 bench: $(BENCH_BIN)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) +test=$$run +seed=$(BENCH_SEED) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  verdict=$$(tail -1 $(BENCH_DIR)/$$run.log); \
+	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
 	  printf '%-12s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
 bench-one: $(BENCH_BIN)
-	$(BENCH_BIN) +test=$(RUN) +seed=$(BENCH_SEED) | tee $(BENCH_DIR)/$(RUN).log | grep -v '^\[.*record seq' ; \
-	test "$$(tail -1 $(BENCH_DIR)/$(RUN).log)" = "BENCH PASS"
+	$(BENCH_BIN) +test=$(RUN) +seed=$(BENCH_SEED) | tee $(BENCH_DIR)/$(RUN).log | grep -v '\] record seq' ; \
+	test "$$(grep -v '^- ' $(BENCH_DIR)/$(RUN).log | tail -1)" = "BENCH PASS"
