@@ -1,7 +1,7 @@
 DIGNE-ORR design review
 =======================
 
-The plan was reviewed against the requirements before design work began, by
+Before design work began, the plan was held against the requirements by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second review of the plan followed with six more
