@@ -83,6 +83,14 @@ figure that the stage reached does not give yet.
      - +0.971
      - 0.000
      - +0.060
-     - 10
+     - 28 (10 before the last reroute)
      - 0
      - 418,036
+   * - route-003
+     - GDS, full sign-off
+     - +0.991
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 424,348
