@@ -210,3 +210,24 @@ its twelve figures.
 
 The layout classes of the repaired layout (drc, lvs, routing, antenna) were
 not run again here. The sign-off target's run from a clean clone covers them.
+
+From a clean clone
+------------------
+
+``make signoff THREADS=8`` in a fresh clone of the repository, with its own
+build folder, rebuilt everything from the committed files and took 1,936 s
+(32 min): about 2 minutes from synthesis to the hand-off views, 17 for the
+sign-off run (drc alone 15) and the rest for the project's own checks, most
+of it the bench build. Its final.def is byte for byte the one built here.
+The sign-off run ended::
+
+    SIGNOFF OPEN digne_orr (not signed off): 22 passed; open: bench, coverage,
+    mutants, gatesim, power, ir, goals; not applicable: lock, frozen, rebuilt,
+    levels, faults
+
+electrical, slack, drc, lvs, routing, antenna and record passed there on the
+repaired layout, and every open class is the failing workload run and what
+depends on it. lock had nothing to compare in a clone. check-clocks,
+check-scan (760 shift cycles), check-xprop, check-floorplan and
+bench-stop-restart each passed, and the target ended with
+``bench_stop_restart: PASS`` and exit code 0.
