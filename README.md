@@ -10,37 +10,45 @@ processor. Four asynchronous clock domains (clk_smp 81.84 MHz, clk_ref
 or stopped alone. Six SRAMs hold the partner codes, the acquisition search
 grid, the record FIFO and a snapshot of the samples.
 
-![Routed layout](runs/route-001-placed.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed cells of run route-001 (the logic forms an
-inverted T under the six SRAMs: snap1 and snap0 west, grid0 and grid1 north,
-code and rec east).
+The picture is the routed layout of run route-003 (`make pictures` draws it):
+the logic forms an inverted T under the six SRAMs, with snap1 and snap0 on the
+west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-The block is **not signed off**. The figures below come from the runs named
-in each row (records in `runs/`), made at commit `f5c1001` or later as the
-run record states.
+The block is **not signed off**. Every figure below comes from the run named
+in its row, at commit `ae0f62e` (layout route-003, records in `runs/`), or from
+the bench as it stands at that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 samples per clk_smp cycle | 2.0 (`FIGURE samples_per_cycle`; the run still fails other checks) | bench `test=workload` |
 | Acquisition rate | 1 phase per correlator per code period and bin | 1.0 over a window of 2N | bench `test=workload` |
-| Setup, ss_100C_1v60 with 5% OCV, func | 0 ns | +1.005 ns (clk_smp) | route-001 |
-| Hold, ff_n40C_1v95, both modes | 0 ns | +0.084 ns | route-001 |
-| Clock skew per domain | 0.6 ns | 0.647 ns spread on clk_smp at ss, early and late derates apart | route-001 |
-| Insertion delay | 3.5 ns | 3.404 ns (clk_smp, ss, late derate) | route-001 |
-| Recovery and removal | 0 ns at ss and ff | +2.285 ns recovery, +0.089 ns removal | route-001 |
-| Static IR drop per rail | 3% | not yet measured (power needs a passing workload run) | |
-| Stop-restart simulation | matches the model, 20 stops per domain | stop_smp and stop_apb pass, stop_ref and stop_pay fail | bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | route-001 |
+| Setup at ss_100C_1v60, 5% OCV | 0 ns | +0.991 ns func (clk_smp), +13.654 ns shift | route-003 |
+| Hold at ss and ff, both modes | 0 ns | +0.092 ns (shift, ff) | route-003 |
+| Recovery and removal at ss and ff | 0 ns | +0.377 ns, +0.117 ns (bounded asynchronous paths) | route-003 |
+| Clock skew per domain, every corner | 0.6 ns | 0.228 ns worst (clk_apb, ss) | `make check-clocks` on route-003 |
+| Insertion delay, every corner | 3.5 ns | 2.516 ns worst (clk_smp, ss) | `make check-clocks` on route-003 |
+| Global-route overflow | 0 | 0 | route-003 |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-003 |
+| Static IR drop per rail | 3% | not measured: power needs a passing workload run | |
+| Stop-restart simulation | matches the model, 20 stops per domain | 4 of 4 domains pass | `make bench-stop-restart` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; bench, gatesim, coverage, mutants, power, ir and goals open | `make signoff` from a clean clone at `ae0f62e` |
 
-Standard cells at synthesis: 29,057 (309,414 um2) with 32 acquisition
-correlators, against the planned 37,000; the correlator count is at the end
-of its accepted range (runs/place-002.rst). Core 2,105 by 1,170 um at 44.4%
-utilization over the placeable core.
+Standard cells at synthesis: 29,385 with 32 acquisition correlators, against
+the planned 37,000; the correlator count is at the end of its accepted range
+(runs/place-002.rst). After the layout there are 39,000 cells (423,466 um2)
+on a core of 2,159 by 1,200 um, at 44.7% utilization of the placeable core
+at the floorplan and 53% at the end.
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+What is closed: the specification, the model-checked FIFO and bridge rules,
+the RTL, the flow to GDS and hand-off views, timing in both modes at both
+corners, the clock trees, routing with no overflow, DRC, LVS and antennas,
+and the project's own checks (clocks, scan chains, four-state reset, floorplan
+and utilization, stop-restart). What is open stands in `signoff/pending` with
+its figure: the bench's workload run, and what depends on it.
 
 ## Building and testing
 
