@@ -28,7 +28,7 @@ the bench as it stands at that commit.
 | Acquisition rate | 1 phase per correlator per code period and bin | 1.0 over a window of 2N | bench `test=workload` |
 | Setup at ss_100C_1v60, 5% OCV | 0 ns | +0.991 ns func (clk_smp), +13.654 ns shift | route-003 |
 | Hold at ss and ff, both modes | 0 ns | +0.092 ns (shift, ff) | route-003 |
-| Recovery and removal at ss and ff | 0 ns | +0.377 ns, +0.117 ns (bounded asynchronous paths) | route-003 |
+| Recovery and removal at ss and ff | 0 ns | recovery +6.663 ns (ss), removal +0.113 ns (ff) | sign-off on route-003 |
 | Clock skew per domain, every corner | 0.6 ns | 0.228 ns worst (clk_apb, ss) | `make check-clocks` on route-003 |
 | Insertion delay, every corner | 3.5 ns | 2.516 ns worst (clk_smp, ss) | `make check-clocks` on route-003 |
 | Global-route overflow | 0 | 0 | route-003 |
