@@ -11,6 +11,11 @@ package orr_model_pkg;
   localparam int FIFO_RECORDS = 64;
   localparam int SNAPSHOT_PAIRS = 1024;
 
+  // A sync record is captured four cycles into the code period, so its code phase lies
+  // between 8 and 10 sample steps of 2^18 + r above chip 0, with |r| at most 1024.
+  localparam logic [31:0] SYNC_PHASE_LOW = 32'h0020_0000 - 32'd8 * 32'd1024;
+  localparam logic [31:0] SYNC_PHASE_HIGH = 32'h0028_0000 + 32'd10 * 32'd1024;
+
   // APB bounds in clk_apb cycles, the setup cycle counted as the first
   localparam int BRIDGE_ANSWER_CYCLES = 13;
   localparam int BRIDGE_LIMIT_CYCLES = 16;

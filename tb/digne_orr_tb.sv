@@ -132,6 +132,10 @@ module digne_orr_tb;
     end
   end
 
+  // time of the last clk_ref edge of either kind, for the stop bound
+  real ref_last_edge_ns = 0.0;
+  always @(posedge clk_ref or negedge clk_ref) ref_last_edge_ns = $realtime;
+
   // edges of clk_apb and clk_pay since their resets
   int apb_edges = 0;
   always @(posedge clk_apb or negedge rst_apb_n) begin
@@ -159,6 +163,8 @@ module digne_orr_tb;
   real last_disruption_ns;
   int lock_expect_now;
   int valid_expect_now;
+  real valid_zero_from_ns;
+  real valid_zero_until_ns;
 
   // Waits
 
@@ -348,6 +354,8 @@ module digne_orr_tb;
     logic [31:0] unused;
     expected_record_t entry;
     bit ended;
+    int open_before;
+    open_before = link.outstanding();
     apb.access(1, REG_RX_CMD, CMD_CAPTURE, unused, error, cycles, ended);
     check(ended || apb.reset_seen, $sformatf("CAPTURE write did not end within %0d clk_apb cycles", cycles));
     check(cycles <= BRIDGE_LIMIT_CYCLES, $sformatf("CAPTURE write ended in cycle %0d", cycles));
@@ -380,9 +388,12 @@ module digne_orr_tb;
     entry.time_low = apb.setup_ref_count - 3;
     entry.time_high = apb.end_ref_count + 2;
     entry.valid_expect = (apb.setup_ns > valid_settle_ns) ? valid_expect_now : -1;
+    if (apb.setup_ns >= valid_zero_from_ns && apb.end_ns <= valid_zero_until_ns) entry.valid_expect = 0;
     entry.lock_expect = lock_expect_now;
+
+    // the rec memory and the link's output register hold 65 records between them
     entry.optional = (apb.setup_ns < fifo_settle_ns) || (last_disruption_ns >= apb.setup_ns - 200.0) ||
-                     (link.outstanding() >= FIFO_RECORDS - 4);
+                     (open_before >= FIFO_RECORDS + 1);
     void'(link.add(entry));
     capture_number = capture_number + 1;
   endtask
@@ -488,6 +499,8 @@ module digne_orr_tb;
     last_disruption_ns = -1.0e9;
     lock_expect_now = -1;
     valid_expect_now = 1;
+    valid_zero_from_ns = 1.0e12;
+    valid_zero_until_ns = 1.0e12;
     source_mode = 2;
     valid_mode = 1;
     ready_mode = 0;

@@ -140,8 +140,13 @@
     check(data[31:16] == 16'h0, $sformatf("ERRORS counts %0d time-outs with every domain running", data[31:16]));
     pulse_reset(AREA_APB, 40.0);
     wait_domain_out(AREA_APB);
-    expect_register(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
-    expect_register(REG_ERROR_ADDR, 32'h0, 32'hFFFF_FFFF);
+
+    // every bridge starts closed, so the first bridged access ends at once
+    expect_register(REG_STATUS, 32'h0000_0007, 32'h0000_0007);
+    access(0, REG_SMP_SCRATCH, 32'h0, data, error, cycles);
+    check(error && cycles <= 2, $sformatf("access to clk_smp right after rst_apb_n ended in cycle %0d, error %0d", cycles, error));
+    expect_register(REG_ERRORS, 32'h0000_0001, 32'hFFFF_FFFF);
+    expect_register(REG_ERROR_ADDR, 32'(REG_SMP_SCRATCH), 32'hFFFF_FFFF);
     expect_register(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     wait_bridges_open(BRIDGE_REOPEN_CYCLES);
     expect_register(REG_SMP_SCRATCH, registers.expected(REG_SMP_SCRATCH), 32'hFFFF_FFFF);
@@ -212,6 +217,64 @@
     else registers.write(address, old_value);
   endtask
 
+  // pause the domain's clock during a write, resuming it within the time-out
+  task automatic pause_trial(input area_e area, input real offset_ns, input real pause_ns, output bit ended_error,
+                             output bit resumed_first);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] second;
+    bit error;
+    int cycles;
+    bit ended;
+    real resume_ns;
+    real end_ns;
+
+    address = scratch_of(area);
+    old_value = $urandom();
+    new_value = ~old_value;
+    write_ok(address, old_value);
+    fork
+      apb.access(1, address, new_value, data, error, cycles, ended);
+      begin
+        @(negedge clk_apb);
+        #(1.0 + offset_ns);
+        set_stop(area, 1);
+        #(pause_ns);
+        set_stop(area, 0);
+        resume_ns = $realtime;
+      end
+    join
+    end_ns = apb.end_ns;
+    check(ended && cycles <= BRIDGE_LIMIT_CYCLES,
+          $sformatf("write to %03h paused %0.0f ns at %0.1f ns ended in cycle %0d", address, pause_ns, offset_ns, cycles));
+    ended_error = error;
+    resumed_first = resume_ns < end_ns;
+
+    // read back whole, then unchanged once the access has ended; a pause past the heartbeat's
+    // time-out may still close the crossing some cycles after the resume, so wait that out first
+    wait_apb(16);
+    wait_bridges_open(60);
+    read_ok(address, first);
+    if (!error) begin
+      check(first == new_value, $sformatf("write of %08h to %03h paused at %0.1f ns ended without error but reads back %08h",
+                                          new_value, address, offset_ns, first));
+    end else if (resume_ns < end_ns) begin
+      check(first == new_value || first == old_value,
+            $sformatf("write of %08h over %08h to %03h paused at %0.1f ns reads back %08h",
+                      new_value, old_value, address, offset_ns, first));
+    end else begin
+      check(first == old_value, $sformatf("write of %08h to %03h ended with PSLVERR before its clock resumed but reads back %08h",
+                                          new_value, address, first));
+    end
+    wait_apb(40);
+    read_ok(address, second);
+    check(second == first, $sformatf("%03h changed from %08h to %08h after the paused write had ended", address, first, second));
+    registers.write(address, second);
+  endtask
+
   task automatic run_bridges();
     area_e areas [3];
     real step_ns;
@@ -228,6 +291,9 @@
     real release_ns;
     int first_ok;
     int start;
+    int pause_index;
+    int late_count;
+    real timeout_ns;
 
     bring_up();
     areas = '{AREA_SMP, AREA_REF, AREA_PAY};
@@ -280,6 +346,29 @@
                       errors_after[31:16] - errors_before[31:16], area_name(areas[a]), limit_count));
       $display("[%0t] bridges: %s stopped at every phase, %0d refused, %0d time-outs, %0d ended in cycle 16", $realtime,
                area_name(areas[a]), refused_count, errors_after[31:16] - errors_before[31:16], limit_count);
+
+      // pauses from 0.6 to 1.5 times the heartbeat time-out early in a write, the clock resuming before or after its end
+      read_ok(REG_ERRORS, errors_before);
+      refused_count = 0;
+      late_count = 0;
+      pause_index = 0;
+      timeout_ns = (areas[a] == AREA_SMP) ? 320.0 : 400.0;
+      for (int tenth = 6; tenth <= 15; tenth++) begin
+        for (real offset = 0.0; offset < 30.0; offset += 20.0) begin
+          bit ended_error;
+          bit resumed_first;
+          pause_trial(areas[a], offset, timeout_ns * real'(tenth) / 10.0, ended_error, resumed_first);
+          refused_count += ended_error;
+          late_count += ended_error && resumed_first;
+          pause_index++;
+        end
+      end
+      read_ok(REG_ERRORS, errors_after);
+      check(errors_after[15:0] - errors_before[15:0] == 16'(refused_count),
+            $sformatf("ERRORS rose by %0d over %s pauses, %0d writes ended with PSLVERR",
+                      errors_after[15:0] - errors_before[15:0], area_name(areas[a]), refused_count));
+      $display("[%0t] bridges: %s paused in %0d writes, %0d refused, %0d of them after the clock resumed", $realtime,
+               area_name(areas[a]), pause_index, refused_count, late_count);
 
       // poll a domain back-to-back while it leaves reset
       set_reset(areas[a], 1'b0);
@@ -593,6 +682,13 @@
     logic [31:0] status;
     logic [31:0] time_before;
     logic [31:0] time_after;
+    logic [31:0] level;
+    logic [31:0] scratch_old;
+    logic [31:0] scratch_new;
+    real write_end_ns;
+    bit write_error;
+    bit write_done;
+    real restart_ns;
     longint count_before;
     longint smp_start;
     real stop_ns;
@@ -622,11 +718,13 @@
       end
       read_ok(REG_RX_STATUS, status);
       check(status[14:8] == 7'd64 && status[6], $sformatf("RX_STATUS %08h when a capture is refused", status));
-      check(data[31:16] == 16'd1 && data[15:0] >= 16'd64 && data[15:0] <= 16'd66,
-            $sformatf("RECORDS %08h when the FIFO refuses its first capture", data));
-      $display("[%0t] FIFO full: RECORDS %08h, RX_STATUS %08h", $realtime, data, status);
+      check(data == 32'h0001_0041, $sformatf("RECORDS %08h when the FIFO refuses its first capture, expected 65 committed", data));
+      read_ok(REG_PAY_LEVEL, level);
+      check(level == 32'd64, $sformatf("PAY_LEVEL %0d with the FIFO full", level));
+      $display("[%0t] FIFO full: RECORDS %08h, RX_STATUS %08h, PAY_LEVEL %0d", $realtime, data, status, level);
       ready_mode = 2;
       check_drained("full FIFO");
+      check(delivered.size() == FIFO_RECORDS + 1, $sformatf("%0d records delivered from the full FIFO, expected 65", delivered.size()));
     end
 
     for (int stop = 0; stop < 20; stop++) begin
@@ -644,6 +742,11 @@
 
       // stop for a varied time, short ones included
       length_ns = (stop % 5 == 4) ? $urandom_range(20, 120) * 1.0 : $urandom_range(1500, 5000) * 1.0;
+      scratch_old = registers.expected(scratch_of(area));
+      scratch_new = $urandom();
+      write_done = 0;
+      write_error = 0;
+      write_end_ns = 0.0;
       stop_ns = $realtime;
       set_stop(area, 1);
       case (area)
@@ -654,27 +757,43 @@
           last_disruption_ns = stop_ns;
           fork
             begin
-              access(1, REG_SMP_SCRATCH, 32'h0BAD_CAFE, data, error, cycles);
-              if (length_ns > 900.0) check(error, "write to stopped clk_smp ended without PSLVERR");
+              access(1, REG_SMP_SCRATCH, scratch_new, data, write_error, cycles);
+              write_done = 1;
+              write_end_ns = apb.end_ns;
+              if (length_ns > 900.0) check(write_error, "write to stopped clk_smp ended without PSLVERR");
             end
-            #(length_ns);
+            begin
+              #(length_ns);
+              set_stop(area, 0);
+              restart_ns = $realtime;
+            end
           join
         end
         AREA_REF: begin
-          valid_expect_now = 0;
+          // captures are free until the stop must have been seen, then flagged
+          #(1.0);
+          valid_expect_now = -1;
           valid_settle_ns = 0.0;
+          valid_zero_from_ns = ref_last_edge_ns + 18.0 * smp_half_ns;
+          valid_zero_until_ns = 1.0e12;
           fork
             begin
               if (length_ns > 900.0) begin
-                wait_smp(6);
+                wait_ns(valid_zero_from_ns - $realtime);
                 issue_captures(2);
                 read_ok(REG_RX_STATUS, status);
                 check(status[7] && !status[4], $sformatf("RX_STATUS %08h with clk_ref stopped", status));
-                access(1, REG_REF_SCRATCH, 32'h0BAD_CAFE, data, error, cycles);
-                check(error, "write to stopped clk_ref ended without PSLVERR");
               end
+              access(1, REG_REF_SCRATCH, scratch_new, data, write_error, cycles);
+              write_done = 1;
+              write_end_ns = apb.end_ns;
+              if (length_ns > 900.0) check(write_error, "write to stopped clk_ref ended without PSLVERR");
             end
-            #(length_ns);
+            begin
+              #(length_ns - 1.0);
+              set_stop(area, 0);
+              restart_ns = $realtime;
+            end
           join
         end
         AREA_PAY: begin
@@ -688,17 +807,24 @@
                 issue_captures(2);
                 read_ok(REG_RX_STATUS, status);
                 check(status[5], $sformatf("RX_STATUS %08h with clk_pay stopped", status));
-                access(1, REG_PAY_SCRATCH, 32'h0BAD_CAFE, data, error, cycles);
-                check(error, "write to stopped clk_pay ended without PSLVERR");
               end
+              access(1, REG_PAY_SCRATCH, scratch_new, data, write_error, cycles);
+              write_done = 1;
+              write_end_ns = apb.end_ns;
+              if (length_ns > 900.0) check(write_error, "write to stopped clk_pay ended without PSLVERR");
             end
-            #(length_ns);
+            begin
+              #(length_ns);
+              set_stop(area, 0);
+              restart_ns = $realtime;
+            end
           join
         end
         default: begin
           // records flow on while clk_apb is stopped
           ready_mode = 0;
           #(length_ns);
+          restart_ns = $realtime;
           if (length_ns > 900.0) begin
             check(link.outstanding() == 0, $sformatf("%0d records still held after %0.0f ns with clk_apb stopped",
                                                      link.outstanding(), length_ns));
@@ -712,6 +838,7 @@
       end
       set_stop(area, 0);
       ready_mode = 2;
+      if (area == AREA_REF) valid_zero_until_ns = restart_ns;
 
       // reopen, check both FIFO sides empty and the time count
       wait_bridges_open(60);
@@ -721,6 +848,27 @@
         #(600.0);
         track_reference_valid = 0;
         carrier_reference_valid = 0;
+        read_ok(REG_RX_STATUS, status);
+        check(!status[7] && status[4], $sformatf("RX_STATUS %08h 600 ns after clk_ref restarted", status));
+      end
+
+      // a write refused while stopped reads back unchanged, unless the clock ran again before it ended
+      if (area != AREA_APB) begin
+        if (!write_done) wait (write_done);
+        wait_bridges_open(60);
+        read_ok(scratch_of(area), data);
+        if (!write_error) begin
+          check(data == scratch_new, $sformatf("stop %0d: write of %08h to %s ended without error but reads back %08h",
+                                               stop, scratch_new, area_name(area), data));
+        end else if (restart_ns < write_end_ns) begin
+          check(data == scratch_new || data == scratch_old,
+                $sformatf("stop %0d: write of %08h over %08h to %s, cut by a short stop, reads back %08h",
+                          stop, scratch_new, scratch_old, area_name(area), data));
+        end else begin
+          check(data == scratch_old, $sformatf("stop %0d: write of %08h to stopped %s ended with PSLVERR but reads back %08h",
+                                               stop, scratch_new, area_name(area), data));
+        end
+        registers.write(scratch_of(area), data);
       end
       if (area == AREA_SMP || area == AREA_PAY) begin
         if (length_ns > 900.0) begin
@@ -853,6 +1001,9 @@
     longint sweep_start;
     longint done_cycle;
     logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] peak;
+    logic [31:0] first;
     int length;
     int start;
 
@@ -896,21 +1047,58 @@
     check(model.result_detected && model.peak_phase[0] == signal.delay_chips, "model misses the signal in the last period");
     finish_sweep(model, sweep_start, "partial-period sweep", done_cycle);
 
-    // ACQ_START while acquiring restarts the sweep, STOP returns to idle
-    configure_sweep(2, start, length, 3, 32'h0002_0000, 32'h0, 255, 0);
+    // ACQ_START clears ACQ_DONE and DETECTED of the last sweep
+    length = 6;
+    start = (signal.delay_chips + CODE_CHIPS - 2) % CODE_CHIPS;
+    first = 32'h0002_0000 - 32'h0020_0000;
+    configure_sweep(2, start, length, 3, first, 32'h0020_0000, 255, 0);
     start_sweep(sweep_start);
+    read_ok(REG_RX_STATUS, status);
+    check(status[3:0] == 4'b0001, $sformatf("RX_STATUS %08h right after ACQ_START, expected acquiring with ACQ_DONE and DETECTED clear", status));
+    read_ok(REG_ACQ_RESULT, result);
+    check(!result[31], $sformatf("ACQ_RESULT %08h right after ACQ_START, DETECTED still set", result));
+
+    // ACQ_START while acquiring restarts the sweep; a window of six phases is never detected at R = 255
     wait_smp(CYCLES_PER_PERIOD + 2000);
     start_sweep(sweep_start);
-    model = new_sweep(start, length, 3, 32'h0002_0000, 32'h0, 255, sweep_start);
+    model = new_sweep(start, length, 3, first, 32'h0020_0000, 255, sweep_start);
+    check(!model.result_detected && model.result_bin == 1, "model of the restarted sweep does not pick bin 1 undetected");
+
+    // while the sweep runs, the result is the best bin so far
+    while (smp_cycle < sweep_start + CYCLES_PER_PERIOD + 1500) @(posedge clk_smp);
+    read_ok(REG_ACQ_RESULT, result);
+    read_ok(REG_ACQ_PEAK, peak);
+    read_ok(REG_RX_STATUS, status);
+    check(status[2:0] == 3'b001, $sformatf("RX_STATUS %08h after the first bin of three", status));
+    check(result == 32'(model.peak_phase[0]), $sformatf("ACQ_RESULT %08h after the first bin, expected bin 0 phase %0d undetected",
+                                                         result, model.peak_phase[0]));
+    check(real'(peak) > 0.75 * real'(model.peak[0]) && real'(peak) < 1.25 * real'(model.peak[0]),
+          $sformatf("ACQ_PEAK %0d after the first bin, model %0d", peak, model.peak[0]));
     finish_sweep(model, sweep_start, "restarted sweep", done_cycle);
-    configure_sweep(2, start, length, 3, 32'h0002_0000, 32'h0, 255, 0);
-    start_sweep(sweep_start);
-    wait_smp(CYCLES_PER_PERIOD);
     read_ok(REG_RX_STATUS, status);
-    check(status[1:0] == 2'd1, $sformatf("STATE %0d during a sweep", status[1:0]));
-    write_ok(REG_RX_CMD, CMD_STOP);
-    read_ok(REG_RX_STATUS, status);
-    check(status[1:0] == 2'd0, $sformatf("STATE %0d after STOP", status[1:0]));
+    check(status[1:0] == 2'd0, $sformatf("STATE %0d after an undetected sweep", status[1:0]));
+
+    // STOP and ENABLE = 0 end a sweep in idle with ACQ_DONE clear
+    for (int way = 0; way < 2; way++) begin
+      string ending;
+      ending = (way == 0) ? "STOP" : "ENABLE = 0";
+      configure_sweep(2, start, length, 1, 32'h0002_0000, 32'h0, 96, 0);
+      start_sweep(sweep_start);
+      while (smp_cycle < sweep_start + CYCLES_PER_PERIOD / 2) @(posedge clk_smp);
+      read_ok(REG_RX_STATUS, status);
+      check(status[2:0] == 3'b001, $sformatf("RX_STATUS %08h during a sweep", status));
+      if (way == 0) write_ok(REG_RX_CMD, CMD_STOP);
+      else write_ok(REG_RX_CTRL, 32'h0000_0020);
+      read_ok(REG_RX_STATUS, status);
+      check(status[2:0] == 3'b000, $sformatf("RX_STATUS %08h after %s during a sweep", status, ending));
+      while (smp_cycle < sweep_start + 2 * CYCLES_PER_PERIOD) @(posedge clk_smp);
+      read_ok(REG_RX_STATUS, status);
+      check(status[3:0] == 4'b0000, $sformatf("RX_STATUS %08h after the ended sweep's last period", status));
+      $display("[%0t] acquisition: %s ended the sweep", $realtime, ending);
+    end
+
+    // the code NCO has held its reset value with no hand-off
+    expect_register(REG_TRACK_CODE, 32'h0, 32'hFFFF_FFFF);
   endtask
 
   // Snapshot and code memory
@@ -1087,6 +1275,7 @@
     longint time_before;
 
     logic [31:0] gains;
+    logic [31:0] code_held;
     if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
     bring_up();
     source_mode = 0;
@@ -1112,7 +1301,7 @@
     // tracking settings at the typical gains
     write_ok(REG_CARR_NOM, 32'h3C00_0000);
     write_ok(REG_DLL_GAIN, 32'd2);
-    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0000_4406;
+    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0007_AAAC;
     $display("[%0t] workload: carrier gains %08h", $realtime, gains);
     write_ok(REG_CARR_GAINS, gains);
     write_ok(REG_LOCK_CTRL, 32'h2000_0010);
@@ -1143,6 +1332,7 @@
     check(status[1:0] == 2'd3, $sformatf("no lock within 6 code periods of the hand-off (STATE %0d)", status[1:0]));
     $display("[%0t] workload: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
     read_ok(REG_TRACK_FREQ, data);
+    $display("[%0t] workload: TRACK_FREQ %08h for a signal offset of %08h", $realtime, data, signal.carrier_word - 32'h3C00_0000);
     check(signed32(data) - signed32(signal.carrier_word - 32'h3C00_0000) < 32'sd20000 &&
           signed32(data) - signed32(signal.carrier_word - 32'h3C00_0000) > -32'sd20000,
           $sformatf("TRACK_FREQ %08h, the signal's offset is %08h", data, signal.carrier_word - 32'h3C00_0000));
@@ -1201,8 +1391,9 @@
       inverted_records += delivered[i].inverted;
       check(delivered[i].lock, $sformatf("sync record seq %0d without LOCK", delivered[i].sequence_number));
       check(!delivered[i].slip, $sformatf("sync record seq %0d with SLIP", delivered[i].sequence_number));
-      check(delivered[i].code_phase < 32'h0010_0000,
-            $sformatf("sync record seq %0d at code phase %08h, not at a period start", delivered[i].sequence_number, delivered[i].code_phase));
+      check(delivered[i].code_phase >= SYNC_PHASE_LOW && delivered[i].code_phase <= SYNC_PHASE_HIGH,
+            $sformatf("sync record seq %0d at code phase %08h, outside %08h to %08h, four cycles into the period",
+                      delivered[i].sequence_number, delivered[i].code_phase, SYNC_PHASE_LOW, SYNC_PHASE_HIGH));
       if (have_sync) begin
         check(delivered[i].inverted != previous_sync.inverted,
               $sformatf("sync records seq %0d and %0d with the same polarity", previous_sync.sequence_number, delivered[i].sequence_number));
@@ -1219,4 +1410,20 @@
     check(data[15:0] == 16'h0, $sformatf("SLIPS %0d on a clean signal", data[15:0]));
     $display("[%0t] workload: %0d sync records (%0d inverted), %0d command records", $realtime,
              sync_records, inverted_records, command_records);
+
+    // ACQ_START in lock stops tracking and clears the last result; the code NCO then holds
+    lock_expect_now = 0;
+    write_ok(REG_RX_CMD, CMD_ACQ_START);
+    read_ok(REG_RX_STATUS, status);
+    check(status[3:0] == 4'b0001, $sformatf("RX_STATUS %08h after ACQ_START in lock, expected acquiring with ACQ_DONE and DETECTED clear", status));
+    read_ok(REG_ACQ_RESULT, data);
+    check(!data[31], $sformatf("ACQ_RESULT %08h after ACQ_START in lock, DETECTED still set", data));
+    read_ok(REG_TRACK_CODE, code_held);
+    wait_smp(500);
+    expect_register(REG_TRACK_CODE, code_held, 32'hFFFF_FFFF);
+    write_ok(REG_RX_CMD, CMD_STOP);
+    read_ok(REG_RX_STATUS, status);
+    check(status[3:0] == 4'b0000, $sformatf("RX_STATUS %08h after STOP during the new sweep", status));
+    expect_register(REG_TRACK_CODE, code_held, 32'hFFFF_FFFF);
+    $display("[%0t] workload: ACQ_START in lock and STOP left TRACK_CODE at %08h", $realtime, code_held);
   endtask
