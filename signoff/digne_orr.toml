@@ -36,7 +36,7 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # SRAM pins that no cell can meet
 [[timing.macro_pin]]
