@@ -7,7 +7,7 @@ CI_STEPS := signoff-function place eqcheck early check-floorplan check-floorplan
 
 # sign-off's function checks, in their own report folder
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 # run every step, report each, and fail if one failed
 ci:

@@ -50,6 +50,13 @@ and the project's own checks (clocks, scan chains, four-state reset, floorplan
 and utilization, stop-restart). What is open stands in `signoff/pending` with
 its figure: the bench's workload run, and what depends on it.
 
+## RTL freeze
+
+The RTL is frozen at commit `e840e83`. A later change to `rtl/` needs a
+reason from a sign-off report, a review or a failing test, written in its
+commit message. From the freeze on, CI also holds the bench to sign-off's
+coverage bar (90% of lines and of branches).
+
 ## Building and testing
 
 You need the sign-off command `signoff`, OpenROAD-flow-scripts in
