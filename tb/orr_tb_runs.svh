@@ -485,6 +485,7 @@
     bit ended;
     int order [4];
     int waited;
+    logic [31:0] errors_held;
 
     bring_up();
     setup_capture_traffic();
@@ -664,6 +665,10 @@
           end
         join
         wait_domain_out(AREA_APB);
+
+        // the cut access leaves nothing behind: no access ends by itself after the reset
+        wait_apb(20);
+        expect_register(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
         read_when_open(scratch_of(areas[target]), BRIDGE_REOPEN_CYCLES, data, waited);
         check(data == old_value || data == ~old_value,
               $sformatf("%s scratch %08h after rst_apb_n %0.0f ns into a write of %08h over %08h",
@@ -673,6 +678,41 @@
       end
       $display("[%0t] resets: rst_apb_n swept across a write to %s", $realtime, area_name(areas[target]));
     end
+
+    // test_mode holds every internal reset inactive, so reset pulses change nothing; this comes last,
+    // because the bench's own counts follow the reset ports
+    check_drained("before test_mode");
+    set_scratches();
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES);
+    read_ok(REG_TIME_LO, time_before);
+    reference_ns = apb.end_ns;
+    read_ok(REG_ERRORS, errors_held);
+    test_mode = 1'b1;
+    foreach (areas[a]) begin
+      fork
+        begin
+          wait_apb(2);
+          set_reset(areas[a], 1'b0);
+          #(40.0);
+          set_reset(areas[a], 1'b1);
+        end
+        begin
+          // the APB driver gives up an access cut by its own reset, so clk_apb's pulse goes unpolled
+          for (int i = 0; i < 12 && areas[a] != AREA_APB; i++) begin
+            read_ok(REG_STATUS, data);
+            check(data[2:0] == 3'b000, $sformatf("STATUS %08h with test_mode at 1 around rst_%s_n", data, area_name(areas[a])));
+          end
+        end
+      join
+      wait_ns(1000.0);
+    end
+    test_mode = 1'b0;
+    expect_register(REG_ERRORS, errors_held, 32'hFFFF_FFFF);
+    check_scratches();
+    read_ok(REG_TIME_LO, time_after);
+    check(real'(time_after - time_before) >= (apb.setup_ns - reference_ns) / 24.4 - 2.0,
+          $sformatf("TIME_LO %0d after reset pulses with test_mode at 1, %0d before", time_after, time_before));
+    $display("[%0t] resets: pulses with test_mode at 1 changed nothing", $realtime);
   endtask
 
   // Stop and restart of one domain, twenty times
@@ -1010,8 +1050,9 @@
     bring_up();
     source_mode = 0;
     valid_mode = 0;
-    noise = 3;
     load_codes(2, 2);
+
+    noise = 3;
     write_ok(REG_CARR_NOM, 32'h3C00_0000);
 
     // noise alone over two bin_total of a window that N does not divide
@@ -1276,6 +1317,7 @@
 
     logic [31:0] gains;
     logic [31:0] code_held;
+    logic [31:0] nominal;
     if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
     bring_up();
     source_mode = 0;
@@ -1298,8 +1340,9 @@
     signal.pattern_length = 4;
     load_codes(5, 5);
 
-    // tracking settings at the typical gains
-    write_ok(REG_CARR_NOM, 32'h3C00_0000);
+    // tracking settings at the typical gains, the signal below CARR_NOM so that every offset is negative
+    nominal = 32'h3D00_0000;
+    write_ok(REG_CARR_NOM, nominal);
     write_ok(REG_DLL_GAIN, 32'd2);
     if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0007_AAAC;
     $display("[%0t] workload: carrier gains %08h", $realtime, gains);
@@ -1311,11 +1354,11 @@
     // sweep three bin_total of a window of 2N phases
     length = 2 * correlators;
     bin_total = 3;
-    configure_sweep(5, 337, length, bin_total, 32'h0, 32'h0040_0000, 128, 1);
+    configure_sweep(5, 337, length, bin_total, 32'hFF00_0000, 32'h0040_0000, 128, 1);
     read_ok(REG_SAMPLES, samples_first);
     edges_first = apb.setup_smp_cycle;
     start_sweep(sweep_start);
-    model = new_sweep(337, length, bin_total, 32'h0, 32'h0040_0000, 128, sweep_start);
+    model = new_sweep(337, length, bin_total, 32'hFF00_0000, 32'h0040_0000, 128, sweep_start);
     check(model.result_detected && model.result_bin == 2 && model.peak_phase[2] == signal.delay_chips,
           "model does not detect the signal in bin 2");
     finish_sweep(model, sweep_start, "workload sweep", done_cycle);
@@ -1332,10 +1375,10 @@
     check(status[1:0] == 2'd3, $sformatf("no lock within 6 code periods of the hand-off (STATE %0d)", status[1:0]));
     $display("[%0t] workload: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
     read_ok(REG_TRACK_FREQ, data);
-    $display("[%0t] workload: TRACK_FREQ %08h for a signal offset of %08h", $realtime, data, signal.carrier_word - 32'h3C00_0000);
-    check(signed32(data) - signed32(signal.carrier_word - 32'h3C00_0000) < 32'sd20000 &&
-          signed32(data) - signed32(signal.carrier_word - 32'h3C00_0000) > -32'sd20000,
-          $sformatf("TRACK_FREQ %08h, the signal's offset is %08h", data, signal.carrier_word - 32'h3C00_0000));
+    $display("[%0t] workload: TRACK_FREQ %08h for a signal offset of %08h", $realtime, data, signal.carrier_word - nominal);
+    check(signed32(data) - signed32(signal.carrier_word - nominal) < 32'sd20000 &&
+          signed32(data) - signed32(signal.carrier_word - nominal) > -32'sd20000,
+          $sformatf("TRACK_FREQ %08h, the signal's offset is %08h", data, signal.carrier_word - nominal));
 
     // records in lock under back-pressure
     code_offset = smp_cycle - 2 * ref_count + 3;
@@ -1410,6 +1453,30 @@
     check(data[15:0] == 16'h0, $sformatf("SLIPS %0d on a clean signal", data[15:0]));
     $display("[%0t] workload: %0d sync records (%0d inverted), %0d command records", $realtime,
              sync_records, inverted_records, command_records);
+
+    // a sync word of 16 symbols, matched once 16 new symbols have been decided
+    track_reference_valid = 0;
+    write_ok(REG_SYNC_WORD, 32'hFFFF_6666);
+    write_ok(REG_SYNC_LEN, 32'd16);
+    sync_records = delivered.size();
+    lock_cycle = smp_cycle;
+    have_sync = 0;
+    while (!have_sync && smp_cycle < lock_cycle + 18 * CYCLES_PER_PERIOD) begin
+      wait_apb(200);
+      for (int i = sync_records; i < delivered.size(); i++) begin
+        if (!delivered[i].source) begin
+          previous_sync = delivered[i];
+          have_sync = 1;
+        end
+      end
+    end
+    check(have_sync, "no record on a 16-symbol sync word within 18 code periods");
+    if (have_sync) begin
+      check(previous_sync.lock && previous_sync.code_phase >= SYNC_PHASE_LOW && previous_sync.code_phase <= SYNC_PHASE_HIGH,
+            $sformatf("record on the 16-symbol sync word: %s", record_text(previous_sync)));
+      $display("[%0t] workload: 16-symbol sync word matched %0d code periods after it was set", $realtime,
+               (smp_cycle - lock_cycle) / CYCLES_PER_PERIOD);
+    end
 
     // ACQ_START in lock stops tracking and clears the last result; the code NCO then holds
     lock_expect_now = 0;
