@@ -1458,6 +1458,7 @@
     track_reference_valid = 0;
     write_ok(REG_SYNC_WORD, 32'hFFFF_6666);
     write_ok(REG_SYNC_LEN, 32'd16);
+    time_before = apb.end_ref_count;
     sync_records = delivered.size();
     lock_cycle = smp_cycle;
     have_sync = 0;
@@ -1471,6 +1472,23 @@
       end
     end
     check(have_sync, "no record on a 16-symbol sync word within 18 code periods");
+
+    // the word needs 16 new symbols after the last two-symbol match, 16 code periods or 65,536 counts
+    if (have_sync) begin
+      record_t last_short;
+      bit have_short;
+      have_short = 0;
+      foreach (delivered[i]) begin
+        if (!delivered[i].source && longint'(delivered[i].time_count) < time_before) begin
+          last_short = delivered[i];
+          have_short = 1;
+        end
+      end
+      check(have_short && longint'(previous_sync.time_count) - longint'(last_short.time_count) >= 16 * 4096 - 2 &&
+            longint'(previous_sync.time_count) - longint'(last_short.time_count) <= 16 * 4096 + 2,
+            $sformatf("16-symbol sync record at count %0d, the last two-symbol one at %0d", previous_sync.time_count,
+                      last_short.time_count));
+    end
     if (have_sync) begin
       check(previous_sync.lock && previous_sync.code_phase >= SYNC_PHASE_LOW && previous_sync.code_phase <= SYNC_PHASE_HIGH,
             $sformatf("record on the 16-symbol sync word: %s", record_text(previous_sync)));
