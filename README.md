@@ -24,7 +24,7 @@ the bench as it stands at that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 samples per clk_smp cycle | 2.0 (`FIGURE samples_per_cycle`; the run still fails other checks) | bench `test=workload` |
+| Throughput | 2 samples per clk_smp cycle | 2.0 (`FIGURE samples_per_cycle`) | bench `test=workload` |
 | Acquisition rate | 1 phase per correlator per code period and bin | 1.0 over a window of 2N | bench `test=workload` |
 | Setup at ss_100C_1v60, 5% OCV | 0 ns | +0.991 ns func (clk_smp), +13.654 ns shift | route-003 |
 | Hold at ss and ff, both modes | 0 ns | +0.092 ns (shift, ff) | route-003 |
@@ -33,9 +33,11 @@ the bench as it stands at that commit.
 | Insertion delay, every corner | 3.5 ns | 2.516 ns worst (clk_smp, ss) | `make check-clocks` on route-003 |
 | Global-route overflow | 0 | 0 | route-003 |
 | DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-003 |
-| Static IR drop per rail | 3% | not measured: power needs a passing workload run | |
 | Stop-restart simulation | matches the model, 20 stops per domain | 4 of 4 domains pass | `make bench-stop-restart` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; bench, gatesim, coverage, mutants, power, ir and goals open | `make signoff` from a clean clone at `ae0f62e` |
+| Static IR drop per rail | 3% | 0.05% (VSS), 0.04% (VDD) at 92.1 mW on the workload | sign-off power and ir on route-003 |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | sign-off coverage at `13d4a36` |
+| Mutants | 85% of 30, 70% of 20 in control | 60% (18 of 30), 75% (15 of 20) | sign-off mutants at `13d4a36` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check but mutants passes or is listed | sign-off runs above; `make signoff` from a clean clone at `ae0f62e` gave SIGNOFF OPEN with 22 checks passing |
 
 Standard cells at synthesis: 29,385 with 32 acquisition correlators, against
 the planned 37,000; the correlator count is at the end of its accepted range
@@ -44,11 +46,19 @@ on a core of 2,159 by 1,200 um, at 44.7% utilization of the placeable core
 at the floorplan and 53% at the end.
 
 What is closed: the specification, the model-checked FIFO and bridge rules,
-the RTL, the flow to GDS and hand-off views, timing in both modes at both
-corners, the clock trees, routing with no overflow, DRC, LVS and antennas,
-and the project's own checks (clocks, scan chains, four-state reset, floorplan
-and utilization, stop-restart). What is open stands in `signoff/pending` with
-its figure: the bench's workload run, and what depends on it.
+the RTL (frozen), the bench with all ten runs passing and coverage over its
+bar, the flow to GDS and hand-off views, timing in both modes at both corners,
+the clock trees, routing with no overflow, DRC, LVS, antennas, power and IR
+drop, and the project's own checks (clocks, scan chains, four-state reset,
+floorplan and utilization, stop-restart). What is open stands in
+`signoff/pending` with its figure: mutants over all modules (60% against 85%),
+and the locked cell plan, which states 74,000 cells where the specification
+estimates about 37,000. Known weaknesses: a bridged write whose clock resumes
+within the stop time-out may take effect just before its access ends with
+PSLVERR (the interface states this; the APB unit bench's `+pause` run fails on
+it), and the carrier loop's unit bench still fails its closed-loop cases at
+-30 kHz and 39 kHz, outside the ±30 kHz pull-in range that the specification
+now gives.
 
 ## RTL freeze
 
