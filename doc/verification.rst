@@ -82,12 +82,22 @@ Tolerances
      - within 4 counts of the time count at the nominal carrier word
    * - CODE_PHASE in lock
      - within one chip of the true code phase at the capture cycle
+   * - CODE_PHASE of a sync record
+     - 0x001F_E000 to 0x0028_2800, which is 8 to 10 sample steps of
+       2^18 + r above chip 0 with \|r\| up to 1024
    * - CARRIER_PHASE advance in lock
      - within 48/256 cycle of the true carrier over the same cycles
+   * - TRACK_FREQ at lock
+     - within 20,000 of the signal's offset from CARR_NOM
+   * - TIME_VALID while clk_ref is stopped
+     - 0 for a CAPTURE write whose setup comes 9 clk_smp cycles or more after
+       the last clk_ref edge, free before that
    * - TIME_VALID after clk_ref runs again
      - 1 for captures issued 600 ns after the restart
 
-The first capture after rst_smp_n is taken to have sequence number 0.
+The first capture after rst_smp_n is taken to have sequence number 0. A
+capture counts as possibly refused when 65 records are open before it, since
+the rec memory and the link's output register hold 65 between them.
 
 Runs
 ----
@@ -100,12 +110,17 @@ Runs
      - What it checks
      - Covers
    * - workload
-     - Acquisition over three Doppler bins of a window of 2N phases, against
-       the model, hand-off, pull-in and lock, sync-word records of both
-       polarities two code periods apart, CAPTURE records in lock with code
-       and carrier phase against the true signal, records under random
-       back-pressure, rst_apb_n in lock leaving tracking and the time count
-       alone. Prints ``FIGURE samples_per_cycle`` and
+     - Acquisition over three Doppler bins of a window of 2N phases below
+       CARR_NOM, so that every carrier offset is negative, against the model;
+       hand-off, pull-in and lock at CARR_GAINS = 0x0007_AAAC; TRACK_FREQ at
+       lock; sync-word records of both polarities two code periods apart and
+       four cycles into the period; CAPTURE records in lock with code and
+       carrier phase against the true signal, under random back-pressure;
+       SLIPS = 0; rst_apb_n in lock leaving tracking and the time count
+       alone; a 16-symbol sync word matched exactly 16 code periods after the
+       last two-symbol match; ACQ_START in lock clearing ACQ_DONE and
+       DETECTED with TRACK_CODE held, then STOP. Prints
+       ``FIGURE samples_per_cycle`` and
        ``FIGURE acq_phases_per_correlator_period``.
      - R4, R6 (rate), R7 (live)
    * - registers
@@ -113,40 +128,57 @@ Runs
        and read back with masks, every error rule with ERRORS and
        ERROR_ADDR, writes to read-only registers changing nothing, the code
        window protection judged by the RX_CTRL write just before, the
-       snapshot window rules, TIME_LO and TIME_HI
+       snapshot window rules, TIME_LO and TIME_HI, and after a second
+       rst_apb_n every bridge closed (STATUS = 7, a bridged access ending in
+       cycle 2)
      -
    * - bridges
      - Each of clk_smp, clk_ref and clk_pay stopped at every cycle of a write
        and every fourth cycle of a read: the access ends by cycle 16, a
        refused write reads back unchanged after the restart and an accepted
        one whole, a closed crossing ends an access in cycle 2, ERRORS counts
-       them; 80 back-to-back accesses to each running domain within 13
-       cycles; continuous polling of each domain leaving reset answers within
-       the reopening bound
-     - R1, R2, case 2, case 5
+       them. Pauses of 0.6 to 1.5 times the heartbeat time-out early in a
+       write: a write that ended without error reads back new, one refused
+       after its clock resumed reads back whole (old or new), one refused
+       before reads back old, and none changes after its end. 80
+       back-to-back accesses to each running domain within 13 cycles;
+       continuous polling of each domain leaving reset answers within the
+       reopening bound
+     - R1, R2, S2, S5
    * - resets
      - Each reset alone at 40 ns in mid-traffic with the first access after
        it, the four together in random order and overlap, from a random state
        with clocks stopped, records across rst_ref_n with TIME_VALID = 0,
        rst_pay_n between two beats with the receiver reset, rst_smp_n and
        rst_pay_n swept in 4 to 5 ns steps across a record load, rst_apb_n
-       swept in 10 ns steps across a bridge write to each domain
-     - R3, R4, case 4
+       swept in 10 ns steps across a bridge write to each domain (the
+       register whole, ERRORS still 0 twenty cycles later), and last each
+       reset pulsed with test_mode at 1 (bridges open, registers and the time
+       count untouched)
+     - R3, R4, S4
    * - stop_smp, stop_ref, stop_pay, stop_apb
      - Twenty stops and restarts of one clock within 50,000 clk_smp cycles,
        one in five shorter than its time-out, with captures before, during
        and after: no record twice or in part, committed records delivered
        while clk_smp is stopped, both FIFO levels 0 after the restart, the
-       time count running on, TIME_VALID = 0 in captures while clk_ref is
-       stopped and 1 after it runs again, refused captures while clk_pay is
-       stopped, records flowing while clk_apb is stopped. stop_pay also fills
-       the FIFO until a capture is refused. Each stop prints a summary line.
-     - R1, R5, case 1, case 3
+       time count running on, TIME_VALID = 0 and REF_STOPPED from 9 clk_smp
+       cycles after the last clk_ref edge and both back 600 ns after it runs
+       again, refused captures while clk_pay is stopped, records flowing
+       while clk_apb is stopped. Each stop of clk_smp, clk_ref or clk_pay
+       carries a scratch write, read back by the rule of the bridges run.
+       stop_pay first fills the FIFO with rec_ready low: exactly 65 records
+       committed, the 66th refused, FIFO_LEVEL and PAY_LEVEL 64, and all 65
+       delivered. Each stop prints a summary line.
+     - R1, R5, S1, S3
    * - acquisition
      - A sweep of noise over two bins with W = 1.5N + 1 (PERIODS = 2
-       ceil(W/N), nothing detected, back to idle), a signal in the partial
-       last period of a window that wraps past phase 1023, ACQ_START while
-       acquiring, STOP
+       ceil(W/N), nothing detected, back to idle); a signal in the partial
+       last period of a window that wraps past phase 1023; ACQ_START
+       clearing ACQ_DONE and DETECTED; ACQ_START while acquiring; a window of
+       six phases over three bins, never detected at R = 255, with the best
+       bin so far read after the first bin and the best of three at the end;
+       STOP and ENABLE = 0 ending a sweep in idle with ACQ_DONE at 0 past its
+       last period; TRACK_CODE still 0 with no hand-off
      - R6
    * - snapshot
      - The whole code memory written and read, each partner's protection with
@@ -155,7 +187,7 @@ Runs
        capture ignored, rst_smp_n in a capture after an even and after an odd
        number of captures (reads refused, never complete), rst_apb_n during
        a capture
-     - case 6
+     - S6
 
 The grid's assertion of one update per cell per dump (R7) is in the RTL and
 is live in every run that acquires.
@@ -163,8 +195,9 @@ is live in every run that acquires.
 Results
 -------
 
-The table gives the last run of every run on the integrated RTL with seed 1,
-with the Verilator time of each on this machine (about 6 s together).
+The table gives every run on the integrated RTL with seed 1, with the
+Verilator time of each on this machine (about 6 s together). Every run also
+passes with seeds 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -174,39 +207,81 @@ with the Verilator time of each on this machine (about 6 s together).
      - Time
      - Result
    * - workload
-     - 1.1 s
-     - Fails. The sweep matches the model (bin 2, phase 353, PEAK within
-       1%), and lock is reached, but the carrier loop leaves the residual
-       offset of the signal, so cycle slips and symbol errors follow, and
-       sync-word records are captured about four cycles after the dump cycle
+     - 2.5 s
+     - Passes. The sweep finds bin 2, phase 353, PEAK 709,287 against the
+       model's 711,253; lock 9,104 cycles after ACQ_DONE with TRACK_FREQ
+       0xFF80_56C8 for an offset of 0xFF80_6000, no slip
    * - registers
      - 0.1 s
      - Passes
    * - bridges
-     - 0.5 s
-     - Passes
+     - 0.6 s
+     - Passes; of 20 paused writes to each domain, 11 to 15 end with PSLVERR,
+       most of them after the clock resumed
    * - resets
-     - 1.3 s
-     - Passes (seeds 1 to 4)
+     - 0.7 s
+     - Passes
    * - stop_smp, stop_ref, stop_pay, stop_apb
-     - 0.1 to 0.3 s
-     - Pass (seeds 1 to 3)
+     - 0.1 s each
+     - Pass
    * - acquisition
-     - 1.3 s
+     - 1.1 s
      - Passes
    * - snapshot
-     - 0.3 s
+     - 0.2 s
      - Passes
 
 The workload prints ``FIGURE samples_per_cycle 2.0000`` and
 ``FIGURE acq_phases_per_correlator_period 1.0000`` (N = 32, W = 64, three
 bins of two periods each).
 
-The four-state simulator gives the same verdicts for every run. Its random
-numbers differ from Verilator's, so the noise, the carrier phase and the
-random offsets of stops and resets differ: in the workload lock comes 160 us
-later and the acquisition peak is 715,135 against 705,494, with the same
-failures. One bench fault was first seen there, an APB write cut by
-rst_apb_n, and is mended.
+Sign-off's function checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs that fail on the design are listed in ``tb/pending`` with their reason.
+All ten runs pass in sign-off's bench check (6.2 s of simulation together),
+and on the synthesized and the final netlist from every start (20 of 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Result
+     - Left
+   * - Line coverage
+     - 98.9% (1,190 of 1,203)
+     - cycle slips, a tracking code read held behind an acquisition read,
+       snapshot pairs with smp_valid low, four bad lock dumps, 32 symbols
+       without a sync match, early and late dumps both zero
+   * - Branch coverage
+     - 98.4% (571 of 580)
+     - the same places
+   * - Mutants over all modules
+     - 18 of 30 caught
+     - below the bar of 26, see below
+   * - Mutants in control logic
+     - 15 of 20 caught
+     - above the bar of 14
+
+Some survivors change no output under any input. In acq_delay_line the next
+word is loaded on every acknowledge, and the word that arrives last is the
+right one. acq_data_q in orr_code_port without its reset is reloaded with 0
+on each of the eight edges that the reset synchronizer holds. The second
+launch of a pending request in bridge_initiator latches the same address and
+data, because APB holds them for the whole access. The TIME_HI load on a
+refused TIME_LO write copies count bits 47:32, which stay 0 for 2^32 clk_ref
+cycles.
+
+Others stay inside what the interface allows. An apb heartbeat that toggles
+more often, or a ref-side synchronizer that inverts it, only moves the time
+at which a stop is seen, which no port rule bounds for these watchers. A
+CORDIC left one bit short of full normalization and a code discriminator
+whose sum misses one bit stay within the ±8 angle tolerance and within the
+one-chip tolerance of the code loop. Another group needs a check tighter than
+the model gives: bias in one acquisition correlator, in one mixer product or
+in the mean's sum (PEAK is held to 25% and MEAN to 50% of a model that does
+not match the design bit for bit), and an FLL error that is 0 where it
+should not be, which the 0x6000 residual of the workload pulls in without.
+
+Runs that fail on the design are listed as open items of sign-off with their
+reason.
