@@ -12,6 +12,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+# Routed repair: laypnr's own command, called from the flow's
+# POST_DETAIL_ROUTE_TCL with the flow's margins.
+export ROUTED_REPAIR_HOOK := $(CURDIR)/tools/routed_repair.tcl
+
 # Equivalence: eqcheck proves the last netlist of the flow against the RTL.
 EQUIV_SCRIPT := tools/equivalence.sh
 EQUIV_RUN = $(EQUIV_SCRIPT)
