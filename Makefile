@@ -22,7 +22,7 @@ include tools/tools.mk
 
 STAGE := scripts/stage
 
-.PHONY: all sram-views synth outline floorplan place early eqcheck check-floorplan \
+.PHONY: all sram-views synth outline floorplan place early equivalence check-floorplan \
         check-floorplan-selftest cts stage-timing grt route final gds views pictures signoff clean
 
 all: place
@@ -87,7 +87,7 @@ early: place
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(FLOW_DIR)/signoff_early --early $(FLOW_DIR)/placed.def
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: place
+equivalence: place
 	$(STAGE) equivalence --after place --inputs $(EQUIV_SCRIPT) $(RTL_FILES) -- \
 	  env EQ_DIR=$(FLOW_DIR)/equivalence EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_STAGES=$(SYNTH_DIR)/stages \
 	  EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIB_FILES)" EQ_THREADS=$(THREADS) $(EQUIV_RUN)

@@ -1,7 +1,7 @@
 # Continuous integration: the README's test command
 
 CI_DIR := build/ci
-CI_STEPS := signoff-function place eqcheck early check-floorplan check-floorplan-selftest
+CI_STEPS := signoff-function place equivalence early check-floorplan check-floorplan-selftest
 
 .PHONY: ci signoff-function
 

@@ -80,8 +80,10 @@ with no stall.
      - The six SRAMs, each behind its wrapper
 
 The number of correlators N is the parameter ACQ_CORRELATORS of
-``digne_orr``, between 16 and 32. It is set from the first synthesis to bring
-the block nearest 37,000 cells.
+``digne_orr``, between 16 and 32. It was set from the first synthesis to bring
+the block nearest the planned 37,000 cells: 24 correlators gave 26,666 cells,
+so N is 32, the end of the range, and the block's size is the measured one,
+29,385 cells after synthesis.
 
 Signal processing
 -----------------

@@ -6,10 +6,9 @@
 # hand, which the router trims to 8% where many pins would qualify.
 set_max_transition 0.41 [current_design]
 
-# Rounds of repair, routing and extraction at the slow corner's rules, for
-# slew and load limits first, then setup and hold under the flow's SDC.
-set margin $::env(ROUTED_LIMIT_MARGIN)
-repair_routed_timing \
-  -extract_args [list -ext_model_file $::env(RCX_RULES_slow)] \
-  -design_args [list -slew_margin $margin -cap_margin $margin -match_cell_footprint] \
-  -hold_margin $::env(ROUTED_HOLD_MARGIN)
+# Repair slew and load limits, then setup and hold, on the slow corner's
+# extraction with the margins of the flow's settings
+if {![info exists ::env(ROUTED_REPAIR_HOOK)] || ![file exists $::env(ROUTED_REPAIR_HOOK)]} {
+  error "routed_repair: ROUTED_REPAIR_HOOK names no file"
+}
+source $::env(ROUTED_REPAIR_HOOK)

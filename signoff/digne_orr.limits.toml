@@ -104,3 +104,9 @@ min = 2.0
 [[goal]]
 figure = "bench_acq_phases_per_correlator_period"
 min = 1.0
+
+# Outline at RTL freeze: 45% utilization of the placeable core, 1.8:1
+# (2,159 x 1,200 um core, 2.662 mm2 die), with 1.4% in hand
+[[goal]]
+figure = "die_area_um2"
+max = 2700000

@@ -104,4 +104,4 @@ reason = "held read data and error of a bridged access, taken by the slave only 
 # registers that synthesis joins
 [[retimed]]
 registers = ["u_frontend.phase_q"]
-reason = "synthesis joins the carrier phase's delay registers with the NCO phase bits that equal them from reset on; the equivalence step of the flow (make eqcheck) proves the netlist equal to the RTL"
+reason = "synthesis joins the carrier phase's delay registers with the NCO phase bits that equal them from reset on; the equivalence step of the flow (make equivalence) proves the netlist equal to the RTL"

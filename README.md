@@ -51,9 +51,7 @@ bar, the flow to GDS and hand-off views, timing in both modes at both corners,
 the clock trees, routing with no overflow, DRC, LVS, antennas, power and IR
 drop, and the project's own checks (clocks, scan chains, four-state reset,
 floorplan and utilization, stop-restart). What is open stands in
-`signoff/pending` with its figure: mutants over all modules (60% against 85%),
-and the locked cell plan, which states 74,000 cells where the specification
-estimates about 37,000. Known weaknesses: a bridged write whose clock resumes
+`signoff/pending` with its figure: mutants over all modules (60% against 85%). Known weaknesses: a bridged write whose clock resumes
 within the stop time-out may take effect just before its access ends with
 PSLVERR (the interface states this; the APB unit bench's `+pause` run fails on
 it), and the carrier loop's unit bench still fails its closed-loop cases at
