@@ -158,7 +158,7 @@ grt: cts
 # Detailed routing and filler cells
 route: grt
 	$(STAGE) route --after grt \
-	  --inputs flow/finish.mk flow/routed_repair.tcl \
+	  --inputs flow/finish.mk flow/routed_repair.tcl $(ROUTED_REPAIR_HOOK) \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc -- \
 	  $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
