@@ -232,6 +232,7 @@ signoff: views
 # Bench targets
 # The testbench's own targets come from tb/tb.mk.
 -include tb/tb.mk
+-include tb/unit/unit.mk
 -include model/model.mk
 -include ci.mk
 -include scripts/checks.mk

@@ -6,6 +6,17 @@ module orr_carrier_tb;
   localparam real PI = 3.14159265358979323846;
   localparam real SAMPLE_RATE = 163.68e6;
 
+  // Time the closed loop as the top level does. A dump leaves tracking in the fourth cycle of the
+  // next interval, and the baseband's second sample takes a new carrier word 7 cycles after the
+  // word is registered, so a dump's word acts from cycle 34 of the next interval.
+  localparam int TRACK_LATENCY = 4;
+  localparam int FRONT_END_LATENCY = 7;
+  localparam int BLOCK_CYCLES = 512;
+  localparam int PERIOD_CYCLES = 8192;
+  localparam int LOCK_COUNT = 16;
+  localparam real AMPLITUDE = 20.0;
+  localparam real HANDOFF_HZ = -1.5e6;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [31:0] carr_nom = 32'h1000_0000;
@@ -55,8 +66,13 @@ module orr_carrier_tb;
 
   always #6.1 clk = ~clk;
 
+  // stop a hung run, allowing the sweep's 984 closed loops
   initial begin
-    #50_000_000;
+    if ($test$plusargs("sweep")) begin
+      #2_000_000_000;
+    end else begin
+      #50_000_000;
+    end
     $display("FAIL watchdog");
     $fatal(1);
   end
@@ -84,6 +100,7 @@ module orr_carrier_tb;
   logic        model_have_previous;
   logic        model_previous_lock;
   int          model_slips;
+  int          model_fll_error;
 
   task automatic do_handoff(input logic [31:0] offset);
     @(negedge clk);
@@ -150,6 +167,7 @@ module orr_carrier_tb;
     model_w = model_w + (40'(e_f) << gf) + (40'(e_p) << g2);
     model_sum = model_w + (40'(e_p) << g1);
     model_offset = model_sum[39:8];
+    model_fll_error = e_f;
     model_previous = e_p;
     model_have_previous = 1'b1;
     model_previous_lock = lock;
@@ -187,67 +205,228 @@ module orr_carrier_tb;
     end
   endtask
 
-  // closed loop: a carrier with a residual frequency, prompt sums taken every dump period
-  task automatic closed_loop(input real residual_hz, input real start_phase, input int pull_dumps,
-                             input int lock_dumps, output int pulled_at, output int lock_worst);
-    real  signal_phase;
-    real  nco_phase;
-    real  signal_step;
-    real  sum_i;
-    real  sum_q;
-    real  amplitude;
-    int   measured;
-    int   run;
-    int   data;
-    int   cycle;
-    int   length;
-    logic lock;
-    amplitude = 20.0;
-    signal_step = residual_hz / SAMPLE_RATE;
-    signal_phase = start_phase;
-    nco_phase = 0.0;
-    cycle = 0;
-    run = 0;
-    pulled_at = -1;
-    lock_worst = 0;
-    do_handoff(32'd0);
-    for (int dump = 0; dump < pull_dumps + lock_dumps; dump++) begin
-      lock = (dump >= pull_dumps);
-      length = lock ? 8192 : 512;
-      if (dump == pull_dumps) begin
-        track_state = 2'd3;
+  // received carrier of the closed loop
+  bit          trace = 1'b0;
+  logic        loop_running = 1'b0;
+  logic        loop_lock = 1'b0;
+  real         loop_step;
+  real         loop_phase;
+  real         loop_sum_i;
+  real         loop_sum_q;
+  real         loop_phase_sum;
+  int          loop_position;
+  int          loop_length;
+  int          loop_symbol;
+  int          loop_words [FRONT_END_LATENCY + 1];
+  int          closed_count = 0;
+  int          closed_i;
+  int          closed_q;
+  logic        closed_lock;
+  int          closed_length;
+  real         closed_mean;
+
+  // Integrate the prompt of each baseband cycle with the word of FRONT_END_LATENCY cycles before.
+  // Sums close at every block start in pull-in and at the period start in lock, with no gap, and
+  // the data symbol changes with the code period.
+  always @(negedge clk) begin
+    real step;
+    if (loop_running) begin
+      for (int stage = FRONT_END_LATENCY; stage > 0; stage--) begin
+        loop_words[stage] = loop_words[stage - 1];
       end
-      sum_i = 0.0;
-      sum_q = 0.0;
-      data = ((cycle / 8192) % 2 == 0) ? 1 : -1;
-      for (int step = 0; step < length; step++) begin
-        for (int sample = 0; sample < 2; sample++) begin
-          sum_i += amplitude * data * $cos(2.0 * PI * (signal_phase - nco_phase));
-          sum_q += amplitude * data * $sin(2.0 * PI * (signal_phase - nco_phase));
-          signal_phase += signal_step;
-          nco_phase += real'(int'(freq_offset)) / 4294967296.0;
-        end
-        cycle++;
-        if (step < length - 2) begin
-          @(negedge clk);
-        end
+      loop_words[0] = int'(freq_offset);
+
+      // close the interval
+      if (loop_position % BLOCK_CYCLES == 0 && loop_length > 0 && (!loop_lock || loop_position == 0)) begin
+        closed_i = $rtoi(loop_sum_i);
+        closed_q = $rtoi(loop_sum_q);
+        closed_lock = loop_lock;
+        closed_length = loop_length;
+        closed_mean = loop_phase_sum / real'(2 * loop_length);
+        closed_count++;
+        loop_sum_i = 0.0;
+        loop_sum_q = 0.0;
+        loop_phase_sum = 0.0;
+        loop_length = 0;
       end
-      do_dump($rtoi(sum_i), $rtoi(sum_q), lock, 1'b0, measured);
-      cycle += WORD_LATENCY + 1;
-      for (int late = 0; late < WORD_LATENCY + 1; late++) begin
-        signal_phase += 2.0 * signal_step;
+
+      // take both samples
+      step = loop_step - real'(loop_words[FRONT_END_LATENCY]) / 4294967296.0;
+      for (int sample = 0; sample < 2; sample++) begin
+        loop_sum_i += AMPLITUDE * loop_symbol * $cos(2.0 * PI * loop_phase);
+        loop_sum_q += AMPLITUDE * loop_symbol * $sin(2.0 * PI * loop_phase);
+        loop_phase_sum += loop_phase;
+        loop_phase += step;
       end
-      if (!lock) begin
-        run = ((measured < 4096 && measured > -4096) ? run + 1 : 0);
-        if (run == 16 && pulled_at < 0) begin
-          pulled_at = dump + 1;
-        end
-      end else if (dump > pull_dumps) begin
-        if (measured > lock_worst) lock_worst = measured;
-        if (-measured > lock_worst) lock_worst = -measured;
+      loop_length++;
+      loop_position = (loop_position + 1) % PERIOD_CYCLES;
+      if (loop_position == 0) begin
+        loop_symbol = -loop_symbol;
       end
     end
+  end
+
+  // Hand off at first_cycles before a block start, dump as tracking does, and move to lock after
+  // LOCK_COUNT pull-in dumps in a row with |e_p| < 2^12, giving up after pull_limit pull-in dumps.
+  task automatic closed_loop(input real residual_hz, input real start_phase, input int first_cycles,
+                             input int pull_limit, input int lock_dumps,
+                             output int pulled_at, output int lock_worst);
+    int   handoff_word;
+    int   handled;
+    int   dump_i;
+    int   dump_q;
+    int   measured;
+    int   run;
+    int   pull_count;
+    int   lock_count;
+    int   dump_count;
+    logic lock;
+    real  mean;
+    real  previous_mean;
+    real  offset_hz;
+    int   aliased;
+    int   slipped;
+
+    // start from the detected bin
+    handoff_word = $rtoi(HANDOFF_HZ / SAMPLE_RATE * 4294967296.0);
+    do_handoff(32'(handoff_word));
+    loop_step = real'(handoff_word) / 4294967296.0 + residual_hz / SAMPLE_RATE;
+    loop_phase = start_phase;
+    loop_sum_i = 0.0;
+    loop_sum_q = 0.0;
+    loop_phase_sum = 0.0;
+    loop_position = BLOCK_CYCLES - first_cycles;
+    loop_length = 0;
+    loop_symbol = 1;
+    loop_lock = 1'b0;
+    for (int stage = 0; stage <= FRONT_END_LATENCY; stage++) begin
+      loop_words[stage] = handoff_word;
+    end
+    handled = closed_count;
+    loop_running = 1'b1;
+
+    pulled_at = -1;
+    lock_worst = 0;
+    run = 0;
+    pull_count = 0;
+    lock_count = 0;
+    dump_count = 0;
+    previous_mean = 0.0;
+    forever begin
+      wait (closed_count != handled);
+      handled = closed_count;
+      dump_i = closed_i;
+      dump_q = closed_q;
+      lock = closed_lock;
+      mean = closed_mean;
+      repeat (TRACK_LATENCY - 1) @(negedge clk);
+      do_dump(dump_i, dump_q, lock, 1'b0, measured);
+
+      // show the trajectory: half cycles between e_p and the true phase, aliasing of e_f
+      if (trace) begin
+        offset_hz = real'(int'(model_offset) - handoff_word) * SAMPLE_RATE / 4294967296.0;
+        slipped = $rtoi($floor((mean * 65536.0 - real'(measured)) / 32768.0 + 0.5));
+        aliased = (dump_count == 0) ? 0 :
+                  $rtoi($floor(((mean - previous_mean) * 65536.0 - real'(model_fll_error)) / 32768.0 + 0.5));
+        $display("trace %2d %s %5d cycles: e_p %6d (%0d half cycles off) e_f %6d (%0d aliased) w %9.1f Hz offset %9.1f Hz left %8.1f Hz",
+                 dump_count, lock ? "lock" : "pull", closed_length, measured, slipped, model_fll_error, aliased,
+                 real'($signed(model_w)) / 256.0 * SAMPLE_RATE / 4294967296.0 - HANDOFF_HZ,
+                 offset_hz, residual_hz - offset_hz);
+      end
+      previous_mean = mean;
+      dump_count++;
+
+      // pull-in and lock as tracking judges them
+      if (!lock) begin
+        pull_count++;
+        run = (measured < 4096 && measured > -4096) ? run + 1 : 0;
+        if (run == LOCK_COUNT) begin
+          pulled_at = pull_count;
+          loop_lock = 1'b1;
+          track_state = 2'd3;
+        end else if (pull_count >= pull_limit) begin
+          break;
+        end
+      end else begin
+        lock_count++;
+        if (measured > lock_worst) lock_worst = measured;
+        if (-measured > lock_worst) lock_worst = -measured;
+        if (lock_count == lock_dumps) begin
+          break;
+        end
+      end
+    end
+    loop_running = 1'b0;
     track_state = 2'd0;
+  endtask
+
+  // Pull in residuals from -50 to +50 kHz in steps of 2.5 kHz, from eight start phases over the
+  // half cycle that the loop can tell apart and three hand-off points in the block. A case passes
+  // as the closed loop checks do. +gains=<hex> measures other gains than the typical ones.
+  task automatic sweep();
+    logic [23:0] gains;
+    int   firsts [3] = '{512, 400, 150};
+    real  residual;
+    int   pulled_at;
+    int   lock_worst;
+    int   passed;
+    int   no_pull;
+    int   lost;
+    int   slowest;
+    int   worst;
+    bit   all_pass [41];
+    int   low;
+    int   high;
+
+    gains = 24'h07_AAAC;
+    if ($value$plusargs("gains=%h", gains)) begin
+      $display("sweep with CARR_GAINS %h", gains);
+    end else begin
+      $display("sweep with the typical CARR_GAINS %h", gains);
+    end
+    carr_gains = gains;
+    $display("  residual  passed  no pull-in  lost lock  slowest pull-in  worst lock |e_p|");
+    for (int step = 0; step < 41; step++) begin
+      residual = -50000.0 + 2500.0 * step;
+      passed = 0;
+      no_pull = 0;
+      lost = 0;
+      slowest = 0;
+      worst = 0;
+      for (int phase_index = 0; phase_index < 8; phase_index++) begin
+        foreach (firsts[first_index]) begin
+          closed_loop(residual, phase_index / 16.0, firsts[first_index], 48, 12, pulled_at, lock_worst);
+          if (pulled_at < 0) begin
+            no_pull++;
+          end else if (lock_worst >= 8192) begin
+            lost++;
+          end else begin
+            passed++;
+            if (pulled_at > slowest) slowest = pulled_at;
+            if (lock_worst > worst) worst = lock_worst;
+          end
+        end
+      end
+      all_pass[step] = (passed == 24);
+      $display("  %5.1f kHz  %2d/24   %2d          %2d         %2d dumps         %5d",
+               residual / 1000.0, passed, no_pull, lost, slowest, worst);
+    end
+
+    // widest range around zero in which every case passed
+    low = 20;
+    high = 20;
+    while (low > 0 && all_pass[low - 1] && all_pass[low]) low--;
+    while (high < 40 && all_pass[high + 1] && all_pass[high]) high++;
+    if (!all_pass[20]) begin
+      $display("sweep: no pull-in range");
+    end else begin
+      $display("sweep: every case pulled in and held lock from %0.1f to %0.1f kHz",
+               (-50000.0 + 2500.0 * low) / 1000.0, (-50000.0 + 2500.0 * high) / 1000.0);
+    end
+    if (!all_pass[20] || low > 8 || high < 32) begin
+      $display("FAIL sweep: the range does not cover -30 to +30 kHz");
+      errors++;
+    end
   endtask
 
   initial begin
@@ -258,6 +437,7 @@ module orr_carrier_tb;
     int vector_q;
     int scale;
 
+    trace = $test$plusargs("trace");
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
@@ -308,23 +488,33 @@ module orr_carrier_tb;
     slip_limit = 16'd8192;
     carr_gains = {4'd0, 4'd7, 4'd10, 4'd10, 4'd10, 4'd12};
     $display("closed loop, typical gains");
-    closed_loop(15000.0, 0.1, 48, 12, pulled_at, lock_worst);
+    closed_loop(15000.0, 0.1, 512, 48, 12, pulled_at, lock_worst);
     $display("residual 15 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at 15 kHz");
       errors++;
     end
-    closed_loop(-30000.0, 0.3, 48, 12, pulled_at, lock_worst);
+    closed_loop(-30000.0, 0.3, 512, 48, 12, pulled_at, lock_worst);
     $display("residual -30 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at -30 kHz");
       errors++;
     end
-    closed_loop(39000.0, 0.0, 48, 12, pulled_at, lock_worst);
+    closed_loop(30000.0, 0.2, 200, 48, 12, pulled_at, lock_worst);
+    $display("residual 30 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
+    if (pulled_at < 0 || lock_worst >= 8192) begin
+      $display("FAIL closed loop at 30 kHz");
+      errors++;
+    end
+    closed_loop(39000.0, 0.0, 512, 48, 12, pulled_at, lock_worst);
     $display("residual 39 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at 39 kHz");
       errors++;
+    end
+
+    if ($test$plusargs("sweep")) begin
+      sweep();
     end
 
     if (errors == 0) begin
