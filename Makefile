@@ -184,21 +184,34 @@ gds: final
 	    klayout -b -r flow/pin_shapes.py -rd source=$(RESULTS)/6_final.gds -rd target=$(FLOW_DIR)/final.gds'
 
 # Hand-off views
+# One session per mode and corner writes the timing models, the functional
+# one extracting the corner first. Then the slow corner's sessions write the
+# constraints as timed, the netlists and the abstract. The bench's
+# stop-restart summary goes with the views.
 VIEW_DIR := $(FLOW_DIR)/handoff
-views: gds
+VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_NAMES := $(foreach corner,$(VIEW_CORNERS),$(lastword $(subst :, ,$(corner))))
+VIEW_SESSIONS := $(foreach corner,$(VIEW_CORNERS),model:func:$(corner) model:shift:$(corner)) \
+  timed:func:slow:ss_100C_1v60 timed:shift:slow:ss_100C_1v60
+views: gds bench-stop-restart
 	$(STAGE) views --after gds \
-	  --inputs flow/views.tcl flow/finish.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
-	  --outputs $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
-	    $(foreach corner,slow fast typical,$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+	  --inputs flow/views.tcl flow/finish.mk flow/config.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
+	  --outputs $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pg.v \
+	    $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN)_$(name).spef \
+	      $(VIEW_DIR)/$(DESIGN)_func_$(name).lib $(VIEW_DIR)/$(DESIGN)_shift_$(name).lib) \
 	    $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc -- \
-	  sh -c 'mkdir -p $(VIEW_DIR) && cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds && \
-	    for view in func:slow func:fast func:typical shift:slow; do \
-	      mode=$${view%%:*}; corner=$${view##*:}; \
+	  sh -c 'rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/logs && cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds && \
+	    for session in $(VIEW_SESSIONS); do \
+	      task=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; \
+	      corner=$${rest%%:*}; name=$${rest#*:}; \
 	      case $$corner in slow) rules=$(RCX_RULES_slow);; fast) rules=$(RCX_RULES_fast);; *) rules=$(RCX_RULES_typical);; esac; \
-	      VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RULES=$$rules \
-	        $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$${mode}_$$corner.log 2>&1 || \
-	        { tail -20 $(VIEW_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	      log=$(VIEW_DIR)/logs/$${task}_$${mode}_$$name.log; \
+	      VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_TASK=$$task VIEW_MODE=$$mode \
+	      VIEW_CORNER=$$corner VIEW_CORNER_NAME=$$name VIEW_RULES=$$rules \
+	        $(PNR_RUN) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	      grep "^views:" $$log; \
 	    done'
+	cp $(HANDOFF_DIR)/stop_restart.txt $(VIEW_DIR)/stop_restart.txt
 	@ls -l $(VIEW_DIR)
 
 # Layout pictures: the placed layout and the congestion map of the global
@@ -219,7 +232,7 @@ pictures: final grt
 # command and the project's own checks. Every part runs, and any failure,
 # a missing check target too, fails the target.
 SIGNOFF_DIR := build/signoff/full
-SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart
+SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart check-views units
 signoff: views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \

@@ -6,32 +6,6 @@ long side south, facing the payload interconnect, and connect its supplies on
 the met5 straps. This document lists what you need to connect and constrain
 it. The ports and registers are in the DIGNE-ORR interface document.
 
-Views
------
-
-``make views`` builds the hand-off views from the routed database:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Use
-   * - GDS
-     - Layout, with the SRAM macros' cells merged
-   * - LEF
-     - Abstract with pins, obstructions on met1 to met4 and the met5 supply
-       straps
-   * - Liberty
-     - One timing view per corner (ss_100C_1v60, tt_025C_1v80,
-       ff_n40C_1v95), each written in its own session
-   * - Netlist
-     - Routed Verilog netlist with scan
-   * - SPEF
-     - Parasitics at each corner
-   * - SDC
-     - Constraints for both modes, ``func`` and ``shift``
-
 Clocks
 ------
 
@@ -104,3 +78,169 @@ Scan
 There are 16 chains, each within one clock domain: 12 on clk_smp, 2 on
 clk_apb and one each on clk_pay and clk_ref. scan_in[i] feeds chain i and
 scan_out[i] ends it. The SRAMs are not on the chains.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of route-003 from the routed
+database (``6_final.odb``) and the merged GDS into ``build/flow/handoff``.
+Each extraction and each timing model comes from a session with one corner
+loaded, because a second corner in the same session gives the fast model the
+slow clock-to-output and hides hold misses at your level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents and how it is made
+   * - ``digne_orr.gds``
+     - Layout with the three SRAM layouts merged and the pin shapes drawn
+       as metal, copied from the flow's final GDS
+   * - ``digne_orr.lef``
+     - Abstract written by ``write_abstract_lef -bloat_occupied_layers``.
+       The 206 signal pins lie on met2 and met3 at the block's edges, and
+       met1 to met4 are obstructed over the whole block. The supply pins VDD
+       and VSS are the 46 and 47 met5 straps of the grid. The met5
+       obstruction that the command writes is taken out, because it covers
+       the straps and your grid could then reach them nowhere
+   * - ``digne_orr.v``
+     - Routed netlist without supply connections, fill or tap cells
+   * - ``digne_orr_pg.v``
+     - Routed netlist with VDD and VSS ports and every cell's supply pins
+       connected, tap cells included and fill left out
+   * - ``digne_orr_func.sdc``, ``digne_orr_shift.sdc``
+     - The constraints of each mode as the block was timed, written by
+       ``write_sdc`` at ss_100C_1v60, with each port budget's reference
+       register named
+   * - ``digne_orr_func_<corner>.lib``, ``digne_orr_shift_<corner>.lib``
+     - Timing models by mode at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, written by ``write_timing_model`` from the mode's
+       constraints less the ``set_driving_cell`` lines and from the corner's
+       SPEF
+   * - ``digne_orr_<corner>.spef``
+     - Parasitics extracted with the kit's max, nom and min rules for ss,
+       tt and ff
+   * - ``stop_restart.txt``
+     - Summary of the bench's four stop-restart runs, from
+       ``make bench-stop-restart``, which ``make views`` runs first
+
+Use the ``func`` models in functional mode and the ``shift`` models in scan
+shift. The driving cell is left out of the models because
+``write_timing_model`` would count it into every arc, and your own drivers
+then twice.
+
+Note the following when you time the block at your level:
+
+* The kit gives the SRAMs a typical model (TT, 1.8 V, 25 C) only. At every
+  corner the arcs through an SRAM rest on that model with the 10% derate of
+  the constraints (1.10 late, 0.90 early). Each model's header says so.
+* The setup and hold arcs already include the block's on-chip-variation
+  derate (1.05 late, 0.95 early). The clock-to-output arcs include none, so
+  you must apply ``set_timing_derate -cell_delay`` at your level, as the
+  block's own constraints do. Without it, the outputs come out 5% too fast
+  late and 5% too slow early.
+* The constraints name the reference registers that ss_100C_1v60 chose. At
+  tt and ff, sign-off chooses the register nearest the mean arrival at that
+  corner, so the worst slack of a port's path group moves by up to 12.8 ps.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views as your integration would and fails on
+any view that is missing, cannot be read or does not match the layout:
+
+* The abstract is compared with the layout's DEF: size, one pin for each
+  netlist port with a shape at the edge, and VDD and VSS on exactly the met5
+  straps of the grid, with no met5 obstruction over them.
+* A stand-in top instantiates the block, places it with 78.2 um of margin
+  east and west and 40.8 um north and south, and routes every port to a top
+  pin. In route-003 all 206 pins routed with no violation. The router put
+  antenna jumpers on 9 of these short nets (9,977 um of wire in all), so
+  expect antenna repair on nets into the block.
+* The GDS must have ``digne_orr`` as its top cell, span the die, hold the
+  three SRAMs and label every port.
+* The netlists, the SPEF and the constraints are timed together at each
+  corner and compared with the routed database, which is extracted in the
+  same session. At ss the worst slack of every path group is equal. At tt
+  and ff it differs by up to 12.8 ps, from the reference registers above.
+* Each timing model is timed in the stand-in top with the top's clocks on
+  the block's clock ports, and compared, port by port, with flat timing of
+  the routed database on the corner's SPEF.
+
+For the model comparison both sides see a 0.1 ns transition on every input,
+10 fF on every output, no port delay and no clock uncertainty. An arc is read
+from the worst slack of the port against its clock: setup and the late
+clock-to-output are the capture edge less the slack, hold is the negative
+slack less the edge, and the early clock-to-output is the slack plus the
+edge. The check fails when an expected arc is missing on either side, or when
+the model and flat timing differ by more than 20 ps. That bound is a fifth of
+the 0.1 ns hold margin that the block's repair keeps, and over three times
+the largest difference seen.
+
+The table gives, for each port group at ss_100C_1v60 and ff_n40C_1v95, the
+port with the largest difference, in ns, and the difference (model less flat)
+in ps. The groups are the sample bus (17 ports), rec_ready, rec_data and
+rec_valid (65), the APB inputs (47) and outputs (34) in functional mode, and
+scan_in and scan_out (16 each) in shift. Reset and test-control arcs are not
+compared. The figures are from route-003; ``build/checks/views/compare.txt``
+lists every port, tt_025C_1v80 included.
+
+=============== ====== ====================== ============== ======== ======== ==========
+Port group      Corner Arc                    Port           Flat     Model    Difference
+=============== ====== ====================== ============== ======== ======== ==========
+sample bus      ss     setup                  smp_data[8]    -1.0745  -1.0748  -0.3
+sample bus      ss     hold                   smp_valid       1.6323   1.6323   0.0
+record ready    ss     setup                  rec_ready       5.5454   5.5453  -0.1
+record ready    ss     hold                   rec_ready       0.6290   0.6290   0.0
+record outputs  ss     clock to output, late  rec_data[53]    2.6869   2.6897   2.8
+record outputs  ss     clock to output, early rec_data[17]    2.4237   2.4212  -2.5
+APB inputs      ss     setup                  apb_pwdata[15]  0.6506   0.6498  -0.8
+APB inputs      ss     hold                   apb_pwdata[27]  0.4771   0.4770  -0.1
+APB outputs     ss     clock to output, late  apb_prdata[3]   5.9174   5.9219   4.5
+APB outputs     ss     clock to output, early apb_prdata[22]  3.7933   3.7905  -2.8
+scan inputs     ss     setup                  scan_in[14]     2.2436   2.2387  -4.9
+scan inputs     ss     hold                   scan_in[14]    -1.5032  -1.5029   0.3
+scan outputs    ss     clock to output, late  scan_out[9]     6.7358   6.7416   5.8
+scan outputs    ss     clock to output, early scan_out[3]     3.1025   3.0995  -3.0
+sample bus      ff     setup                  smp_data[8]    -0.4708  -0.4711  -0.3
+sample bus      ff     hold                   smp_data[1]     0.6960   0.6961   0.1
+record ready    ff     setup                  rec_ready       1.5911   1.5910  -0.1
+record ready    ff     hold                   rec_ready       0.2745   0.2745   0.0
+record outputs  ff     clock to output, late  rec_data[51]    0.9795   0.9804   0.9
+record outputs  ff     clock to output, early rec_data[2]     0.8915   0.8906  -0.9
+APB inputs      ff     setup                  apb_pwdata[15]  0.2614   0.2609  -0.5
+APB inputs      ff     hold                   apb_pwdata[28]  0.1774   0.1771  -0.3
+APB outputs     ff     clock to output, late  apb_prdata[20]  2.1245   2.1253   0.8
+APB outputs     ff     clock to output, early apb_prdata[25]  1.3804   1.3791  -1.3
+scan inputs     ff     setup                  scan_in[14]     0.6988   0.6958  -3.0
+scan inputs     ff     hold                   scan_in[14]    -0.4559  -0.4554   0.5
+scan outputs    ff     clock to output, late  scan_out[9]     2.2759   2.2774   1.5
+scan outputs    ff     clock to output, early scan_out[0]     1.8938   1.8924  -1.4
+=============== ====== ====================== ============== ======== ======== ==========
+
+The largest difference is 5.8 ps, on the late clock-to-output of scan_out[9]
+at ss. The clock-to-output arcs of the models are pessimistic at both ends by
+up to that much. The setup arcs of scan_in[14] (the clk_pay chain, whose
+input reaches its first register through ten buffers, on a gated clock
+branch) are optimistic by up to 4.9 ps. With the input transition on an
+index point of the models' tables (``--slew 0.07937``), every difference
+stayed within 0.8 ps of those in the table. With no output load as well
+(``--load 0``), which puts the load on an index point too, the late
+clock-to-output differences grew to 7.9 ps (apb_prdata[20] at ss). Table
+interpolation is therefore not their main cause, and they were not traced
+further. Every input arc of the sample bus, rec_ready and APB matches within
+1 ps.
+
+Before the top applied the derate, the same comparison at ss found every
+clock-to-output arc about 5% optimistic: the late arc of apb_prdata[14] was
+319 ps short and the early arc of apb_prdata[23] 217 ps long. That is how the
+missing derate of the output arcs was found.
+
+``make check-views-selftest`` runs the check on a copy of the views with
+three faults placed by ``tests/cases/bad_views/break_views``: the hold arc of
+scan_in[3] taken out of the ff shift model, the late clock-to-output of
+rec_valid made 50 ps slower in the ss functional model, and the met5
+obstruction put back into the abstract. The check reports exactly these four
+failures (the obstruction covers both VDD and VSS) and exits 1, and the
+selftest passes on that verdict.

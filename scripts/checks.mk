@@ -8,10 +8,10 @@ CHECK_SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 # Clock trees
 .PHONY: check-clocks check-clocks-selftest
 
-# The hand-off views' SPEF per corner; without them the estimate is used.
-CLOCK_SPEF = --spef ss_100C_1v60=$(VIEW_DIR)/$(DESIGN)_slow.spef \
-  --spef tt_025C_1v80=$(VIEW_DIR)/$(DESIGN)_typical.spef \
-  --spef ff_n40C_1v95=$(VIEW_DIR)/$(DESIGN)_fast.spef
+# The hand-off views' SPEF per corner, which must exist
+CLOCK_SPEF = --spef ss_100C_1v60=$(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+  --spef tt_025C_1v80=$(VIEW_DIR)/$(DESIGN)_tt_025C_1v80.spef \
+  --spef ff_n40C_1v95=$(VIEW_DIR)/$(DESIGN)_ff_n40C_1v95.spef
 CLOCK_VIEWS = --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(addprefix --lef ,$(ADDITIONAL_LEFS)) $(addprefix --macro-lib ,$(SRAM_LIBS))
@@ -134,4 +134,36 @@ bench-stop-restart-selftest:
 	  echo "bench-stop-restart-selftest: the runs cut short were caught"; \
 	else \
 	  cat $(CHECK_DIR)/stop_restart_bad.log; echo "bench-stop-restart-selftest: not caught"; exit 1; \
+	fi
+
+# Hand-off views
+.PHONY: check-views check-views-selftest
+
+# Each corner is named with its Liberty files and extraction rules.
+VIEW_CHECK = python3 scripts/check_views --db $(RESULTS)/6_final.odb --def $(CHECK_DEF) --pnr "$(PNR_RUN)" \
+  --corner ss_100C_1v60 "$(SLOW_LIB_FILES)" $(RCX_RULES_slow) \
+  --corner tt_025C_1v80 "$(TYPICAL_LIB_FILES)" $(RCX_RULES_typical) \
+  --corner ff_n40C_1v95 "$(FAST_LIB_FILES)" $(RCX_RULES_fast) \
+  --mode func=$(CHECK_SDC_FUNC) --mode shift=$(CHECK_SDC_SHIFT) --chains "$(SCAN_CHAINS)"
+check-views check-views-selftest: THREADS = 4
+
+check-views:
+	$(VIEW_CHECK) --views $(VIEW_DIR) --out $(CHECK_DIR)/views
+
+# The check must fail on views with one model arc left out, one model arc
+# late by 50 ps, and the abstract's met5 obstruction over the supply pins
+check-views-selftest:
+	@rm -rf $(CHECK_DIR)/views/bad && mkdir -p $(CHECK_DIR)/views/bad
+	python3 tests/cases/bad_views/break_views $(VIEW_DIR) $(CHECK_DIR)/views/bad/handoff
+	@$(VIEW_CHECK) --views $(CHECK_DIR)/views/bad/handoff --out $(CHECK_DIR)/views/bad/check \
+	    > $(CHECK_DIR)/views/bad/check.log 2>&1; status=$$?; \
+	grep "^check_views: FAIL" $(CHECK_DIR)/views/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_views: FAIL, 4 failures" $(CHECK_DIR)/views/bad/check.log \
+	    && grep -q "FAIL shift ff_n40C_1v95: scan_in\[3\] hold to clk_smp is missing in the model" $(CHECK_DIR)/views/bad/check.log \
+	    && grep -q "FAIL func ss_100C_1v60: rec_valid clock to output, late: .* over the bound" $(CHECK_DIR)/views/bad/check.log \
+	    && grep -q "FAIL abstract: a met5 obstruction covers supply pin VDD" $(CHECK_DIR)/views/bad/check.log \
+	    && grep -q "FAIL abstract: a met5 obstruction covers supply pin VSS" $(CHECK_DIR)/views/bad/check.log; then \
+	  echo "check-views-selftest: the missing arc, the late arc and the covered supply pins were caught"; \
+	else \
+	  tail -20 $(CHECK_DIR)/views/bad/check.log; echo "check-views-selftest: the bad views were not caught"; exit 1; \
 	fi
