@@ -3,40 +3,113 @@ DIGNE-ORR integration notes
 
 ``digne_orr`` is a flat hard block with six SRAMs inside. You place it with its
 long side south, facing the payload interconnect, and connect its supplies on
-the met5 straps. This document lists what you need to connect and constrain
-it. The ports and registers are in the DIGNE-ORR interface document.
+its met5 straps. This document gives what you need to place, connect,
+constrain and test it. The ports and registers are in the DIGNE-ORR interface
+document, and the figures below come from the layout named in the README's
+target table.
+
+Outline and pins
+----------------
+
+The die is 2,179.48 by 1,221.28 um (2.662 mm2), with a core of 2,159.24 by
+1,199.52 um. Keep your own wiring off met1 to met4 over the block. met5
+carries only the block's supply straps, which run east and west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Pins, in order
+     - Layer and pitch
+   * - south
+     - from west to east: smp_data and smp_valid (17) under the west
+       SRAM column; apb_paddr, apb_psel, apb_penable, apb_pwrite,
+       apb_pwdata, apb_prdata, apb_pready and apb_pslverr (81) in the
+       middle; rec_data, rec_valid and rec_ready (66) under the east
+       column. Bus bits ascend from west to east
+     - met2, 4.6 um
+   * - west
+     - clk_smp, rst_smp_n, clk_ref, rst_ref_n, test_mode, scan_en and
+       scan_in[15:0], low on the edge
+     - met3, 4.76 um
+   * - east
+     - clk_pay, rst_pay_n, clk_apb, rst_apb_n and scan_out[15:0], low on
+       the edge
+     - met3, 4.76 um
+
+The abstract in the hand-off views holds the exact pin shapes.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. The SRAMs' vccd1 and vssd1 are
+joined to them inside the block. The supply pins are the 93 met5 straps (46
+VDD, 47 VSS), 1.6 um wide on a 27.01 um pitch, with two extra pairs along
+the turned grid SRAMs. The block's static IR analysis feeds every strap along
+its whole length, which is what your grid gives when it crosses or overlays
+each strap with met5 or joins it from above. Feeding only the strap ends
+would add drop along 1.2 mm of met5 that the block's figure does not include.
+On the workload the block takes 92.1 mW at tt_025C_1v80, with the SRAMs at
+their typical model's power, and its own drop is 0.05% on VSS and 0.04% on
+VDD. Your grid's drop adds to that.
 
 Clocks
 ------
 
-Each of clk_smp, clk_ref, clk_pay and clk_apb has its own tree from its port
-inside the block, with skew of 0.6 ns or less and insertion delay of 3.5 ns or
-less at every corner, SRAM clock pins included. Drive each port with a clock
-that has its own source: the four are asynchronous and the block relies on no
-phase between them. Any clock can stop in either level, at any time.
+The four clocks are asynchronous, and the block relies on no phase between
+them. Drive each port with a clock of its own source. Any clock can stop in
+either level at any time and restart without a reset of any domain. Each
+crossing then closes and reopens as the DIGNE-ORR interface document gives
+under Stopping a clock, whose Stop detection table gives, for every watcher,
+the longest pause that is never seen as a stop and the shortest that always
+is.
 
-In scan shift you drive one 25 MHz test clock into all four clock ports, with
-scan_en and test_mode at 1. test_mode holds every internal reset inactive and
-deselects every SRAM.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Stop and restart
+   * - clk_smp
+     - 12.2 ns
+     - Stopped between passes. The record link delivers what was committed,
+       and APB accesses to clk_smp registers end with PSLVERR.
+   * - clk_ref
+     - 24.4 ns
+     - Runs throughout flight. While it is seen stopped, records carry
+       TIME_VALID = 0.
+   * - clk_pay
+     - 20.0 ns
+     - Stopped while the payload processor resets. The FIFO closes and
+       reopens empty.
+   * - clk_apb
+     - 40.0 ns
+     - Stopped in safe mode. Tracking and the record link go on.
+
+Each clock has its own tree from its port. On the final layout the insertion
+delay is at most 2.52 ns (clk_smp at ss_100C_1v60) and the skew at most
+0.23 ns (clk_apb at ss_100C_1v60), SRAM clock pins included, against limits
+of 3.5 and 0.6 ns.
 
 Resets
 ------
 
 Each domain has its own active-low reset, which you may assert at any time,
 with or without its clock, for at least 40 ns. The domain leaves reset on the
-eighth edge of its own clock after the release. You do not need to sequence
-the resets against each other. When the payload processor resets, assert
+eighth edge of its own clock after the release, and a port accepts no
+transfer before then. You do not need to sequence the resets against each
+other, with one exception: when the payload processor resets, assert
 rst_pay_n before clk_pay runs again, so that the record link restarts on a
 record boundary.
 
 Ports and budgets
 -----------------
 
-The south edge holds, from west to east, the sample bus (17 bits), APB (81
-bits) and the record link (66 bits), each bus with its bits ascending. Clocks,
-resets and test inputs for clk_smp and clk_ref sit low on the west edge, those
-for clk_pay and clk_apb low on the east edge, with scan_in on the west and
-scan_out on the east.
+Budgets count from the mean clock arrival at the block's registers, so the
+block's own insertion delay is not part of them. Every input is expected to be
+driven like a sky130_fd_sc_hd__buf_4 and every output to see 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -61,23 +134,39 @@ scan_out on the east.
      - test clock
      - 16 ns in shift
 
-Budgets count from the mean clock arrival at the block's registers, so the
-block's own insertion delay is not part of them. Every input is expected to be
-driven like a sky130_fd_sc_hd__buf_4 and every output to see 10 fF.
-
-Power
------
-
-The block has one supply pair, vccd1 and vssd1, on its met5 straps. Take each
-SRAM at 8 mW. The block's static IR drop is held within its share of the 3%
-budget; your grid above it adds its own drop.
-
 Scan
 ----
 
-There are 16 chains, each within one clock domain: 12 on clk_smp, 2 on
-clk_apb and one each on clk_pay and clk_ref. scan_in[i] feeds chain i and
-scan_out[i] ends it. The SRAMs are not on the chains.
+There are 16 chains of muxed scan flip-flops, each within one clock domain.
+scan_in[i] feeds chain i and scan_out[i] ends it. The SRAMs and the clock
+gates' latches are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Domain
+     - Length
+   * - 0 to 11
+     - clk_smp
+     - 502 to 504
+   * - 12, 13
+     - clk_apb
+     - 193, 192
+   * - 14
+     - clk_pay
+     - 492
+   * - 15
+     - clk_ref
+     - 210
+
+To shift, hold test_mode and scan_en at 1 and drive one 25 MHz test clock
+into all four clock ports. test_mode holds every internal reset inactive and
+deselects every SRAM, and scan_en opens the clock gates. Shift 504 cycles to
+load or unload every chain. For a capture cycle, drop scan_en for one clock
+with test_mode kept at 1. ``make check-scan`` flushes every chain of the
+routed netlist in simulation.
 
 Hand-off views
 --------------

@@ -184,8 +184,10 @@ heartbeat every eight of its cycles, and the other half of each of its
 crossings watches it. When a half sees its peer stopped or in reset, it
 closes the crossing, and both halves are cleared. When the peer's clock
 returns, each half leaves its crossing reset after eight clean edges of its
-own clock, and the crossing reopens empty on both sides. The times below
-hold with every other clock running.
+own clock, and the crossing reopens empty on both sides. The table gives
+what you see after a stop that is long enough to be seen, with every other
+clock running. How long that is, and exactly when each half sees it, is
+given under Stop detection below.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +204,10 @@ hold with every other clock running.
        The time count runs on. A write that ended with PSLVERR never takes
        effect, also not when clk_smp restarts.
    * - clk_ref
-     - Records captured while clk_ref is seen stopped carry TIME_VALID = 0.
-       A stop is seen within 9 clk_smp cycles of the last clk_ref edge. APB accesses to clk_ref
-       registers end with PSLVERR. When clk_ref runs again, TIME_VALID
-       returns without any reset, within 8 clk_smp cycles of the count
-       changing again.
+     - REF_STOPPED reads 1 and records captured while clk_ref is seen
+       stopped carry TIME_VALID = 0. APB accesses to clk_ref registers end
+       with PSLVERR. When clk_ref runs again, REF_STOPPED falls and
+       TIME_VALID returns without any reset.
    * - clk_pay
      - The FIFO closes: records that the clk_pay side has not taken are
        discarded and new captures are refused and counted until the FIFO
@@ -214,8 +215,265 @@ hold with every other clock running.
        finished after the restart. APB accesses to clk_pay registers end
        with PSLVERR.
    * - clk_apb
-     - Nothing else changes. The bridges close on the far sides, and
-       reopen when clk_apb returns.
+     - Tracking, the time count and the record link go on. Each far half
+       that sees the stop closes its bridge. An access that was in progress
+       ends with PSLVERR at the first clk_apb edge after the restart, even
+       if the far domain had acted on its write during the stop, so read
+       such a register back. The bridge reopens as given below.
+
+Stop detection
+~~~~~~~~~~~~~~
+
+A heartbeat is low while its domain is in reset. It toggles on the eighth
+rising edge after the domain leaves reset and on every eighth edge after
+that, which are the edges numbered 16, 24, 32 and so on from the rise of the
+domain's reset port. A pause of the clock delays the count but never
+restarts it. Toward clk_smp, the time count serves as clk_ref's heartbeat.
+Its Gray code is 0 in reset and changes on every clk_ref edge from edge 10
+after the rise of rst_ref_n.
+
+Each watcher takes the heartbeat through a two-stage synchronizer. The first
+stage takes a change at the first rising edge of the watcher's clock after
+it, and the watcher sees the change two edges later, on its detection edge.
+Two heartbeat changes before the same watcher edge cancel and are not seen.
+A watcher with time-out T raises its stop flag on the (T + 1)th edge after
+its last detection edge, unless that edge is itself a detection edge, and
+drops the flag on its next detection edge. The time count's watcher raises
+its flag on the sixth edge instead. With K for this edge count (T + 1, or 6),
+a stop is seen exactly when a change is taken by the first stage K + 1 or
+more watcher edges after the change before it. The rule holds whichever
+clock pauses, so a watcher whose own clock pauses while an even number of
+heartbeat changes pass can raise its flag after it resumes. That happens
+only after pauses that its peer sees as a stop, and it delays the reopening.
+
+A pause of length p holds the peer's clock so that every later edge comes p
+late. It lengthens the one heartbeat interval that contains it from 8 peer
+periods to 8 periods plus p (for the time count, from one period to one
+period plus p), wherever the pause falls in the heartbeat's count. An
+interval of length L contains floor(L / Pw) or floor(L / Pw) + 1 rising
+edges of the watcher's clock of period Pw, depending on the phase of the two
+clocks. So, with Pp the peer's period and L = 8 · Pp + p (Pp + p for the
+time count):
+
+* A pause is never seen as a stop when L ≤ K · Pw.
+* A pause is always seen as a stop when L ≥ (K + 1) · Pw.
+* Between the two, it is seen as a stop exactly when the interval from the
+  heartbeat change before the pause (excluded) to the change after it
+  (included) contains K + 1 or more rising edges of the watcher's clock.
+  You can find both change times from the edge numbers of the peer's clock
+  since its reset.
+
+The table gives the bounds at the periods of the specification (clk_smp
+12.2 ns, clk_ref 24.4 ns, clk_pay 20.0 ns, clk_apb 40.0 ns), in ns and, in
+brackets, in watcher cycles. In the RTL the first stage takes the value that
+the heartbeat had before the edge, so a change that comes with a watcher
+edge is taken at the next one. In silicon a change close to an edge can be
+taken at either, which moves each bound by up to one watcher cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 6 6 10 24 23
+
+   * - Watcher
+     - Watched
+     - T
+     - K
+     - Interval, watcher cycles
+     - Longest pause never seen
+     - Shortest pause always seen
+   * - clk_apb half, clk_smp bridge
+     - clk_smp
+     - 8
+     - 9
+     - 2.44
+     - 9 · 40 − 97.6 = 262.4 ns (6.56)
+     - 10 · 40 − 97.6 = 302.4 ns (7.56)
+   * - clk_apb half, clk_ref bridge
+     - clk_ref
+     - 10
+     - 11
+     - 4.88
+     - 11 · 40 − 195.2 = 244.8 ns (6.12)
+     - 12 · 40 − 195.2 = 284.8 ns (7.12)
+   * - clk_apb half, clk_pay bridge
+     - clk_pay
+     - 10
+     - 11
+     - 4.00
+     - 11 · 40 − 160 = 280.0 ns (7.00)
+     - 12 · 40 − 160 = 320.0 ns (8.00)
+   * - clk_smp half, clk_smp bridge
+     - clk_apb
+     - 40
+     - 41
+     - 26.23
+     - 41 · 12.2 − 320 = 180.2 ns (14.77)
+     - 42 · 12.2 − 320 = 192.4 ns (15.77)
+   * - clk_ref half, clk_ref bridge
+     - clk_apb
+     - 20
+     - 21
+     - 13.11
+     - 21 · 24.4 − 320 = 192.4 ns (7.89)
+     - 22 · 24.4 − 320 = 216.8 ns (8.89)
+   * - clk_pay half, clk_pay bridge
+     - clk_apb
+     - 24
+     - 25
+     - 16.00
+     - 25 · 20 − 320 = 180.0 ns (9.00)
+     - 26 · 20 − 320 = 200.0 ns (10.00)
+   * - clk_smp half, record FIFO
+     - clk_pay
+     - 20
+     - 21
+     - 13.11
+     - 21 · 12.2 − 160 = 96.2 ns (7.89)
+     - 22 · 12.2 − 160 = 108.4 ns (8.89)
+   * - clk_pay half, record FIFO
+     - clk_smp
+     - 10
+     - 11
+     - 4.88
+     - 11 · 20 − 97.6 = 122.4 ns (6.12)
+     - 12 · 20 − 97.6 = 142.4 ns (7.12)
+   * - clk_smp time count receiver
+     - clk_ref
+     -
+     - 6
+     - 2.00
+     - 6 · 12.2 − 24.4 = 48.8 ns (4.00)
+     - 7 · 12.2 − 24.4 = 61.0 ns (5.00)
+
+Every K exceeds the heartbeat interval of a running peer, so a running peer
+is never seen stopped.
+
+After its own reset, a watcher starts with its synchronizer and its last
+seen value at 0. If the peer is stopped or in reset, the watcher's flag
+therefore rises on a fixed edge, counted with edge 1 as the first rising
+edge after the watcher domain's reset synchronizer releases (the ninth clean
+edge after its reset port rises). A heartbeat held low, as in reset, gives
+no change, so the flag rises on edge K. A heartbeat held high is seen as one
+change on edge 3, so the flag rises on edge K + 3. For the time count, a
+count held at 0 gives edge 6 and any other count edge 9. With the peer
+running, the first detection comes on edge 3 if the heartbeat is high at
+release, and the flag never rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 9 58
+
+   * - Watcher
+     - Held low
+     - Held high
+     - What the ports show
+   * - clk_apb half, clk_smp bridge
+     - 9
+     - 12
+     - A clk_apb half starts closed and opens only on a heartbeat change
+       from a running peer, so STATUS shows the bridge closed from
+       rst_apb_n on and every access to the domain ends with PSLVERR at
+       once, not at the 16-cycle limit. The flag itself is not seen.
+   * - clk_apb half, clk_ref bridge
+     - 11
+     - 14
+     - As above.
+   * - clk_apb half, clk_pay bridge
+     - 11
+     - 14
+     - As above.
+   * - clk_smp half, clk_smp bridge
+     - 41
+     - 44
+     - Seen when clk_apb restarts. With the flag up, the bridge stays
+       closed until the eighth clk_apb edge after this half's detection
+       edge for the first clk_apb heartbeat change after the restart.
+       Without it, the bridge opens on the eighth clk_apb edge after the
+       restart if the clk_apb half's own flags are low.
+   * - clk_ref half, clk_ref bridge
+     - 21
+     - 24
+     - As above.
+   * - clk_pay half, clk_pay bridge
+     - 25
+     - 28
+     - As above.
+   * - clk_smp half, record FIFO
+     - 21
+     - 24
+     - With clk_pay in reset the write half stays closed. With clk_pay
+       stopped, the write half opens on edge 1 and closes with the flag,
+       and a record committed before the flag is discarded at the flag.
+       From the flag on, FIFO_CLOSED reads 1 and every capture is refused
+       and counted. The clk_smp bridge reopens only about when the flag
+       rises, so check FIFO_CLOSED and a CAPTURE after the flag edge.
+   * - clk_pay half, record FIFO
+     - 11
+     - 14
+     - Not seen while clk_smp is stopped, since the clk_pay half is empty.
+       The flag keeps the clk_smp half closed after clk_smp restarts, as
+       for a clk_smp stop below.
+   * - clk_smp time count receiver
+     - 6
+     - 9
+     - REF_STOPPED reads 1 from the flag on and TIME_VALID stays 0. With
+       clk_ref running and its count past 1 at edge 1, TIME_VALID rises on
+       the detection edge of the first clk_ref edge after edge 1, which is
+       edge 4 or 5.
+
+The flag of a watcher acts at once, through the crossing resets, on both
+halves. The ports show it as follows, and a pause that is not seen changes
+nothing but the pause itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Watcher
+     - Seen stop and reopening
+   * - clk_apb half of a bridge
+     - From the flag edge, STATUS shows the bridge closed. An access in
+       progress ends with PSLVERR in the next cycle, counted in
+       ERRORS[15:0] but not in ERRORS[31:16], and a new access ends with
+       PSLVERR at once. The flag drops on the detection edge of the first
+       heartbeat change after the restart, and STATUS shows the bridge
+       open from the eighth clk_apb edge after it. A pause that is not seen
+       still counts toward the 16-cycle limit of an access in progress.
+   * - Far half of a bridge
+     - The clk_apb half is cleared while clk_apb is stopped. At the first
+       clk_apb edge after the restart, STATUS shows the bridge closed and
+       an access in progress ends with PSLVERR. The flag drops on this
+       half's detection edge for the first clk_apb heartbeat change after
+       the restart, which comes on the clk_apb edge that completes the
+       heartbeat's count of eight. STATUS shows the bridge open from the
+       eighth clk_apb edge after that.
+   * - clk_smp half, record FIFO
+     - From the flag edge, both halves are cleared: records that the
+       clk_pay half had not loaded into the link's output register are
+       discarded, FIFO_CLOSED reads 1, FIFO_LEVEL and PAY_LEVEL read 0, and
+       captures are refused and counted. The flag drops on the detection
+       edge of the first clk_pay heartbeat change after the restart, and
+       FIFO_CLOSED reads 0 from the ninth clk_smp edge after it.
+   * - clk_pay half, record FIFO
+     - From the flag edge, the clk_smp half is cleared and kept closed. The
+       clk_pay half delivers the records whose commit it had seen. It is
+       cleared on the first clk_pay edge after the flag edge that finds its
+       level at 0, or at the latest on the detection edge of the first
+       clk_smp heartbeat change after the restart. The flag drops on that
+       detection edge and the drain hold on the next clk_pay edge, and
+       FIFO_CLOSED reads 0 from the ninth clk_smp edge after that. Until
+       then captures are refused and counted.
+   * - clk_smp time count receiver
+     - From the flag edge, REF_STOPPED reads 1, TIME_VALID reads 0 and
+       records carry the count held at its last value with TIME_VALID = 0.
+       The flag drops on the detection edge of the first clk_ref edge after
+       the restart, and TIME_VALID rises on the detection edge of the
+       third.
+
+The reopening times assume that the half in the paused domain does not
+raise its own flag after the restart. It can, by the rule above, after a
+pause that hides an even number of its peer's heartbeat changes, and its
+flag then delays the reopening until it drops again.
 
 Records
 -------

@@ -89,45 +89,114 @@ Signal processing
 -----------------
 
 All arithmetic is two's complement. ``>>>`` is an arithmetic right shift
-(rounding towards minus infinity) and ``<<`` a left shift.
+(rounding towards minus infinity) and ``<<`` a left shift. A register of a
+given width wraps modulo its size. Where a sum is said to fit, it never
+reaches that limit.
+
+Cycles
+~~~~~~
+
+The clk_smp cycles are numbered from the edge at which the reset
+synchronizer of rst_smp_n releases, which is edge 0 (the eighth clean edge
+after rst_smp_n rises). Edge n starts cycle n, and a register loaded at edge
+n holds its new value in cycle n. The epoch E = n mod 8192 numbers the cycles
+within the local code period, so E is 0 in the first cycle out of reset. A
+pair is taken at edge u when it is on smp_data and smp_valid just before
+edge u. The first pair that can be valid is taken at edge 1.
+
+A bridged register access acts in clk_smp in its strobe cycle s, which starts
+at the third clk_smp edge after the clk_apb edge at which the bridge's
+request rises. The request rises at the end of the access's setup cycle, or
+later while the acknowledge of the previous access is still high. A read
+returns the registers as they are in cycle s. A write loads its register at
+edge s + 1, and a command bit written as 1 pulses in cycle s + 1. In the RTL
+this count is exact. In silicon the first synchronizer stage can take the
+request one edge later, so allow one cycle of uncertainty on s.
 
 Front end
 ~~~~~~~~~
 
 The sample registers take x0 = smp_data[7:0] and x1 = smp_data[15:8] as
-signed values. A pair with smp_valid low is replaced by zeros.
+signed values. A pair with smp_valid low is replaced by zeros. The pair taken
+at edge u is the baseband of cycle u + 6, so the front end's latency L_FE is
+6 cycles.
 
-The carrier NCO holds a 32-bit phase θ. With the carrier word f, the two
-samples of a cycle take the phases θ and θ + f, and θ advances by 2f in one
-cycle, whether or not the pair is valid. θ and the whole-cycle count are 0
-for the pair taken in the first cycle out of reset. The 32-bit update closes in one cycle. Each carry out of the phase
-adds one to a 24-bit count of whole NCO cycles, which with the top eight
-bits of θ forms the integrated carrier phase of the records.
+The carrier NCO holds a 32-bit phase θ and a 24-bit count C of its wraps. The
+pair taken at edge u is mixed with the carrier word f of cycle u − 1, the
+cycle in which the pair is on the port:
 
-The table takes k = θn[31:24] and gives c(k) = round(31 cos(2πk/256)) and
-s(k) = round(31 sin(2πk/256)), rounding halves away from zero. The mixer
-gives, for each sample n,
+* sample 0 takes the phase θ_u and sample 1 the phase (θ_u + f) mod 2^32
+* θ_(u+1) = (θ_u + 2f) mod 2^32, whether or not the pair is valid
+* C_(u+1) = C_u + 1 when θ_u + (2f mod 2^32) ≥ 2^32, else C_u, modulo 2^24
+* θ_u and C_u are 0 for the pairs taken at edges 0 and 1
+
+C counts the carries of an unsigned sum. For a word below 2^31 it counts
+whole NCO cycles, and a word of 2^31 or more (a negative frequency) adds one
+to it in most cycles. The baseband of cycle t carries θ and C of its pair,
+which the records take as the integrated carrier phase.
+
+The table takes k = θn[31:24], θn being the phase of sample n, and gives
+c(k) = round(31 cos(2πk/256)) and s(k) = round(31 sin(2πk/256)). No entry
+lies at a half. The mixer gives, for each sample n,
 
 * I_n = (x_n · c(k_n)) >>> 5
 * Q_n = (x_n · (−s(k_n))) >>> 5
 
 so I and Q lie within ±124 and fit eight bits. The baseband (I0, Q0, I1, Q1)
 is registered and broadcast through a registered tree to tracking and to the
-acquisition correlators. The front end's latency L_FE from smp_data to the
-baseband is 6 cycles. The carrier word f is CARR_NOM plus the offset that the
-carrier loop or acquisition applies.
+acquisition correlators.
+
+Carrier word
+~~~~~~~~~~~~
+
+The carrier word register loads CARR_NOM + O at every edge, with CARR_NOM and
+the offset O as they are in the cycle before. O is the acquisition offset
+while a sweep is armed or runs, 0 while tracking is idle, and the carrier
+loop's offset in pull-in and lock. TRACK_FREQ shows O and changes with the
+word. A word that the register holds from cycle c first mixes the pair taken
+at edge c + 1, which is the baseband of cycle c + 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 28 26
+
+   * - Event
+     - New word from cycle
+     - First baseband cycle
+   * - CARR_NOM write, strobe cycle s
+     - s + 2
+     - s + 9
+   * - ACQ_START pulse in cycle a, offset of bin 0
+     - a + 2
+     - a + 9
+   * - Next bin, offset stepped in the cycle with E = 8189
+     - E = 8191
+     - E = 6 of the bin
+   * - Hand-off in cycle h
+     - h + 1, CARR_NOM alone; h + 2, CARR_NOM plus the bin's offset
+     - h + 8 and h + 9
+   * - Carrier loop update, dump leaving tracking in cycle d
+     - d + 23
+     - d + 30
+   * - STOP pulse, first cycle with ENABLE = 0, or a sweep's decision
+       without hand-off, in cycle x
+     - x + 2, CARR_NOM alone
+     - x + 9
+
+The one cycle of CARR_NOM alone at a hand-off comes from tracking being idle
+in cycle h. A register write's strobe cycle carries the uncertainty given
+above, so in silicon the first baseband cycle of a new CARR_NOM, and of
+bin 0, is known to one cycle.
 
 Acquisition
 ~~~~~~~~~~~
 
-A free-running 13-bit counter E numbers the baseband cycles within the local
-code period (0 to 8191). E is 0 in the first clk_smp cycle in which the
-domain is out of reset, and counts every cycle after it. The pair sampled at
-the port in the cycle numbered u reaches the baseband in cycle u + L_FE. A sweep starts at the next E = 0 after ACQ_START,
-with ENABLE at 1, and runs bins b = 0 to B − 1 (B = ACQ_BIN_COUNT). During
-bin b the carrier offset is ACQ_BIN_FIRST + b · ACQ_BIN_STEP; it is applied
-at the NCO from the first cycle of the bin, so the first L_FE baseband
-cycles of the bin still carry the previous offset.
+ACQ_START with ENABLE at 1 arms a sweep in the cycle a of its pulse. The
+sweep's first period starts in the first cycle after a with E = 0, which is
+cycle a + 1 when a has E = 8191. The sweep runs bins b = 0 to B − 1
+(B = ACQ_BIN_COUNT) with the carrier offset ACQ_BIN_FIRST + b · ACQ_BIN_STEP
+modulo 2^32, applied as in the table above. The first six baseband cycles of
+every bin after bin 0 therefore still carry the previous bin's offset.
 
 A bin takes P = ceil(W / N) code periods. In period j, correlator k tests the
 code phase φ = (START + jN + k) mod 1024 if jN + k < W, and is clock-gated
@@ -135,85 +204,170 @@ otherwise. Its replica chip at epoch E is chip ((E >> 3) − φ) mod 1024 of
 the partner PARTNER, so phase φ is the received code delayed by φ chips from
 the local epoch. Periods follow each other, and bins too, with no idle cycle.
 
-In coherent block m of a period (E from 512m to 512m + 511), correlator k
-sums, with the replica chip as ±1,
+In coherent block m of a period (baseband cycles with E from 512m to
+512m + 511), correlator k sums, with the replica chip as ±1,
 
 * I_k = Σ chip · (I0 + I1), Q_k = Σ chip · (Q0 + Q1)
 
 which fit 18 bits. At the end of each block the sums are dumped and the
-shared squarer forms P = (I_k >>> 6)² + (Q_k >>> 6)². The grid cell of phase
-φ receives P: block 0 writes it and blocks 1 to 15 add to it, so the cell
-holds G(φ) = Σ P over the sixteen blocks of the period. Each cell is updated
-at most once per dump; the grid pipeline asserts this, so it has no bypass.
-Even phases are held in grid0 and odd phases in grid1, at address φ >> 1.
+shared squarer forms P = (I_k >>> 6)² + (Q_k >>> 6)², which fits 24 bits.
+The grid cell of phase φ receives P: block 0 writes it and blocks 1 to 15 add
+to it, so the cell holds G(φ) = Σ P over the sixteen blocks of the period,
+which fits 28 bits. Each cell is updated at most once per dump; the grid
+pipeline asserts this, so it has no bypass. Even phases are held in grid0
+and odd phases in grid1, at address φ >> 1.
 
-When the last period of a bin ends, the peak search takes, over the W phases
-of the bin, PEAK = the largest G, PHASE = its phase (the first in test order
-on a tie) and MEAN = floor(Σ G / W). The bin is detected when
+When the last period of a bin ends, the peak search takes the W phases of
+the bin in the order they were tested (START, START + 1 and so on) and forms
+PEAK = the largest G, PHASE = its phase (the first on a tie) and
+MEAN = floor(Σ G / W), the sum taken in 40 bits. The bin is detected when
 16 · PEAK ≥ R · MEAN, with R = ACQ_THRESHOLD.
+
+The decision on a bin comes in the cycle with E = 2n + 60 of the period
+after the bin's last period, n being the number of phases that the last
+period tested (W − (P − 1) · N). At the end of that cycle, ACQ_RESULT,
+ACQ_PEAK and ACQ_MEAN take the bin's PHASE, BIN, PEAK and MEAN if the bin is
+bin 0, is detected, or has a PEAK larger than the one they hold. So while a
+sweep runs they show the best bin so far.
 
 The sweep stops at the first detected bin, with ACQ_RESULT, ACQ_PEAK and
 ACQ_MEAN of that bin and DETECTED = 1. If no bin is detected, they hold the
-bin with the largest PEAK (the first on a tie) and DETECTED = 0. ACQ_DONE
-then rises, PERIODS gives the code periods of correlation used, and the
-state returns to idle, unless the bin was detected and AUTO_HANDOFF is 1. In
-that case tracking starts in pull-in at the first baseband cycle t after the
-result, with the prompt code phase (E(t) · 2^19 − PHASE · 2^22) mod 2^32 and
-the carrier offset of the detected bin.
+bin with the largest PEAK (the first on a tie) and DETECTED = 0. ACQ_DONE and
+DETECTED are set at the end of the decision cycle that stops the sweep, and
+ACQ_START clears both at the end of its pulse cycle. The period that runs
+during the decision on a detected bin is abandoned.
+
+PERIODS is cleared at the end of the period in which the sweep was armed and
+counts one at the end of each period that correlates. A sweep that detects
+in bin b shows (b + 1) · P, one that detects nothing B · P, and one ended by
+STOP or ENABLE = 0 the periods it completed.
+
+The state returns to idle after the decision, unless the bin was detected
+and AUTO_HANDOFF is 1. In that case the cycle after the decision is the
+hand-off cycle h (E = 2n + 61), and tracking runs in pull-in from cycle
+h + 1 with the prompt code phase (E(h + 1) · 2^19 − PHASE · 2^22) mod 2^32
+in cycle h + 1, r = 0, and the carrier loop set to the detected bin's
+offset.
 
 Tracking
 ~~~~~~~~
 
 The code NCO holds the prompt code phase p, with the chip index in bits
-31:22 and the fraction in bits 21:0. It runs only in pull-in and lock, and
-holds its value otherwise. The code rate is 2^18 + r per sample,
-so in one cycle sample 0 takes phase p, sample 1 takes p + 2^18 + r, and p
-advances by 2 · (2^18 + r). The early and late replicas are half a chip
-(2^21) ahead of and behind the prompt. The code generator reads the words of
-partner PARTNER from the code memory ahead of use.
+31:22 and the fraction in bits 21:0. p_t is its value in cycle t, and belongs
+to the baseband of cycle t. In pull-in and lock p advances by
+2 · (2^18 + r) modulo 2^32 every cycle, and otherwise it holds. Sample 0 of
+cycle t takes the phase p_t and sample 1 the phase p_t + 2^18 + r. For a
+sample of phase q, the prompt chip is chip q[31:22] of PARTNER, the early
+chip that of (q + 2^21) mod 2^32 and the late chip that of (q − 2^21) mod
+2^32, each as ±1.
 
 Early, prompt and late correlators sum chip · I_n and chip · Q_n over both
-samples of every cycle in 24-bit registers. A dump closes each sum before the
-first cycle whose sample-0 prompt phase has entered a new 64-chip block
-(p[31:28] changed) in pull-in, or a new code period (p[31:28] from 15 to 0)
-in lock. The dump starts the next sums from zero in that same cycle.
+samples of every summed cycle in 24-bit registers. A dump never fills them,
+since r ≥ −1024 keeps a lock dump within 8,225 cycles of at most 248 each.
 
-After each dump the delay-lock loop forms |z| = max(|I|, |Q|) + (min(|I|,
-|Q|) >> 1) for early and late, the error e_c = trunc(1024 · (|E| − |L|) /
-(|E| + |L|)) (0 when both are 0), and sets r = e_c >>> KC until the next
-dump.
+After a hand-off, tracking reads the first two code words and sums from
+cycle t0 = h + 7. The code memory's read port serves acquisition first.
+After a sweep, acquisition's code line goes on reading one word every 256
+cycles, in the cycles with E ≡ 8 · φ0 + 4 (mod 256), φ0 being correlator 0's
+phase in the last period that the sweep started. If cycle h + 1 is one of
+them, tracking's first read waits one cycle and t0 = h + 8.
 
-The receiver state is idle, acquiring, pull-in or lock. Pull-in becomes lock
-after LOCK_COUNT dumps in a row with |e_p| < 2^12 (a sixteenth of a cycle),
-and lock dumps start at the next code period. Four lock dumps in a row with
-|e_p| ≥ 2^13 return to pull-in. STOP and ENABLE = 0 return to idle.
+A cycle t after t0 is a dump boundary when p_t[31:28] differs from
+p_(t−1)[31:28] in pull-in, or when p_(t−1)[31:28] = 15 and p_t[31:28] = 0 in
+lock, the state being that of cycle t. The sums of the cycles from the
+previous boundary, or from t0, up to t − 1 are dumped, and cycle t starts
+the next sums. The dump leaves tracking in cycle d = t + 4: PROMPT_I and
+PROMPT_Q show it from cycle d, and the delay-lock loop and the carrier loop
+start on it. A STOP, ENABLE = 0 or ACQ_START drops a dump that has not left
+tracking yet.
+
+After each dump the delay-lock loop forms, with abs() for the magnitude
+of a 24-bit sum:
+
+* M = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1) for early (M_E)
+  and late (M_L)
+* e_c = trunc(1024 · (M_E − M_L) / (M_E + M_L)), or 0 when both are 0,
+  which lies within ±1024
+* r = e_c >>> KC as a 12-bit value, with KC as it is in cycle d + 41
+
+The new r applies from cycle d + 42 until the next update, and r is 0 from
+cycle h + 1 after a hand-off.
+
+The receiver state is idle, acquiring, pull-in or lock. The carrier loop
+gives e_p of each dump in cycle d + 21. In pull-in, a dump with abs(e_p) < 2^12
+(a sixteenth of a cycle) is good and any other restarts the count. The
+LOCK_COUNT-th good dump in a row (the first for LOCK_COUNT = 0) changes the
+state to lock at edge d + 22, and lock dumps start at the next code period.
+In lock, the fourth dump in a row with abs(e_p) ≥ 2^13 returns to pull-in at
+edge d + 22. STOP and ENABLE = 0 return to idle at the edge after their
+pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Contents and timing
+   * - TRACK_CODE
+     - p, which changes every cycle in pull-in and lock and holds otherwise
+   * - PROMPT_I, PROMPT_Q
+     - the prompt sums of the last dump, from cycle d
+   * - TRACK_FREQ
+     - the offset O of the carrier word, which changes with the word
+   * - SLIPS
+     - 0 from cycle h + 1, counting at edge d + 22 for a slip in dump d
+   * - RX_STATUS STATE
+     - 1 (acquiring) from cycle a + 1 until the decision cycle, then
+       idle, 2 (pull-in) from cycle h + 1, and lock changes at edge d + 22
 
 Carrier loop
 ~~~~~~~~~~~~
 
-After each prompt dump (I_P, Q_P) a 16-iteration CORDIC gives φ_k =
-atan2(Q_P, I_P) in 2^-16 cycles, within ±8 of the exact angle. From it:
+After each dump that leaves tracking in cycle d, a CORDIC takes the prompt
+sums (I_P, Q_P) and gives the angle φ in cycle d + 20, unless a hand-off
+cancels it. It works as follows:
 
-* PLL error e_p = ((φ_k + 2^14) mod 2^15) − 2^14, insensitive to the data
-  symbol's sign
+#. x = I_P and y = Q_P as 25-bit values.
+#. If x < 0, x ← −x and y ← −y. This half-cycle turn does not change the
+   result, which is kept modulo half a cycle.
+#. With s the largest shift from 0 to 24 for which x · 2^s and y · 2^s both
+   fit 25 bits, x ← (x · 2^s) >>> 2 and y ← (y · 2^s) >>> 2.
+#. z = 8. For i = 0 to 15, both from the values before the step: if y < 0,
+   x ← x − (y >>> i), y ← y + (x >>> i) and z ← z − a_i; otherwise
+   x ← x + (y >>> i), y ← y − (x >>> i) and z ← z + a_i. x and y never leave
+   25 bits.
+#. φ is bits 18:4 of z mod 2^19, as a signed value in 2^-16 cycles.
+
+The constants are a_i = round(2^20 · atan(2^-i) / 2π): 131072, 77376,
+40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10 and 5.
+The start value of z rounds the four dropped bits. A dump of (0, 0) gives
+φ = −14585. From φ:
+
+* PLL error e_p = φ, which lies within ±2^14 and does not depend on the
+  data symbol's sign
 * FLL error e_f = ((φ_k − φ_(k−1) + 2^14) mod 2^15) − 2^14, or 0 on the
-  first dump after hand-off or after a change between pull-in and lock
+  first dump after a hand-off and on a dump whose kind (pull-in or lock)
+  differs from the previous dump's
 
-The filter keeps the frequency integrator w with eight fraction bits. A gain
-field G scales by 2^(G − 8), so that the lock dumps, sixteen times longer
-than the pull-in dumps, can take loop gains below one. With the fields G1, G2
-and GF of the present state (pull-in or lock),
+The filter keeps the frequency integrator w in 40 bits with eight fraction
+bits. A gain field G scales by 2^(G − 8), so that the lock dumps, sixteen
+times longer than the pull-in dumps, can take loop gains below one. With the
+fields G1, G2 and GF for the dump's kind, as they are in cycle d + 20, and
+e_p and e_f extended to 40 bits,
 
 * w ← w + (e_f << GF) + (e_p << G2)
-* offset = (w + (e_p << G1)) >>> 8
+* offset = ((w + (e_p << G1)) >>> 8) mod 2^32, with the new w
 
-with w set to the detected bin's offset (shifted left by 8) at hand-off. The
-CORDIC takes (I_P, Q_P) as 25-bit values, turns them by half a cycle when I_P
-is negative, and normalizes them before its 16 iterations. The new carrier
-word CARR_NOM + offset reaches the NCO 23 cycles after the prompt dump leaves
-tracking, within the 24 cycles that the filter gains are designed for. In
-lock, a dump with |e_p| > SLIP_LIMIT counts a cycle slip in SLIPS (wrapping)
-and marks the next record.
+At hand-off, w is set to the detected bin's offset shifted left by 8 and the
+offset to the bin's offset, both from cycle h + 1. e_p and e_f are formed in
+cycle d + 20, w and the offset load at edge d + 22, and the new carrier word
+CARR_NOM + offset at edge d + 23, within the 24 cycles that the filter gains
+are designed for. The first pair mixed with it is taken at edge d + 24, so
+the baseband carries it from cycle d + 30.
+
+In a lock dump, abs(e_p) > SLIP_LIMIT flags a cycle slip in cycle d + 21.
+SLIPS counts it at edge d + 22, wrapping, and the next record captured from
+cycle d + 21 on carries SLIP = 1.
 
 Typical gains are G1 = 12, G2 = 10 and GF = 10 in pull-in and G1 = 10,
 G2 = 7 and GF = 0 in lock (CARR_GAINS = 0x0007_AAAC), with KC = 2 and
@@ -227,27 +381,52 @@ should be at most 60 kHz apart.
 Time transfer
 ~~~~~~~~~~~~~
 
-The time count is a 48-bit counter in clk_ref that starts at 0 when rst_ref_n
-releases and counts every clk_ref cycle. It crosses to clk_smp as a Gray code
-through one synchronizer per bit and is converted back to binary there.
+The time count is a 48-bit counter in clk_ref. It is 0 in reset and counts
+every clk_ref cycle from the ninth clean edge after rst_ref_n rises. A
+register holds its Gray code one clk_ref edge behind the count. The Gray
+code crosses to clk_smp through one synchronizer per bit and is converted
+back to binary and registered there. The count seen in clk_smp in cycle n is
+the Gray register as the first synchronizer stage took it at edge n − 2,
+that is the time count just before edge n − 2 less one (0 while the count is
+0 or 1). In silicon a clk_ref edge close to edge n − 2 can make it one lower.
 
 In lock, each dump decides one data symbol, 1 when I_P is negative. With
 SYNC_ENABLE at 1, the last LEN symbols are compared with SYNC_WORD[LEN−1:0]
 (oldest symbol in bit LEN − 1) and with its inverse. A match captures a
-record with INVERTED set for the inverse, in the cycle in which the last
-symbol's dump leaves tracking, and the detector then needs LEN new symbols
-for the next match. That cycle lies four cycles after the first cycle of the
-new code period, so the record's CODE_PHASE is chip 0 plus about half a
-chip (4 · 2^19 above the period start), and its time count is taken in the
-same cycle. The
-CAPTURE command captures a record in the cycle its register write reaches
-clk_smp.
+record with INVERTED set for the inverse, in the cycle d in which the last
+symbol's dump leaves tracking. A match needs at least LEN symbols since the
+last match and since tracking last entered lock. That count of symbols runs
+whether SYNC_ENABLE is set or not, and stops at 32. The CAPTURE command
+captures a record in the cycle of its pulse.
 
-A record holds, from its capture cycle, the time count as seen in clk_smp,
-the prompt code phase p and the integrated carrier phase. TIME_VALID is 1
-when the synchronized count has changed within the last 6 cycles, has changed
-at least twice since it was last seen stopped, and the clk_ref reset seen in
-clk_smp is released.
+A record takes every field from its capture cycle c:
+
+* TIME is the count seen in clk_smp in cycle c.
+* TIME_VALID is the flag below in cycle c.
+* CODE_PHASE is p_c. For a sync record c = t + 4, t being the first cycle of
+  the code period, so CODE_PHASE is p_t + 4 · (2^19 + 2r), chip 0 plus about
+  half a chip.
+* CARRIER_PHASE holds C mod 2^24 and θ[31:24] of the baseband of cycle c,
+  which is the pair taken at edge c − 6.
+* LOCK is 1 when the state is lock in cycle c.
+* SEQUENCE numbers every capture, taken or refused, from 0 after rst_smp_n,
+  modulo 256. A sync capture takes its number before a command capture in
+  the same cycle.
+* SLIP is 1 when a slip was flagged in cycle c or after the previous capture
+  cycle. When a sync and a command capture share a cycle, the sync record
+  takes it.
+
+TIME_VALID is 1 when a change count has reached 2 and the count is not seen
+stopped. The change count is cleared by either reset, through a synchronizer
+in clk_smp that releases on the eighth clean clk_smp edge after both
+rst_smp_n and rst_ref_n are high, and at every edge before which the count
+is seen stopped. Otherwise it counts, up to 2, every edge that sees the count
+change. How the stop is seen is given in the DIGNE-ORR interface document,
+section Stopping a clock. After a stop, TIME_VALID returns on the detection
+edge of the third change. After rst_smp_n the synchronizer starts at 0, so a
+Gray code other than 0 (a count of 2 or more) already counts as a change on
+edge 3. With the count running and past 1 at edge 1, TIME_VALID therefore
+rises on edge 4 or 5.
 
 The FIFO holds 64 records of four words in the rec memory. The write side
 writes the four words, then commits the record by advancing its 7-bit record
@@ -392,48 +571,11 @@ domain's reset. The code readers are under rst_smp_n alone.
 
 A heartbeat is a flip-flop that toggles every eight cycles of its domain. The
 watching half synchronizes it and raises its stop flag when it has not
-changed for the time-out below, and drops the flag at the next change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Watcher
-     - Watched
-     - Time-out
-     - Basis
-   * - clk_apb
-     - clk_smp
-     - 8 cycles
-     - 8 watched cycles are 2.4 cycles, plus the synchronizer
-   * - clk_apb
-     - clk_ref, clk_pay
-     - 10 cycles
-     - 8 watched cycles are up to 4.9 cycles
-   * - clk_smp
-     - clk_apb
-     - 40 cycles
-     - 8 watched cycles are 26.2 cycles
-   * - clk_smp
-     - clk_pay
-     - 20 cycles
-     - 8 watched cycles are 13.1 cycles
-   * - clk_smp
-     - clk_ref
-     - 6 cycles
-     - the synchronized time count changes every 2 cycles
-   * - clk_ref
-     - clk_apb
-     - 20 cycles
-     - 8 watched cycles are 13.1 cycles
-   * - clk_pay
-     - clk_apb
-     - 24 cycles
-     - 8 watched cycles are 16 cycles
-   * - clk_pay
-     - clk_smp
-     - 10 cycles
-     - 8 watched cycles are 4.9 cycles
+changed for its time-out, and drops the flag at the next change. Each
+time-out exceeds the heartbeat's interval in the watcher's cycles, so a
+running peer is never seen stopped. The time-outs, and exactly which pauses
+are and are not seen as a stop, are given in the DIGNE-ORR interface
+document, section Stopping a clock.
 
 The time count is one-way data. Its Gray register and counter are under
 rst_ref_n alone and keep running whatever the other domains do. Its
