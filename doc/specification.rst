@@ -108,7 +108,8 @@ A bridged register access acts in clk_smp in its strobe cycle s, which starts
 at the third clk_smp edge after the clk_apb edge at which the bridge's
 request rises. The request rises at the end of the access's setup cycle, or
 later while the acknowledge of the previous access is still high. A read
-returns the registers as they are in cycle s. A write loads its register at
+returns the registers as they are in cycle s, so SAMPLES reads the valid
+pairs taken at edges 1 to s − 1. A write loads its register at
 edge s + 1, and a command bit written as 1 pulses in cycle s + 1. In the RTL
 this count is exact. In silicon the first synchronizer stage can take the
 request one edge later, so allow one cycle of uncertainty on s.
@@ -228,7 +229,9 @@ after the bin's last period, n being the number of phases that the last
 period tested (W − (P − 1) · N). At the end of that cycle, ACQ_RESULT,
 ACQ_PEAK and ACQ_MEAN take the bin's PHASE, BIN, PEAK and MEAN if the bin is
 bin 0, is detected, or has a PEAK larger than the one they hold. So while a
-sweep runs they show the best bin so far.
+sweep runs they show the best bin so far. An ACQ_START, STOP or ENABLE = 0
+before the decision cycle drops the decision, also that of a sweep's last
+bin, so a sweep armed then runs all its bins.
 
 The sweep stops at the first detected bin, with ACQ_RESULT, ACQ_PEAK and
 ACQ_MEAN of that bin and DETECTED = 1. If no bin is detected, they hold the
@@ -255,7 +258,9 @@ Tracking
 The code NCO holds the prompt code phase p, with the chip index in bits
 31:22 and the fraction in bits 21:0. p_t is its value in cycle t, and belongs
 to the baseband of cycle t. In pull-in and lock p advances by
-2 · (2^18 + r) modulo 2^32 every cycle, and otherwise it holds. Sample 0 of
+2 · (2^18 + r) modulo 2^32 every cycle, and otherwise it holds. The state of
+cycle t decides the step from p_t to p_(t+1), so p takes one more step after a
+STOP pulse. Sample 0 of
 cycle t takes the phase p_t and sample 1 the phase p_t + 2^18 + r. For a
 sample of phase q, the prompt chip is chip q[31:22] of PARTNER, the early
 chip that of (q + 2^21) mod 2^32 and the late chip that of (q − 2^21) mod
@@ -274,12 +279,18 @@ them, tracking's first read waits one cycle and t0 = h + 8.
 
 A cycle t after t0 is a dump boundary when p_t[31:28] differs from
 p_(t−1)[31:28] in pull-in, or when p_(t−1)[31:28] = 15 and p_t[31:28] = 0 in
-lock, the state being that of cycle t. The sums of the cycles from the
+lock, the state being that of cycle t. That state is also the dump's kind
+(pull-in or lock), so the first lock dump is the one that closes at the first
+code period after the change to lock. The sums of the cycles from the
 previous boundary, or from t0, up to t − 1 are dumped, and cycle t starts
 the next sums. The dump leaves tracking in cycle d = t + 4: PROMPT_I and
 PROMPT_Q show it from cycle d, and the delay-lock loop and the carrier loop
 start on it. A STOP, ENABLE = 0 or ACQ_START drops a dump that has not left
-tracking yet.
+tracking yet. A dump that has left still passes through the delay-lock loop
+and the carrier loop, and a slip that it flags counts in SLIPS. Its code rate
+and carrier word are never applied, since the NCO holds and the word is that
+of idle or acquisition, and the next hand-off sets r, w and the offset
+afresh.
 
 After each dump the delay-lock loop forms, with abs() for the magnitude
 of a 24-bit sum:
@@ -369,14 +380,49 @@ In a lock dump, abs(e_p) > SLIP_LIMIT flags a cycle slip in cycle d + 21.
 SLIPS counts it at edge d + 22, wrapping, and the next record captured from
 cycle d + 21 on carries SLIP = 1.
 
-Typical gains are G1 = 12, G2 = 10 and GF = 10 in pull-in and G1 = 10,
-G2 = 7 and GF = 0 in lock (CARR_GAINS = 0x0007_AAAC), with KC = 2 and
-LOCK_COUNT = 16. In a discrete
-model of the loop (prompt phasors with the interval's mean phase, data
-symbols, noise) they pulled in residuals of up to ±30 kHz within 45 pull-in
-dumps and held lock. Residuals near ±40 kHz lie at the edge of the frequency
-discriminator's range and pulled in about half the time, so Doppler bins
-should be at most 60 kHz apart.
+Typical gains are G1 = 10, G2 = 10 and GF = 12 in pull-in and G1 = 10,
+G2 = 7 and GF = 0 in lock (CARR_GAINS = 0x0007_ACAA), with KC = 2 and
+LOCK_COUNT = 16. While neither error wraps, the e_f terms of a pull-in
+interval add up to GF times its phase change, so the loop's proportional
+gain is G1 + GF in effect. With G1 = 10 the offset swings by only ±2.5 kHz
+as e_p wraps, and GF = 12 corrects a quarter of the frequency error on every
+pull-in dump.
+
+A new carrier word steps the baseband 34 cycles after the end of the dump's
+interval: 4 cycles in tracking, 23 in the carrier loop and 7 in the front
+end. In the carrier loop unit testbench's sweep with this timing (no noise,
+eight start phases and three hand-off points for each residual, residuals
+2.5 kHz apart), the typical gains pulled in every case from −37.5 to
++37.5 kHz within 29 pull-in dumps and held lock with abs(e_p) below 1,750.
+Beyond that range the frequency error of one pull-in dump nears the
+discriminator's quarter cycle (±40 kHz), e_f aliases, and the loop can settle
+79.9 kHz off, which the pull-in count accepts and the first lock dump
+rejects. Residuals are therefore held within ±30 kHz, with 7.5 kHz in hand
+for noise, and Doppler bins must be at most 60 kHz apart.
+
+Doppler sweep
+~~~~~~~~~~~~~
+
+A sweep covers ±20 MHz of residual Doppler with 667 bins 60 kHz apart, from
+−19.98 to +19.98 MHz, so that every residual within ±20.01 MHz lies within
+30 kHz of a bin (ACQ_BIN_COUNT = 667, ACQ_BIN_STEP = 1,574,402, which is
+60 kHz in carrier-word units of 163.68 MHz / 2^32, and ACQ_BIN_FIRST =
+−333 · 1,574,402 = −524,275,866). With N = 32 correlators and W = 1,024 phases a bin takes
+P = 32 code periods of 8,192 cycles, 3.198 ms, so the full sweep takes
+667 · 32 periods, 2.133 s. A shorter window W or a narrower Doppler range
+shortens it in proportion.
+
+Detection compares a bin's PEAK with its own MEAN, so it tells bins apart
+only while noise sets the mean. With a strong signal the mean is set by the
+code's own cross-correlation over 64-chip blocks, about PEAK / 32, so
+16 · PEAK / MEAN reaches about 500 and a bin up to about 100 kHz from the
+signal still meets R = 255. The sweep then stops at the first bin in sweep
+order that sees the signal, which can leave a residual beyond the loop's
+pull-in. At a per-sample signal-to-noise ratio near −10 dB (amplitude 8 in
+uniform noise of ±32), R from 170 to 200 detects only the bin nearest the
+signal. Where the signal can be stronger, run one-bin sweeps with
+AUTO_HANDOFF = 0, keep the bin with the largest ACQ_PEAK, and hand off from
+a one-bin sweep of that bin.
 
 Time transfer
 ~~~~~~~~~~~~~

@@ -378,7 +378,7 @@ module orr_carrier_tb;
     int   low;
     int   high;
 
-    gains = 24'h07_AAAC;
+    gains = 24'h07_ACAA;
     if ($value$plusargs("gains=%h", gains)) begin
       $display("sweep with CARR_GAINS %h", gains);
     end else begin
@@ -486,7 +486,7 @@ module orr_carrier_tb;
 
     // closed loop with the typical gains
     slip_limit = 16'd8192;
-    carr_gains = {4'd0, 4'd7, 4'd10, 4'd10, 4'd10, 4'd12};
+    carr_gains = 24'h07_ACAA;
     $display("closed loop, typical gains");
     closed_loop(15000.0, 0.1, 512, 48, 12, pulled_at, lock_worst);
     $display("residual 15 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
