@@ -94,3 +94,11 @@ figure that the stage reached does not give yet.
      - 0
      - 0
      - 424,348
+   * - route-004
+     - GDS, sign-off less function
+     - +0.991
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 424,348
