@@ -348,16 +348,15 @@ taken at either, which moves each bound by up to one watcher cycle.
 Every K exceeds the heartbeat interval of a running peer, so a running peer
 is never seen stopped.
 
-After its own reset, a watcher starts with its synchronizer and its last
-seen value at 0. If the peer is stopped or in reset, the watcher's flag
-therefore rises on a fixed edge, counted with edge 1 as the first rising
-edge after the watcher domain's reset synchronizer releases (the ninth clean
-edge after its reset port rises). A heartbeat held low, as in reset, gives
-no change, so the flag rises on edge K. A heartbeat held high is seen as one
-change on edge 3, so the flag rises on edge K + 3. For the time count, a
-count held at 0 gives edge 6 and any other count edge 9. With the peer
-running, the first detection comes on edge 3 if the heartbeat is high at
-release, and the flag never rises.
+After its own reset, a watcher takes the heartbeat's level at its first
+edge as the starting level, and only a change that its first stage takes on
+edge 2 or later is detected (on edge 4 or later). Edges are counted with
+edge 1 as the first rising edge after the watcher domain's reset
+synchronizer releases (the ninth clean edge after its reset port rises). If
+the peer is stopped or in reset, the watcher therefore sees no change
+whatever the heartbeat's level, and its flag rises on edge K. The time
+count's receiver has no such start: a count held at 0 gives edge 6 and any
+other count edge 9. With the peer running, the flag never rises.
 
 .. list-table::
    :header-rows: 1
@@ -369,22 +368,22 @@ release, and the flag never rises.
      - What the ports show
    * - clk_apb half, clk_smp bridge
      - 9
-     - 12
+     - 9
      - A clk_apb half starts closed and opens only on a heartbeat change
        from a running peer, so STATUS shows the bridge closed from
        rst_apb_n on and every access to the domain ends with PSLVERR at
        once, not at the 16-cycle limit. The flag itself is not seen.
    * - clk_apb half, clk_ref bridge
      - 11
-     - 14
+     - 11
      - As above.
    * - clk_apb half, clk_pay bridge
      - 11
-     - 14
+     - 11
      - As above.
    * - clk_smp half, clk_smp bridge
      - 41
-     - 44
+     - 41
      - Seen when clk_apb restarts. With the flag up, the bridge stays
        closed until the eighth clk_apb edge after this half's detection
        edge for the first clk_apb heartbeat change after the restart.
@@ -392,15 +391,15 @@ release, and the flag never rises.
        restart if the clk_apb half's own flags are low.
    * - clk_ref half, clk_ref bridge
      - 21
-     - 24
+     - 21
      - As above.
    * - clk_pay half, clk_pay bridge
      - 25
-     - 28
+     - 25
      - As above.
    * - clk_smp half, record FIFO
      - 21
-     - 24
+     - 21
      - With clk_pay in reset the write half stays closed. With clk_pay
        stopped, the write half opens on edge 1 and closes with the flag,
        and a record committed before the flag is discarded at the flag.
@@ -409,7 +408,7 @@ release, and the flag never rises.
        rises, so check FIFO_CLOSED and a CAPTURE after the flag edge.
    * - clk_pay half, record FIFO
      - 11
-     - 14
+     - 11
      - Not seen while clk_smp is stopped, since the clk_pay half is empty.
        The flag keeps the clk_smp half closed after clk_smp restarts, as
        for a clk_smp stop below.

@@ -174,8 +174,8 @@ at edge c + 1, which is the baseband of cycle c + 7.
      - E = 8191
      - E = 6 of the bin
    * - Hand-off in cycle h
-     - h + 1, CARR_NOM alone; h + 2, CARR_NOM plus the bin's offset
-     - h + 8 and h + 9
+     - h + 1, CARR_NOM plus the bin's offset
+     - h + 8
    * - Carrier loop update, dump leaving tracking in cycle d
      - d + 23
      - d + 30
@@ -184,8 +184,7 @@ at edge c + 1, which is the baseband of cycle c + 7.
      - x + 2, CARR_NOM alone
      - x + 9
 
-The one cycle of CARR_NOM alone at a hand-off comes from tracking being idle
-in cycle h. A register write's strobe cycle carries the uncertainty given
+A register write's strobe cycle carries the uncertainty given
 above, so in silicon the first baseband cycle of a new CARR_NOM, and of
 bin 0, is known to one cycle.
 
@@ -476,7 +475,10 @@ rises on edge 4 or 5.
 
 The FIFO holds 64 records of four words in the rec memory. The write side
 writes the four words, then commits the record by advancing its 7-bit record
-pointer, which crosses to clk_pay as a Gray code. The read side reads the
+pointer, which crosses to clk_pay as a Gray code. The pointer and its Gray
+code advance on the same edge, the one that also writes the last word, so a
+record that is counted in RECORDS is visible to the read half even if
+clk_smp stops right after that edge. The read side reads the
 four words of a committed record into held registers, and a load strobe
 moves them into the link's output register, which sends them as two beats.
 

@@ -80,6 +80,8 @@ module orr_carrier (
   always_comb begin
     if (acq_active) begin
       selected_offset = acq_offset;
+    end else if (handoff) begin
+      selected_offset = handoff_offset;
     end else if (track_state == 2'd0) begin
       selected_offset = 32'd0;
     end else begin

@@ -26,6 +26,7 @@ module record_fifo_write (
   logic         command_q;
   logic [2:0]   step_q;
   logic [6:0]   wr_ptr_q;
+  logic [6:0]   wr_ptr_next;
   logic [6:0]   wr_gray_q;
   logic         select_q;
   logic [7:0]   addr_q;
@@ -71,6 +72,11 @@ module record_fifo_write (
   assign command_release = (refused && pick_command) || (commit && command_q);
   assign committed = commit;
 
+  // advance the pointer and its Gray code at the commit edge
+  // Both move on the same edge, so a clk_smp stop right after a commit still
+  // leaves that record visible to the read half.
+  assign wr_ptr_next = commit ? wr_ptr_q + 7'd1 : wr_ptr_q;
+
   // open one cycle after the crossing reset releases
   always_ff @(posedge clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -99,10 +105,8 @@ module record_fifo_write (
       end else if (busy_q) begin
         step_q <= step_q + 3'd1;
       end
-      if (commit) begin
-        wr_ptr_q <= wr_ptr_q + 7'd1;
-      end
-      wr_gray_q <= wr_ptr_q ^ (wr_ptr_q >> 1);
+      wr_ptr_q <= wr_ptr_next;
+      wr_gray_q <= wr_ptr_next ^ (wr_ptr_next >> 1);
       select_q <= busy_q && !commit;
     end
   end

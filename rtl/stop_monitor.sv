@@ -15,6 +15,8 @@ module stop_monitor #(
   logic             beat_last_q;
   logic [WIDTH-1:0] quiet_q;
   logic             stopped_q;
+  logic [1:0]       settle_q;
+  logic             settled;
 
   sync_cell u_sync (
     .clk  (clk),
@@ -23,7 +25,19 @@ module stop_monitor #(
     .q    (beat_sync)
   );
 
-  assign peer_changed = beat_sync ^ beat_last_q;
+  // take the first heartbeat level after reset as the start, not as a change
+  // The synchronizer leaves reset at 0, so a peer that stopped with its
+  // heartbeat high would otherwise look alive for one change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if (!settled) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
+  assign settled = settle_q == 2'd3;
+  assign peer_changed = settled & (beat_sync ^ beat_last_q);
 
   // count cycles without a change, flag at the time-out
   always_ff @(posedge clk or negedge rst_n) begin
