@@ -52,7 +52,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
 # of 40 left about 22% of the area to cells, against 55% elsewhere.
 export PLACE_DENSITY = 0.55
 export THINNED_DENSITY = 40
-export GPL_ROUTABILITY_DRIVEN = 0
+# Global placement spreads cells where its own route estimate runs short.
+# Without it, the mended RTL's placement left a dense group of carrier-loop
+# cells by the south edge, between the APB and record pin rows, and the
+# global routes there two tracks over (route-005).
+export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_prep.tcl
