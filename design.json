@@ -97,6 +97,7 @@
     "top": "digne_orr_tb",
     "files": [
       "model/orr_model_pkg.sv",
+      "model/orr_receiver_pkg.sv",
       "tb/orr_bench_pkg.sv",
       "tb/orr_signal_source.sv",
       "tb/orr_record_sink.sv",
@@ -118,6 +119,7 @@
       "+test=stop_pay +seed=1",
       "+test=stop_apb +seed=1",
       "+test=acquisition +seed=1",
+      "+test=tracking +seed=1",
       "+test=snapshot +seed=1"
     ],
     "timescale": "1ns/1ps"

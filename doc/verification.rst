@@ -14,9 +14,13 @@ The bench builds with Verilator (``--binary --timing``) into
 ``build/bench/``. You run every run with ``make bench``, and one run with
 ``make bench-one RUN=stop_pay``. Each run prints its progress, then a summary
 line, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Add
-``BENCH_SEED=N`` to change the seed of the randomized runs. A run takes the
+``BENCH_SEED=N`` to change the seed of the randomized runs, and
+``BENCH_FLAGS`` to pass options to Verilator. With ``BENCH_FLAGS="-MAKEFLAGS
+OPT_FAST=-O0"`` the bench builds in about a minute, against 3 to 20 minutes
+optimized, and the runs take about four times as long. A run takes the
 plusargs ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the clk_smp period),
-and ``+watchdog_ns=T`` bounds its simulated time.
+and ``+watchdog_ns=T`` bounds its simulated time (12 ms for the tracking run,
+4 ms for the others).
 
 Every run starts with the four resets low from time zero, so that a netlist
 that starts from a random state is judged only after its resets have acted.
@@ -25,8 +29,9 @@ The clocks run at 12.2, 24.4, 20 and 40 ns.
 Reference model
 ---------------
 
-The model (``orr_model_pkg``) is transaction level, with the signal
-processing of acquisition in fixed point.
+The model is written from the DIGNE-ORR specification, sections Signal
+processing and Time transfer, and follows the clk_smp domain cycle by cycle.
+It is in two packages.
 
 .. list-table::
    :header-rows: 1
@@ -34,23 +39,58 @@ processing of acquisition in fixed point.
 
    * - Part
      - Contents
-   * - Register file
+   * - Register file (``orr_model_pkg``)
      - Address decoding by domain, access, reset value and writable bits of
        every register, and the error rules (alignment, unmapped, read-only,
        the partner in use, the snapshot window)
-   * - Records
+   * - Record delivery (``orr_model_pkg``)
      - Field layout, and a delivery model that matches each delivered record
        with the captures issued, in order, with their sequence number, time
        window, TIME_VALID and LOCK, and that marks captures as possibly lost
        when a reset or a stop allows it
-   * - Beat signal
+   * - Beat signal (``orr_model_pkg``)
      - The heterodyne beat at the sample port from the true parameters: code
        of one partner at a delay in chips, carrier word with Doppler, data
-       symbols per received code period
-   * - Acquisition
-     - The front end's table and mixer, the correlators over coherent
-       blocks, the grid, the peak search and the detection rule, noiseless,
-       for the sweep's real start epoch
+       symbols per received code period, uniform noise
+   * - Receiver (``orr_receiver_pkg``)
+     - The carrier NCO with its wrap count, the table and mixer, the carrier
+       word and its offset in every state, acquisition (arming, periods,
+       bins, correlators, grid, peak search, decision cycle, PERIODS,
+       hand-off), the code NCO, the early, prompt and late dumps, the
+       delay-lock loop, the CORDIC, the loop filter, the receiver state,
+       slips, symbol decisions, the sync word and every record field, and
+       the registers RX_STATUS[3:0], ACQ_RESULT, ACQ_PEAK, ACQ_MEAN,
+       ACQ_INFO, TRACK_CODE, TRACK_FREQ, PROMPT_I, PROMPT_Q, SLIPS and
+       SAMPLES
+
+The model does not cover the FIFO, the link, TIME_VALID after a clk_ref stop
+or anything outside clk_smp. TIME_VALID is taken as 1, so the runs that
+compare records with the receiver model never stop or reset clk_ref.
+
+Exact comparison
+~~~~~~~~~~~~~~~~
+
+The bench keeps, from each rst_smp_n on, what the sample port shows in every
+clk_smp cycle, the time count just before every clk_smp edge, every clk_smp
+register write with the cycle from which it acts, and every read of a
+register that the model covers with the cycle in which it was taken. A run
+calls ``verify_receiver`` at its checkpoints. The model then runs from the
+reset over the samples the bench drove, noise included, and each read must
+equal the model's register in its strobe cycle, and each delivered record
+must equal the model's capture of the same number, field by field.
+
+The bench computes each access's strobe cycle s as the specification gives it
+for the RTL: the cycle started by the third clk_smp edge after the clk_apb
+edge that ends the setup cycle. It knows every edge it drives, so s is exact.
+This fixes the cycle in which CARR_NOM and the bin 0 offset of each
+ACQ_START reach the NCO, and with it θ in every cycle, so the model runs once
+and no landing is left open. The rule holds only once the acknowledge of the
+previous access has fallen, so in the runs that compare with the model the
+bench lets four clk_apb cycles pass after each clk_smp access before the
+next. The specification allows one more cycle on s in silicon. A netlist with
+delays would need the model run for both landings of each write that moves θ
+and each read compared in both cycles, which the bench does not do, because it
+runs only on the RTL and on netlists without delays.
 
 The bench's own clock counters stand in for the time count (edges of clk_ref
 after the eighth edge of its reset synchronizer) and for the local code epoch
@@ -59,22 +99,16 @@ after the eighth edge of its reset synchronizer) and for the local code epoch
 Tolerances
 ~~~~~~~~~~
 
+Everything the receiver model covers is compared exactly. The checks below
+hold the design against the true signal or against rules that the model does
+not cover, and keep a tolerance.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
      - Tolerance
-   * - PHASE, BIN, DETECTED, PERIODS of a sweep
-     - exact
-   * - PEAK
-     - within 25% of the model, which has no noise and a start phase of 0
-   * - MEAN
-     - between half and one and a half times the model, plus a noise allowance
-       of 4W
-   * - Sweep duration
-     - ACQ_DONE no earlier than PERIODS code periods after the sweep's first
-       epoch
    * - TIME of a command record
      - from 3 counts before the setup of the CAPTURE write to 2 counts after
        its end
@@ -85,9 +119,11 @@ Tolerances
    * - CODE_PHASE of a sync record
      - 0x001F_E000 to 0x0028_2800, which is 8 to 10 sample steps of
        2^18 + r above chip 0 with \|r\| up to 1024
-   * - CARRIER_PHASE advance in lock
-     - within 48/256 cycle of the true carrier over the same cycles
-   * - TRACK_FREQ at lock
+   * - CARRIER_PHASE from record to record in lock
+     - within 0.1875 cycle, modulo half a cycle, of the true carrier over
+       the cycles between the two captures, which the model gives exactly
+       (not in the tracking run, which moves the carrier on purpose)
+   * - TRACK_FREQ one lock period after lock
      - within 20,000 of the signal's offset from CARR_NOM
    * - TIME_VALID while clk_ref is stopped
      - 0 for a CAPTURE write whose setup comes 9 clk_smp cycles or more after
@@ -98,6 +134,17 @@ Tolerances
 The first capture after rst_smp_n is taken to have sequence number 0. A
 capture counts as possibly refused when 65 records are open before it, since
 the rec memory and the link's output register hold 65 between them.
+
+Doppler and detection
+~~~~~~~~~~~~~~~~~~~~~
+
+The runs that acquire at ±19.9 MHz place five bins 0x0014_0000 (49.95 kHz)
+apart around the expected Doppler, with CARR_NOM at a quarter of the sample
+rate. Detection tells bins apart only while noise sets MEAN (DIGNE-ORR
+specification, section Doppler sweep), so these runs use a signal of amplitude
+8 in uniform noise of ±32, with R = 200 in the workload and R = 190 at
+-19.9 MHz. With seeds 1 to 3 the centre bin's 16 · PEAK / MEAN lay between
+232 and 282 and its lower neighbour's between 148 and 171.
 
 Runs
 ----
@@ -110,17 +157,18 @@ Runs
      - What it checks
      - Covers
    * - workload
-     - Acquisition over three Doppler bins of a window of 2N phases below
-       CARR_NOM, so that every carrier offset is negative, against the model;
-       hand-off, pull-in and lock at CARR_GAINS = 0x0007_AAAC; TRACK_FREQ at
-       lock; sync-word records of both polarities two code periods apart and
-       four cycles into the period; CAPTURE records in lock with code and
-       carrier phase against the true signal, under random back-pressure;
-       SLIPS = 0; rst_apb_n in lock leaving tracking and the time count
-       alone; a 16-symbol sync word matched exactly 16 code periods after the
-       last two-symbol match; ACQ_START in lock clearing ACQ_DONE and
-       DETECTED with TRACK_CODE held, then STOP. Prints
-       ``FIGURE samples_per_cycle`` and
+     - A signal 20 kHz above an expected Doppler of +19.9 MHz, swept over
+       five bins around it with a window of 2N phases and detected in the
+       centre bin; hand-off, pull-in and lock at CARR_GAINS = 0x0007_ACAA;
+       TRACK_FREQ at lock; sync-word records of both polarities two code
+       periods apart and four cycles into the period; CAPTURE records in
+       lock with code and carrier phase against the true signal, under
+       random back-pressure; SLIPS = 0; rst_apb_n in lock leaving tracking
+       and the time count alone; a 16-symbol sync word matched exactly 16
+       code periods after the last two-symbol match; ACQ_START in lock
+       clearing ACQ_DONE and DETECTED with TRACK_CODE held, then STOP. Every
+       read of a modelled register and every record against the receiver
+       model. Prints ``FIGURE samples_per_cycle`` and
        ``FIGURE acq_phases_per_correlator_period``.
      - R4, R6 (rate), R7 (live)
    * - registers
@@ -128,7 +176,8 @@ Runs
        and read back with masks, every error rule with ERRORS and
        ERROR_ADDR, writes to read-only registers changing nothing, the code
        window protection judged by the RX_CTRL write just before, the
-       snapshot window rules, TIME_LO and TIME_HI, and after a second
+       snapshot window rules, TIME_LO and TIME_HI, SAMPLES after bursts of
+       exactly 677 and 1,000 valid pairs, and after a second
        rst_apb_n every bridge closed (STATUS = 7, a bridged access ending in
        cycle 2)
      -
@@ -171,15 +220,33 @@ Runs
        delivered. Each stop prints a summary line.
      - R1, R5, S1, S3
    * - acquisition
-     - A sweep of noise over two bins with W = 1.5N + 1 (PERIODS = 2
-       ceil(W/N), nothing detected, back to idle); a signal in the partial
-       last period of a window that wraps past phase 1023; ACQ_START
-       clearing ACQ_DONE and DETECTED; ACQ_START while acquiring; a window of
-       six phases over three bins, never detected at R = 255, with the best
-       bin so far read after the first bin and the best of three at the end;
-       STOP and ENABLE = 0 ending a sweep in idle with ACQ_DONE at 0 past its
-       last period; TRACK_CODE still 0 with no hand-off
+     - A sweep of noise over two bins with W = 1.5N + 1 from phase 97
+       (PERIODS = 2 ceil(W/N), nothing detected, back to idle, each period
+       starting at the last chip of a code word); a signal in the partial
+       last period of a window that starts at 991 and wraps past phase 1023;
+       ACQ_START clearing ACQ_DONE and DETECTED; ACQ_START while acquiring; a
+       window of six phases over three bins, never detected at R = 255, with
+       the best bin so far read after the first bin and the best of three at
+       the end; ACQ_START in the last two cycles of a one-bin sweep, after
+       the bin's offset step and before its decision, the new sweep running
+       whole; STOP and ENABLE = 0 ending a sweep in idle with ACQ_DONE at 0
+       past its last period; TRACK_CODE still 0 with no hand-off. Then a
+       signal 24 kHz above the centre of five bins around -19.9 MHz: hand-off
+       in the centre bin, pull-in, lock and TRACK_FREQ. The model, run again
+       on the same samples with GF = 0 in pull-in, must not lock within
+       twice the dumps, so this case needs the frequency term. Every read of
+       a modelled register against the receiver model.
      - R6
+   * - tracking
+     - A window of 35 phases from 520, whose hand-off meets a code read of
+       the acquisition line, so that tracking sums from h + 8; about 900
+       pull-in dumps at LOCK_COUNT = 255, kept in pull-in by a 60 degree
+       phase hit every 128 dumps, at an amplitude that gives the CORDIC an
+       odd normalizing shift; lock; slips at SLIP_LIMIT = 0, counted in
+       SLIPS and carried by CAPTURE records; with the lock gains at zero a
+       400 Hz step that returns tracking to pull-in; lock again. Every read
+       and record against the receiver model.
+     -
    * - snapshot
      - The whole code memory written and read, each partner's protection with
        ENABLE at 1, captures read back against the counting pattern on the
@@ -195,9 +262,9 @@ is live in every run that acquires.
 Results
 -------
 
-The table gives every run on the integrated RTL with seed 1, with the
-Verilator time of each on this machine (about 6 s together). Every run also
-passes with seeds 2 and 3.
+The table gives every run on the RTL of commit 6b751d2 with seed 1, with the
+Verilator time of each from ``make bench`` on this machine (18 s together).
+workload, acquisition, tracking and registers also pass with seeds 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -207,28 +274,38 @@ passes with seeds 2 and 3.
      - Time
      - Result
    * - workload
-     - 2.5 s
-     - Passes. The sweep finds bin 2, phase 353, PEAK 709,287 against the
-       model's 711,253; lock 9,104 cycles after ACQ_DONE with TRACK_FREQ
-       0xFF80_56C8 for an offset of 0xFF80_6000, no slip
+     - 3.1 s
+     - Passes. The sweep detects bin 2 at phase 353 (PEAK 42,421, MEAN
+       2,776, PERIODS 6); lock 13,286 cycles after ACQ_DONE, TRACK_FREQ
+       0x1F27_EDD1 for an offset of 0x1F27_C9F3; 4 sync records and 39
+       command records. The model agrees on 783 reads and 44 records
    * - registers
      - 0.1 s
      - Passes
    * - bridges
-     - 0.6 s
-     - Passes; of 20 paused writes to each domain, 11 to 15 end with PSLVERR,
-       most of them after the clock resumed
-   * - resets
      - 0.7 s
      - Passes
-   * - stop_smp, stop_ref, stop_pay, stop_apb
-     - 0.1 s each
-     - Pass
-   * - acquisition
-     - 1.1 s
+   * - resets
+     - 1.8 s
      - Passes
-   * - snapshot
+   * - stop_smp, stop_ref, stop_pay
+     - 0.2 to 0.3 s each
+     - Pass
+   * - stop_apb
      - 0.2 s
+     - Fails 14 checks of its stop-detection window trials (rst_smp_n with
+       clk_apb held, heartbeat high), outside the receiver model
+   * - acquisition
+     - 4.8 s
+     - Passes. The -19.9 MHz sweep detects bin 2 at phase 611; lock after
+       27 pull-in dumps, none within the run without the frequency term.
+       The model agrees on 1,843 reads
+   * - tracking
+     - 6.1 s
+     - Passes. 934 dumps judged after the hand-off, one loss of lock; the
+       model agrees on 512 reads and 7 records
+   * - snapshot
+     - 0.3 s
      - Passes
 
 The workload prints ``FIGURE samples_per_cycle 2.0000`` and
@@ -238,8 +315,9 @@ bins of two periods each).
 Sign-off's function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All ten runs pass in sign-off's bench check (6.2 s of simulation together),
-and on the synthesized and the final netlist from every start (20 of 20).
+The coverage and mutant checks below ran on the RTL of commit 6b751d2 with
+this bench, without the stop-window trials of stop_apb and bridges, which did
+not pass yet.
 
 .. list-table::
    :header-rows: 1
@@ -249,39 +327,48 @@ and on the synthesized and the final netlist from every start (20 of 20).
      - Result
      - Left
    * - Line coverage
-     - 98.9% (1,190 of 1,203)
-     - cycle slips, a tracking code read held behind an acquisition read,
-       snapshot pairs with smp_valid low, four bad lock dumps, 32 symbols
-       without a sync match, early and late dumps both zero
+     - 99.8% (1,208 of 1,210)
+     - early and late dumps both zero
    * - Branch coverage
-     - 98.4% (571 of 580)
-     - the same places
+     - 99.3% (580 of 584)
+     - the same, snapshot pairs with smp_valid low, 32 symbols without a
+       sync match
    * - Mutants over all modules
-     - 18 of 30 caught
+     - 24 of 30 caught
      - below the bar of 26, see below
    * - Mutants in control logic
-     - 15 of 20 caught
+     - 18 of 20 caught
      - above the bar of 14
 
-Some survivors change no output under any input. In acq_delay_line the next
-word is loaded on every acknowledge, and the word that arrives last is the
-right one. acq_data_q in orr_code_port without its reset is reloaded with 0
-on each of the eight edges that the reset synchronizer holds. The second
-launch of a pending request in bridge_initiator latches the same address and
-data, because APB holds them for the whole access. The TIME_HI load on a
-refused TIME_LO write copies count bits 47:32, which stay 0 for 2^32 clk_ref
-cycles.
+Every survivor that changes the receiver's signal path is now caught, among
+them the CORDIC's normalizing shift, the delay-lock loop's magnitude sum, a
+mixer product, an acquisition correlator's Q term, the MEAN sum, the FLL's
+first-dump flag, a drained correlator mask, a late-correlator close and a
+SAMPLES bit.
 
-Others stay inside what the interface allows. An apb heartbeat that toggles
-more often, or a ref-side synchronizer that inverts it, only moves the time
-at which a stop is seen, which no port rule bounds for these watchers. A
-CORDIC left one bit short of full normalization and a code discriminator
-whose sum misses one bit stay within the ±8 angle tolerance and within the
-one-chip tolerance of the code loop. Another group needs a check tighter than
-the model gives: bias in one acquisition correlator, in one mixer product or
-in the mean's sum (PEAK is held to 25% and MEAN to 50% of a model that does
-not match the design bit for bit), and an FLL error that is 0 where it
-should not be, which the 0x6000 residual of the workload pulls in without.
+Four survivors change no output under legal inputs. In acq_delay_line the
+next word is loaded on every acknowledge of the three reads that follow a
+period's fetch, and the word that arrives last is the right one. The
+acquisition run's noise sweep starts both its periods at a phase of 1 mod 32,
+where the line's first chip is the last of its code word and the next word is
+needed at once, and still agrees with the model exactly. acq_data_q in
+orr_code_port without its reset is loaded from a register that its reset
+clears, on each of the eight edges that the reset synchronizer holds. The
+second launch of a pending request in bridge_initiator latches the same
+address and data, because APB holds them for the whole access, and a request
+that is still pending after its access ended closes the crossing, which
+clears it. The TIME_HI load on a refused TIME_LO write copies count bits
+47:32, which stay 0 for 2^32 clk_ref cycles (104.8 s) after rst_ref_n.
+
+Two survivors are in the stop detection: the first settle bit of the clk_pay
+bridge's watcher and the second synchronizer stage of the clk_apb half that
+watches clk_ref. The stop-window trials in the stop runs aim at them.
+
+In control logic, good_dumps losing bit 6 on STOP changes nothing, because
+only a hand-off leaves idle and it clears the count. judged_last cleared by
+ACQ_START changes nothing either: every bin's offset step writes it before
+that bin's decision, and an ACQ_START between the two drops the decision, as
+the acquisition run's restart at E = 8190 of a sweep's last period shows.
 
 Runs that fail on the design are listed as open items of sign-off with their
 reason.

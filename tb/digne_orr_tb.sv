@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 module digne_orr_tb;
   import orr_model_pkg::*;
+  import orr_receiver_pkg::*;
   import orr_bench_pkg::*;
 
   // Clocks, resets and stops
@@ -138,6 +139,8 @@ module digne_orr_tb;
 
   // edges of clk_apb and clk_pay since their resets
   int apb_edges = 0;
+  int apb_ticks = 0;
+  always @(posedge clk_apb) apb_ticks = apb_ticks + 1;
   always @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) apb_edges = 0;
     else apb_edges = apb_edges + 1;
@@ -182,6 +185,16 @@ module digne_orr_tb;
 
   // APB accesses with checks
 
+  // Every access runs in one server process, so that its body is built
+  // once: Verilator inlines a task at each of its call sites.
+  bit          serve_busy = 0;
+  bit          serve_write;
+  logic [11:0] serve_address;
+  logic [31:0] serve_data;
+  logic [31:0] serve_read_data;
+  bit          serve_error;
+  int          serve_cycles;
+
   task automatic access(
     input  bit          write,
     input  logic [11:0] address,
@@ -190,8 +203,37 @@ module digne_orr_tb;
     output bit          error,
     output int          cycles
   );
+    wait (!serve_busy);
+    serve_write = write;
+    serve_address = address;
+    serve_data = data;
+    serve_busy = 1;
+    wait (!serve_busy);
+    read_data = serve_read_data;
+    error = serve_error;
+    cycles = serve_cycles;
+  endtask
+
+  initial begin
+    forever begin
+      wait (serve_busy);
+      serve_access(serve_write, serve_address, serve_data, serve_read_data, serve_error, serve_cycles);
+      serve_busy = 0;
+    end
+  end
+
+  task automatic serve_access(
+    input  bit          write,
+    input  logic [11:0] address,
+    input  logic [31:0] data,
+    output logic [31:0] read_data,
+    output bit          error,
+    output int          cycles
+  );
     bit ended;
+    settle_smp_bridge(address);
     apb.access(write, address, data, read_data, error, cycles, ended);
+    if (address_area(address) == AREA_SMP) last_smp_end = apb_ticks;
     check(ended, $sformatf("%s of %03h did not end within %0d clk_apb cycles", write ? "write" : "read", address, cycles));
     if (!ended) error = 1;
     if (address_area(address) inside {AREA_SMP, AREA_REF, AREA_PAY}) begin
@@ -203,8 +245,24 @@ module digne_orr_tb;
   task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
     bit error;
     int cycles;
+    smp_read_t entry;
     access(0, address, 32'h0, data, error, cycles);
     check(!error, $sformatf("read of %03h ended with PSLVERR", address));
+    if (!error && exact_timing && receiver_model::modelled(address)) begin
+      entry.cycle = apb.strobe_cycle;
+      entry.address = address;
+      entry.value = data;
+      entry.where = read_context;
+      smp_reads.push_back(entry);
+    end
+  endtask
+
+  // in exact runs, give the clk_smp bridge's acknowledge time to fall, so that the strobe cycle is known
+  int last_smp_end = -100;
+  string read_context = "";
+  task automatic settle_smp_bridge(input logic [11:0] address);
+    if (!exact_timing || address_area(address) != AREA_SMP) return;
+    while (apb_ticks - last_smp_end < 4) @(posedge clk_apb);
   endtask
 
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
@@ -214,7 +272,18 @@ module digne_orr_tb;
     access(1, address, data, unused, error, cycles);
     check(!error, $sformatf("write of %08h to %03h ended with PSLVERR", data, address));
     if (!error) registers.write(address, data);
+    if (!error) log_smp_write(address, data);
   endtask
+
+  // keep clk_smp writes for the receiver model, from the cycle in which they take effect
+  function automatic void log_smp_write(input logic [11:0] address, input logic [31:0] data);
+    smp_write_t entry;
+    if (address_area(address) != AREA_SMP) return;
+    entry.cycle = apb.strobe_cycle + 1;
+    entry.address = address;
+    entry.data = data;
+    smp_writes.push_back(entry);
+  endfunction
 
   task automatic expect_refused(input bit write, input logic [11:0] address, input logic [31:0] data);
     bit error;
@@ -291,13 +360,15 @@ module digne_orr_tb;
         sequence_known = sequence_default;
         carrier_check = 0;
         carrier_reference_valid = 0;
-        track_reference_valid = 0;
+        smp_writes.delete();
+        smp_reads.delete();
+        signal_changes.delete();
+        segment_first_record = delivered.size();
         fifo_settle_ns = 1.0e12;
         last_disruption_ns = $realtime;
       end
       AREA_REF: begin
         carrier_reference_valid = 0;
-        track_reference_valid = 0;
         valid_settle_ns = $realtime + 2000.0;
       end
       AREA_PAY: begin
@@ -356,7 +427,10 @@ module digne_orr_tb;
     bit ended;
     int open_before;
     open_before = link.outstanding();
+    settle_smp_bridge(REG_RX_CMD);
     apb.access(1, REG_RX_CMD, CMD_CAPTURE, unused, error, cycles, ended);
+    last_smp_end = apb_ticks;
+    if (ended && !error) log_smp_write(REG_RX_CMD, CMD_CAPTURE);
     check(ended || apb.reset_seen, $sformatf("CAPTURE write did not end within %0d clk_apb cycles", cycles));
     check(cycles <= BRIDGE_LIMIT_CYCLES, $sformatf("CAPTURE write ended in cycle %0d", cycles));
 
@@ -452,6 +526,7 @@ module digne_orr_tb;
   endtask
 
   `include "orr_tb_runs.svh"
+  `include "orr_tb_windows.svh"
 
   // Verdict, the last line of every run
 
@@ -466,7 +541,8 @@ module digne_orr_tb;
   // stop a run that hangs
   initial begin
     real watchdog_ns;
-    watchdog_ns = 4.0e6;
+    void'($value$plusargs("test=%s", test_name));
+    watchdog_ns = (test_name == "tracking") ? 12.0e6 : 4.0e6;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
@@ -477,6 +553,7 @@ module digne_orr_tb;
 
   initial begin
     real period_ns;
+    area_e stop_area;
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -510,11 +587,17 @@ module digne_orr_tb;
       "registers": run_registers();
       "bridges": run_bridges();
       "resets": run_resets();
-      "stop_smp": run_stops(AREA_SMP);
-      "stop_ref": run_stops(AREA_REF);
-      "stop_pay": run_stops(AREA_PAY);
-      "stop_apb": run_stops(AREA_APB);
+      "stop_smp", "stop_ref", "stop_pay", "stop_apb": begin
+        case (test_name)
+          "stop_smp": stop_area = AREA_SMP;
+          "stop_ref": stop_area = AREA_REF;
+          "stop_pay": stop_area = AREA_PAY;
+          default: stop_area = AREA_APB;
+        endcase
+        run_stops(stop_area);
+      end
       "acquisition": run_acquisition();
+      "tracking": run_tracking();
       "snapshot": run_snapshot();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -21,6 +21,8 @@ module orr_apb_master (
   longint end_ref_count;
   longint setup_smp_cycle;
   longint end_smp_cycle;
+  longint request_smp_cycle;
+  longint strobe_cycle;
   int accesses;
   int give_up_cycles;
   bit reset_seen;
@@ -98,6 +100,15 @@ module orr_apb_master (
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
+
+  // a bridged access acts in clk_smp in the cycle started by the third clk_smp edge after the
+  // clk_apb edge that ends its setup cycle, once the last acknowledge has fallen
+  always @(posedge clk_apb) begin
+    if (apb_psel && !apb_penable) begin
+      request_smp_cycle = smp_cycle;
+      strobe_cycle = (smp_cycle >= 0) ? smp_cycle + 3 : -1;
+    end
+  end
 
   // check that no access ends while the domain is in reset
   always @(negedge clk_apb) begin

@@ -2,6 +2,7 @@
 `timescale 1ns/1ps
 package orr_bench_pkg;
   import orr_model_pkg::*;
+  import orr_receiver_pkg::*;
 
   // verdict
   int errors = 0;
@@ -9,6 +10,7 @@ package orr_bench_pkg;
 
   // cycle counts kept by the bench itself
   longint smp_cycle = -1;
+  real smp_edge0_ns = 0.0;
   longint smp_edges = 0;
   longint ref_count = -1;
   longint pay_edges = 0;
@@ -16,11 +18,28 @@ package orr_bench_pkg;
   // sample bus stimulus
   int source_mode = 0;
   int valid_mode = 0;
+  int valid_burst = 0;
   int noise = 0;
   signal_t signal;
   code_book codes;
   beat_source source;
   longint pattern_count = 0;
+
+  // clk_smp cycles at which a run changed the signal's frequency or phase
+  longint signal_changes [$];
+
+  // what the sample port showed in each clk_smp cycle since the last reset, {smp_valid, smp_data}
+  logic [16:0] port_log [$];
+  longint port_log_first = 0;
+
+  // the time count just before each clk_smp edge since that reset
+  longint time_log [$];
+
+  // clk_smp register writes and reads since that reset, at their strobe cycles
+  smp_write_t smp_writes [$];
+  smp_read_t smp_reads [$];
+  bit exact_timing = 0;
+  int segment_first_record = 0;
 
   // record link
   link_model link;
@@ -37,8 +56,8 @@ package orr_bench_pkg;
 
   // lock-mode record checks
   bit track_check = 0;
+  bit follow_check = 1;
   bit track_reference_valid = 0;
-  record_t track_reference;
   longint code_offset = 0;
 
   function automatic void fail(string text);
@@ -75,17 +94,12 @@ package orr_bench_pkg;
                     record.sequence_number, record.carrier_phase, wrap32(offset - carrier_reference)));
   endfunction
 
-  // Check code and carrier phase of a locked record against the signal
+  // Check the code phase of a locked record against the signal
 
   function automatic void check_tracking(record_t record);
     longint cycle_estimate;
     longint expected_code;
     longint code_error;
-    longint cycles_between;
-    longint step;
-    real exact_cycles;
-    real expected_carrier;
-    real carrier_error;
     if (!track_check || !record.lock || !record.time_valid) return;
 
     // code phase from the capture cycle that the time count gives
@@ -96,20 +110,6 @@ package orr_bench_pkg;
           $sformatf("record seq %0d: code phase %08h, expected about %08h (error %0d chips / 2^22)",
                     record.sequence_number, record.code_phase, 32'(expected_code), code_error));
 
-    // carrier phase advance against the true carrier over the exact cycle count
-    if (track_reference_valid) begin
-      cycles_between = 2 * (longint'(record.time_count) - longint'(track_reference.time_count));
-      step = wrap32(longint'(record.code_phase) - longint'(track_reference.code_phase) - cycles_between * (longint'(1) << 19));
-      exact_cycles = real'(cycles_between) + real'(step) / real'(longint'(1) << 19);
-      expected_carrier = 2.0 * real'(signal.carrier_word) * exact_cycles / 16777216.0;
-      carrier_error = real'(longint'(record.carrier_phase) - longint'(track_reference.carrier_phase)) - expected_carrier;
-      carrier_error = carrier_error - 4294967296.0 * $floor(carrier_error / 4294967296.0 + 0.5);
-      check(carrier_error < 48.0 && carrier_error > -48.0,
-            $sformatf("record seq %0d: carrier phase advance off the signal by %0.1f / 256 cycles over %0.1f cycles",
-                      record.sequence_number, carrier_error, exact_cycles));
-    end
-    track_reference = record;
-    track_reference_valid = 1;
   endfunction
 
   // Take one delivered record

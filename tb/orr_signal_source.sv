@@ -10,37 +10,46 @@ module orr_signal_source (
   import orr_bench_pkg::*;
 
   longint edges;
-  longint port_cycle;
+  longint cycle;
   int first;
   int second;
   logic valid_next;
+  logic [15:0] data_next;
 
-  // count edges since the reset port rose, the domain leaving reset after eight
+  // count edges since the reset port rose, the domain leaving reset on the eighth
   always @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       edges = 0;
       smp_cycle = -1;
+      port_log.delete();
+      port_log_first = 0;
+      time_log.delete();
     end else begin
       edges = edges + 1;
       smp_edges = smp_edges + 1;
       smp_cycle = (edges >= 8) ? edges - 8 : -1;
-    end
-    port_cycle = (edges >= 7) ? edges - 7 : -1;
-  end
+      if (smp_cycle == 0) smp_edge0_ns = $realtime;
 
-  // drive the pair that the next edge samples, the edge that starts cycle port_cycle
-  always @(posedge clk_smp) begin
+      // the time count just before each edge, for the count that clk_smp sees
+      if (smp_cycle >= 0) time_log.push_back(ref_count < 0 ? 0 : ref_count);
+    end
+
+    // the pair driven now stays on the port through cycle edges - 8
+    cycle = edges - 8;
     case (valid_mode)
       0: valid_next = 1'b1;
       1: valid_next = 1'b0;
+      3: begin
+        valid_next = (valid_burst > 0);
+        if (valid_burst > 0) valid_burst = valid_burst - 1;
+      end
       default: valid_next = ($urandom_range(99) < 70);
     endcase
-
     case (source_mode)
       // beat signal with uniform noise
       0: begin
-        first = source.sample(signal, codes, port_cycle, 0);
-        second = source.sample(signal, codes, port_cycle, 1);
+        first = source.sample(signal, codes, cycle, 0);
+        second = source.sample(signal, codes, cycle, 1);
         if (noise > 0) begin
           first = first + $urandom_range(2 * noise) - noise;
           second = second + $urandom_range(2 * noise) - noise;
@@ -49,18 +58,27 @@ module orr_signal_source (
         if (first < -127) first = -127;
         if (second > 127) second = 127;
         if (second < -127) second = -127;
-        smp_data <= {8'(second), 8'(first)};
+        data_next = {8'(second), 8'(first)};
       end
 
       // counting pattern, one step per valid pair
       1: begin
-        smp_data <= 16'(pattern_count);
+        data_next = 16'(pattern_count);
         if (valid_next) pattern_count = pattern_count + 1;
       end
 
-      default: smp_data <= 16'h0000;
+      default: data_next = 16'h0000;
     endcase
-    smp_valid <= valid_next;
+    if (rst_smp_n) begin
+      smp_data <= data_next;
+      smp_valid <= valid_next;
+    end
+
+    // keep what the port shows in each cycle of this reset's run, for the receiver model
+    if (rst_smp_n && edges >= 7) begin
+      if (port_log.size() == 0) port_log_first = cycle;
+      port_log.push_back({valid_next, data_next});
+    end
   end
 
   initial begin

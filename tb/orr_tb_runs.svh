@@ -13,8 +13,10 @@
     logic [31:0] time_second;
     bit error;
     int cycles;
+    int bursts [2];
 
     bring_up();
+    bursts = '{677, 1000};
 
     // reset values of every mapped register
     $display("[%0t] registers: reset values", $realtime);
@@ -55,6 +57,17 @@
     end
     write_ok(REG_RX_CMD, 32'h0);
     expect_register(REG_RX_CMD, 32'h0, 32'hFFFF_FFFF);
+
+    // SAMPLES counts exactly the valid pairs taken, here two bursts after none
+    expect_register(REG_SAMPLES, 32'h0, 32'hFFFF_FFFF);
+    foreach (bursts[i]) begin
+      valid_burst = bursts[i];
+      valid_mode = 3;
+      wait (valid_burst == 0);
+      wait_smp(20);
+      valid_mode = 1;
+      expect_register(REG_SAMPLES, (i == 0) ? 32'(bursts[0]) : 32'(bursts[0] + bursts[1]), 32'hFFFF_FFFF);
+    end
 
     // the time count and its high half
     read_ok(REG_TIME_LO, time_first);
@@ -392,6 +405,9 @@
             $sformatf("continuous polling of %s answered only %0d cycles after it left reset", area_name(areas[a]), first_ok));
       $display("[%0t] bridges: %s polled out of reset, first answer after %0d cycles", $realtime, area_name(areas[a]), first_ok);
     end
+
+    // clk_apb halves after their own reset with the far clock held
+    window_bridge_resets();
   endtask
 
   // Resets alone, together, from random states and across crossing transfers
@@ -943,88 +959,127 @@
     end
     $display("[%0t] %s stops done within %0d clk_smp cycles", $realtime, area_name(area), smp_edges - smp_start);
     check(smp_edges - smp_start <= 50000, "twenty stops took more than 50,000 clk_smp cycles");
+
+    // pauses at the edges of the stop-detection windows, and the watchers after their own resets
+    window_tests(area);
   endtask
+
+  // Receiver model against the design
+
+  // run the model over everything since rst_smp_n and compare every read and delivered record with it
+  task automatic verify_receiver(input string where, output receiver_model model);
+    string seen;
+    string expected;
+    int index;
+    int compared;
+    bit have_reference;
+    logic [31:0] reference_phase;
+    longint reference_cycle;
+    longint pair_cycle;
+    real drift;
+    model = new(correlators, codes);
+    model.pairs = port_log;
+    model.pairs_first = port_log_first;
+    model.time_seen = time_log;
+    model.writes = smp_writes;
+    model.reads = smp_reads;
+    model.run_until(smp_cycle);
+    check(model.read_errors == 0, $sformatf("%s: %0d of %0d register reads differ from the model", where,
+                                            model.read_errors, model.reads_checked));
+    foreach (model.errors_text[i]) if (i < 10) $display("[%0t]   %s", $realtime, model.errors_text[i]);
+
+    // records of this reset's run, in capture order
+    index = 0;
+    compared = 0;
+    have_reference = 0;
+    for (int i = segment_first_record; i < delivered.size(); i++) begin
+      seen = record_text(delivered[i]);
+      if (index >= model.records.size()) begin
+        fail($sformatf("%s: record %s was never captured by the model", where, seen));
+        break;
+      end
+      expected = record_text(model.records[index].record);
+      check(seen == expected, $sformatf("%s: record %s, model %s (cycle %0d)", where, seen, expected,
+                                        model.records[index].cycle));
+
+      // in lock the carrier phase follows the signal from record to record, modulo half a cycle
+      if (delivered[i].lock && signal.enabled && follow_check) begin
+        pair_cycle = model.records[index].cycle - FRONT_END_LATENCY - 1;
+        foreach (signal_changes[c]) begin
+          if (signal_changes[c] > reference_cycle && signal_changes[c] <= pair_cycle) have_reference = 0;
+        end
+        if (have_reference) begin
+          drift = real'(wrap32(longint'(delivered[i].carrier_phase) - longint'(reference_phase))) / 256.0 -
+                  2.0 * real'(signal.carrier_word) * real'(pair_cycle - reference_cycle) / 4294967296.0;
+          drift = drift - 0.5 * $floor(drift / 0.5 + 0.5);
+          check(drift < 0.1875 && drift > -0.1875,
+                $sformatf("%s: record seq %0d: carrier phase off the signal by %0.3f cycle over %0d cycles", where,
+                          delivered[i].sequence_number, drift, pair_cycle - reference_cycle));
+        end
+        reference_phase = delivered[i].carrier_phase;
+        reference_cycle = pair_cycle;
+        have_reference = 1;
+      end
+      index++;
+      compared++;
+    end
+    for (int i = index; i < model.records.size(); i++) begin
+      check(model.records[i].cycle > smp_cycle - 4000, $sformatf("%s: model record %s of cycle %0d never delivered", where,
+                                                                 record_text(model.records[i].record), model.records[i].cycle));
+    end
+    $display("[%0t] %s: model agrees on %0d of %0d register reads and %0d records, cycles 0 to %0d", $realtime, where,
+             model.reads_checked - model.read_errors, model.reads_checked, compared, smp_cycle);
+  endtask
+
+  // carrier word of a frequency at the sample rate
+  function automatic logic [31:0] carrier_word(input real hertz);
+    return 32'(longint'($floor(hertz / 163.68e6 * 4294967296.0 + 0.5)));
+  endfunction
 
   // Acquisition sweeps
 
-  // start a sweep away from an epoch, so that its first period is known
+  // start a sweep away from an epoch, so that it starts at the next one
   task automatic start_sweep(output longint sweep_start);
     while ((smp_cycle % CYCLES_PER_PERIOD) < 1000 || (smp_cycle % CYCLES_PER_PERIOD) > 6000) @(posedge clk_smp);
     write_ok(REG_RX_CMD, CMD_ACQ_START);
-    sweep_start = (apb.end_smp_cycle / CYCLES_PER_PERIOD + 1) * CYCLES_PER_PERIOD;
-    check(apb.end_smp_cycle / CYCLES_PER_PERIOD == apb.setup_smp_cycle / CYCLES_PER_PERIOD, "ACQ_START crossed an epoch");
+    sweep_start = ((apb.strobe_cycle + 1) / CYCLES_PER_PERIOD + 1) * CYCLES_PER_PERIOD;
+    check((apb.strobe_cycle + 1) % CYCLES_PER_PERIOD < CYCLES_PER_PERIOD - 1, "ACQ_START pulsed in the last cycle of a period");
   endtask
 
-  // wait for ACQ_DONE and compare the result with the model
-  task automatic finish_sweep(input acquisition_model model, input longint sweep_start, input string where,
-                              output longint done_cycle);
+  // wait for ACQ_DONE, read the result and compare everything with the model
+  task automatic finish_sweep(input string where, input longint sweep_start, input int periods_limit,
+                              output logic [31:0] result, output longint done_cycle, output receiver_model model);
     logic [31:0] status;
-    logic [31:0] result;
     logic [31:0] peak;
     logic [31:0] mean;
     logic [31:0] info;
     longint limit;
-    int bin;
-    limit = sweep_start + longint'(model.periods_used + 2) * CYCLES_PER_PERIOD;
+    limit = sweep_start + longint'(periods_limit + 2) * CYCLES_PER_PERIOD;
     status = 32'h0;
+    read_context = {where, ", waiting for ACQ_DONE"};
     while (!status[2] && smp_cycle < limit) begin
       read_ok(REG_RX_STATUS, status);
       if (!status[2]) wait_apb(20);
     end
-    done_cycle = apb.end_smp_cycle;
+    done_cycle = apb.strobe_cycle;
     check(status[2], $sformatf("%s: ACQ_DONE not seen by cycle %0d", where, limit));
+    read_context = {where, ", result"};
     read_ok(REG_ACQ_RESULT, result);
     read_ok(REG_ACQ_PEAK, peak);
     read_ok(REG_ACQ_MEAN, mean);
     read_ok(REG_ACQ_INFO, info);
-    bin = model.result_bin;
-    $display("[%0t] %s: ACQ_RESULT %08h PEAK %0d MEAN %0d PERIODS %0d; model bin %0d phase %0d peak %0d mean %0d detected %0d periods %0d",
-             $realtime, where, result, peak, mean, info[31:16], bin, model.peak_phase[bin < 0 ? 0 : bin],
-             model.peak[bin < 0 ? 0 : bin], model.mean[bin < 0 ? 0 : bin],
-             model.result_detected, model.periods_used);
-    check(info[31:16] == 16'(model.periods_used), $sformatf("%s: PERIODS %0d, expected %0d", where, info[31:16], model.periods_used));
+    read_context = "";
+    $display("[%0t] %s: ACQ_RESULT %08h (bin %0d, phase %0d, detected %0d) PEAK %0d MEAN %0d PERIODS %0d", $realtime, where,
+             result, result[25:16], result[9:0], result[31], peak, mean, info[31:16]);
     check(info[5:0] == 6'(correlators), $sformatf("%s: ACQ_INFO.N changed to %0d", where, info[5:0]));
-    check(done_cycle >= sweep_start + longint'(model.periods_used) * CYCLES_PER_PERIOD,
-          $sformatf("%s: ACQ_DONE seen at cycle %0d, before %0d periods from %0d", where, done_cycle, model.periods_used, sweep_start));
-    check(result[31] == model.result_detected, $sformatf("%s: DETECTED %0d, expected %0d", where, result[31], model.result_detected));
-    check(status[3] == model.result_detected, $sformatf("%s: RX_STATUS.ACQ_DETECTED %0d", where, status[3]));
-    if (bin < 0) begin
-      check(longint'(mean) < 4 * longint'(model.length) + 256, $sformatf("%s: MEAN %0d on noise alone", where, mean));
-      return;
+    check(status[3] == result[31], $sformatf("%s: RX_STATUS.ACQ_DETECTED %0d, ACQ_RESULT.DETECTED %0d", where, status[3], result[31]));
+    verify_receiver(where, model);
+    foreach (model.bin_results[b]) begin
+      $display("[%0t]   model bin %0d: peak %0d at phase %0d, mean %0d, 16 peak / mean = %0.1f", $realtime, b,
+               model.bin_results[b].peak, model.bin_results[b].phase, model.bin_results[b].mean,
+               model.bin_results[b].mean == 0 ? 0.0 : 16.0 * real'(model.bin_results[b].peak) / real'(model.bin_results[b].mean));
     end
-    if (model.result_detected || model.margin[bin] < 0.5) begin
-      check(int'(result[25:16]) == bin, $sformatf("%s: BIN %0d, expected %0d", where, result[25:16], bin));
-      check(int'(result[9:0]) == model.peak_phase[bin], $sformatf("%s: PHASE %0d, expected %0d", where, result[9:0], model.peak_phase[bin]));
-      check(real'(peak) > 0.75 * real'(model.peak[bin]) && real'(peak) < 1.25 * real'(model.peak[bin]),
-            $sformatf("%s: PEAK %0d, model %0d", where, peak, model.peak[bin]));
-    end
-    check(longint'(mean) >= longint'(peak) / model.length, $sformatf("%s: MEAN %0d below PEAK / W", where, mean));
-    check(real'(mean) < 1.5 * real'(model.mean[bin]) + 4.0 * real'(model.length) + 64.0 &&
-          real'(mean) > 0.5 * real'(model.mean[bin]) - 64.0,
-          $sformatf("%s: MEAN %0d, model %0d", where, mean, model.mean[bin]));
   endtask
-
-  function automatic acquisition_model new_sweep(input int start, input int length, input int bin_total,
-                                                 input logic [31:0] first, input logic [31:0] step, input int threshold,
-                                                 input longint sweep_start);
-    acquisition_model model;
-    model = new();
-    model.correlators = correlators;
-    model.start = start;
-    model.length = length;
-    model.bin_total = bin_total;
-    model.threshold = threshold;
-    model.carrier_nominal = registers.expected(REG_CARR_NOM);
-    model.bin_first = first;
-    model.bin_step = step;
-    model.sweep_start = sweep_start;
-    model.run(signal, codes, source);
-    for (int b = 0; b < model.peak.size(); b++) begin
-      $display("[%0t] model bin %0d: peak %0d at phase %0d, mean %0d, 16 peak / (R mean) = %0.2f",
-               $realtime, b, model.peak[b], model.peak_phase[b], model.mean[b], model.margin[b]);
-    end
-    return model;
-  endfunction
 
   task automatic configure_sweep(input int partner, input int start, input int length, input int bin_total,
                                  input logic [31:0] first, input logic [31:0] step, input int threshold, input bit handoff);
@@ -1036,57 +1091,126 @@
     write_ok(REG_ACQ_THRESHOLD, 32'(threshold));
   endtask
 
+  // poll RX_STATUS until lock, within a number of code periods
+  task automatic wait_lock(input string where, input int periods, output longint lock_cycle);
+    logic [31:0] status;
+    longint limit;
+    limit = smp_cycle + longint'(periods) * CYCLES_PER_PERIOD;
+    status = 32'h0;
+    read_context = {where, ", waiting for lock"};
+    while (status[1:0] != 2'd3 && smp_cycle < limit) begin
+      wait_apb(100);
+      read_ok(REG_RX_STATUS, status);
+    end
+    read_context = "";
+    lock_cycle = apb.strobe_cycle;
+    check(status[1:0] == 2'd3, $sformatf("%s: no lock within %0d code periods (STATE %0d)", where, periods, status[1:0]));
+  endtask
+
+  // read the tracking registers, each compared with the model
+  task automatic read_tracking(input string where);
+    logic [31:0] code;
+    logic [31:0] frequency;
+    logic [31:0] prompt_i;
+    logic [31:0] prompt_q;
+    logic [31:0] slips;
+    logic [31:0] samples;
+    read_context = where;
+    read_ok(REG_TRACK_CODE, code);
+    read_ok(REG_TRACK_FREQ, frequency);
+    read_ok(REG_PROMPT_I, prompt_i);
+    read_ok(REG_PROMPT_Q, prompt_q);
+    read_ok(REG_SLIPS, slips);
+    read_ok(REG_SAMPLES, samples);
+    read_context = "";
+    $display("[%0t] %s: TRACK_CODE %08h TRACK_FREQ %08h PROMPT %0d %0d SLIPS %0d", $realtime, where, code, frequency,
+             signed32(prompt_i), signed32(prompt_q), slips);
+  endtask
+
+  // write RX_CMD so that its pulse falls in a given clk_smp cycle, which needs a clk_apb edge in cycle pulse - 4
+  task automatic command_at(input logic [31:0] command, input longint pulse, output bit placed);
+    real edge_ns;
+    real apb_edge_ns;
+    settle_smp_bridge(REG_RX_CMD);
+    edge_ns = smp_edge0_ns + real'(pulse - 4) * 2.0 * smp_half_ns;
+    apb_edge_ns = apb_half_ns + 2.0 * apb_half_ns * $ceil((edge_ns - apb_half_ns) / (2.0 * apb_half_ns));
+    placed = (apb_edge_ns < edge_ns + 2.0 * smp_half_ns) && (apb_edge_ns - 59.0 > $realtime);
+    if (!placed) return;
+    #(apb_edge_ns - 59.0 - $realtime);
+    write_ok(REG_RX_CMD, command);
+    check(apb.strobe_cycle + 1 == pulse, $sformatf("command %08h pulsed in cycle %0d, aimed at %0d", command, apb.strobe_cycle + 1, pulse));
+  endtask
+
+  // the first period start after now whose cycles E = 8190 or 8191 some command can reach
+  function automatic longint reachable_period_end(input longint after, output longint pulse);
+    real edge_ns;
+    real apb_edge_ns;
+    for (longint start = (after / CYCLES_PER_PERIOD + 1) * CYCLES_PER_PERIOD; ; start += CYCLES_PER_PERIOD) begin
+      for (int late = 2; late >= 1; late--) begin
+        pulse = start + CYCLES_PER_PERIOD - late;
+        edge_ns = smp_edge0_ns + real'(pulse - 4) * 2.0 * smp_half_ns;
+        apb_edge_ns = apb_half_ns + 2.0 * apb_half_ns * $ceil((edge_ns - apb_half_ns) / (2.0 * apb_half_ns));
+        if (apb_edge_ns < edge_ns + 2.0 * smp_half_ns) return start;
+      end
+    end
+  endfunction
+
   task automatic run_acquisition();
-    acquisition_model model;
+    receiver_model model;
+    receiver_model model_without_fll;
     longint sweep_start;
     longint done_cycle;
+    longint lock_cycle;
     logic [31:0] status;
     logic [31:0] result;
     logic [31:0] peak;
     logic [31:0] first;
+    logic [31:0] nominal;
+    logic [31:0] expected_doppler;
+    logic [31:0] step;
     int length;
     int start;
+    int dumps_to_lock;
+    longint period_start;
+    longint pulse;
+    bit placed;
 
     bring_up();
+    exact_timing = 1;
     source_mode = 0;
     valid_mode = 0;
     load_codes(2, 2);
+    nominal = 32'h4000_0000;
+    write_ok(REG_CARR_NOM, nominal);
 
+    // noise alone over two bins of a window that N does not divide; both periods start at a phase of 1 mod 32,
+    // so the first chip of the line at E = 0 is the last chip of its code word
     noise = 3;
-    write_ok(REG_CARR_NOM, 32'h3C00_0000);
-
-    // noise alone over two bin_total of a window that N does not divide
     length = correlators + correlators / 2 + 1;
     signal.enabled = 0;
     signal.partner = 2;
     signal.pattern_length = 1;
-    configure_sweep(2, 100, length, 2, 32'h0, 32'h0040_0000, 250, 0);
+    configure_sweep(2, 97, length, 2, 32'h0, 32'h0040_0000, 250, 0);
     start_sweep(sweep_start);
-    model = new_sweep(100, length, 2, 32'h0, 32'h0040_0000, 250, sweep_start);
-    model.result_detected = 0;
-    model.result_bin = -1;
-    model.periods_used = 2 * periods_per_bin(length, correlators);
-    finish_sweep(model, sweep_start, "noise sweep", done_cycle);
-    check(model.periods_used == 2 * periods_per_bin(length, correlators), "model periods");
-    check(done_cycle <= sweep_start + longint'(model.periods_used) * CYCLES_PER_PERIOD + 2500,
-          $sformatf("noise sweep: ACQ_DONE %0d cycles after its last period", done_cycle - sweep_start - model.periods_used * CYCLES_PER_PERIOD));
-    read_ok(REG_RX_STATUS, status);
-    check(status[1:0] == 2'd0, $sformatf("noise sweep: STATE %0d after the sweep", status[1:0]));
+    finish_sweep("noise sweep", sweep_start, 2 * periods_per_bin(length, correlators), result, done_cycle, model);
+    check(!result[31] && model.periods_counted == 2 * periods_per_bin(length, correlators),
+          $sformatf("noise sweep: DETECTED %0d after %0d periods", result[31], model.periods_counted));
+    expect_register(REG_RX_STATUS, 32'h0000_0004, 32'h0000_000F);
 
-    // a signal in the partial last period, the window wrapping past phase 1023
+    // a signal in the partial last period, the window starting at 31 mod 32 and wrapping past phase 1023
     length = correlators + 3;
-    start = 1000;
+    start = 991;
     signal.enabled = 1;
     signal.amplitude = 24;
     signal.delay_chips = (start + correlators + 2) % CODE_CHIPS;
-    signal.carrier_word = 32'h3C00_0000 + 32'h0002_0000;
+    signal.carrier_word = nominal + 32'h0002_0000;
     signal.phase_offset = $urandom();
     signal.data_pattern = 32'h0;
     configure_sweep(2, start, length, 1, 32'h0002_0000, 32'h0, 96, 0);
     start_sweep(sweep_start);
-    model = new_sweep(start, length, 1, 32'h0002_0000, 32'h0, 96, sweep_start);
-    check(model.result_detected && model.peak_phase[0] == signal.delay_chips, "model misses the signal in the last period");
-    finish_sweep(model, sweep_start, "partial-period sweep", done_cycle);
+    finish_sweep("partial-period sweep", sweep_start, 2, result, done_cycle, model);
+    check(result == {1'b1, 15'h0, 6'h0, 10'(signal.delay_chips)},
+          $sformatf("partial-period sweep: ACQ_RESULT %08h, the signal is at phase %0d of bin 0", result, signal.delay_chips));
 
     // ACQ_START clears ACQ_DONE and DETECTED of the last sweep
     length = 6;
@@ -1102,22 +1226,35 @@
     // ACQ_START while acquiring restarts the sweep; a window of six phases is never detected at R = 255
     wait_smp(CYCLES_PER_PERIOD + 2000);
     start_sweep(sweep_start);
-    model = new_sweep(start, length, 3, first, 32'h0020_0000, 255, sweep_start);
-    check(!model.result_detected && model.result_bin == 1, "model of the restarted sweep does not pick bin 1 undetected");
 
     // while the sweep runs, the result is the best bin so far
     while (smp_cycle < sweep_start + CYCLES_PER_PERIOD + 1500) @(posedge clk_smp);
+    read_context = "restarted sweep after its first bin";
     read_ok(REG_ACQ_RESULT, result);
     read_ok(REG_ACQ_PEAK, peak);
     read_ok(REG_RX_STATUS, status);
+    read_context = "";
     check(status[2:0] == 3'b001, $sformatf("RX_STATUS %08h after the first bin of three", status));
-    check(result == 32'(model.peak_phase[0]), $sformatf("ACQ_RESULT %08h after the first bin, expected bin 0 phase %0d undetected",
-                                                         result, model.peak_phase[0]));
-    check(real'(peak) > 0.75 * real'(model.peak[0]) && real'(peak) < 1.25 * real'(model.peak[0]),
-          $sformatf("ACQ_PEAK %0d after the first bin, model %0d", peak, model.peak[0]));
-    finish_sweep(model, sweep_start, "restarted sweep", done_cycle);
-    read_ok(REG_RX_STATUS, status);
-    check(status[1:0] == 2'd0, $sformatf("STATE %0d after an undetected sweep", status[1:0]));
+    check(result[31:10] == 22'h0, $sformatf("ACQ_RESULT %08h after the first bin, expected bin 0 undetected", result));
+    finish_sweep("restarted sweep", sweep_start, 3, result, done_cycle, model);
+    check(!result[31] && result[25:16] == 10'd1 && result[9:0] == 10'(signal.delay_chips),
+          $sformatf("restarted sweep: ACQ_RESULT %08h, expected bin 1 at phase %0d undetected", result, signal.delay_chips));
+    expect_register(REG_RX_STATUS, 32'h0000_0004, 32'h0000_000F);
+
+    // ACQ_START in the last two cycles of a sweep's last period, after the last bin's offset step and
+    // before its decision: the new sweep runs whole and the old decision is dropped
+    period_start = reachable_period_end(smp_cycle + CYCLES_PER_PERIOD, pulse);
+    while (smp_cycle < period_start - CYCLES_PER_PERIOD + 1000) @(posedge clk_smp);
+    configure_sweep(2, start, length, 1, 32'h0002_0000, 32'h0, 255, 0);
+    start_sweep(sweep_start);
+    check(sweep_start == period_start, $sformatf("sweep to be restarted starts at %0d, planned %0d", sweep_start, period_start));
+    command_at(CMD_ACQ_START, pulse, placed);
+    check(placed, $sformatf("no clk_apb edge reaches cycle %0d", pulse));
+    $display("[%0t] acquisition: ACQ_START at E = %0d of the last period of a one-bin sweep", $realtime, pulse % CYCLES_PER_PERIOD);
+    finish_sweep("sweep restarted before the last decision", pulse + 1, 2, result, done_cycle, model);
+    check(model.periods_counted == 1 && done_cycle > pulse + CYCLES_PER_PERIOD,
+          $sformatf("sweep restarted before the last decision: ACQ_DONE read in cycle %0d, %0d cycles after the restart",
+                    done_cycle, done_cycle - pulse));
 
     // STOP and ENABLE = 0 end a sweep in idle with ACQ_DONE clear
     for (int way = 0; way < 2; way++) begin
@@ -1135,11 +1272,177 @@
       while (smp_cycle < sweep_start + 2 * CYCLES_PER_PERIOD) @(posedge clk_smp);
       read_ok(REG_RX_STATUS, status);
       check(status[3:0] == 4'b0000, $sformatf("RX_STATUS %08h after the ended sweep's last period", status));
+      read_ok(REG_ACQ_INFO, status);
       $display("[%0t] acquisition: %s ended the sweep", $realtime, ending);
     end
 
     // the code NCO has held its reset value with no hand-off
     expect_register(REG_TRACK_CODE, 32'h0, 32'hFFFF_FFFF);
+    verify_receiver("sweeps ended early", model);
+
+    // at -19.9 MHz, five bins 50 kHz apart around the expected Doppler; the signal lies 24 kHz above the
+    // centre bin, so that the hand-off leaves a residual that the phase term alone does not pull in
+    expected_doppler = carrier_word(-19.9e6);
+    step = 32'h0014_0000;
+    signal.amplitude = 8;
+    noise = 32;
+    signal.delay_chips = 611;
+    signal.carrier_word = nominal + expected_doppler + carrier_word(24.0e3);
+    signal.phase_offset = $urandom();
+    signal.data_pattern = 32'b1101;
+    signal.pattern_length = 4;
+    write_ok(REG_DLL_GAIN, 32'd2);
+    write_ok(REG_CARR_GAINS, 32'h0007_ACAA);
+    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    write_ok(REG_SYNC_WORD, 32'b1101);
+    write_ok(REG_SYNC_LEN, 32'd4);
+    length = 2 * correlators;
+    configure_sweep(2, 611 - correlators, length, 5, expected_doppler - 32'd2 * step, step, 190, 1);
+    start_sweep(sweep_start);
+    finish_sweep("sweep at -19.9 MHz", sweep_start, 10, result, done_cycle, model);
+    check(result == {1'b1, 5'h0, 10'd2, 6'h0, 10'd611}, $sformatf("sweep at -19.9 MHz: ACQ_RESULT %08h, expected bin 2 at phase 611", result));
+
+    // pull-in by the frequency term, lock, and every tracking register on the way
+    for (int i = 0; i < 6; i++) begin
+      wait_smp(3000);
+      read_tracking($sformatf("pull-in at -19.9 MHz, read %0d", i));
+    end
+    wait_lock("lock at -19.9 MHz", 8, lock_cycle);
+    $display("[%0t] acquisition: lock at -19.9 MHz %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
+    for (int i = 0; i < 4; i++) begin
+      wait_smp(CYCLES_PER_PERIOD);
+      read_tracking($sformatf("lock at -19.9 MHz, period %0d", i));
+    end
+    read_ok(REG_TRACK_FREQ, first);
+    check(signed32(first) - signed32(signal.carrier_word - nominal) < 32'sd20000 &&
+          signed32(first) - signed32(signal.carrier_word - nominal) > -32'sd20000,
+          $sformatf("TRACK_FREQ %08h at -19.9 MHz, the signal's offset is %08h", first, signal.carrier_word - nominal));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    wait_drained(40000.0);
+    verify_receiver("hand-off at -19.9 MHz", model);
+
+    // the same samples with GF = 0 in pull-in must not lock as soon, or the case would not need the frequency term
+    dumps_to_lock = model.lock_dumps;
+    model_without_fll = new(correlators, codes);
+    model_without_fll.pairs = port_log;
+    model_without_fll.pairs_first = port_log_first;
+    model_without_fll.time_seen = time_log;
+    model_without_fll.writes = smp_writes;
+    foreach (model_without_fll.writes[i]) begin
+      if (model_without_fll.writes[i].address == REG_CARR_GAINS) model_without_fll.writes[i].data[11:8] = 4'h0;
+    end
+    model_without_fll.run_until(smp_cycle);
+    $display("[%0t] acquisition: lock after %0d pull-in dumps with the frequency term, %0s without it", $realtime,
+             dumps_to_lock, model_without_fll.lock_dumps < 0 ? "none" : $sformatf("%0d", model_without_fll.lock_dumps));
+    check(dumps_to_lock > 0 && (model_without_fll.lock_dumps < 0 || model_without_fll.lock_dumps > 2 * dumps_to_lock),
+          $sformatf("the -19.9 MHz case locks after %0d dumps without the frequency term, %0d with it",
+                    model_without_fll.lock_dumps, dumps_to_lock));
+  endtask
+
+  // Tracking over a long pull-in, slips and a loss of lock
+
+  task automatic run_tracking();
+    receiver_model model;
+    longint sweep_start;
+    longint done_cycle;
+    longint lock_cycle;
+    logic [31:0] result;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] nominal;
+    bit accepted;
+
+    bring_up();
+    exact_timing = 1;
+    source_mode = 0;
+    valid_mode = 0;
+    ready_mode = 0;
+    sequence_known = 0;
+
+    // the phase hits and the frequency step below move the carrier on purpose, so records are held to the model alone
+    follow_check = 0;
+    sequence_default = 0;
+    load_codes(3, 3);
+
+    // amplitude 15 puts the prompt sums of pull-in and lock dumps where the CORDIC's normalizing shift is odd
+    nominal = 32'h4000_0000;
+    noise = 32;
+    signal.enabled = 1;
+    signal.amplitude = 15;
+    signal.partner = 3;
+    signal.delay_chips = 530;
+    signal.carrier_word = nominal + carrier_word(7.3e6) + carrier_word(3.0e3);
+    signal.phase_offset = $urandom();
+    signal.data_pattern = 32'b10;
+    signal.pattern_length = 2;
+    write_ok(REG_CARR_NOM, nominal);
+    write_ok(REG_DLL_GAIN, 32'd2);
+    write_ok(REG_CARR_GAINS, 32'h0007_ACAA);
+    write_ok(REG_LOCK_CTRL, 32'h2000_00FF);
+    write_ok(REG_SYNC_WORD, 32'b01);
+    write_ok(REG_SYNC_LEN, 32'd2);
+
+    // 35 phases from 520: the last period tests 552 to 554, so the acquisition line reads code at E = 68
+    // mod 256, which is the cycle after the hand-off, and tracking's first read waits a cycle
+    configure_sweep(3, 520, 35, 1, carrier_word(7.3e6), 32'h0, 64, 1);
+    start_sweep(sweep_start);
+    finish_sweep("tracking sweep", sweep_start, 2, result, done_cycle, model);
+    check(result == {1'b1, 15'h0, 6'h0, 10'd530}, $sformatf("tracking sweep: ACQ_RESULT %08h, expected phase 530 of bin 0", result));
+    check(model.first_sums == model.handoff_cycle + 8, $sformatf("tracking sums from cycle %0d, the hand-off is in cycle %0d",
+                                                                 model.first_sums, model.handoff_cycle));
+
+    // about 900 pull-in dumps at LOCK_COUNT = 255, a phase hit of 60 degrees every 128 dumps restarting the count
+    for (int hit = 0; hit < 7; hit++) begin
+      for (int i = 0; i < 4; i++) begin
+        wait_smp(4 * CYCLES_PER_BLOCK * 8);
+        read_tracking($sformatf("long pull-in, block %0d read %0d", hit, i));
+      end
+      signal.phase_offset += 32'h2AAA_AAAB;
+      signal_changes.push_back(smp_cycle);
+    end
+    read_ok(REG_RX_STATUS, status);
+    check(status[1:0] == 2'd2, $sformatf("STATE %0d after the long pull-in, expected 2", status[1:0]));
+
+    // lock at LOCK_COUNT = 16
+    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    wait_lock("tracking", 4, lock_cycle);
+    $display("[%0t] tracking: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
+
+    // at SLIP_LIMIT = 0 nearly every lock dump is a slip, counted in SLIPS and carried by the next record
+    write_ok(REG_LOCK_CTRL, 32'h0000_0010);
+    for (int i = 0; i < 3; i++) begin
+      wait_smp(CYCLES_PER_PERIOD);
+      capture_command(accepted);
+      read_tracking($sformatf("slips, period %0d", i));
+    end
+    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    read_ok(REG_SLIPS, data);
+    check(data[15:0] >= 16'd2, $sformatf("SLIPS %0d after three lock periods at SLIP_LIMIT = 0", data[15:0]));
+
+    // with the lock gains at zero the offset freezes; a signal 400 Hz from the frozen word then drifts by 0.04 cycle
+    // a lock dump, so the error crosses the band beyond 2^13 in six dumps in a row and tracking returns to pull-in
+    write_ok(REG_CARR_GAINS, 32'h0000_0CAA);
+    wait_smp(2 * CYCLES_PER_PERIOD);
+    read_ok(REG_TRACK_FREQ, data);
+    signal.carrier_word = nominal + data + carrier_word(400.0);
+    signal_changes.push_back(smp_cycle);
+    status = 32'h3;
+    for (int i = 0; i < 32 && status[1:0] == 2'd3; i++) begin
+      wait_smp(CYCLES_PER_PERIOD / 2);
+      read_ok(REG_RX_STATUS, status);
+      if (i % 2 == 1) read_tracking($sformatf("400 Hz from the frozen word, period %0d", i / 2));
+    end
+    check(status[1:0] == 2'd2, $sformatf("STATE %0d 16 lock periods after a 400 Hz step from the frozen word, expected pull-in",
+                                         status[1:0]));
+    write_ok(REG_CARR_GAINS, 32'h0007_ACAA);
+    wait_lock("relock", 6, lock_cycle);
+    capture_command(accepted);
+    write_ok(REG_RX_CMD, CMD_STOP);
+    wait_drained(20000.0);
+    verify_receiver("tracking", model);
+    check(model.lock_losses >= 1, $sformatf("the model lost lock %0d times", model.lock_losses));
+    $display("[%0t] tracking: %0d dumps judged since the hand-off, %0d loss of lock", $realtime, model.dumps_judged,
+             model.lock_losses);
   endtask
 
   // Snapshot and code memory
@@ -1293,7 +1596,10 @@
   // Sustained workload
 
   task automatic run_workload();
-    acquisition_model model;
+    receiver_model model;
+    logic [31:0] result;
+    logic [31:0] expected_doppler;
+    logic [31:0] step;
     longint sweep_start;
     longint done_cycle;
     longint lock_cycle;
@@ -1320,60 +1626,63 @@
     logic [31:0] nominal;
     if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
     bring_up();
+    exact_timing = 1;
     source_mode = 0;
     valid_mode = 0;
-    noise = 2;
+    noise = 32;
     ready_mode = 2;
     ready_percent = 50;
     sequence_known = 0;
     sequence_default = 0;
     lock_expect_now = -1;
 
-    // partner 5 at a known delay in the third Doppler bin
+    // partner 5 at a known delay, 20 kHz above the expected Doppler of +19.9 MHz
+    nominal = 32'h4000_0000;
+    expected_doppler = carrier_word(19.9e6);
+    step = 32'h0014_0000;
     signal.enabled = 1;
-    signal.amplitude = 28;
+    signal.amplitude = 8;
     signal.partner = 5;
     signal.delay_chips = 337 + correlators / 2;
-    signal.carrier_word = 32'h3C00_0000 + 32'h0080_0000 + 32'h0000_6000;
+    signal.carrier_word = nominal + expected_doppler + carrier_word(20.0e3);
     signal.phase_offset = $urandom();
     signal.data_pattern = 32'b0110;
     signal.pattern_length = 4;
     load_codes(5, 5);
 
-    // tracking settings at the typical gains, the signal below CARR_NOM so that every offset is negative
-    nominal = 32'h3D00_0000;
+    // tracking settings at the typical gains
     write_ok(REG_CARR_NOM, nominal);
     write_ok(REG_DLL_GAIN, 32'd2);
-    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0007_AAAC;
+    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0007_ACAA;
     $display("[%0t] workload: carrier gains %08h", $realtime, gains);
     write_ok(REG_CARR_GAINS, gains);
     write_ok(REG_LOCK_CTRL, 32'h2000_0010);
     write_ok(REG_SYNC_WORD, 32'b01);
     write_ok(REG_SYNC_LEN, 32'd2);
 
-    // sweep three bin_total of a window of 2N phases
+    // five bins 50 kHz apart around the expected Doppler, over a window of 2N phases
     length = 2 * correlators;
-    bin_total = 3;
-    configure_sweep(5, 337, length, bin_total, 32'hFF00_0000, 32'h0040_0000, 128, 1);
+    bin_total = 5;
+    configure_sweep(5, 337, length, bin_total, expected_doppler - 32'd2 * step, step, 200, 1);
     read_ok(REG_SAMPLES, samples_first);
     edges_first = apb.setup_smp_cycle;
     start_sweep(sweep_start);
-    model = new_sweep(337, length, bin_total, 32'hFF00_0000, 32'h0040_0000, 128, sweep_start);
-    check(model.result_detected && model.result_bin == 2 && model.peak_phase[2] == signal.delay_chips,
-          "model does not detect the signal in bin 2");
-    finish_sweep(model, sweep_start, "workload sweep", done_cycle);
+    finish_sweep("workload sweep", sweep_start, 2 * bin_total, result, done_cycle, model);
+    check(result == {1'b1, 5'h0, 10'd2, 6'h0, 10'(signal.delay_chips)},
+          $sformatf("workload sweep: ACQ_RESULT %08h, expected the centre bin 2 at phase %0d", result, signal.delay_chips));
     $display("FIGURE acq_phases_per_correlator_period %0.4f",
-             real'(length * model.peak.size()) / real'(correlators * model.periods_used));
+             real'(length * model.bin_results.size()) / real'(correlators * model.periods_counted));
 
-    // pull-in and lock
-    status = 32'h0;
-    while (status[1:0] != 2'd3 && smp_cycle < done_cycle + 6 * CYCLES_PER_PERIOD) begin
-      wait_apb(100);
-      read_ok(REG_RX_STATUS, status);
+    // pull-in and lock, every tracking register read on the way compared with the model
+    for (int i = 0; i < 4; i++) begin
+      wait_smp(3000);
+      read_tracking($sformatf("workload pull-in, read %0d", i));
     end
-    lock_cycle = apb.end_smp_cycle;
-    check(status[1:0] == 2'd3, $sformatf("no lock within 6 code periods of the hand-off (STATE %0d)", status[1:0]));
+    wait_lock("workload", 6, lock_cycle);
     $display("[%0t] workload: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
+
+    // TRACK_FREQ once a lock dump has updated it, the last pull-in update carrying 16 e_p
+    wait_smp(CYCLES_PER_PERIOD + 100);
     read_ok(REG_TRACK_FREQ, data);
     $display("[%0t] workload: TRACK_FREQ %08h for a signal offset of %08h", $realtime, data, signal.carrier_word - nominal);
     check(signed32(data) - signed32(signal.carrier_word - nominal) < 32'sd20000 &&
@@ -1383,7 +1692,6 @@
     // records in lock under back-pressure
     code_offset = smp_cycle - 2 * ref_count + 3;
     track_check = 1;
-    track_reference_valid = 0;
     lock_expect_now = 1;
     next_capture_ns = $realtime;
     for (int period = 0; period < lock_periods; period++) begin
@@ -1396,6 +1704,7 @@
       end
       read_ok(REG_RX_STATUS, status);
       check(status[1:0] == 2'd3, $sformatf("STATE %0d in lock period %0d", status[1:0], period));
+      read_tracking($sformatf("workload lock period %0d", period));
 
       // a clk_apb reset in lock leaves tracking and the time count alone
       if (period == lock_periods / 2) begin
@@ -1455,7 +1764,6 @@
              sync_records, inverted_records, command_records);
 
     // a sync word of 16 symbols, matched once 16 new symbols have been decided
-    track_reference_valid = 0;
     write_ok(REG_SYNC_WORD, 32'hFFFF_6666);
     write_ok(REG_SYNC_LEN, 32'd16);
     time_before = apb.end_ref_count;
@@ -1511,4 +1819,6 @@
     check(status[3:0] == 4'b0000, $sformatf("RX_STATUS %08h after STOP during the new sweep", status));
     expect_register(REG_TRACK_CODE, code_held, 32'hFFFF_FFFF);
     $display("[%0t] workload: ACQ_START in lock and STOP left TRACK_CODE at %08h", $realtime, code_held);
+    wait_drained(40000.0);
+    verify_receiver("workload", model);
   endtask
