@@ -67,6 +67,26 @@ The model does not cover the FIFO, the link, TIME_VALID after a clk_ref stop
 or anything outside clk_smp. TIME_VALID is taken as 1, so the runs that
 compare records with the receiver model never stop or reset clk_ref.
 
+Stop-detection model
+~~~~~~~~~~~~~~~~~~~~
+
+The bench models the stop detection of the DIGNE-ORR interface document
+(section Stop detection) from the clock edges that it drives. For each domain
+it counts the rising edges since the reset port rose and derives the heartbeat
+from them (low in reset, toggling on edges 16, 24, 32 and so on), and for
+clk_ref the time count's Gray code (changing on every edge from edge 10). Each
+of the nine watchers of the interface's table has its two-stage synchronizer,
+its last seen value and its edge count K. The first stage takes the value from
+before a coincident edge, a change is detected two edges later, a watcher
+takes the level of its first edge after its reset as its start (the time
+count's receiver excepted), and the flag rises on the Kth edge after the last
+detection unless that edge detects a change. A bridge counts as closed from
+the edge of either half's flag, or while either reset port is low, until the
+eighth clk_apb edge after all of them have cleared. A record's TIME_VALID
+follows the receiver's flag and needs two detections after the flag has
+fallen. A pause is a whole number of the paused clock's half periods, so every
+later edge of that clock moves by exactly the pause.
+
 Exact comparison
 ~~~~~~~~~~~~~~~~
 
@@ -130,6 +150,14 @@ not cover, and keep a tolerance.
        the last clk_ref edge, free before that
    * - TIME_VALID after clk_ref runs again
      - 1 for captures issued 600 ns after the restart
+   * - STATUS read around a closure or reopening
+     - judged only where the states after the two clk_apb edges of the
+       setup cycle agree, since the interface does not give the edge on
+       which a read samples STATUS
+   * - TIME_VALID of a record near a clk_ref pause
+     - the record may pair its TIME with the flags of the edge before that
+       count was seen, since the interface does not give the synchronizer
+       stage that a record takes
 
 The first capture after rst_smp_n is taken to have sequence number 0. A
 capture counts as possibly refused when 65 records are open before it, since
@@ -192,7 +220,13 @@ Runs
        before reads back old, and none changes after its end. 80
        back-to-back accesses to each running domain within 13 cycles;
        continuous polling of each domain leaving reset answers within the
-       reopening bound
+       reopening bound.
+       Last, rst_apb_n with each far clock held and its heartbeat high,
+       polled STATUS first and access first up to watcher edge K + 12,
+       then restarted so that the next change is detected on edge K + 1:
+       STATUS shows the bridge closed and every access to the domain
+       ends with PSLVERR in cycle 2 up to edge K + 8, the bridge is open
+       from edge K + 9, and ERRORS[31:16] stays 0.
      - R1, R2, S2, S5
    * - resets
      - Each reset alone at 40 ns in mid-traffic with the first access after
@@ -218,6 +252,41 @@ Runs
        stop_pay first fills the FIFO with rec_ready low: exactly 65 records
        committed, the 66th refused, FIFO_LEVEL and PAY_LEVEL 64, and all 65
        delivered. Each stop prints a summary line.
+       After the twenty stops, window trials for every watcher of the
+       stopped clock: a pause one watcher cycle inside the never-seen
+       bound and one inside the always-seen bound, rounded outward to
+       the clock's half period, and, where a half period fits between
+       the bounds, two pauses there at a heartbeat phase computed from
+       the edge counts, one to be seen and one not. The model's flags
+       are held to the bounds. STATUS is read back to back through each
+       pause and 16 times after it, and a bridged write follows once the
+       clock runs again; for clk_apb the write is set up in the cycle
+       before a heartbeat change and the pause starts on the change.
+       Each read and access is judged against the model: STATUS bit by
+       bit where both possible sampling edges agree, an access that
+       finds the bridge closed ends with PSLVERR in cycle 2, one in
+       progress at the closure ends in the next cycle, and one with the
+       bridge open ends without error; ERRORS[15:0] counts the refused
+       accesses and ERRORS[31:16] does not move. For pauses of clk_smp
+       and clk_pay, three records are held with rec_ready low: a pause
+       that a FIFO half sees leaves FIFO_LEVEL and PAY_LEVEL at 0 and
+       delivers only the record in the link's output register, one that
+       neither half sees keeps all three. stop_ref also sweeps a pause
+       of 36.6 ns and one of 73.2 ns across 32 CAPTURE writes, one
+       clk_smp cycle a step: each record's TIME_VALID must match the
+       model for its TIME, and at least one record must fall where the
+       pause decides it. After their own resets: rst_apb_n with the far
+       clock held, heartbeat low, restarted so that its next change is
+       detected on watcher edge K + 1 (closed to edge K + 8, open from K
+       + 9); in stop_apb, rst_smp_n, rst_ref_n and rst_pay_n with
+       clk_apb held at either heartbeat level and restarted so that its
+       first change is taken on watcher edge K − 1 or K (the far half's
+       flag of edge K keeps the bridge closed to the eighth clk_apb edge
+       after the detection); in stop_pay, rst_smp_n with clk_pay held
+       (FIFO_CLOSED and a refused, counted CAPTURE after the flag of
+       edge 21); in stop_ref, rst_smp_n with clk_ref held (REF_STOPPED 1
+       and TIME_VALID 0 after the flag of edge 9, both back 600 ns after
+       clk_ref returns).
      - R1, R5, S1, S3
    * - acquisition
      - A sweep of noise over two bins with W = 1.5N + 1 from phase 97

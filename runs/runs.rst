@@ -102,3 +102,11 @@ figure that the stage reached does not give yet.
      - 0
      - 0
      - 424,348
+   * - route-005
+     - GDS, full sign-off
+     - +0.905
+     - 0.000
+     - +0.060
+     - 1
+     - 0
+     - see release-1.0
