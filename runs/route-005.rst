@@ -60,7 +60,7 @@ Result
      - route-005
    * - Cells after synthesis
      - 29,385
-     - 29,231 (sign-off's count)
+     - 29,542
    * - Placement slack, clk_smp func (ns)
      - +0.374
      - +0.471
