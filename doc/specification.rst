@@ -83,7 +83,7 @@ The number of correlators N is the parameter ACQ_CORRELATORS of
 ``digne_orr``, between 16 and 32. It was set from the first synthesis to bring
 the block nearest the planned 37,000 cells: 24 correlators gave 26,666 cells,
 so N is 32, the end of the range, and the block's size is the measured one,
-29,385 cells after synthesis.
+29,542 cells after synthesis of the present RTL.
 
 Signal processing
 -----------------
