@@ -333,3 +333,29 @@ rec_valid made 50 ps slower in the ss functional model, and the met5
 obstruction put back into the abstract. The check reports exactly these four
 failures (the obstruction covers both VDD and VSS) and exits 1, and the
 selftest passes on that verdict.
+
+Known weaknesses
+----------------
+
+* Detection compares a bin's peak with its own mean, so with a strong signal
+  every bin within about 100 kHz of it is detected and a sweep stops at the
+  first of them, which can leave a residual beyond the carrier loop's
+  pull-in. The specification's Doppler sweep section gives the one-bin
+  procedure to use where the per-sample signal-to-noise ratio can be well
+  above −10 dB.
+* The carrier loop pulls in residuals up to ±37.5 kHz in the unit
+  testbench's noiseless sweep. Beyond about ±40 kHz it can settle 79.9 kHz
+  off, which the pull-in count accepts and the first lock dump rejects, so
+  keep bins at most 60 kHz apart.
+* A bridged write whose domain clock pauses for about the stop time-out and
+  then resumes can take effect just before its access ends with PSLVERR
+  (5 of 36 pause lengths in the APB unit bench's ``+pause`` run, a listed
+  miss of ``make units``). Read such a register back.
+* In silicon, a bridged register write and a CAPTURE land in clk_smp one
+  cycle later than in the RTL when the synchronizer's first stage misses an
+  edge, and a record's TIME can read one count lower.
+* The timing views rest on the SRAMs' typical model at every corner, and
+  their clock-to-output arcs carry no on-chip-variation derate (see Hand-off
+  views).
+* The block is not signed off while the mutant check stays below its bar;
+  the README lists the open items with their figures.
