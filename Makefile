@@ -185,21 +185,21 @@ gds: final
 
 # Hand-off views
 # One session per mode and corner writes the timing models, the functional
-# one extracting the corner first. Then the slow corner's sessions write the
-# constraints as timed, the netlists and the abstract. The bench's
+# one extracting the corner first. Then each corner's sessions write the
+# constraints as timed, and the slow corner's the netlists and the abstract. The bench's
 # stop-restart summary goes with the views.
 VIEW_DIR := $(FLOW_DIR)/handoff
 VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 VIEW_NAMES := $(foreach corner,$(VIEW_CORNERS),$(lastword $(subst :, ,$(corner))))
-VIEW_SESSIONS := $(foreach corner,$(VIEW_CORNERS),model:func:$(corner) model:shift:$(corner)) \
-  timed:func:slow:ss_100C_1v60 timed:shift:slow:ss_100C_1v60
+VIEW_SESSIONS := $(foreach corner,$(VIEW_CORNERS),model:func:$(corner) model:shift:$(corner) \
+  timed:func:$(corner) timed:shift:$(corner))
 views: gds bench-stop-restart
 	$(STAGE) views --after gds \
 	  --inputs flow/views.tcl flow/finish.mk flow/config.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
 	  --outputs $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pg.v \
 	    $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN)_$(name).spef \
-	      $(VIEW_DIR)/$(DESIGN)_func_$(name).lib $(VIEW_DIR)/$(DESIGN)_shift_$(name).lib) \
-	    $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc -- \
+	      $(VIEW_DIR)/$(DESIGN)_func_$(name).lib $(VIEW_DIR)/$(DESIGN)_shift_$(name).lib \
+	      $(VIEW_DIR)/$(DESIGN)_func_$(name).sdc $(VIEW_DIR)/$(DESIGN)_shift_$(name).sdc) -- \
 	  sh -c 'rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/logs && cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds && \
 	    for session in $(VIEW_SESSIONS); do \
 	      task=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; \

@@ -171,7 +171,7 @@ routed netlist in simulation.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of route-003 from the routed
+``make views`` writes the hand-off views of route-005 from the routed
 database (``6_final.odb``) and the merged GDS into ``build/flow/handoff``.
 Each extraction and each timing model comes from a session with one corner
 loaded, because a second corner in the same session gives the fast model the
@@ -198,10 +198,10 @@ slow clock-to-output and hides hold misses at your level.
    * - ``digne_orr_pg.v``
      - Routed netlist with VDD and VSS ports and every cell's supply pins
        connected, tap cells included and fill left out
-   * - ``digne_orr_func.sdc``, ``digne_orr_shift.sdc``
-     - The constraints of each mode as the block was timed, written by
-       ``write_sdc`` at ss_100C_1v60, with each port budget's reference
-       register named
+   * - ``digne_orr_func_<corner>.sdc``, ``digne_orr_shift_<corner>.sdc``
+     - The constraints of each mode as the block was timed at each corner,
+       written by ``write_sdc``, with each port budget's reference register
+       named as that corner chose it
    * - ``digne_orr_func_<corner>.lib``, ``digne_orr_shift_<corner>.lib``
      - Timing models by mode at ss_100C_1v60, tt_025C_1v80 and
        ff_n40C_1v95, written by ``write_timing_model`` from the mode's
@@ -229,9 +229,10 @@ Note the following when you time the block at your level:
   you must apply ``set_timing_derate -cell_delay`` at your level, as the
   block's own constraints do. Without it, the outputs come out 5% too fast
   late and 5% too slow early.
-* The constraints name the reference registers that ss_100C_1v60 chose. At
-  tt and ff, sign-off chooses the register nearest the mean arrival at that
-  corner, so the worst slack of a port's path group moves by up to 12.8 ps.
+* Each corner has its own constraints, because the register nearest the
+  mean clock arrival, to which the port budgets count, differs by corner.
+  Timed at tt with the ss file, one path group's worst slack moved by
+  21.2 ps on route-005.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -244,15 +245,15 @@ any view that is missing, cannot be read or does not match the layout:
   straps of the grid, with no met5 obstruction over them.
 * A stand-in top instantiates the block, places it with 78.2 um of margin
   east and west and 40.8 um north and south, and routes every port to a top
-  pin. In route-003 all 206 pins routed with no violation. The router put
-  antenna jumpers on 9 of these short nets (9,977 um of wire in all), so
-  expect antenna repair on nets into the block.
+  pin. In route-005 all 206 pins routed with no violation. The router put
+  antenna jumpers on 8 of these short nets, so expect antenna repair on nets
+  into the block.
 * The GDS must have ``digne_orr`` as its top cell, span the die, hold the
   three SRAMs and label every port.
 * The netlists, the SPEF and the constraints are timed together at each
   corner and compared with the routed database, which is extracted in the
-  same session. At ss the worst slack of every path group is equal. At tt
-  and ff it differs by up to 12.8 ps, from the reference registers above.
+  same session. With each corner's constraints the worst slack of every
+  path group agrees within 0.1 ps.
 * Each timing model is timed in the stand-in top with the top's clocks on
   the block's clock ports, and compared, port by port, with flat timing of
   the routed database on the corner's SPEF.
@@ -272,54 +273,51 @@ port with the largest difference, in ns, and the difference (model less flat)
 in ps. The groups are the sample bus (17 ports), rec_ready, rec_data and
 rec_valid (65), the APB inputs (47) and outputs (34) in functional mode, and
 scan_in and scan_out (16 each) in shift. Reset and test-control arcs are not
-compared. The figures are from route-003; ``build/checks/views/compare.txt``
+compared. The figures are from route-005; ``build/checks/views/compare.txt``
 lists every port, tt_025C_1v80 included.
 
 =============== ====== ====================== ============== ======== ======== ==========
 Port group      Corner Arc                    Port           Flat     Model    Difference
 =============== ====== ====================== ============== ======== ======== ==========
-sample bus      ss     setup                  smp_data[8]    -1.0745  -1.0748  -0.3
-sample bus      ss     hold                   smp_valid       1.6323   1.6323   0.0
-record ready    ss     setup                  rec_ready       5.5454   5.5453  -0.1
-record ready    ss     hold                   rec_ready       0.6290   0.6290   0.0
-record outputs  ss     clock to output, late  rec_data[53]    2.6869   2.6897   2.8
-record outputs  ss     clock to output, early rec_data[17]    2.4237   2.4212  -2.5
-APB inputs      ss     setup                  apb_pwdata[15]  0.6506   0.6498  -0.8
-APB inputs      ss     hold                   apb_pwdata[27]  0.4771   0.4770  -0.1
-APB outputs     ss     clock to output, late  apb_prdata[3]   5.9174   5.9219   4.5
-APB outputs     ss     clock to output, early apb_prdata[22]  3.7933   3.7905  -2.8
-scan inputs     ss     setup                  scan_in[14]     2.2436   2.2387  -4.9
-scan inputs     ss     hold                   scan_in[14]    -1.5032  -1.5029   0.3
-scan outputs    ss     clock to output, late  scan_out[9]     6.7358   6.7416   5.8
-scan outputs    ss     clock to output, early scan_out[3]     3.1025   3.0995  -3.0
-sample bus      ff     setup                  smp_data[8]    -0.4708  -0.4711  -0.3
-sample bus      ff     hold                   smp_data[1]     0.6960   0.6961   0.1
-record ready    ff     setup                  rec_ready       1.5911   1.5910  -0.1
-record ready    ff     hold                   rec_ready       0.2745   0.2745   0.0
-record outputs  ff     clock to output, late  rec_data[51]    0.9795   0.9804   0.9
-record outputs  ff     clock to output, early rec_data[2]     0.8915   0.8906  -0.9
-APB inputs      ff     setup                  apb_pwdata[15]  0.2614   0.2609  -0.5
-APB inputs      ff     hold                   apb_pwdata[28]  0.1774   0.1771  -0.3
-APB outputs     ff     clock to output, late  apb_prdata[20]  2.1245   2.1253   0.8
-APB outputs     ff     clock to output, early apb_prdata[25]  1.3804   1.3791  -1.3
-scan inputs     ff     setup                  scan_in[14]     0.6988   0.6958  -3.0
-scan inputs     ff     hold                   scan_in[14]    -0.4559  -0.4554   0.5
-scan outputs    ff     clock to output, late  scan_out[9]     2.2759   2.2774   1.5
-scan outputs    ff     clock to output, early scan_out[0]     1.8938   1.8924  -1.4
+sample bus      ss     setup                  smp_data[2]    -1.3036  -1.3035  0.1
+sample bus      ss     hold                   smp_data[3]    2.1230   2.1229   -0.1
+record ready    ss     setup                  rec_ready      5.7693   5.7693   0.0
+record ready    ss     hold                   rec_ready      -0.0643  -0.0643  0.0
+record outputs  ss     clock to output, late  rec_data[19]   2.2083   2.2104   2.1
+record outputs  ss     clock to output, early rec_data[30]   2.3388   2.3363   -2.5
+APB inputs      ss     setup                  apb_psel       6.2808   6.2794   -1.4
+APB inputs      ss     hold                   apb_paddr[1]   0.6932   0.6934   0.2
+APB outputs     ss     clock to output, late  apb_prdata[2]  6.1829   6.1872   4.3
+APB outputs     ss     clock to output, early apb_prdata[15] 3.5949   3.5917   -3.2
+scan inputs     ss     setup                  scan_in[15]    1.6490   1.6436   -5.4
+scan inputs     ss     hold                   scan_in[0]     2.0169   2.0168   -0.1
+scan outputs    ss     clock to output, late  scan_out[9]    4.5578   4.5611   3.3
+scan outputs    ss     clock to output, early scan_out[2]    3.3047   3.3020   -2.7
+sample bus      ff     setup                  smp_valid      -0.3332  -0.3331  0.1
+sample bus      ff     hold                   smp_data[3]    0.8393   0.8392   -0.1
+record ready    ff     setup                  rec_ready      1.6386   1.6388   0.2
+record ready    ff     hold                   rec_ready      0.0191   0.0190   -0.1
+record outputs  ff     clock to output, late  rec_data[56]   0.7927   0.7933   0.6
+record outputs  ff     clock to output, early rec_data[21]   0.7109   0.7099   -1.0
+APB inputs      ff     setup                  apb_psel       1.8430   1.8423   -0.7
+APB inputs      ff     hold                   apb_pwdata[23] 0.2752   0.2749   -0.3
+APB outputs     ff     clock to output, late  apb_pready     1.1330   1.1341   1.1
+APB outputs     ff     clock to output, early apb_prdata[23] 1.2641   1.2627   -1.4
+scan inputs     ff     setup                  scan_in[15]    0.4782   0.4753   -2.9
+scan inputs     ff     hold                   scan_in[15]    -0.2780  -0.2770  1.0
+scan outputs    ff     clock to output, late  scan_out[5]    1.8273   1.8260   -1.3
+scan outputs    ff     clock to output, early scan_out[1]    1.2064   1.2050   -1.4
 =============== ====== ====================== ============== ======== ======== ==========
 
-The largest difference is 5.8 ps, on the late clock-to-output of scan_out[9]
-at ss. The clock-to-output arcs of the models are pessimistic at both ends by
-up to that much. The setup arcs of scan_in[14] (the clk_pay chain, whose
-input reaches its first register through ten buffers, on a gated clock
-branch) are optimistic by up to 4.9 ps. With the input transition on an
-index point of the models' tables (``--slew 0.07937``), every difference
-stayed within 0.8 ps of those in the table. With no output load as well
-(``--load 0``), which puts the load on an index point too, the late
-clock-to-output differences grew to 7.9 ps (apb_prdata[20] at ss). Table
-interpolation is therefore not their main cause, and they were not traced
-further. Every input arc of the sample bus, rec_ready and APB matches within
-1 ps.
+The largest difference is 5.4 ps, on the setup arc of scan_in[15] at ss,
+where the model is optimistic. The clock-to-output arcs of the models are
+pessimistic at both ends by up to 4.3 ps (apb_prdata[2], late, at ss). Every
+input arc of the sample bus, rec_ready and APB matches within 1.4 ps. On
+route-003, where the largest difference was 5.8 ps, inputs with their
+transition on an index point of the models' tables stayed within 0.8 ps of
+the table, and the late clock-to-output differences grew to 7.9 ps with no
+output load, so table interpolation is not their main cause. They were not
+traced further.
 
 Before the top applied the derate, the same comparison at ss found every
 clock-to-output arc about 5% optimistic: the late arc of apb_prdata[14] was

@@ -70,11 +70,13 @@ set_timing_derate -cell_delay of the level above."
 }
 
 # Write the constraints as timed, and the netlists and abstract once
+# The constraints pick each port budget's reference register by its clock
+# arrival at the corner, so they are written at every corner.
 if {$task eq "timed"} {
-  write_sdc -no_timestamp $out/${design}_$mode.sdc
-  puts "views: $out/${design}_$mode.sdc written"
+  write_sdc -no_timestamp $out/${design}_${mode}_$corner_name.sdc
+  puts "views: $out/${design}_${mode}_$corner_name.sdc written"
 }
-if {$task eq "timed" && $mode eq "func"} {
+if {$task eq "timed" && $mode eq "func" && $corner eq "slow"} {
 
   # Leave out cells without a timing view, and fill alone in the supply netlist
   set physical {}
