@@ -50,9 +50,9 @@ the turned grid SRAMs. The block's static IR analysis feeds every strap along
 its whole length, which is what your grid gives when it crosses or overlays
 each strap with met5 or joins it from above. Feeding only the strap ends
 would add drop along 1.2 mm of met5 that the block's figure does not include.
-On the workload the block takes 92.1 mW at tt_025C_1v80, with the SRAMs at
-their typical model's power, and its own drop is 0.05% on VSS and 0.04% on
-VDD. Your grid's drop adds to that.
+On the workload the block takes 94.0 mW at tt_025C_1v80, with the SRAMs at
+their typical model's power, and its own drop is at most 0.05% (0.9 mV) on
+route-005. Your grid's drop adds to that.
 
 Clocks
 ------
@@ -89,8 +89,8 @@ is.
      - Stopped in safe mode. Tracking and the record link go on.
 
 Each clock has its own tree from its port. On the final layout the insertion
-delay is at most 2.52 ns (clk_smp at ss_100C_1v60) and the skew at most
-0.23 ns (clk_apb at ss_100C_1v60), SRAM clock pins included, against limits
+delay is at most 2.83 ns and the skew at most 0.22 ns (both clk_smp at
+ss_100C_1v60), SRAM clock pins included, against limits
 of 3.5 and 0.6 ns.
 
 Resets

@@ -331,8 +331,9 @@ is live in every run that acquires.
 Results
 -------
 
-The table gives every run on the RTL of commit 6b751d2 with seed 1, with the
-Verilator time of each from ``make bench`` on this machine (18 s together).
+The table gives every run on the RTL of commit 6b751d2 and the bench of
+commit 4c35c80 with seed 1, with the Verilator time of each from ``make
+bench`` on this machine (about 14 s together).
 workload, acquisition, tracking and registers also pass with seeds 2 and 3.
 
 .. list-table::
@@ -362,8 +363,7 @@ workload, acquisition, tracking and registers also pass with seeds 2 and 3.
      - Pass
    * - stop_apb
      - 0.2 s
-     - Fails 14 checks of its stop-detection window trials (rst_smp_n with
-       clk_apb held, heartbeat high), outside the receiver model
+     - Passes
    * - acquisition
      - 4.8 s
      - Passes. The -19.9 MHz sweep detects bin 2 at phase 611; lock after
@@ -384,9 +384,8 @@ bins of two periods each).
 Sign-off's function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The coverage and mutant checks below ran on the RTL of commit 6b751d2 with
-this bench, without the stop-window trials of stop_apb and bridges, which did
-not pass yet.
+The coverage and mutant checks below are those of the full sign-off run
+recorded in runs/signoff.csv (commit b8469f4), with the stop-window trials.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +402,7 @@ not pass yet.
      - the same, snapshot pairs with smp_valid low, 32 symbols without a
        sync match
    * - Mutants over all modules
-     - 24 of 30 caught
+     - 25 of 30 caught
      - below the bar of 26, see below
    * - Mutants in control logic
      - 18 of 20 caught
@@ -429,9 +428,14 @@ that is still pending after its access ended closes the crossing, which
 clears it. The TIME_HI load on a refused TIME_LO write copies count bits
 47:32, which stay 0 for 2^32 clk_ref cycles (104.8 s) after rst_ref_n.
 
-Two survivors are in the stop detection: the first settle bit of the clk_pay
-bridge's watcher and the second synchronizer stage of the clk_apb half that
-watches clk_ref. The stop-window trials in the stop runs aim at them.
+The stop-window trials catch the clk_apb heartbeat's inverted toggle rule
+(a 220 ns clk_apb pause, inside the always-seen bound, left the clk_smp
+bridge reading open) and a stuck settle bit of the clk_pay bridge's watcher
+(the rst_pay_n trial with clk_apb held high). The inverted second
+synchronizer stage of the clk_apb half that watches clk_ref survives and is
+taken to change no output: the watcher compares the synchronizer's output
+with its own last copy of it, both invert together, and the first three
+edges after reset, where they could differ, are masked.
 
 In control logic, good_dumps losing bit 6 on STOP changes nothing, because
 only a hand-off leaves idle and it clears the count. judged_last cleared by

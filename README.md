@@ -12,58 +12,76 @@ grid, the record FIFO and a snapshot of the samples.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route-003 (`make pictures` draws it):
+The picture is the routed layout of run route-005 (`make pictures` draws it):
 the logic forms an inverted T under the six SRAMs, with snap1 and snap0 on the
 west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-The block is **not signed off**. Every figure below comes from the run named
-in its row, at commit `ae0f62e` (layout route-003, records in `runs/`), or from
-the bench as it stands at that commit.
+The block is **not signed off**: sign-off ends SIGNOFF OPEN, with every check
+passing but the mutant check, which catches 25 of 30 mutants over all modules
+against a bar of 26. Release 1.0 goes on from layout route-005 with that item
+open. The design and layout figures below come from the full sign-off run
+recorded in runs/signoff.csv and the release run on the
+same design (runs/release-1.0.rst). That run was made on commit `b8469f4`;
+later commits change the hand-off constraints, documents and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 samples per clk_smp cycle | 2.0 (`FIGURE samples_per_cycle`) | bench `test=workload` |
-| Acquisition rate | 1 phase per correlator per code period and bin | 1.0 over a window of 2N | bench `test=workload` |
-| Setup at ss_100C_1v60, 5% OCV | 0 ns | +0.991 ns func (clk_smp), +13.654 ns shift | route-003 |
-| Hold at ss and ff, both modes | 0 ns | +0.092 ns (shift, ff) | route-003 |
-| Recovery and removal at ss and ff | 0 ns | recovery +6.663 ns (ss), removal +0.113 ns (ff) | sign-off on route-003 |
-| Clock skew per domain, every corner | 0.6 ns | 0.228 ns worst (clk_apb, ss) | `make check-clocks` on route-003 |
-| Insertion delay, every corner | 3.5 ns | 2.516 ns worst (clk_smp, ss) | `make check-clocks` on route-003 |
-| Global-route overflow | 0 | 0 | route-003 |
-| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-003 |
-| Stop-restart simulation | matches the model, 20 stops per domain | 4 of 4 domains pass | `make bench-stop-restart` |
-| Static IR drop per rail | 3% | 0.05% (VSS), 0.04% (VDD) at 92.1 mW on the workload | sign-off power and ir on route-003 |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | sign-off coverage at `13d4a36` |
-| Mutants | 85% of 30, 70% of 20 in control | 60% (18 of 30), 75% (15 of 20) | sign-off mutants at `13d4a36` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check but mutants passes or is listed | sign-off runs above; `make signoff` from a clean clone at `ae0f62e` gave SIGNOFF OPEN with 22 checks passing |
+| Acquisition rate | 1 phase per correlator per code period and bin | 1.0 | bench `test=workload` |
+| Doppler range | ±20 MHz residual | acquired, pulled in and locked at +19.9 and −19.9 MHz; sweep of 667 bins, 2.133 s | bench `workload`, `acquisition` |
+| Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | ±37.5 kHz, every case within 29 dumps, no noise | `make units` carrier bench `+sweep` |
+| Setup, 5% OCV, all corners | 0 ns | +1.077 ns func (clk_smp, ss), +7.653 ns shift (ss) | sign-off on route-005 |
+| Hold, all corners | 0 ns | +0.064 ns (shift, ff), +0.113 ns func (ff) | sign-off on route-005 |
+| Recovery and removal | 0 ns | recovery +6.834 ns (ss), removal +0.113 ns (ff) | sign-off on route-005 |
+| Clock skew per domain, every corner | 0.6 ns | 0.218 ns worst (clk_smp, ss) | `make check-clocks` on route-005 |
+| Insertion delay, every corner | 3.5 ns | 2.834 ns worst (clk_smp, ss) | `make check-clocks` on route-005 |
+| Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-005 |
+| Global-route overflow | 0 | 0 in the route check | route-005 |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-005 |
+| Static IR drop per rail | 3% | 0.05% at 94.0 mW on the workload | sign-off power and ir on route-005 |
+| Hand-off timing models | within 20 ps of flat timing | 5.4 ps worst (scan_in[15] setup, ss) | `make check-views` on route-005 |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 18 of 20 | sign-off mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open); release run SIGNOFF FAIL on mutants alone | runs/signoff.csv, runs/release-1.0.rst |
 
-Standard cells at synthesis: 29,385 with 32 acquisition correlators, against
-the planned 37,000; the correlator count is at the end of its accepted range
-(runs/place-002.rst). After the layout there are 39,000 cells (423,466 um2)
-on a core of 2,159 by 1,200 um, at 44.7% utilization of the placeable core
-at the floorplan and 53% at the end.
+Standard cells at synthesis: 29,542 with 32 acquisition correlators, the end
+of the accepted range (runs/place-002.rst). After the layout the cells take
+428,590 µm² on a core of 2,159 by 1,200 µm.
 
-What is closed: the specification, the model-checked FIFO and bridge rules,
-the RTL (frozen), the bench with all ten runs passing and coverage over its
-bar, the flow to GDS and hand-off views, timing in both modes at both corners,
-the clock trees, routing with no overflow, DRC, LVS, antennas, power and IR
-drop, and the project's own checks (clocks, scan chains, four-state reset,
-floorplan and utilization, stop-restart). What is open stands in
-`signoff/pending` with its figure: mutants over all modules (60% against 85%). Known weaknesses: a bridged write whose clock resumes
-within the stop time-out may take effect just before its access ends with
-PSLVERR (the interface states this; the APB unit bench's `+pause` run fails on
-it), and the carrier loop's unit bench still fails its closed-loop cases at
--30 kHz and 39 kHz, outside the ±30 kHz pull-in range that the specification
-now gives.
+What is closed: the specification with its bit-exact signal path and stop
+windows, the model-checked FIFO and bridge rules, the RTL, the bench (11
+runs, exact against a cycle model), coverage, the flow to GDS, timing in both
+modes at every corner, clock trees, routing, DRC, LVS, antennas, power and IR
+drop, the hand-off views and their check, and the project's own checks.
+
+What is open, in `signoff/pending`: the mutant check, 25 of 30 against 26.
+The five survivors are believed to change no output under any legal input,
+and sign-off's proof step did not decide them: a stuck next-word select in the
+acquisition delay line (the last word to arrive is the right one), a code-port
+register without reset (loaded before first use), a second launch of a
+pending bridge request (same address and data, cleared by the acknowledge),
+the TIME_HI copy on a refused TIME_LO write (count bits 47:32 are 0 for
+104.8 s after reset) and an inverted synchronizer output in the clk_ref
+watcher (both sides of its change compare invert). Three attempts were made:
+the exact cycle model (18 to 24 of 30), the stop-window trials at each bound
+(25), and the watchers' reset trials at both heartbeat levels.
+
+Known weaknesses are listed in the integration notes: detection at high
+signal-to-noise ratio, the carrier loop's false lock beyond ±40 kHz, and a
+bridged write that can take effect before a PSLVERR end after a pause
+(5 of 36 pauses in the APB unit bench's `+pause` run, a listed miss of
+`make units`).
 
 ## RTL freeze
 
 The RTL is frozen at commit `e840e83`. A later change to `rtl/` needs a
 reason from a sign-off report, a review or a failing test, written in its
-commit message. From the freeze on, CI also holds the bench to sign-off's
-coverage bar (90% of lines and of branches).
+commit message. Three faults found by the exact specification were mended
+after the freeze, in commit `6b751d2`, whose message gives each reason. From
+the freeze on, CI also holds the bench to sign-off's coverage bar (90% of
+lines and of branches).
 
 ## Building and testing
 
@@ -75,10 +93,12 @@ each step.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks, the flow through placement with its gates, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make units` | Every unit testbench, with the listed misses |
+| `make check-views` | The hand-off views read and timed around a stand-in top |
 | `make bench` | Every testbench run, with its verdict and time |
 | `make place` | Synthesis, floorplan and placement, keyed on the inputs' content |
-| `make signoff` | The whole flow to GDS, the sign-off command and the project's own checks |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
+| `make signoff` | The whole flow to GDS, the views, the sign-off command and the project's own checks |
+| `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC by corner for hand-off |
 | `make model` | The Murphi model of the record FIFO's stop and reset rules (outside CI) |
 
 Timing is flat: the block is one level, so the flat-timing item of a
