@@ -25,7 +25,12 @@ Runs
        may not stand at a release
    * - ``make signoff THREADS=6`` from a clean clone
      - 05ccd90
-     - see below
+     - SIGNOFF OPEN: 29 passed, mutants open; check-clocks, check-scan,
+       check-xprop, check-floorplan, bench-stop-restart, check-views and
+       units passed (units with its listed miss); 30 min
+   * - ``.ci/run`` in a clean clone with an empty HOME
+     - 05ccd90
+     - make ci: 6 passed, 0 failed; 7 min
 
 The last line of the release run::
 

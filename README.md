@@ -44,7 +44,7 @@ later commits change the hand-off constraints, documents and records only.
 | Hand-off timing models | within 20 ps of flat timing | 5.4 ps worst (scan_in[15] setup, ss) | `make check-views` on route-005 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 18 of 20 | sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open); release run SIGNOFF FAIL on mutants alone | runs/signoff.csv, runs/release-1.0.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants open); `make signoff` from a clean clone at `05ccd90`: 29 passed and every project check passed; release run SIGNOFF FAIL on mutants alone | runs/signoff.csv, runs/release-1.0.rst |
 
 Standard cells at synthesis: 29,542 with 32 acquisition correlators, the end
 of the accepted range (runs/place-002.rst). After the layout the cells take
