@@ -853,6 +853,12 @@ handshake.
 * After rst_apb_n each bridge starts closed, and opens when it has seen the
   domain's heartbeat change and both halves have left their crossing
   resets.
+* A bridged access takes PADDR, PWRITE and PWDATA in the cycle in which it
+  sends its request to the domain. That is its setup cycle, or, while the
+  acknowledge of the previous bridged access to that domain is still up,
+  the first cycle after that acknowledge has fallen. A change of these
+  signals after that cycle, which the APB protocol forbids, does not reach
+  the domain.
 
 Outcomes where requests meet
 ----------------------------

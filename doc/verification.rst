@@ -221,6 +221,21 @@ Runs
        back-to-back accesses to each running domain within 13 cycles;
        continuous polling of each domain leaving reset answers within the
        reopening bound.
+       Twelve writes to each domain's scratch register change PADDR, PWRITE
+       or PWDATA after the setup cycle, which the APB protocol forbids.
+       Nine follow 16 or more idle cycles, more than the 13 in which an
+       access set up right after another must end, so the previous
+       acknowledge has fallen. They move PWDATA, move PADDR to another
+       register of the domain (SYNC_WORD, TIME_LO, DELIVERED) or turn a
+       read into a write, in cycle 2, 3 or 4. Each must end without
+       PSLVERR, the scratch register must hold the setup-cycle value and
+       the other register must read unchanged (TIME_HI for clk_ref). Three
+       more follow the previous access directly and move PWDATA in cycle
+       2, and the register must hold the cycle 2 value, because the
+       acknowledge is still up when the setup cycle ends. That expectation
+       assumes that the access ends on the clk_apb edge that sees the
+       acknowledge, which the interface does not state. ERRORS must not
+       move.
        Last, rst_apb_n with each far clock held and its heartbeat high,
        polled STATUS first and access first up to watcher edge K + 12,
        then restarted so that the next change is detected on edge K + 1:

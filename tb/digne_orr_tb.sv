@@ -194,6 +194,12 @@ module digne_orr_tb;
   logic [31:0] serve_read_data;
   bit          serve_error;
   int          serve_cycles;
+  bit          serve_move = 0;
+  int          serve_move_cycle;
+  bit          serve_move_write;
+  logic [11:0] serve_move_address;
+  logic [31:0] serve_move_data;
+  bit          serve_moved;
 
   task automatic access(
     input  bit          write,
@@ -207,6 +213,7 @@ module digne_orr_tb;
     serve_write = write;
     serve_address = address;
     serve_data = data;
+    serve_move = 0;
     serve_busy = 1;
     wait (!serve_busy);
     read_data = serve_read_data;
@@ -214,10 +221,48 @@ module digne_orr_tb;
     cycles = serve_cycles;
   endtask
 
+  // an access whose PADDR, PWRITE and PWDATA change from the given access cycle on
+  task automatic access_moved(
+    input  bit          write,
+    input  logic [11:0] address,
+    input  logic [31:0] data,
+    input  int          move_cycle,
+    input  bit          move_write,
+    input  logic [11:0] move_address,
+    input  logic [31:0] move_data,
+    output logic [31:0] read_data,
+    output bit          error,
+    output int          cycles,
+    output bit          moved
+  );
+    wait (!serve_busy);
+    serve_write = write;
+    serve_address = address;
+    serve_data = data;
+    serve_move = 1;
+    serve_move_cycle = move_cycle;
+    serve_move_write = move_write;
+    serve_move_address = move_address;
+    serve_move_data = move_data;
+    serve_busy = 1;
+    wait (!serve_busy);
+    read_data = serve_read_data;
+    error = serve_error;
+    cycles = serve_cycles;
+    moved = serve_moved;
+  endtask
+
   initial begin
     forever begin
       wait (serve_busy);
+      apb.move_armed = serve_move;
+      apb.move_cycle = serve_move_cycle;
+      apb.move_write = serve_move_write;
+      apb.move_address = serve_move_address;
+      apb.move_data = serve_move_data;
       serve_access(serve_write, serve_address, serve_data, serve_read_data, serve_error, serve_cycles);
+      serve_moved = apb.move_done;
+      serve_move = 0;
       serve_busy = 0;
     end
   end

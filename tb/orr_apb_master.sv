@@ -30,6 +30,14 @@ module orr_apb_master (
   int edges_out;
   real reset_fall_ns;
 
+  // values to drive from an access cycle on, against the APB rule that holds them stable
+  bit          move_armed;
+  int          move_cycle;
+  bit          move_write;
+  logic [11:0] move_address;
+  logic [31:0] move_data;
+  bit          move_done;
+
   // catch a reset pulse shorter than a clock period
   always @(negedge rst_apb_n) begin
     reset_seen = 1;
@@ -56,6 +64,7 @@ module orr_apb_master (
     error = 0;
     ended = 0;
     reset_seen = 0;
+    move_done = 0;
 
     // setup cycle, once the domain is out of reset
     @(negedge clk_apb);
@@ -80,6 +89,12 @@ module orr_apb_master (
     forever begin
       #1;
       if (!rst_apb_n || reset_seen) break;
+      if (move_armed && cycles == move_cycle) begin
+        apb_paddr = move_address;
+        apb_pwrite = move_write;
+        apb_pwdata = move_data;
+        move_done = 1;
+      end
       if (apb_pready) begin
         read_data = apb_prdata;
         error = apb_pslverr;
@@ -99,6 +114,7 @@ module orr_apb_master (
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    move_armed = 0;
   endtask
 
   // a bridged access acts in clk_smp in the cycle started by the third clk_smp edge after the
@@ -127,6 +143,8 @@ module orr_apb_master (
     edges_out = 0;
     reset_fall_ns = 0.0;
     give_up_cycles = 40;
+    move_armed = 0;
+    move_done = 0;
   end
 
 endmodule

@@ -288,6 +288,96 @@
     registers.write(address, second);
   endtask
 
+  // Bridged accesses whose PADDR, PWRITE or PWDATA move after the setup cycle
+
+  // kind 0 moves PWDATA, kind 1 moves PADDR to another register of the domain, kind 2 turns a read into a write
+  task automatic hold_trial(input area_e area, input int kind, input int move_cycle, input int idle_cycles,
+                            input bit back_to_back);
+    logic [11:0] address;
+    logic [11:0] other;
+    logic [11:0] watched;
+    logic [31:0] old_value;
+    logic [31:0] setup_value;
+    logic [31:0] moved_value;
+    logic [31:0] expected;
+    logic [31:0] watched_before;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    int cycles;
+    bit moved;
+    real previous_end_ns;
+    string what;
+
+    address = scratch_of(area);
+    other = (area == AREA_SMP) ? REG_SYNC_WORD : (area == AREA_REF) ? REG_TIME_LO : REG_DELIVERED;
+    watched = (area == AREA_REF) ? REG_TIME_HI : other;
+    old_value = $urandom();
+    setup_value = old_value ^ 32'hA5A5_0F0F;
+    moved_value = old_value ^ 32'h5A5A_F0F0;
+    case (kind)
+      0: what = "write with PWDATA moved";
+      1: what = "write with PADDR moved";
+      default: what = "read turned into a write";
+    endcase
+    what = $sformatf("%s %s in cycle %0d", area_name(area), what, move_cycle);
+    if (back_to_back) what = {what, " right after the previous access"};
+    read_ok(watched, watched_before);
+
+    // previous access to the domain, then idle or straight on
+    write_ok(address, old_value);
+    previous_end_ns = apb.end_ns;
+    if (!back_to_back) wait_apb(idle_cycles);
+    case (kind)
+      0: access_moved(1, address, setup_value, move_cycle, 1, address, moved_value, read_data, error, cycles, moved);
+      1: access_moved(1, address, setup_value, move_cycle, 1, other, setup_value, read_data, error, cycles, moved);
+      default: access_moved(0, address, 32'h0, move_cycle, 1, address, moved_value, read_data, error, cycles, moved);
+    endcase
+    check(moved, $sformatf("%s: access ended in cycle %0d, before the move", what, cycles));
+    check(!error, $sformatf("%s: ended with PSLVERR in cycle %0d", what, cycles));
+    if (back_to_back) begin
+      check(apb.setup_ns - previous_end_ns < 4.0 * apb_half_ns,
+            $sformatf("%s: setup %0.1f ns after the previous access ended", what, apb.setup_ns - previous_end_ns));
+    end
+
+    // values taken in the setup cycle, or later while the previous acknowledge is up
+    if (back_to_back) expected = moved_value;
+    else if (kind == 2) expected = old_value;
+    else expected = setup_value;
+    if (kind == 2 && !back_to_back) begin
+      check(read_data == old_value, $sformatf("%s: read gave %08h, expected %08h", what, read_data, old_value));
+    end
+    read_ok(address, data);
+    check(data == expected, $sformatf("%s: %03h reads %08h, expected %08h (old %08h, setup %08h, moved %08h)",
+                                      what, address, data, expected, old_value, setup_value, moved_value));
+    read_ok(watched, data);
+    check(data == watched_before, $sformatf("%s: %03h reads %08h, was %08h", what, watched, data, watched_before));
+    registers.write(address, expected);
+  endtask
+
+  task automatic hold_trials(input area_e area);
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int trial;
+
+    // Leave 16 or more idle cycles before a trial. An access set up right after the previous one
+    // ends within 13 cycles, and it could only send its request once the previous acknowledge
+    // had fallen, so the acknowledge is down by then.
+    // Right after the previous access the acknowledge is still up when the setup cycle ends: its
+    // fall follows the request's fall at that access's end through a two-stage synchronizer each
+    // way. The request then goes out in cycle 2 or later, so only a move in cycle 2 has one outcome.
+    read_ok(REG_ERRORS, errors_before);
+    for (trial = 0; trial < 12; trial++) begin
+      if (trial < 9) hold_trial(area, trial % 3, 2 + trial / 3, BRIDGE_ANSWER_CYCLES + 3 + trial, 0);
+      else hold_trial(area, 0, 2, 0, 1);
+    end
+    read_ok(REG_ERRORS, errors_after);
+    check(errors_after == errors_before, $sformatf("ERRORS went from %08h to %08h over the %s hold trials",
+                                                   errors_before, errors_after, area_name(area)));
+    $display("[%0t] bridges: %s moved accesses, 9 after 16 or more idle cycles, 3 right after the previous access",
+             $realtime, area_name(area));
+  endtask
+
   task automatic run_bridges();
     area_e areas [3];
     real step_ns;
@@ -330,6 +420,9 @@
       check(worst <= BRIDGE_ANSWER_CYCLES, $sformatf("back-to-back accesses to running %s took up to %0d cycles",
                                                      area_name(areas[a]), worst));
       $display("[%0t] bridges: %s back-to-back, worst %0d cycles", $realtime, area_name(areas[a]), worst);
+
+      // PADDR, PWRITE and PWDATA moved after the setup cycle
+      hold_trials(areas[a]);
 
       // stop the domain at every phase of a write and of a read
       step_ns = (areas[a] == AREA_SMP) ? 2.0 * smp_half_ns : (areas[a] == AREA_REF) ? 2.0 * ref_half_ns : 2.0 * pay_half_ns;
