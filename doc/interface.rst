@@ -490,7 +490,9 @@ A record is captured on a sync word or on the CAPTURE command, written as four
      - Field
    * - 0
      - 47:0
-     - TIME: the clk_ref time count at capture, as seen in clk_smp
+     - TIME: the clk_ref time count at capture, as seen in clk_smp. The
+       count wraps from 2^48 - 1 to 0 (after about 79.5 days of clk_ref),
+       so TIME wraps with it and TIME_VALID stays 1 across the wrap
    * - 0
      - 55:48
      - SEQUENCE: capture number, modulo 256; refused captures also use a

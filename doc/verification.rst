@@ -343,6 +343,50 @@ Runs
 The grid's assertion of one update per cell per dump (R7) is in the RTL and
 is live in every run that acquires.
 
+
+Time count carries
+------------------
+
+The time count reaches 2^32 only 104.8 s after rst_ref_n and wraps after
+about 79.5 days, so no bench run reaches its upper 16 bits. The unit
+testbench ``time_carry_tb`` (run by ``make units``) runs the whole
+``digne_orr`` at the specification's clock periods and preloads the count.
+It writes the counter and its Gray register 6 ns after a rising clk_ref
+edge, away from both clock edges, with the Gray register one count behind
+as the design keeps it. The preload names registers inside the design, which
+sign-off's bench may not do, so this testbench runs on the RTL only and is
+not part of the sign-off bench or its mutant check. The same checks run 300
+counts before the carry into bit 32, the carry into bit 47 and the wrap at
+2^48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Pass condition
+   * - TIME_LO and TIME_HI pairs
+     - 50 pairs, some with TIME_LO across the carry and some with TIME_LO
+       before and TIME_HI after it. Each pair must be one count within the
+       TIME_LO read's access.
+   * - Refused TIME_LO write
+     - A TIME_LO write after the carry ends with PSLVERR, and TIME_HI still
+       holds the bits of the TIME_LO read before the carry.
+   * - CAPTURE records
+     - 17 records across each point, each with TIME_VALID = 1 and a TIME
+       that follows the previous one modulo 2^48. TIME equals the count just
+       before the second clk_smp edge after the clk_apb edge that ends the
+       write's setup cycle, less one, and lies from 3 counts before the
+       write's setup to 2 counts after its end.
+
+Each of these faults, applied to a copy of the RTL, made the testbench fail:
+the TIME_HI copy also on a refused write (the check of that name), bit 32 or
+bit 40 of the count seen in clk_smp stuck at 0 (the records), the carry out
+of bit 31 lost (pairs and records), and TIME_HI reading the live count
+(pairs and the refused write). Not covered: the preload runs at one
+clk_ref to clk_smp phase only, the preload's jump reaches clk_smp well before
+the first capture, and stuck-at-1 faults of bits 32 to 47 were not run.
+
 Results
 -------
 
