@@ -76,7 +76,7 @@ place: floorplan
 	  --outputs $(REPORT_DIR)/timing_func.txt $(REPORT_DIR)/timing_shift.txt -- \
 	  sh -c 'mkdir -p $(REPORT_DIR) && \
 	    for mode in func shift; do \
-	      TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	      TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/$(DESIGN)_$$mode.sdc SDC_CORNER=ss_100C_1v60 \
 	      TIMING_REPORT=$(REPORT_DIR)/timing_$$mode.txt $(PNR_RUN) flow/mode_timing.tcl || exit 1; \
 	    done'
 	@grep -h "^timing:" $(REPORT_DIR)/timing_func.txt $(REPORT_DIR)/timing_shift.txt
@@ -136,6 +136,7 @@ stage-timing:
 	  report=$(REPORT_DIR)/$(TIMING_STAGE)_$${mode}_$$corner; \
 	  TIMING_DB=$(TIMING_DB) TIMING_SDC=constraints/$(DESIGN)_$$mode.sdc TIMING_MODE=$$mode \
 	  TIMING_CORNER=$$corner TIMING_PARASITICS=$$parasitics TIMING_REPORT=$$report.txt \
+	  SDC_CORNER=$$(case $$corner in slow) echo ss_100C_1v60;; fast) echo ff_n40C_1v95;; esac) \
 	    $(PNR_RUN) flow/corner_timing.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
 	done; done
 

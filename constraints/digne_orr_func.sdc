@@ -34,9 +34,35 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# Derate the SRAMs by 10% because the kit gives them a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+
+# SRAM derates by corner
+# The kit gives the SRAMs a typical model only (TT, 1.8 V, 25 C). Their delays
+# and their own setup checks are scaled to the session's corner by bounds taken
+# from the kit's standard cells, never by less than 10%, as the integration
+# notes derive. Sign-off names the corner, the flow's one-corner sessions set
+# SDC_CORNER, and a session with several corners takes the bounds of all.
+set sram_corner all
+if {[info exists ::SIGNOFF_CORNER]} {
+  set sram_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(SDC_CORNER)]} {
+  set sram_corner $::env(SDC_CORNER)
+}
+switch -glob -- $sram_corner {
+  ss_* { lassign {0.90 2.14 3.52 0.006} delay_early delay_late check_late hold_margin }
+  ff_* { lassign {0.55 1.10 1.10 0.024} delay_early delay_late check_late hold_margin }
+  tt_* { lassign {0.90 1.10 1.10 0.006} delay_early delay_late check_late hold_margin }
+  default { lassign {0.55 2.14 3.52 0.024} delay_early delay_late check_late hold_margin }
+}
+set srams [get_lib_cells */sky130_sram_*]
+set_timing_derate -early $delay_early -cell_delay $srams
+set_timing_derate -late $delay_late -cell_delay $srams
+set_timing_derate -late $check_late -cell_check $srams
+
+# Add the SRAMs' hold bound as hold uncertainty at their clock pins, because
+# their hold checks are negative (-0.056 ns) and an early check derate below
+# 1 would read as a relief. The pin value replaces the clock's 0.05 ns there.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+set_clock_uncertainty -hold [expr {0.05 + $hold_margin}] $sram_clock_pins
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -221,9 +221,9 @@ then twice.
 
 Note the following when you time the block at your level:
 
-* The kit gives the SRAMs a typical model (TT, 1.8 V, 25 C) only. At every
-  corner the arcs through an SRAM rest on that model with the 10% derate of
-  the constraints (1.10 late, 0.90 early). Each model's header says so.
+* The kit gives the SRAMs a typical model (TT, 1.8 V, 25 C) only. The
+  constraints scale it to each corner as SRAM timing at the corners
+  describes, and each model's header gives the factors of its corner.
 * The setup and hold arcs already include the block's on-chip-variation
   derate (1.05 late, 0.95 early). The clock-to-output arcs include none, so
   you must apply ``set_timing_derate -cell_delay`` at your level, as the
@@ -233,6 +233,134 @@ Note the following when you time the block at your level:
   mean clock arrival, to which the port budgets count, differs by corner.
   Timed at tt with the ss file, one path group's worst slack moved by
   21.2 ps on route-005.
+
+
+SRAM timing at the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives the SRAMs a typical model only (TT, 1.8 V, 25 C), while the
+block is timed for setup at ss_100C_1v60 and for hold at every corner. The
+constraints therefore scale the SRAMs' arcs by factors taken from the kit's
+own standard cells, which ``scripts/sram_derates.py`` prints from the kit's
+Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Corner
+     - Delay, early
+     - Delay, late
+     - Setup check, late
+     - Hold uncertainty at the SRAM clock pins
+   * - tt_025C_1v80
+     - 0.90
+     - 1.10
+     - 1.10
+     - 0.056 ns (0.05 + 0.006)
+   * - ss_100C_1v60
+     - 0.90
+     - 2.14
+     - 3.52
+     - 0.056 ns (0.05 + 0.006)
+   * - ff_n40C_1v95
+     - 0.55
+     - 1.10
+     - 1.10
+     - 0.074 ns (0.05 + 0.024)
+
+The factors come from these points:
+
+* Delays. The clock-to-output arcs of dfxtp_1 and the A-to-output arcs of
+  buf_2, nand2_1 and inv_2 were compared at the middle of the typical 7 by
+  7 table (input slew 0.122 ns, load 12.6 fF for buf_2), with the other
+  corner's table interpolated at the same slew and load. At ss they slow by
+  1.32 to 1.94 and at ff they speed up to 0.58 to 0.82. The flip-flop's
+  clock-to-output over the nine central points of its table reaches 2.03 at
+  ss and 0.62 at ff. The worst of these, with sign-off's 5% on top, gives
+  2.14 late at ss and 0.55 early at ff. The other side of each corner keeps
+  the 10% of a typical-only model.
+* Setup checks. The flip-flop's setup time grows by 3.35 (rise) and 2.93
+  (fall) from tt to ss. The larger, with 5%, scales the SRAMs' 0.103 ns
+  setup to 0.36 ns at ss.
+* Hold checks. The SRAMs' hold time is -0.056 ns on every pin. The
+  flip-flop's hold time moves towards zero from tt to ff by a factor of
+  0.615 (rise), so with 5% the SRAMs' hold could be -0.033 ns there, which
+  the constraints add as 0.024 ns of hold uncertainty at the SRAM clock
+  pins. An early check derate below 1 would give the same, but sign-off's
+  constraint check reads any early check derate below 1 as a relief, since
+  it takes check values to be positive.
+
+The standard cells are a fair bound for the SRAMs because an SRAM's access
+outside the bit-cell array runs through the same 1.8 V devices of the kit
+(clock buffers, decoders, word-line drivers, sense-amplifier enables and
+output drivers), whose delay follows the same drive current across process,
+voltage and temperature. The kit's older characterization of a 32x256 SRAM
+covers process and voltage around TT, 1.8 V and 25 C: 1.10 at SS, 0.90 at FF
+and 1.06 for 0.1 V less supply, which together stay well under the standard
+cells' 1.94 at ss. Its 100 C point (13.2 times typical) is not physical and
+is not used. The standard cells themselves change by less than 8% from 25 to
+100 C at 1.8 V, so most of their ss ratio is process and voltage.
+
+The SRAM factors apply in every session that loads one corner (sign-off's,
+the flow's corner timing, the views and ``make check-clocks``). A session
+with both corners loaded, as in synthesis, clock-tree repair and routing
+repair, takes the worst of both.
+
+Worst paths through each SRAM kind on route-005, functional mode, from the
+flow's corner timing (``sram:`` lines of the final timing reports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - SRAM, path
+     - Corner
+     - Setup, 10%
+     - Setup, by corner
+     - Hold, 10%
+     - Hold, by corner
+   * - 32x256 (code, rec), out
+     - ss
+     - 2.529
+     - 2.167
+     - 6.886
+     - 6.886
+   * - 32x256, in
+     - ss
+     - 6.659
+     - 6.400
+     - 0.675
+     - 0.669
+   * - 32x256, in
+     - ff
+     - 10.050
+     - 10.040
+     - 0.249
+     - 0.225
+   * - 8x1024 (snap0, snap1), in
+     - ff
+     - 10.833
+     - 10.823
+     - 0.199
+     - 0.175
+   * - 32x512 (grid0, grid1), out
+     - ss
+     - 3.791
+     - 3.373
+     - 6.465
+     - 6.465
+   * - 32x512, in
+     - ff
+     - 10.946
+     - 10.935
+     - 0.275
+     - 0.252
+
+No path through an SRAM failed with the factors by corner, so no repair was
+needed for them. These route-005 figures were taken with the early check
+derate of the first version of these constraints (hold -0.032 ns at ff), which
+times the SRAM hold checks as the hold uncertainty now does.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~

@@ -68,6 +68,52 @@ foreach {kind label} {max setup min hold} {
   }
 }
 
+# Worst paths out of and into each SRAM kind
+# Paths from an SRAM start at its read data; paths to it end at its own setup
+# and hold checks on address, data, mask and select.
+set sram_kinds [lsort -unique [lmap cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+  get_property $cell ref_name
+}]]
+if {$sram_kinds eq ""} {
+  error "corner_timing: no SRAM instance found"
+}
+foreach kind $sram_kinds {
+  set cells [get_cells -hierarchical -filter "ref_name == $kind"]
+  foreach {direction option} {from -from to -to} {
+    foreach {delay label} {max setup min hold} {
+      with_output_to_variable text {
+        report_checks {*}[list $option $cells] -path_delay $delay -format summary -digits 3
+      }
+      # one summary line for each path group: keep the least slack
+      set worst ""
+      set least ""
+      foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+\([^)]*\)\s+(\S+)\s+\([^)]*\)\s+(-?\d+\.\d+)\s*$} $line -> start end slack]} {
+          if {$least eq "" || $slack < $least} {
+            set least $slack
+            set worst [format "%8.3f ns  %s -> %s" $slack $start $end]
+          }
+        }
+      }
+      if {$worst eq "" && ![regexp {No paths found} $text]} {
+        error "corner_timing: unread path summary for $kind $direction $label: $text"
+      }
+      if {$worst eq ""} {
+        set worst "no path"
+      }
+      set line [format "sram: %-5s %-5s %-34s %-4s %-5s %s" $mode $corner $kind $direction $label $worst]
+      puts $line
+      puts $out $line
+      if {$worst ne "no path"} {
+        with_output_to_variable text {
+          report_checks {*}[list $option $cells] -path_delay $delay -format full_clock_expanded -digits 3
+        }
+        puts $out $text
+      }
+    }
+  }
+}
+
 # Latency and skew of each tree
 # Every register clock pin and SRAM clock pin that a clock reaches counts.
 set sinks [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/clk0 */clk1}]]

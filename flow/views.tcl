@@ -39,6 +39,7 @@ set channel [open $task_sdc w]
 puts $channel $sdc
 close $channel
 set ::clock_tree_built 1
+set ::env(SDC_CORNER) $corner_name
 read_sdc $task_sdc
 set_propagated_clock [all_clocks]
 
@@ -47,13 +48,18 @@ read_spef $spef
 
 # Write the timing model and give it its caveat
 if {$task eq "model"} {
+  foreach name {delay_early delay_late check_early check_late} {
+    if {![info exists ::$name]} {
+      error "views: the constraints set no SRAM derate $name"
+    }
+  }
   set library ${design}_${mode}_$corner_name
   write_timing_model -library_name $library $work/$library.lib
   set note "$design in $mode mode at $corner_name, from the routed layout with\
 this corner's extracted parasitics and the mode's constraints less set_driving_cell.\
-The kit gives the SRAMs a typical (TT 1.8 V 25 C) model only, so at every corner\
-the arcs through an SRAM rest on that model with the 10% derate of the constraints\
-(late 1.10, early 0.90). Setup and hold arcs include the block's on-chip-variation\
+The kit gives the SRAMs a typical (TT 1.8 V 25 C) model only. At this corner the\
+constraints scale their delays by $::delay_late late and $::delay_early early and their own\
+setup and hold checks by $::check_late late and $::check_early early. Setup and hold arcs include the block's on-chip-variation\
 derate (late 1.05, early 0.95); clock-to-output arcs carry none and take the\
 set_timing_derate -cell_delay of the level above."
   set channel [open $work/$library.lib]
