@@ -52,6 +52,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
 # of 40 left about 22% of the area to cells, against 55% elsewhere.
 export PLACE_DENSITY = 0.55
 export THINNED_DENSITY = 40
+# The eased boxes west and south of it step the density down to it.
+export EASED_DENSITY = 44
 # Global placement spreads cells where its own route estimate runs short.
 # Without it, the mended RTL's placement left a dense group of carrier-loop
 # cells by the south edge, between the APB and record pin rows, and the

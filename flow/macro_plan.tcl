@@ -92,9 +92,17 @@ proc sram_plan {core sizes} {
   set thinned [list [list [expr {$code_x - 5 * $gap}] [expr {$rec_y - 2.5 * $gap}] \
     [expr {$code_x + $gap}] $rec_y]]
 
+  # Eased ring west and south of the thinned box
+  # Cells kept out of the thinned box gathered at its west and south edges,
+  # where the global route then ran a track over, so the density steps down
+  # to the box through boxes of a middle cap.
+  set eased [list \
+    [list [expr {$code_x - 8 * $gap}] [expr {$rec_y - 2.5 * $gap}] [expr {$code_x - 5 * $gap}] $rec_y] \
+    [list [expr {$code_x - 5 * $gap}] $cy0 [expr {$code_x + $gap}] [expr {$rec_y - 2.5 * $gap}]]]
+
   set spare [expr {$code_x - $grid1_x1 - $gap}]
   set band [expr {$snap0_y - $cy0}]
-  return [dict create macros $macros blockages $blockages thinned $thinned spare $spare band $band]
+  return [dict create macros $macros blockages $blockages thinned $thinned eased $eased spare $spare band $band]
 }
 
 # Area that cells may take in a core box

@@ -65,3 +65,7 @@ foreach box [dict get $plan thinned] {
   create_blockage -region $box -max_density $::env(THINNED_DENSITY)
 }
 puts [format "macros: %d boxes thinned to %s%% density" [llength [dict get $plan thinned]] $::env(THINNED_DENSITY)]
+foreach box [dict get $plan eased] {
+  create_blockage -region $box -max_density $::env(EASED_DENSITY)
+}
+puts [format "macros: %d boxes eased to %s%% density" [llength [dict get $plan eased]] $::env(EASED_DENSITY)]
