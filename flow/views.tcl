@@ -48,7 +48,7 @@ read_spef $spef
 
 # Write the timing model and give it its caveat
 if {$task eq "model"} {
-  foreach name {delay_early delay_late check_early check_late} {
+  foreach name {delay_early delay_late check_late hold_margin} {
     if {![info exists ::$name]} {
       error "views: the constraints set no SRAM derate $name"
     }
@@ -58,8 +58,9 @@ if {$task eq "model"} {
   set note "$design in $mode mode at $corner_name, from the routed layout with\
 this corner's extracted parasitics and the mode's constraints less set_driving_cell.\
 The kit gives the SRAMs a typical (TT 1.8 V 25 C) model only. At this corner the\
-constraints scale their delays by $::delay_late late and $::delay_early early and their own\
-setup and hold checks by $::check_late late and $::check_early early. Setup and hold arcs include the block's on-chip-variation\
+constraints scale their delays by $::delay_late late and $::delay_early early and their\
+setup checks by $::check_late, and add $::hold_margin ns of hold uncertainty at their clock\
+pins. Setup and hold arcs include the block's on-chip-variation\
 derate (late 1.05, early 0.95); clock-to-output arcs carry none and take the\
 set_timing_derate -cell_delay of the level above."
   set channel [open $work/$library.lib]
