@@ -444,7 +444,7 @@ Sign-off's function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The coverage and mutant checks below are those of the full sign-off run
-recorded in runs/signoff.csv (commit b8469f4), with the stop-window trials.
+recorded in runs/signoff.csv (commit f903889, layout route-006).
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +461,8 @@ recorded in runs/signoff.csv (commit b8469f4), with the stop-window trials.
      - the same, snapshot pairs with smp_valid low, 32 symbols without a
        sync match
    * - Mutants over all modules
-     - 25 of 30 caught
-     - below the bar of 26, see below
+     - 26 of 30 caught
+     - at the bar of 26, see below
    * - Mutants in control logic
      - 18 of 20 caught
      - above the bar of 14
@@ -473,28 +473,45 @@ mixer product, an acquisition correlator's Q term, the MEAN sum, the FLL's
 first-dump flag, a drained correlator mask, a late-correlator close and a
 SAMPLES bit.
 
-Four survivors change no output under legal inputs. In acq_delay_line the
-next word is loaded on every acknowledge of the three reads that follow a
-period's fetch, and the word that arrives last is the right one. The
-acquisition run's noise sweep starts both its periods at a phase of 1 mod 32,
-where the line's first chip is the last of its code word and the next word is
-needed at once, and still agrees with the model exactly. acq_data_q in
-orr_code_port without its reset is loaded from a register that its reset
-clears, on each of the eight edges that the reset synchronizer holds. The
-second launch of a pending request in bridge_initiator latches the same
-address and data, because APB holds them for the whole access, and a request
-that is still pending after its access ended closes the crossing, which
-clears it. The TIME_HI load on a refused TIME_LO write copies count bits
-47:32, which stay 0 for 2^32 clk_ref cycles (104.8 s) after rst_ref_n.
+The second launch of a pending request in bridge_initiator survived until
+the bridges run moved PADDR, PWRITE and PWDATA after the setup cycle: the
+moved values reach the domain only if the held ones are taken again. Four
+survivors remain.
+
+* In acq_delay_line the next word is loaded on every acknowledge, not only
+  on the next word's. After a fetch at epoch 8191 the below, first and next
+  words are acknowledged at epochs 2, 3 and 4, two cycles after each
+  request, because acquisition is served at once. The next word is used only
+  on a shift, and shifts come at epochs 3 mod 8. At epoch 3 the load takes
+  precedence, and the next shift, at epoch 11, comes after the right word
+  arrived. The epoch counter runs freely in clk_smp and the fetch, the
+  acknowledges and the shifts all count from it, so this holds for every
+  period of every sweep, whatever the other clocks do. The acquisition
+  run's noise sweep starts both its periods at a phase of 1 mod 32, where
+  the next word is needed at once, and agrees with the model exactly.
+* acq_data_q in orr_code_port without its reset is loaded from a register
+  that the reset clears, on every clk_smp edge. The reset synchronizer holds
+  the reset for at least two edges after rst_smp_n rises, so the register
+  is 0 whenever the reset ends. Before its first edge in reset it may still
+  read 1, and the delay line then takes the memory's output as its word
+  below, which the next fetch overwrites before its load.
+* The TIME_HI load on a refused TIME_LO write is a real fault once count
+  bits 47:32 are not 0, from 2^32 clk_ref cycles (104.8 s) after rst_ref_n.
+  The sign-off bench cannot reach that count within its 40 s and may not
+  preload it. The unit testbench ``time_carry_tb`` preloads the count and
+  fails on this fault (see Time count carries), so it is tested, but
+  outside the sign-off mutant check.
+* The inverted second synchronizer stage of the clk_apb half that watches
+  clk_ref changes no output. The watcher uses the synchronizer's output
+  only in its comparison with its own copy of it from the cycle before,
+  and both invert together. They could differ only in the first cycle
+  after reset, which the settle count masks with the first three edges.
+  This holds at any clock ratio and for all time.
 
 The stop-window trials catch the clk_apb heartbeat's inverted toggle rule
 (a 220 ns clk_apb pause, inside the always-seen bound, left the clk_smp
 bridge reading open) and a stuck settle bit of the clk_pay bridge's watcher
-(the rst_pay_n trial with clk_apb held high). The inverted second
-synchronizer stage of the clk_apb half that watches clk_ref survives and is
-taken to change no output: the watcher compares the synchronizer's output
-with its own last copy of it, both invert together, and the first three
-edges after reset, where they could differ, are masked.
+(the rst_pay_n trial with clk_apb held high).
 
 In control logic, good_dumps losing bit 6 on STOP changes nothing, because
 only a hand-off leaves idle and it clears the count. judged_last cleared by

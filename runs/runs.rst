@@ -110,3 +110,11 @@ figure that the stage reached does not give yet.
      - 1
      - 0
      - see release-1.0
+   * - route-006
+     - GDS, full sign-off
+     - +0.819
+     - 0.000
+     - +0.088
+     - 1 (routed by the detailed router)
+     - 0
+     - see runs/signoff.csv

@@ -12,19 +12,17 @@ grid, the record FIFO and a snapshot of the samples.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route-005 (`make pictures` draws it):
+The picture is the routed layout of run route-006 (`make pictures` draws it):
 the logic forms an inverted T under the six SRAMs, with snap1 and snap0 on the
 west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-The block is **not signed off**: sign-off ends SIGNOFF OPEN, with every check
-passing but the mutant check, which catches 25 of 30 mutants over all modules
-against a bar of 26. Release 1.0 goes on from layout route-005 with that item
-open. The design and layout figures below come from the full sign-off run
-recorded in runs/signoff.csv and the release run on the
-same design (runs/release-1.0.rst). That run was made on commit `b8469f4`;
-later commits change the hand-off constraints, documents and records only.
+The full sign-off run on layout route-006 ends **SIGNOFF PASS** (29 passed,
+recorded in runs/signoff.csv, made at commit `f903889`). Release
+1.1 and its runs are recorded in runs/release-1.1.rst, which says whether the
+release run passed. The figures below come from the recorded sign-off run,
+and the clock and view figures from `make signoff` in a clean clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,41 +30,34 @@ later commits change the hand-off constraints, documents and records only.
 | Acquisition rate | 1 phase per correlator per code period and bin | 1.0 | bench `test=workload` |
 | Doppler range | ±20 MHz residual | acquired, pulled in and locked at +19.9 and −19.9 MHz; sweep of 667 bins, 2.133 s | bench `workload`, `acquisition` |
 | Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | ±37.5 kHz, every case within 29 dumps, no noise | `make units` carrier bench `+sweep` |
-| Setup, 5% OCV, all corners | 0 ns | +1.077 ns func (clk_smp, ss), +7.653 ns shift (ss) | sign-off on route-005 |
-| Hold, all corners | 0 ns | +0.064 ns (shift, ff), +0.113 ns func (ff) | sign-off on route-005 |
-| Recovery and removal | 0 ns | recovery +6.834 ns (ss), removal +0.113 ns (ff) | sign-off on route-005 |
-| Clock skew per domain, every corner | 0.6 ns | 0.218 ns worst (clk_smp, ss) | `make check-clocks` on route-005 |
-| Insertion delay, every corner | 3.5 ns | 2.834 ns worst (clk_smp, ss) | `make check-clocks` on route-005 |
-| Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-005 |
-| Global-route overflow | 0 | 0 in the route check | route-005 |
-| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-005 |
-| Static IR drop per rail | 3% | 0.05% at 94.0 mW on the workload | sign-off power and ir on route-005 |
-| Hand-off timing models | within 20 ps of flat timing | 5.4 ps worst (scan_in[15] setup, ss) | `make check-views` on route-005 |
+| Setup, 5% OCV, SRAMs scaled by corner | 0 ns | func +1.023 (ss), +3.824 (tt), +4.358 (ff); shift +7.685, +9.767, +10.595 ns | sign-off on route-006 |
+| Hold, every corner | 0 ns | func +0.411 (ss), +0.253 (tt), +0.148 (ff); shift +0.471, +0.211, +0.073 ns | sign-off on route-006 |
+| Recovery and removal | 0 ns | recovery +6.510 ns (ss), removal +0.136 ns (ff) | sign-off on route-006 |
+| SRAM paths, worst | 0 ns | setup +2.047 ns (ss, out of code), hold +0.189 ns (ff, into snap0) | flow corner timing on route-006 |
+| Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-006 |
+| Global-route overflow | 0 | 0 in the route check | route-006 |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-006 |
+| Static IR drop per rail | 3% | 0.05% at 93.9 mW on the workload | sign-off power and ir on route-006 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | **25 of 30** (open), 18 of 20 | sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants open); `make signoff` from a clean clone at `05ccd90`: 29 passed and every project check passed; release run SIGNOFF FAIL on mutants alone | runs/signoff.csv, runs/release-1.0.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | runs/signoff.csv |
 
-Standard cells at synthesis: 29,542 with 32 acquisition correlators, the end
+Standard cells at synthesis: 29,431 with 32 acquisition correlators, the end
 of the accepted range (runs/place-002.rst). After the layout the cells take
-428,590 µm² on a core of 2,159 by 1,200 µm.
+431,953 µm² on a core of 2,159 by 1,200 µm.
 
 What is closed: the specification with its bit-exact signal path and stop
 windows, the model-checked FIFO and bridge rules, the RTL, the bench (11
-runs, exact against a cycle model), coverage, the flow to GDS, timing in both
-modes at every corner, clock trees, routing, DRC, LVS, antennas, power and IR
-drop, the hand-off views and their check, and the project's own checks.
+runs, exact against a cycle model), coverage, mutants, the flow to GDS,
+timing in both modes at every corner with the SRAMs' typical timing scaled
+to each corner, clock trees, routing, DRC, LVS, antennas, power and IR drop,
+the hand-off views and their check, and the project's own checks.
 
-What is open, in `signoff/pending`: the mutant check, 25 of 30 against 26.
-The five survivors are believed to change no output under any legal input,
-and sign-off's proof step did not decide them: a stuck next-word select in the
-acquisition delay line (the last word to arrive is the right one), a code-port
-register without reset (loaded before first use), a second launch of a
-pending bridge request (same address and data, cleared by the acknowledge),
-the TIME_HI copy on a refused TIME_LO write (count bits 47:32 are 0 for
-104.8 s after reset) and an inverted synchronizer output in the clk_ref
-watcher (both sides of its change compare invert). Three attempts were made:
-the exact cycle model (18 to 24 of 30), the stop-window trials at each bound
-(25), and the watchers' reset trials at both heartbeat levels.
+Four mutants survive and are explained in the testbench document: three
+change no output at any clock ratio or time, and one (the TIME_HI copy on a
+refused TIME_LO write) shows only once the time count passes 2^32, which the
+sign-off bench cannot reach. The unit testbench `time_carry_tb` preloads the
+count and catches it.
 
 Known weaknesses are listed in the integration notes: detection at high
 signal-to-noise ratio, the carrier loop's false lock beyond ±40 kHz, and a
