@@ -18,11 +18,12 @@ west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-The full sign-off run on layout route-006 ends **SIGNOFF PASS** (29 passed,
-recorded in runs/signoff.csv, made at commit `f903889`). Release
-1.1 and its runs are recorded in runs/release-1.1.rst, which says whether the
-release run passed. The figures below come from the recorded sign-off run,
-and the clock and view figures from `make signoff` in a clean clone.
+Release 1.1, layout route-006, is **signed off**: the release run
+(`signoff run signoff/digne_orr.toml --release` at commit `755effb`) ends
+SIGNOFF PASS with 30 checks passed, and the full run recorded in
+runs/signoff.csv (made at `f903889`) ends SIGNOFF PASS with 29. The runs are
+listed in runs/release-1.1.rst. The figures below come from the recorded
+run; the clock and view figures from `make signoff` in a clean clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
