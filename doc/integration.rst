@@ -50,9 +50,9 @@ the turned grid SRAMs. The block's static IR analysis feeds every strap along
 its whole length, which is what your grid gives when it crosses or overlays
 each strap with met5 or joins it from above. Feeding only the strap ends
 would add drop along 1.2 mm of met5 that the block's figure does not include.
-On the workload the block takes 94.0 mW at tt_025C_1v80, with the SRAMs at
+On the workload the block takes 93.9 mW at tt_025C_1v80, with the SRAMs at
 their typical model's power, and its own drop is at most 0.05% (0.9 mV) on
-route-005. Your grid's drop adds to that.
+route-006. Your grid's drop adds to that.
 
 Clocks
 ------
@@ -171,7 +171,7 @@ routed netlist in simulation.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of route-005 from the routed
+``make views`` writes the hand-off views of route-006 from the routed
 database (``6_final.odb``) and the merged GDS into ``build/flow/handoff``.
 Each extraction and each timing model comes from a session with one corner
 loaded, because a second corner in the same session gives the fast model the
@@ -358,7 +358,10 @@ flow's corner timing (``sram:`` lines of the final timing reports):
      - 0.252
 
 No path through an SRAM failed with the factors by corner, so no repair was
-needed for them. These route-005 figures were taken with the early check
+needed for them. On route-006, built with these constraints, the worst
+SRAM setup slack is +2.047 ns at ss (code's read port into the code-port
+register) and the worst SRAM hold slack +0.189 ns at ff (snap0's data
+input). These route-005 figures were taken with the early check
 derate of the first version of these constraints (hold -0.032 ns at ff), which
 times the SRAM hold checks as the hold uncertainty now does.
 

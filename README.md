@@ -35,6 +35,8 @@ run; the clock and view figures from `make signoff` in a clean clone.
 | Hold, every corner | 0 ns | func +0.411 (ss), +0.253 (tt), +0.148 (ff); shift +0.471, +0.211, +0.073 ns | sign-off on route-006 |
 | Recovery and removal | 0 ns | recovery +6.510 ns (ss), removal +0.136 ns (ff) | sign-off on route-006 |
 | SRAM paths, worst | 0 ns | setup +2.047 ns (ss, out of code), hold +0.189 ns (ff, into snap0) | flow corner timing on route-006 |
+| Clock skew per domain, every corner | 0.6 ns | 0.245 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
+| Insertion delay, every corner | 3.5 ns | 3.026 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
 | Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-006 |
 | Global-route overflow | 0 | 0 in the route check | route-006 |
 | DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-006 |
