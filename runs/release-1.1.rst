@@ -25,7 +25,9 @@ Runs
      - SIGNOFF PASS: 30 passed, record included; 15 min
    * - ``make signoff THREADS=6`` from a clean clone
      - 2df3cdd
-     - see below
+     - SIGNOFF PASS: 30 passed; check-clocks, check-scan, check-xprop,
+       check-floorplan, bench-stop-restart and units passed (units with its
+       listed miss); check-views FAILED with 101 failures; 37 min
    * - ``.ci/run`` in a clean clone with an empty HOME
      - 2df3cdd
      - make ci: 6 passed, 0 failed; 7 min
@@ -107,6 +109,19 @@ The derivation is in the integration notes (SRAM timing at the corners), and
 
 Open
 ----
+
+``make check-views`` fails on route-006's views (101 arcs over its 20 ps
+bound, for example apb_pwdata[0] setup at tt: model 0.147 ns, flat 0.397 ns,
+and apb_paddr[3] hold at ss: model 0.852 ns, flat 0.926 ns). The failing
+arcs end at SRAM pins, the code memory's write port driven from the APB
+inputs. The constraints now give the SRAMs different factors at each
+corner, and the 250 ps at tt equals the SRAMs' 0.103 ns setup scaled by
+3.52 instead of 1.10, the ss factor, which points to the check's flat
+timing reading one corner's written constraints at every corner. That
+cause was reasoned from the figures and not yet confirmed in the check's
+scripts, and the check was not run again; until it passes, the views'
+SRAM arcs rest on the sign-off run's per-corner timing alone.
+
 
 Nothing in sign-off. Four mutants survive (5, 10, 28 and 30); the test plan
 gives the argument for each. Survivor 28, the TIME_HI copy on a refused
