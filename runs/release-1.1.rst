@@ -110,18 +110,19 @@ The derivation is in the integration notes (SRAM timing at the corners), and
 Open
 ----
 
-``make check-views`` fails on route-006's views (101 arcs over its 20 ps
-bound, for example apb_pwdata[0] setup at tt: model 0.147 ns, flat 0.397 ns,
-and apb_paddr[3] hold at ss: model 0.852 ns, flat 0.926 ns). The failing
-arcs end at SRAM pins, the code memory's write port driven from the APB
-inputs. The constraints now give the SRAMs different factors at each
-corner, and the 250 ps at tt equals the SRAMs' 0.103 ns setup scaled by
-3.52 instead of 1.10, the ss factor, which points to the check's flat
-timing reading one corner's written constraints at every corner. That
-cause was reasoned from the figures and not yet confirmed in the check's
-scripts, and the check was not run again; until it passes, the views'
-SRAM arcs rest on the sign-off run's per-corner timing alone.
-
+``make check-views`` fails on route-006's views. In the clean clone it found
+101 arcs over its 20 ps bound, all ending at SRAM pins (the code memory's
+write port driven from the APB inputs). Its flat and layout sessions read
+the constraints without naming the corner, so they took the SRAM factors of
+every corner at once (0.103 ns setup scaled by 3.52 at tt, 250 ps more
+than the tt model). With the corner passed to them (commit after d4334db),
+``make check-views`` on the same views leaves 26 failures, all hold arcs of
+APB inputs into SRAM pins at every corner, each 55.9 to 74.1 ps: the flat
+timing includes the hold uncertainty that the constraints put on the SRAM
+clock pins (0.056 or 0.074 ns) and the timing models do not. The models'
+hold arcs into the SRAMs are therefore optimistic by that amount, and the
+integration notes say to add it at your level. Mending the views or the
+check is open.
 
 Nothing in sign-off. Four mutants survive (5, 10, 28 and 30); the test plan
 gives the argument for each. Survivor 28, the TIME_HI copy on a refused
