@@ -196,7 +196,7 @@ VIEW_SESSIONS := $(foreach corner,$(VIEW_CORNERS),model:func:$(corner) model:shi
   timed:func:$(corner) timed:shift:$(corner))
 views: gds bench-stop-restart
 	$(STAGE) views --after gds \
-	  --inputs flow/views.tcl flow/finish.mk flow/config.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
+	  --inputs flow/views.tcl flow/sram_hold_model.tcl flow/finish.mk flow/config.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
 	  --outputs $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pg.v \
 	    $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/$(DESIGN)_$(name).spef \
 	      $(VIEW_DIR)/$(DESIGN)_func_$(name).lib $(VIEW_DIR)/$(DESIGN)_shift_$(name).lib \

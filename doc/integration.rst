@@ -224,11 +224,10 @@ Note the following when you time the block at your level:
 * The kit gives the SRAMs a typical model (TT, 1.8 V, 25 C) only. The
   constraints scale it to each corner as SRAM timing at the corners
   describes, and each model's header gives the factors of its corner.
-* The models' hold arcs from the APB inputs into the SRAM pins (the code
-  memory's write port) leave out the 0.056 ns (tt, ss) or 0.074 ns (ff)
-  hold uncertainty that the constraints put on the SRAM clock pins, so they
-  are optimistic by that amount. ``make check-views`` fails on these 26
-  arcs. Add the difference at your level.
+* A timing model leaves out clock uncertainty, and with it the hold bound
+  that the constraints add at the SRAM clock pins. The models carry that
+  bound instead as an early derate of the SRAMs' own hold checks (0.893 at
+  tt and ss, 0.571 at ff), which gives the same hold requirement.
 * The setup and hold arcs already include the block's on-chip-variation
   derate (1.05 late, 0.95 early). The clock-to-output arcs include none, so
   you must apply ``set_timing_derate -cell_delay`` at your level, as the

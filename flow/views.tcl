@@ -43,6 +43,11 @@ set ::env(SDC_CORNER) $corner_name
 read_sdc $task_sdc
 set_propagated_clock [all_clocks]
 
+# Carry the SRAMs' hold bound into the model
+if {$task eq "model"} {
+  source [file join [file dirname [file normalize [info script]]] sram_hold_model.tcl]
+}
+
 # Read the parasitics again, so that the port loads count
 read_spef $spef
 
@@ -59,8 +64,8 @@ if {$task eq "model"} {
 this corner's extracted parasitics and the mode's constraints less set_driving_cell.\
 The kit gives the SRAMs a typical (TT 1.8 V 25 C) model only. At this corner the\
 constraints scale their delays by $::delay_late late and $::delay_early early and their\
-setup checks by $::check_late, and add $::hold_margin ns of hold uncertainty at their clock\
-pins. Setup and hold arcs include the block's on-chip-variation\
+setup checks by $::check_late. Their hold checks carry $::hold_margin ns of added hold requirement as\
+an early check derate. Setup and hold arcs include the block's on-chip-variation\
 derate (late 1.05, early 0.95); clock-to-output arcs carry none and take the\
 set_timing_derate -cell_delay of the level above."
   set channel [open $work/$library.lib]

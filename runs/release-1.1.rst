@@ -110,19 +110,17 @@ The derivation is in the integration notes (SRAM timing at the corners), and
 Open
 ----
 
-``make check-views`` fails on route-006's views. In the clean clone it found
-101 arcs over its 20 ps bound, all ending at SRAM pins (the code memory's
-write port driven from the APB inputs). Its flat and layout sessions read
-the constraints without naming the corner, so they took the SRAM factors of
-every corner at once (0.103 ns setup scaled by 3.52 at tt, 250 ps more
-than the tt model). With the corner passed to them (commit after d4334db),
-``make check-views`` on the same views leaves 26 failures, all hold arcs of
-APB inputs into SRAM pins at every corner, each 55.9 to 74.1 ps: the flat
-timing includes the hold uncertainty that the constraints put on the SRAM
-clock pins (0.056 or 0.074 ns) and the timing models do not. The models'
-hold arcs into the SRAMs are therefore optimistic by that amount, and the
-integration notes say to add it at your level. Mending the views or the
-check is open.
+``make check-views`` failed on route-006's views in the clean clone, with
+101 arcs over its 20 ps bound, all ending at SRAM pins. Two causes were
+found. The check's flat and layout sessions read the constraints without
+naming the corner, so they took the SRAM factors of every corner at once
+(250 ps at tt). Then 26 hold arcs of APB inputs into SRAM pins stayed 56 to
+74 ps apart, because a timing model leaves out clock uncertainty and with
+it the hold bound at the SRAM clock pins. The models now carry that bound
+as an early derate of the SRAMs' hold checks, and the check times the flat
+layout in the same form (commit after 31191be). ``make check-views`` then
+passed in the working build, largest difference 5.7 ps (apb_prdata[13]
+clock to output, ss); it was not run again from a clean clone.
 
 Nothing in sign-off. Four mutants survive (5, 10, 28 and 30); the test plan
 gives the argument for each. Survivor 28, the TIME_HI copy on a refused

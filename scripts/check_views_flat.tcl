@@ -22,6 +22,9 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Give the SRAMs' hold bound the form that the models carry
+source [file join [file dirname [file normalize [info script]]] .. flow sram_hold_model.tcl]
 set_port_conditions $::env(CHECK_PORTS)
 
 # Read the parasitics once the port loads are set

@@ -37,7 +37,7 @@ run; the clock and view figures from `make signoff` in a clean clone.
 | SRAM paths, worst | 0 ns | setup +2.047 ns (ss, out of code), hold +0.189 ns (ff, into snap0) | flow corner timing on route-006 |
 | Clock skew per domain, every corner | 0.6 ns | 0.245 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
 | Insertion delay, every corner | 3.5 ns | 3.026 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
-| Hand-off timing models | within 20 ps of flat timing | **FAIL**: 26 hold arcs into SRAM pins, 56 to 74 ps, open (runs/release-1.1.rst) | `make check-views` on route-006 |
+| Hand-off timing models | within 20 ps of flat timing | 5.7 ps worst (apb_prdata[13] clock to output, ss) | `make check-views` on route-006, working build |
 | Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-006 |
 | Global-route overflow | 0 | 0 in the route check | route-006 |
 | DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-006 |
@@ -50,20 +50,12 @@ Standard cells at synthesis: 29,431 with 32 acquisition correlators, the end
 of the accepted range (runs/place-002.rst). After the layout the cells take
 431,953 µm² on a core of 2,159 by 1,200 µm.
 
-What is open: `make check-views`, the project's own check of the hand-off
-timing models against flat timing, fails on route-006's views with 26 hold
-arcs of APB inputs into SRAM pins, 56 to 74 ps apart. The flat timing
-includes the hold uncertainty that the constraints put on the SRAM clock
-pins and the timing models do not, so the models' hold arcs into the SRAMs
-are optimistic by that amount (integration notes). A first failure of 101
-arcs, from the check's sessions not naming the corner, is mended.
-
 What is closed: the specification with its bit-exact signal path and stop
 windows, the model-checked FIFO and bridge rules, the RTL, the bench (11
 runs, exact against a cycle model), coverage, mutants, the flow to GDS,
 timing in both modes at every corner with the SRAMs' typical timing scaled
 to each corner, clock trees, routing, DRC, LVS, antennas, power and IR drop,
-the hand-off views, and the project's own checks but the views check.
+the hand-off views and their check, and the project's own checks.
 
 Four mutants survive and are explained in the testbench document: three
 change no output at any clock ratio or time, and one (the TIME_HI copy on a
