@@ -31,6 +31,12 @@ Runs
    * - ``.ci/run`` in a clean clone with an empty HOME
      - 2df3cdd
      - make ci: 6 passed, 0 failed; 7 min
+   * - ``make check-views`` and ``make check-views-selftest``, working build
+     - 7902bfe
+     - PASS, largest difference 5.7 ps; the selftest's bad views caught
+   * - ``.ci/run`` in a clean clone with an empty HOME
+     - 7902bfe
+     - make ci: 6 passed, 0 failed; 6 min
 
 The last line of the release run::
 
