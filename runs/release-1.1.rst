@@ -37,6 +37,11 @@ Runs
    * - ``.ci/run`` in a clean clone with an empty HOME
      - 7902bfe
      - make ci: 6 passed, 0 failed; 6 min
+   * - ``make signoff THREADS=8`` from a clean clone
+     - 55f16e7
+     - SIGNOFF PASS: 30 passed; check-clocks, check-scan, check-xprop,
+       check-floorplan, bench-stop-restart, check-views and units passed
+       (units with its listed miss); exit 0; 35 min
 
 The last line of the release run::
 
@@ -126,7 +131,8 @@ it the hold bound at the SRAM clock pins. The models now carry that bound
 as an early derate of the SRAMs' hold checks, and the check times the flat
 layout in the same form (commit after 31191be). ``make check-views`` then
 passed in the working build, largest difference 5.7 ps (apb_prdata[13]
-clock to output, ss); it was not run again from a clean clone.
+clock to output, ss), and from a clean clone at 55f16e7 as part of
+``make signoff``.
 
 Nothing in sign-off. Four mutants survive (5, 10, 28 and 30); the test plan
 gives the argument for each. Survivor 28, the TIME_HI copy on a refused

@@ -22,7 +22,8 @@ Release 1.1, layout route-006, is **signed off**: the release run
 (`signoff run signoff/digne_orr.toml --release` at commit `755effb`) ends
 SIGNOFF PASS with 30 checks passed, and the full run recorded in
 runs/signoff.csv (made at `f903889`) ends SIGNOFF PASS with 29. The runs are
-listed in runs/release-1.1.rst. The figures below come from the recorded
+listed in runs/release-1.1.rst; `make signoff` from a clean clone at `55f16e7`
+ends SIGNOFF PASS with every project check passing. The figures below come from the recorded
 run; the clock and view figures from `make signoff` in a clean clone.
 
 | Target | Limit | Measured | Run |
@@ -37,7 +38,7 @@ run; the clock and view figures from `make signoff` in a clean clone.
 | SRAM paths, worst | 0 ns | setup +2.047 ns (ss, out of code), hold +0.189 ns (ff, into snap0) | flow corner timing on route-006 |
 | Clock skew per domain, every corner | 0.6 ns | 0.245 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
 | Insertion delay, every corner | 3.5 ns | 3.026 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
-| Hand-off timing models | within 20 ps of flat timing | 5.7 ps worst (apb_prdata[13] clock to output, ss) | `make check-views` on route-006, working build |
+| Hand-off timing models | within 20 ps of flat timing | 5.7 ps worst (apb_prdata[13] clock to output, ss) | `make check-views` on route-006, clean clone at `55f16e7` |
 | Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-006 |
 | Global-route overflow | 0 | 0 in the route check | route-006 |
 | DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-006 |
