@@ -886,10 +886,14 @@ Outcomes where requests meet
    * - ACQ_START while acquiring or tracking
      - Restarts acquisition: tracking stops and a new sweep starts. ACQ_START
        clears ACQ_DONE and DETECTED; while a sweep runs, ACQ_RESULT,
-       ACQ_PEAK and ACQ_MEAN show the best bin so far. Change ACQ_WINDOW,
-       the ACQ_BIN registers and ACQ_THRESHOLD only between sweeps.
+       ACQ_PEAK and ACQ_MEAN show the best bin so far, and once a bin has
+       been detected the best detected bin. The new sweep starts with no
+       bin detected. Change ACQ_WINDOW, the ACQ_BIN registers and
+       ACQ_THRESHOLD only between sweeps.
    * - STOP or ENABLE = 0 during a sweep
-     - The sweep ends with ACQ_DONE at 0 and the state returns to idle.
+     - The sweep ends with ACQ_DONE and DETECTED at 0, no hand-off, and the
+       state returns to idle, also while the sweep goes on after a detected
+       bin. ACQ_RESULT, ACQ_PEAK and ACQ_MEAN keep the bin they took last.
    * - CAPTURE in the same cycle as a sync-word capture
      - Two records, the sync word's first.
    * - Capture with the FIFO full or closed
@@ -920,3 +924,12 @@ Acquisition starts each sweep at the next local code epoch after ACQ_START,
 and tests one code phase per correlator per code period and Doppler bin, with
 no idle period between periods or bins. A sweep of W phases over B bins takes
 B times ceil(W/N) periods if nothing is detected.
+
+A detected bin does not end the sweep. The sweep goes on while each next bin
+is detected with a larger ACQ_PEAK than the best detected bin so far, stops
+at the first bin that is not, or after its last bin, and reports and hands
+off the best detected bin. The specification's Acquisition section gives
+the rule cycle by cycle. Release 1.1 stopped at the first detected bin. That
+rule has no control bit, because a control bit would change the register
+file. A one-bin sweep (ACQ_BIN_COUNT = 1) behaves as before, so one-bin
+sweeps give the old behaviour where you need it.

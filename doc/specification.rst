@@ -179,8 +179,8 @@ at edge c + 1, which is the baseband of cycle c + 7.
    * - Carrier loop update, dump leaving tracking in cycle d
      - d + 23
      - d + 30
-   * - STOP pulse, first cycle with ENABLE = 0, or a sweep's decision
-       without hand-off, in cycle x
+   * - STOP pulse, first cycle with ENABLE = 0, or the decision that
+       stops a sweep without hand-off, in cycle x
      - x + 2, CARR_NOM alone
      - x + 9
 
@@ -225,31 +225,90 @@ MEAN = floor(Σ G / W), the sum taken in 40 bits. The bin is detected when
 
 The decision on a bin comes in the cycle with E = 2n + 60 of the period
 after the bin's last period, n being the number of phases that the last
-period tested (W − (P − 1) · N). At the end of that cycle, ACQ_RESULT,
-ACQ_PEAK and ACQ_MEAN take the bin's PHASE, BIN, PEAK and MEAN if the bin is
-bin 0, is detected, or has a PEAK larger than the one they hold. So while a
-sweep runs they show the best bin so far. An ACQ_START, STOP or ENABLE = 0
-before the decision cycle drops the decision, also that of a sweep's last
-bin, so a sweep armed then runs all its bins.
+period tested (W − (P − 1) · N). An ACQ_START, STOP or ENABLE = 0 before the
+decision cycle drops the decision, also that of a sweep's last bin, so a
+sweep armed then runs all its bins.
 
-The sweep stops at the first detected bin, with ACQ_RESULT, ACQ_PEAK and
-ACQ_MEAN of that bin and DETECTED = 1. If no bin is detected, they hold the
-bin with the largest PEAK (the first on a tie) and DETECTED = 0. ACQ_DONE and
-DETECTED are set at the end of the decision cycle that stops the sweep, and
-ACQ_START clears both at the end of its pulse cycle. The period that runs
-during the decision on a detected bin is abandoned.
+A bin is a new best when it is detected and no earlier bin of the sweep was,
+or when it is detected with a PEAK larger than that of the best detected bin
+so far. An equal PEAK is not larger. At the end of the decision cycle,
+ACQ_RESULT, ACQ_PEAK and ACQ_MEAN take the bin's PHASE, BIN, PEAK and MEAN:
+
+* until a bin of the sweep is detected, if the bin is bin 0, is detected, or
+  has a PEAK larger than the one they hold, so they show the best bin so far
+* once a bin has been detected, only if the bin is a new best, so they show
+  the best detected bin
+
+A decision stops the sweep when the bin is the sweep's last (b = B − 1), or
+when an earlier bin of the sweep was detected and this bin is not a new
+best. Any other decision lets the sweep go on, and the next bin, whose first
+period runs during the decision, is searched in full. The first detected bin
+therefore never ends the sweep unless it is the last bin, each later bin
+that is detected with a larger PEAK extends it by one bin, and the sweep
+stops at the first bin after them that is not detected or has a PEAK no
+larger than the best. That best detected bin is then always the bin before
+the one that stops the sweep, or the last bin itself. The rule compares
+PEAK values only, so bin offsets that wrap modulo 2^32 change nothing, and a
+one-bin sweep (B = 1) stops at its only decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bins decided (D detected, - not), PEAK
+     - Sweep stops at the decision on
+     - Result
+   * - -, D 5, D 9, D 7, -
+     - bin 3
+     - bin 2, DETECTED = 1
+   * - -, D 5, - 12, D 9
+     - bin 2
+     - bin 1, DETECTED = 1
+   * - D 5, D 5, D 9
+     - bin 1
+     - bin 0, DETECTED = 1
+   * - -, -, D 5, D 9 (last)
+     - bin 3
+     - bin 3, DETECTED = 1
+   * - - 4, - 6, - 6
+     - bin 2
+     - bin 1, DETECTED = 0
+
+ACQ_DONE and DETECTED are set at the end of the decision cycle that stops
+the sweep, DETECTED to 1 when any bin of the sweep was detected, and
+ACQ_START clears both at the end of its pulse cycle. If no bin was detected,
+ACQ_RESULT, ACQ_PEAK and ACQ_MEAN hold the bin with the largest PEAK (the
+first on a tie) and DETECTED is 0. The period that runs during the decision
+that stops the sweep, the first period of the next bin, is abandoned. After
+the last bin no period runs.
+
+STOP or ENABLE = 0 at any time before that decision, also while the sweep
+goes on after a detected bin, ends the sweep with ACQ_DONE and DETECTED at 0
+and no hand-off, and ACQ_RESULT, ACQ_PEAK and ACQ_MEAN keep the bin that
+they took last. ACQ_START then arms a new sweep, which starts with no bin
+detected. A clk_smp stop holds the sweep with the rest of the domain. Cycles
+count clk_smp edges, so once the clock resumes the sweep goes on, on the
+samples taken from then, and decides and hands off at the cycles it would
+have without the stop.
 
 PERIODS is cleared at the end of the period in which the sweep was armed and
-counts one at the end of each period that correlates. A sweep that detects
-in bin b shows (b + 1) · P, one that detects nothing B · P, and one ended by
-STOP or ENABLE = 0 the periods it completed.
+counts one at the end of each period that correlates. A sweep stopped by the
+decision on bin s shows (s + 1) · P, so one that reaches its last bin shows
+B · P, and one ended by STOP or ENABLE = 0 the periods it completed.
 
-The state returns to idle after the decision, unless the bin was detected
-and AUTO_HANDOFF is 1. In that case the cycle after the decision is the
-hand-off cycle h (E = 2n + 61), and tracking runs in pull-in from cycle
-h + 1 with the prompt code phase (E(h + 1) · 2^19 − PHASE · 2^22) mod 2^32
-in cycle h + 1, r = 0, and the carrier loop set to the detected bin's
-offset.
+The state returns to idle after the decision that stops the sweep, unless a
+bin was detected and AUTO_HANDOFF is 1. In that case the cycle after the
+decision is the hand-off cycle h (E = 2n + 61), and tracking runs in pull-in
+from cycle h + 1 with the prompt code phase
+(E(h + 1) · 2^19 − PHASE · 2^22) mod 2^32 in cycle h + 1, PHASE being that
+of the best detected bin, r = 0, and the carrier loop set to that bin's
+offset. The code repeats every local code period, so the phase found in the
+best bin still holds at h, less the code's own Doppler drift over the time
+since that bin was searched. That time is at most 2P periods plus 2n + 62
+cycles when the bin after the best stops the sweep (6.4 ms for W = 1,024),
+against P periods plus 2n + 62 cycles when the best bin stops it. The code
+drifts by 34 chips/s for each km/s of range rate, so by 0.22 chips per km/s
+over 6.4 ms.
 
 Tracking
 ~~~~~~~~
@@ -327,8 +386,8 @@ pulse.
    * - SLIPS
      - 0 from cycle h + 1, counting at edge d + 22 for a slip in dump d
    * - RX_STATUS STATE
-     - 1 (acquiring) from cycle a + 1 until the decision cycle, then
-       idle, 2 (pull-in) from cycle h + 1, and lock changes at edge d + 22
+     - 1 (acquiring) from cycle a + 1 until the decision that stops the
+       sweep, then idle, 2 (pull-in) from cycle h + 1, and lock changes at edge d + 22
 
 Carrier loop
 ~~~~~~~~~~~~

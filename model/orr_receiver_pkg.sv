@@ -218,6 +218,9 @@ package orr_receiver_pkg;
     bin_result_t bin_results [$];
     bit acq_done;
     bit acq_detected;
+    bit bin_found;
+    int best_bin;
+    int best_phase;
     logic [31:0] acq_result;
     logic [31:0] acq_peak;
     logic [31:0] acq_mean;
@@ -317,6 +320,9 @@ package orr_receiver_pkg;
       bin_results.delete();
       acq_done = 0;
       acq_detected = 0;
+      bin_found = 0;
+      best_bin = 0;
+      best_phase = 0;
       acq_result = 32'h0;
       acq_peak = 32'h0;
       acq_mean = 32'h0;
@@ -418,6 +424,7 @@ package orr_receiver_pkg;
       armed = 1;
       acq_done = 0;
       acq_detected = 0;
+      bin_found = 0;
       acq_result[31] = 1'b0;
       bin_results.delete();
       next_state = STATE_ACQUIRING;
@@ -500,27 +507,37 @@ package orr_receiver_pkg;
       pending.push_back(due);
     endfunction
 
-    // the decision on a bin, taking effect at the end of its cycle
+    // the decision on a bin, taking effect at the end of its cycle; after a detected bin the sweep goes on
+    // while each bin is a new best, detected with a larger PEAK
     function void decide(int index);
       bin_result_t result;
+      bit new_best;
+      bit stop;
       result = bin_results[index];
-      if (index == 0 || result.detected || result.peak > longint'(acq_peak)) begin
+      new_best = result.detected && (!bin_found || result.peak > longint'(acq_peak));
+      if (bin_found ? new_best : (index == 0 || result.detected || result.peak > longint'(acq_peak))) begin
         acq_peak = 32'(result.peak);
         acq_mean = 32'(result.mean);
         acq_result = {1'b0, 5'd0, 10'(index), 6'd0, 10'(result.phase)};
       end
-      if (!result.detected && index + 1 < bin_total) return;
+      stop = (index + 1 >= bin_total) || (bin_found && !new_best);
+      if (new_best) begin
+        bin_found = 1;
+        best_bin = index;
+        best_phase = result.phase;
+      end
+      if (!stop) return;
       armed = 0;
       sweeping = 0;
       acq_done = 1;
-      acq_detected = result.detected;
-      acq_result[31] = result.detected;
+      acq_detected = bin_found;
+      acq_result[31] = bin_found;
       next_state = STATE_IDLE;
       next_offset = 32'h0;
-      if (result.detected && auto_handoff) begin
+      if (bin_found && auto_handoff) begin
         handoff_cycle = cycle + 1;
-        handoff_offset = bin_offset(index);
-        handoff_phase = result.phase;
+        handoff_offset = bin_offset(best_bin);
+        handoff_phase = best_phase;
         next_offset = handoff_offset;
       end
     endfunction
