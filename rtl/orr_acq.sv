@@ -70,6 +70,8 @@ module orr_acq #(
   logic        arm;
   logic        decide;
   logic        finish;
+  logic        found;
+  logic        new_best;
 
   logic        period_valid;
   logic        period_first;
@@ -87,6 +89,7 @@ module orr_acq #(
   logic        judged_last;
   logic [9:0]  judged_bin;
   logic [31:0] judged_offset;
+  logic [31:0] best_offset;
 
   logic [N-1:0] active_mask;
   logic [N-1:0] draining_mask;
@@ -158,9 +161,22 @@ module orr_acq #(
 
   // sequence the sweep, starting at once when ACQ_START comes in the last cycle of a period
   assign arm = acq_start & enable;
-  assign abort = acq_start | stop_cmd | ~enable | (peak_done & peak_detected);
+  assign abort = acq_start | stop_cmd | ~enable;
   assign decide = peak_done & (sweep != SWEEP_IDLE) & (sweep != SWEEP_ARMED);
-  assign finish = decide & (peak_detected | judged_last);
+
+  // go on past a detected bin while each next bin is detected with a larger peak
+  assign new_best = peak_detected & (~found | (bin_peak > peak));
+  assign finish = decide & (judged_last | (found & ~new_best));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end else if (arm) begin
+      found <= 1'b0;
+    end else if (decide && peak_detected) begin
+      found <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,7 +239,13 @@ module orr_acq #(
     end
   end
 
-  assign handoff_offset = judged_offset;
+  always_ff @(posedge clk) begin
+    if (decide && new_best) begin
+      best_offset <= judged_offset;
+    end
+  end
+
+  assign handoff_offset = best_offset;
 
   // feed the code delay line
   acq_delay_line #(
@@ -405,7 +427,7 @@ module orr_acq #(
     .bin_mean     (bin_mean)
   );
 
-  // keep the detected bin, else the best one, and hand off
+  // keep the best detected bin, else the best one, and hand off
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_done <= 1'b0;
@@ -416,15 +438,15 @@ module orr_acq #(
       peak <= 32'd0;
       mean <= 32'd0;
     end else begin
-      handoff <= decide & peak_detected & auto_handoff;
+      handoff <= finish & (found | peak_detected) & auto_handoff;
       if (acq_start) begin
         acq_done <= 1'b0;
         acq_detected <= 1'b0;
       end else if (finish) begin
         acq_done <= 1'b1;
-        acq_detected <= peak_detected;
+        acq_detected <= found | peak_detected;
       end
-      if (decide && (peak_detected || judged_bin == 10'd0 || bin_peak > peak)) begin
+      if (decide && (found ? new_best : (peak_detected || judged_bin == 10'd0 || bin_peak > peak))) begin
         result_phase <= bin_phase;
         result_bin <= judged_bin;
         peak <= bin_peak;
@@ -436,7 +458,7 @@ module orr_acq #(
   // give tracking the prompt phase of the cycle after the hand-off
   always_ff @(posedge clk) begin
     if (decide) begin
-      handoff_code <= {epoch + 13'd2, 19'd0} - {bin_phase, 22'd0};
+      handoff_code <= {epoch + 13'd2, 19'd0} - {(new_best ? bin_phase : result_phase), 22'd0};
     end
   end
 
