@@ -487,8 +487,12 @@ Known weaknesses
 * In silicon, a bridged register write and a CAPTURE land in clk_smp one
   cycle later than in the RTL when the synchronizer's first stage misses an
   edge, and a record's TIME can read one count lower.
-* The timing views rest on the SRAMs' typical model at every corner, and
-  their clock-to-output arcs carry no on-chip-variation derate (see Hand-off
-  views).
-* The block is not signed off while the mutant check stays below its bar;
-  the README lists the open items with their figures.
+* The kit gives the SRAMs a typical model only. The constraints and the
+  timing views scale it to each corner by factors taken from the kit's
+  standard cells (SRAM timing at the corners), which bound the SRAMs but
+  were not measured on them. The views' clock-to-output arcs carry no
+  on-chip-variation derate (see Hand-off views).
+* Sign-off's mutant check counts mutant 28 (the TIME_HI copy on a refused
+  TIME_LO write) as a survivor, because its bench cannot reach a time count
+  above 2^32 within its 40 s. The unit testbench ``time_carry_tb`` of
+  ``make units`` catches it.

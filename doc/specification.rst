@@ -470,17 +470,51 @@ P = 32 code periods of 8,192 cycles, 3.198 ms, so the full sweep takes
 667 · 32 periods, 2.133 s. A shorter window W or a narrower Doppler range
 shortens it in proportion.
 
-Detection compares a bin's PEAK with its own MEAN, so it tells bins apart
-only while noise sets the mean. With a strong signal the mean is set by the
-code's own cross-correlation over 64-chip blocks, about PEAK / 32, so
-16 · PEAK / MEAN reaches about 500 and a bin up to about 100 kHz from the
-signal still meets R = 255. The sweep then stops at the first bin in sweep
-order that sees the signal, which can leave a residual beyond the loop's
-pull-in. At a per-sample signal-to-noise ratio near −10 dB (amplitude 8 in
-uniform noise of ±32), R from 170 to 200 detects only the bin nearest the
-signal. Where the signal can be stronger, run one-bin sweeps with
-AUTO_HANDOFF = 0, keep the bin with the largest ACQ_PEAK, and hand off from
-a one-bin sweep of that bin.
+Detection compares a bin's PEAK with its own MEAN. Without noise the mean
+is set by the code's own cross-correlation over 64-chip blocks, about
+PEAK / 60 in the signal's own bin, so 16 · PEAK / MEAN reaches about 960,
+and a strong beat meets R = 255 in every bin up to 95 kHz from it (125 kHz
+at R = 48). Within the coherent block's main lobe, whose first null lies
+near 160 kHz, PEAK falls steadily as the residual grows: in the bin-choice
+measurement (``scripts/acq_bin_choice.py``, whose output is committed
+beside the run records) it falls at every 5 kHz step from 5 to 135 kHz,
+and within 5 kHz of the signal it varies by 0.7%. The bins that a strong
+beat makes detected are therefore neighbours, with a PEAK that rises towards
+the signal's nearest bin and falls after it. Because the sweep goes on while
+each next bin is detected with a larger PEAK, it stops at the bin after the
+nearest one and hands off the nearest, within 30 kHz of the signal. With the
+signal midway between two bins, either can be taken.
+
+Away from the main lobe, the side lobe near 230 kHz reaches a ratio
+16 · PEAK / MEAN of 49, and phases that the signal does not reach give
+about 30, as noise alone does (median 32 and largest 43 over 4,200 noise
+bins). Use R = 96 or more, so that no side lobe and no noise bin is
+detected. At R = 48 a side-lobe bin can be detected and be larger than the
+bin after it, and the sweep then stops 230 kHz from the signal.
+
+Near the detection threshold, at a per-sample signal-to-noise ratio near
+−10 dB (amplitude 8 in uniform noise of ±32), noise decides the choice
+between the nearest bin and its neighbour. Bins 30 to 60 kHz from the
+signal are detected in 98 to 100% of sweeps at R from 170 to 200, and
+noise can give the neighbour the larger PEAK. In 2,000 sweeps of seven bins
+with W = 1,024 and the signal within 30 kHz of the middle bin, the rule
+handed off within 30 kHz of the signal in 91.2% (95% interval 89.8 to
+92.3%) at every R from 170 to 255, and every other hand-off was one bin
+off, at most 45.6 kHz from the signal. Stopping at the first detected bin
+would have handed off within 30 kHz in only 25 to 39% of the same sweeps
+at R from 170 to 200. At amplitude 24 and 48 the rule handed off within
+30 kHz in 95 to 99% of sweeps. No noise bin was detected at R = 170 or
+more.
+
+A hand-off more than 37.5 kHz from the signal, which near the threshold
+came in 0.6 to 1.2% of sweeps, can leave the carrier loop outside its
+pull-in. If the receiver does not reach lock, or returns to pull-in soon
+after reaching it, start the sweep again.
+
+The rule searches the bins from the first detected bin to the one after
+the best, so a sweep in which a strong beat is detected takes two to
+three bins more than the first-detected rule would (P periods each, 3.2 ms
+at W = 1,024).
 
 Time transfer
 ~~~~~~~~~~~~~
