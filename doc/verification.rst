@@ -344,6 +344,177 @@ The grid's assertion of one update per cell per dump (R7) is in the RTL and
 is live in every run that acquires.
 
 
+Sweep rule and carrier pull-in
+------------------------------
+
+``make units`` runs every unit testbench, and ``make unit-orr_acq_tb`` runs
+one. The acquisition testbench ``orr_acq_tb`` runs ``orr_acq`` with N = 16,
+the code port and the three memories, and drives the baseband itself. Each
+bin of a sweep gets its own signal amplitude, code phase and noise level, so
+you choose which bins are detected and how their PEAK values are ordered.
+Two bins can be given the same noise, which gives them the same grid. The
+testbench computes each bin's grid, PEAK, PHASE, MEAN and detection from
+that baseband, applies the sweep rule of the DIGNE-ORR specification
+(section Acquisition), and compares the design with the result in every
+cycle from ACQ_START to one bin past the last decision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Output
+     - Expected
+   * - ACQ_RESULT, ACQ_PEAK, ACQ_MEAN
+     - the values that the rule gives each decision, from the end of its
+       decision cycle (E = 2n + 60), unchanged in every other cycle
+   * - ACQ_DONE, DETECTED
+     - 0 from the end of the ACQ_START cycle, set at the end of the
+       decision that stops the sweep
+   * - Acquiring state
+     - from cycle a + 1 up to the decision that stops the sweep, or up to
+       the STOP or ENABLE = 0 cycle
+   * - Carrier offset
+     - ACQ_BIN_FIRST + b · ACQ_BIN_STEP modulo 2^32, stepped at E = 8190
+   * - PERIODS
+     - one more at every period end, (s + 1) · P after the decision on
+       bin s, and the periods completed after STOP or ENABLE = 0
+   * - Hand-off
+     - one pulse in cycle h = decision + 1, with the best detected bin's
+       code phase and offset, and none without detection or with
+       AUTO_HANDOFF = 0
+   * - Grid
+     - after a sweep ended by a decision, the cells of the last bin
+       searched
+
+Each case also names the bin that should stop it and the bin it should
+report, and fails if the model's bins give other ones, so a case cannot
+pass while it tests another corner. In the table, D is a detected bin, U a
+bin that is not detected but has a larger PEAK than the detected ones, and -
+noise alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Test
+     - Bins
+     - Covers
+   * - 1
+     - -, D, - (W = 32, P = 2)
+     - The first detected bin does not end the sweep. Release 1.1 expected
+       the stop at bin 1, PERIODS = 4 and the grid of bin 1, and this test
+       now expects the stop at bin 2 and PERIODS = 6.
+   * - 2
+     - -, -, - (W = 21 across phase 1023)
+     - Nothing detected, with 300 invalid pairs; the largest PEAK is kept.
+   * - 3
+     - D (one bin)
+     - A one-bin sweep with the peak at the last phase of a short period.
+   * - 4
+     - -, D, D, D, D, - (W = 24, P = 2)
+     - PEAK rising over three bins, then falling: stop at bin 4, result
+       and hand-off from bin 3, PERIODS = 10.
+   * - 5
+     - D, D, D
+     - Bins 0 and 1 with the same grid: the tie stops the sweep at bin 1
+       and keeps bin 0.
+   * - 6
+     - -, D, U, D
+     - A larger PEAK that is not detected stops the sweep; result bin 1.
+   * - 7
+     - U, U, D, U
+     - Before the first detection the larger PEAK takes the results, the
+       detected bin takes them with a smaller PEAK, and after it a larger
+       undetected PEAK does not.
+   * - 8
+     - -, -, D, D (W = 20 across phase 1023)
+     - The last bin stops the sweep as a new best; PERIODS = B · P = 8.
+       Armed at E = 8191.
+   * - 9
+     - - (one bin)
+     - DETECTED = 0, no hand-off.
+   * - 10
+     - D, D, D, -
+     - ACQ_BIN_FIRST = 0xFFE7_F9F9, step 60 kHz: the hand-off offset
+       0x0018_05FD has wrapped through 2^32.
+   * - 11
+     - D, D, D, -
+     - ACQ_BIN_FIRST = 7, step −60 kHz: the hand-off offset 0xFFE7_FA05
+       has wrapped through 0.
+   * - 12
+     - -, D, D, -
+     - AUTO_HANDOFF = 0: DETECTED = 1 and no hand-off.
+   * - 13 to 27
+     - -, D, D, D, -
+     - Stop at bin 4 with bin 3 when run whole (13). STOP within bin 2
+       (14), ENABLE = 0 within bin 3 (16) and ACQ_START within bin 2 (17).
+       STOP, ENABLE = 0 and ACQ_START in the cycle before the decision
+       that stops the sweep (19 to 21), STOP in the cycle before the
+       decision on bin 3 (18). The same three in the cycle of a decision
+       that lets the sweep go on (22 to 24) and of the decision that stops
+       it (25 to 27).
+
+An ACQ_START in tests 17, 21, 24 and 26 arms a sweep of bins D, D, - that
+are weaker than those of the first sweep. It must stop at bin 2 with bin 1,
+and would stop at bin 0 if the new sweep kept the earlier detection. Test 15
+runs the same bins after the STOP of test 14.
+
+The specification states the outcome of a STOP, ENABLE = 0 or ACQ_START
+before the decision cycle, and not of one in that cycle. There the
+testbench checks only what is stated: after a STOP or ENABLE = 0 in the
+cycle of a decision that lets the sweep go on, ACQ_DONE and DETECTED stay 0,
+no hand-off comes, the state is idle and PERIODS holds the periods
+completed, and after an ACQ_START the new sweep runs whole with no bin
+detected. It accepts results with the decision taken or dropped, and prints
+what the design did. The design takes the decision in each of these cycles.
+With STOP or ENABLE = 0 in the cycle of the decision that stops the sweep,
+it sets ACQ_DONE and DETECTED and pulses the hand-off in the next cycle.
+With ACQ_START in that cycle, it clears ACQ_DONE and DETECTED and still
+pulses the hand-off while the new sweep runs.
+
+The carrier loop testbench ``orr_carrier_tb`` closes the loop with the
+timing of the top level. Its default run pulls in every residual that the
+sweep can leave, from −30 to +30 kHz in steps of 2.5 kHz, from start phases
+of 1/16, 3/16, 5/16 and 7/16 cycle and with the hand-off 512, 300 and 64
+cycles before a block, at CARR_GAINS = 0x0007_ACAA and LOCK_COUNT = 16. A
+case passes when it reaches lock within 48 pull-in dumps and keeps abs(e_p)
+below 2^13 in all of its 8 lock dumps. All 300 cases passed. The slowest
+took 29 pull-in dumps (at ±25 to ±30 kHz), and the worst lock abs(e_p) was
+1,852 (at ±5 kHz), above the 1,750 of the ``+sweep`` run with its own start
+phases and hand-off points.
+
+Each check was seen to fail on a bad input, in a copy of the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - Release 1.1 rule, stop at the first detected bin
+     - 24 of 27 acquisition tests fail, with ACQ_DONE, DETECTED and the
+       hand-off one bin early, PERIODS short and the grid, offset and
+       results of the wrong bin. Tests 2, 3 and 9, which detect nothing or
+       sweep one bin, pass.
+   * - An equal PEAK taken as a new best
+     - Test 5 fails.
+   * - Hand-off offset of the bin that stops the sweep
+     - 13 tests fail on the offset.
+   * - Hand-off code phase of the bin that stops the sweep
+     - 12 tests fail on the code phase.
+   * - Detection kept across ACQ_START
+     - 25 tests fail, among them 15, 17, 24 and 26.
+   * - Pull-in check run up to +45 kHz
+     - 18 cases fail from 40 kHz on (10, 6 and 2 of 12 locked at 40, 42.5
+       and 45 kHz). Each reaches lock and then shows abs(e_p) from 15,757
+       to 16,384 in lock.
+   * - CARR_GAINS = 0x0007_A0AA (GF = 0 in pull-in)
+     - All 300 pull-in cases fail.
+
+On this machine ``make units`` takes 22 s once built. Of this, the carrier
+loop testbench's default run takes 18 s and the acquisition testbench's 2 to
+4 s, and building the acquisition testbench takes about 40 s.
+
 Time count carries
 ------------------
 

@@ -66,12 +66,12 @@ module orr_carrier_tb;
 
   always #6.1 clk = ~clk;
 
-  // stop a hung run, allowing the sweep's 984 closed loops
+  // stop a hung run, allowing the pull-in check's 300 closed loops and the sweep's 984
   initial begin
     if ($test$plusargs("sweep")) begin
-      #2_000_000_000;
+      #2_500_000_000;
     end else begin
-      #50_000_000;
+      #500_000_000;
     end
     $display("FAIL watchdog");
     $fatal(1);
@@ -429,6 +429,72 @@ module orr_carrier_tb;
     end
   endtask
 
+  // Pull in every residual from low_hz to high_hz, step_hz apart, from four start phases over the
+  // half cycle and three hand-off points in the block, at the typical gains. A case passes when
+  // it locks within 48 pull-in dumps and holds every one of 8 lock dumps below 2^13.
+  task automatic pull_in_check(input real low_hz, input real high_hz, input real step_hz);
+    int   firsts [3] = '{512, 300, 64};
+    real  residual;
+    real  start_phase;
+    int   pulled_at;
+    int   lock_worst;
+    int   locked;
+    int   cases;
+    int   slowest;
+    int   worst;
+    int   slowest_all;
+    int   worst_all;
+    real  slowest_at;
+    real  worst_at;
+
+    carr_gains = 24'h07_ACAA;
+    slip_limit = 16'd8192;
+    $display("pull-in check with CARR_GAINS %h from %0.1f to %0.1f kHz", carr_gains, low_hz / 1000.0, high_hz / 1000.0);
+    cases = 0;
+    slowest_all = 0;
+    worst_all = 0;
+    slowest_at = 0.0;
+    worst_at = 0.0;
+    for (int step = 0; low_hz + step * step_hz <= high_hz + 1.0; step++) begin
+      residual = low_hz + step * step_hz;
+      locked = 0;
+      slowest = 0;
+      worst = 0;
+      for (int phase_index = 0; phase_index < 4; phase_index++) begin
+        start_phase = (phase_index + 0.5) / 8.0;
+        foreach (firsts[first_index]) begin
+          closed_loop(residual, start_phase, firsts[first_index], 48, 8, pulled_at, lock_worst);
+          cases++;
+          if (pulled_at < 0) begin
+            $display("FAIL pull-in check: %0.1f kHz from phase %0.4f, hand-off %0d cycles before a block, no lock within 48 dumps",
+                     residual / 1000.0, start_phase, firsts[first_index]);
+            errors++;
+          end else if (lock_worst >= 8192) begin
+            $display("FAIL pull-in check: %0.1f kHz from phase %0.4f, hand-off %0d cycles before a block, lock |e_p| %0d",
+                     residual / 1000.0, start_phase, firsts[first_index], lock_worst);
+            errors++;
+          end else begin
+            locked++;
+          end
+          if (pulled_at > slowest) slowest = pulled_at;
+          if (lock_worst > worst) worst = lock_worst;
+        end
+      end
+      $display("  %5.1f kHz: %0d of 12 locked, slowest pull-in %2d dumps, worst lock |e_p| %4d",
+               residual / 1000.0, locked, slowest, worst);
+      if (slowest > slowest_all) begin
+        slowest_all = slowest;
+        slowest_at = residual;
+      end
+      if (worst > worst_all) begin
+        worst_all = worst;
+        worst_at = residual;
+      end
+    end
+    $display("pull-in check: %0d cases, slowest pull-in %0d dumps (at %0.1f kHz), worst lock |e_p| %0d (at %0.1f kHz)",
+             cases, slowest_all, slowest_at / 1000.0, worst_all, worst_at / 1000.0);
+  endtask
+
   initial begin
     int measured;
     int pulled_at;
@@ -512,6 +578,9 @@ module orr_carrier_tb;
       $display("FAIL closed loop at 39 kHz");
       errors++;
     end
+
+    // every residual that the sweep rule can leave, bins 60 kHz apart
+    pull_in_check(-30000.0, 30000.0, 2500.0);
 
     if ($test$plusargs("sweep")) begin
       sweep();
