@@ -227,7 +227,10 @@ The decision on a bin comes in the cycle with E = 2n + 60 of the period
 after the bin's last period, n being the number of phases that the last
 period tested (W − (P − 1) · N). An ACQ_START, STOP or ENABLE = 0 before the
 decision cycle drops the decision, also that of a sweep's last bin, so a
-sweep armed then runs all its bins.
+sweep armed then runs all its bins. One in the decision cycle itself lets
+the decision take effect, with the results, ACQ_DONE and DETECTED as below
+(an ACQ_START then clears ACQ_DONE and DETECTED at the end of that cycle),
+but no hand-off follows.
 
 A bin is a new best when it is detected and no earlier bin of the sweep was,
 or when it is detected with a PEAK larger than that of the best detected bin

@@ -438,7 +438,7 @@ module orr_acq #(
       peak <= 32'd0;
       mean <= 32'd0;
     end else begin
-      handoff <= finish & (found | peak_detected) & auto_handoff;
+      handoff <= finish & (found | peak_detected) & auto_handoff & ~abort;
       if (acq_start) begin
         acq_done <= 1'b0;
         acq_detected <= 1'b0;
