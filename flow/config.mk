@@ -60,13 +60,14 @@ export EASED_DENSITY = 44
 # global routes there two tracks over (route-005).
 export GPL_ROUTABILITY_DRIVEN = 1
 # The placer's own route estimate knows nothing of the global router's
-# layer derates, so it stopped inflating with its busiest 1% at 0.99 of its
-# target while the route check still found one or two gcell edges a track
-# over, at a different place in each of four placements of release 1.2's
-# netlist (by the eased and thinned boxes west of rec, and at grid1's
-# south-west corner). Its target is set 5% lower so that it spreads such
-# spots further.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95
+# layer derates, so it stops inflating cells with its busiest 1% near its
+# target while the route check can still find gcell edges a track over.
+# With release 1.2's netlists that happened at a different place in each
+# placement (by the eased and thinned boxes west of rec, at grid1's
+# south-west corner, and 19 edges in the channel between grid0 and grid1).
+# Its target is set 10% lower, so that it spreads such spots further; 5%
+# cleared the first netlist but not the second.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.90
 export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_prep.tcl
