@@ -459,18 +459,17 @@ are weaker than those of the first sweep. It must stop at bin 2 with bin 1,
 and would stop at bin 0 if the new sweep kept the earlier detection. Test 15
 runs the same bins after the STOP of test 14.
 
-The specification states the outcome of a STOP, ENABLE = 0 or ACQ_START
-before the decision cycle, and not of one in that cycle. There the
-testbench checks only what is stated: after a STOP or ENABLE = 0 in the
-cycle of a decision that lets the sweep go on, ACQ_DONE and DETECTED stay 0,
-no hand-off comes, the state is idle and PERIODS holds the periods
-completed, and after an ACQ_START the new sweep runs whole with no bin
-detected. It accepts results with the decision taken or dropped, and prints
-what the design did. The design takes the decision in each of these cycles.
-With STOP or ENABLE = 0 in the cycle of the decision that stops the sweep,
-it sets ACQ_DONE and DETECTED and pulses the hand-off in the next cycle.
-With ACQ_START in that cycle, it clears ACQ_DONE and DETECTED and still
-pulses the hand-off while the new sweep runs.
+A STOP, ENABLE = 0 or ACQ_START in the cycle of a decision lets the
+decision take effect, and no hand-off follows. In tests 22 to 27 the
+testbench expects the results that the rule gives that bin from the end of
+the cycle, and no hand-off pulse in the next cycle. After a decision that
+lets the sweep go on (22 to 24), ACQ_DONE and DETECTED stay 0. After STOP or
+ENABLE = 0 in the cycle of the decision that stops the sweep (25 and 27),
+ACQ_DONE and DETECTED are 1. After ACQ_START in that cycle (26), both are 0
+and the new sweep runs whole with no bin detected, then hands off from its
+own best bin. Bin 4 leaves bin 3 in the results, so in tests 25 and 27 only
+ACQ_DONE and DETECTED show that the decision was taken. In test 26 the
+decision taken and the decision dropped give the same outputs.
 
 The carrier loop testbench ``orr_carrier_tb`` closes the loop with the
 timing of the top level. Its default run pulls in every residual that the
@@ -510,6 +509,14 @@ Each check was seen to fail on a bad input, in a copy of the repository:
        to 16,384 in lock.
    * - CARR_GAINS = 0x0007_A0AA (GF = 0 in pull-in)
      - All 300 pull-in cases fail.
+   * - Release 1.1 hand-off, not cancelled by a STOP, ENABLE = 0 or
+       ACQ_START in the cycle of the decision that stops the sweep
+     - Tests 25 to 27 fail, each on a hand-off pulse in the cycle after
+       the decision. No other test fails.
+   * - Decision dropped when a STOP, ENABLE = 0 or ACQ_START comes in its
+       cycle
+     - Tests 22 to 24 fail on the results and tests 25 and 27 on ACQ_DONE
+       and DETECTED. Test 26 passes.
 
 On this machine ``make units`` takes 22 s once built. Of this, the carrier
 loop testbench's default run takes 18 s and the acquisition testbench's 2 to

@@ -481,7 +481,6 @@ module orr_acq_tb;
     int          open_at;
     int          open_bin;
     bit          open_stopping;
-    bit          done_free;
     bit          by_decision;
     bit          judge_held;
     int          expect_phase;
@@ -566,7 +565,6 @@ module orr_acq_tb;
     expect_mean = held_mean;
     expect_done = 1'b0;
     expect_detected = 1'b0;
-    done_free = 1'b0;
     judge_held = held_known;
     if (!held_known) begin
       $display("  the results and PERIODS held from the last sweep, which failed, are judged only from this sweep's first decision");
@@ -600,7 +598,6 @@ module orr_acq_tb;
             if (k == final_slot && b == stop_bin[k]) begin
               expect_done = 1'b1;
               expect_detected = any_detected[k];
-              done_free = 1'b0;
             end
             $display("  decision on bin %0d in cycle %0d (E = %0d): result bin %0d phase %0d PEAK %0d MEAN %0d, PERIODS %0d, ACQ_DONE %0d DETECTED %0d",
                      b, c - 1, (c - 1) % 8192, result_bin, result_phase, peak, mean, periods, acq_done, acq_detected);
@@ -608,30 +605,19 @@ module orr_acq_tb;
         end
       end
 
-      // a decision in the cycle of the early end, which the specification leaves open
+      // take the decision made in the cycle of the early end
       if (c == open_at) begin
-        if (expect_bin == after_bin[0][open_bin] && expect_phase == after_phase[0][open_bin] &&
-            expect_peak == after_peak[0][open_bin] && expect_mean == after_mean[0][open_bin]) begin
-          text = "not told apart, the results being the same either way";
-        end else if (result_bin == after_bin[0][open_bin] && result_phase == after_phase[0][open_bin] &&
-            peak == after_peak[0][open_bin] && mean == after_mean[0][open_bin]) begin
-          text = "taken";
-          expect_phase = after_phase[0][open_bin];
-          expect_bin = after_bin[0][open_bin];
-          expect_peak = after_peak[0][open_bin];
-          expect_mean = after_mean[0][open_bin];
-        end else if (result_bin == expect_bin && result_phase == expect_phase && peak == expect_peak && mean == expect_mean) begin
-          text = "dropped";
-        end else begin
-          text = "neither taken nor dropped";
-          mismatch(RESULTS, $sformatf("cycle %0d: results bin %0d phase %0d PEAK %0d MEAN %0d after a decision in the cycle of the early end",
-                             c, result_bin, result_phase, peak, mean));
+        expect_phase = after_phase[0][open_bin];
+        expect_bin = after_bin[0][open_bin];
+        expect_peak = after_peak[0][open_bin];
+        expect_mean = after_mean[0][open_bin];
+        judge_held = 1'b1;
+        if (open_stopping && kind != RESTART) begin
+          expect_done = 1'b1;
+          expect_detected = any_detected[0];
         end
-        $display("  open: the decision on bin %0d in the same cycle was %s; ACQ_DONE %0d DETECTED %0d hand-off %0d in the next cycle",
-                 open_bin, text, acq_done, acq_detected, handoff);
-        if (open_stopping) begin
-          done_free = 1'b1;
-        end
+        $display("  decision on bin %0d in the cycle of the early end: result bin %0d phase %0d PEAK %0d MEAN %0d, ACQ_DONE %0d DETECTED %0d, hand-off %0d in the next cycle",
+                 open_bin, result_bin, result_phase, peak, mean, acq_done, acq_detected, handoff);
       end
 
       // results, flags and hand-off
@@ -639,11 +625,11 @@ module orr_acq_tb;
         mismatch(RESULTS, $sformatf("cycle %0d: results bin %0d phase %0d PEAK %0d MEAN %0d, expected bin %0d phase %0d PEAK %0d MEAN %0d",
                            c, result_bin, result_phase, peak, mean, expect_bin, expect_phase, expect_peak, expect_mean));
       end
-      if (!done_free && (acq_done !== expect_done || acq_detected !== expect_detected)) begin
+      if (acq_done !== expect_done || acq_detected !== expect_detected) begin
         mismatch(FLAGS, $sformatf("cycle %0d: ACQ_DONE %0d DETECTED %0d, expected %0d %0d", c, acq_done, acq_detected,
                            expect_done, expect_detected));
       end
-      if (!(open_stopping && c == open_at) && handoff !== (c == handoff_at)) begin
+      if (handoff !== (c == handoff_at)) begin
         mismatch(HANDOFF, $sformatf("cycle %0d: hand-off %0d, expected %0d", c, handoff, c == handoff_at));
       end
       if (c == handoff_at && handoff === 1'b1) begin
@@ -695,7 +681,7 @@ module orr_acq_tb;
     end
 
     // grid of the bin that stopped the sweep
-    if (by_decision && !open_stopping) begin
+    if (by_decision) begin
       model_bin(final_slot, stop_bin[final_slot], expect_peak, phase, expect_mean, expect_done);
       for (int k = 0; k < int'(window_len); k++) begin
         phase = (int'(window_start) + k) % 1024;
