@@ -21,7 +21,7 @@ $(UNIT_DIR)/$(1)/V$(1): tb/unit/$(1).sv $(UNIT_MODELS) $(UNIT_RTL)
 	  (tail -40 $(UNIT_DIR)/$(1)/build.log; exit 1)
 
 unit-$(1): $(UNIT_DIR)/$(1)/V$(1)
-	$(UNIT_DIR)/$(1)/V$(1) $$(UNIT_ARGS) | tee $(UNIT_DIR)/$(1).log | tail -5
+	$(UNIT_DIR)/$(1)/V$(1) $$(UNIT_ARGS) > $(UNIT_DIR)/$(1).log 2>&1; status=$$$$?; tail -5 $(UNIT_DIR)/$(1).log; exit $$$$status
 endef
 $(foreach bench,$(UNIT_BENCHES),$(eval $(call UNIT_BENCH,$(bench))))
 
