@@ -120,7 +120,8 @@
       "+test=stop_apb +seed=1",
       "+test=acquisition +seed=1",
       "+test=tracking +seed=1",
-      "+test=snapshot +seed=1"
+      "+test=snapshot +seed=1",
+      "+test=strong_beat +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,7 +20,7 @@ OPT_FAST=-O0"`` the bench builds in about a minute, against 3 to 20 minutes
 optimized, and the runs take about four times as long. A run takes the
 plusargs ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the clk_smp period),
 and ``+watchdog_ns=T`` bounds its simulated time (12 ms for the tracking run,
-4 ms for the others).
+10 ms for strong_beat, 6 ms for acquisition and 4 ms for the others).
 
 Every run starts with the four resets low from time zero, so that a netlist
 that starts from a random state is judged only after its resets have acted.
@@ -158,6 +158,14 @@ not cover, and keep a tolerance.
      - the record may pair its TIME with the flags of the edge before that
        count was seen, since the interface does not give the synchronizer
        stage that a record takes
+   * - TRACK_FREQ read within 540 cycles of a hand-off (strong_beat)
+     - within 131,072 (5.0 kHz) of the handed-off bin's offset. One carrier
+       loop update moves the offset by at most 8 e_p, and no second update
+       comes that early, so the read names the bin, the bins being 60 kHz
+       apart
+   * - TRACK_FREQ at lock (strong_beat)
+     - within 131,072 (5.0 kHz) of the signal's offset, which rejects a loop
+       that settled 79.9 kHz off
 
 The first capture after rst_smp_n is taken to have sequence number 0. A
 capture counts as possibly refused when 65 records are open before it, since
@@ -174,6 +182,21 @@ specification, section Doppler sweep), so these runs use a signal of amplitude
 -19.9 MHz. With seeds 1 to 3 the centre bin's 16 · PEAK / MEAN lay between
 232 and 282 and its lower neighbour's between 148 and 171.
 
+The sweep goes on past a detected bin while each next bin is detected with a
+larger PEAK (DIGNE-ORR specification, section Acquisition). In both runs the
+bin above the centre bin is also near the signal, 30 kHz away in the
+workload and 26 kHz at -19.9 MHz, and is detected as well, so the hand-off
+goes to whichever of the two has the larger PEAK. Both runs therefore accept
+bin 2 or bin 3. With seeds 1 to 3 the workload handed off bins 2, 2 and 3
+and the -19.9 MHz sweep bins 3, 3 and 2.
+
+The strong_beat run uses bins 60 kHz apart (ACQ_BIN_STEP = 1,574,402) and
+R = 200. A noiseless beat of amplitude 100 gives 16 · PEAK / MEAN of about
+336 in the bin on the signal, 284 at 60 kHz, 199 to 202 at 90 kHz and 86 at
+120 kHz, so every bin up to about 90 kHz from the signal is detected. A
+beat of amplitude 48 in uniform noise of ±32 (5.3 dB per sample) gives
+about 320 at 29 to 31 kHz.
+
 Runs
 ----
 
@@ -186,8 +209,9 @@ Runs
      - Covers
    * - workload
      - A signal 20 kHz above an expected Doppler of +19.9 MHz, swept over
-       five bins around it with a window of 2N phases and detected in the
-       centre bin; hand-off, pull-in and lock at CARR_GAINS = 0x0007_ACAA;
+       five bins around it with a window of 2N phases, detected in the
+       centre bin and the next and handed off from the one with the larger
+       PEAK; pull-in and lock at CARR_GAINS = 0x0007_ACAA;
        TRACK_FREQ at lock; sync-word records of both polarities two code
        periods apart and four cycles into the period; CAPTURE records in
        lock with code and carrier phase against the true signal, under
@@ -316,7 +340,7 @@ Runs
        whole; STOP and ENABLE = 0 ending a sweep in idle with ACQ_DONE at 0
        past its last period; TRACK_CODE still 0 with no hand-off. Then a
        signal 24 kHz above the centre of five bins around -19.9 MHz: hand-off
-       in the centre bin, pull-in, lock and TRACK_FREQ. The model, run again
+       in the centre bin or the next, pull-in, lock and TRACK_FREQ. The model, run again
        on the same samples with GF = 0 in pull-in, must not lock within
        twice the dumps, so this case needs the frequency term. Every read of
        a modelled register against the receiver model.
@@ -339,9 +363,174 @@ Runs
        number of captures (reads refused, never complete), rst_apb_n during
        a capture
      - S6
+   * - strong_beat
+     - Beats on and between Doppler bins 60 kHz apart, with a window of N
+       phases, so that a bin takes one code period. A one-bin sweep; beats
+       0, ±15, ±29 and 30 kHz from their nearest bin, noiseless and in
+       noise, with that bin first of three, last of three or sixth of
+       eleven. Each must hand off within 30 kHz of the signal, stop at the
+       bin after the hand-off bin or at the last, pull in and lock. STOP,
+       ENABLE = 0, ACQ_START and a clk_smp stop while a sweep goes on after
+       its first detected bin. A beat of amplitude 8 in noise of ±32 at
+       R = 190. Every sweep against the sweep rule, and every read against
+       the receiver model. Prints one ``CASE`` line per case.
+     - R6
 
 The grid's assertion of one update per cell per dump (R7) is in the RTL and
 is live in every run that acquires.
+
+Every sweep that ends with ACQ_DONE is also held to the sweep rule of the
+DIGNE-ORR specification (section Acquisition), which the bench applies on
+its own to the PEAK, MEAN and detection that the model computes for each
+bin. The sweep must have searched exactly the bins up to the one whose
+decision stops it, PERIODS must be (s + 1) · P for that bin s, and
+ACQ_RESULT, ACQ_PEAK and ACQ_MEAN must show the bin that the rule gives.
+This covers the sweeps of the workload, acquisition and tracking runs too.
+
+Strong beats
+~~~~~~~~~~~~
+
+A strong beat is detected in every bin within about 90 kHz of it, so these
+cases would end at the wrong bin under a rule that stops at the first
+detected bin. The run has no reset after bring-up, and the model follows it
+from there, taking the samples, writes and reads as the run goes, so each
+case is compared cycle by cycle without running the model again from the
+start. Each sweep waits for ACQ_DONE with reads of RX_STATUS packed around
+every decision cycle (E = 2n + 60), so the last read without ACQ_DONE and
+the first with it bracket the decision. The checks of each case are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Pass condition
+   * - Results and PERIODS
+     - as the sweep rule gives them (see above), with PHASE on the signal's
+       code phase
+   * - ACQ_DONE
+     - clear in the last read up to the cycle of the stopping bin's
+       decision, set in the first read after it
+   * - Hand-off
+     - pull-in right after ACQ_DONE, TRACK_FREQ on the offset of the bin
+       that the rule gives, and the model's tracking sums from h + 7 or
+       h + 8
+   * - Bin
+     - hand-off bin within 30 kHz of the signal (either neighbour at 30 kHz),
+       and the sweep stopped at the bin after it or at its last bin
+   * - Tracking
+     - lock (STATE = 3) within six code periods, and TRACK_FREQ at lock
+       within 5 kHz of the signal
+
+The cases ran as follows with seed 1. Offsets are from the signal, and the
+lock time is counted from the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 20 12 18
+
+   * - Beat
+     - Signal from its nearest bin
+     - Bins, nearest
+     - Hand-off bin, offset
+     - Stopped at
+     - Lock, offset at lock
+   * - Noiseless, one bin
+     - 0
+     - 1, bin 0
+     - 0, 0
+     - bin 0
+     - not awaited
+   * - Noiseless
+     - 0
+     - 11, bin 5
+     - 5, 0
+     - bin 6
+     - 11,341 cycles, +0.126 kHz
+   * - Noiseless
+     - +15 kHz
+     - 3, bin 0
+     - 0, -15 kHz
+     - bin 1
+     - 13,773 cycles, +0.061 kHz
+   * - Noiseless
+     - -15 kHz
+     - 3, bin 2
+     - 2, +15 kHz
+     - bin 2
+     - 11,690 cycles, -0.110 kHz
+   * - Noiseless
+     - +29 kHz
+     - 3, bin 0
+     - 0, -29 kHz
+     - bin 1
+     - 14,817 cycles, -0.027 kHz
+   * - Noiseless
+     - -29 kHz
+     - 3, bin 2
+     - 2, +29 kHz
+     - bin 2
+     - 14,465 cycles, +0.102 kHz
+   * - Noiseless
+     - +30 kHz (midway)
+     - 3, bin 0
+     - 1, +30 kHz
+     - bin 2
+     - 14,818 cycles, +0.047 kHz
+   * - Amplitude 48, noise ±32
+     - +29 kHz
+     - 3, bin 0
+     - 0, -29 kHz
+     - bin 1
+     - 14,805 cycles, -0.164 kHz
+   * - Amplitude 48, noise ±32
+     - -30 kHz (midway)
+     - 3, bin 2
+     - 1, -30 kHz
+     - bin 2
+     - 14,811 cycles, +0.063 kHz
+   * - Amplitude 8, noise ±32, R = 190
+     - +10 kHz
+     - 3, bin 1
+     - 1, -10 kHz
+     - bin 2
+     - not awaited
+
+Of the 36 combinations of the six residuals, the three positions and the two
+beats, these eight were run. The middle position was run only noiseless at
+0 kHz, the first position only at +15, +29 and +30 kHz and the last only at
+-15, -29 and -30 kHz, and in noise only +29 kHz (first) and the midway
+residual (last). The rest were left out to keep the run near 6.5 s. With
+seeds 1 to 3 and noise, the bin 29 kHz from the signal had a PEAK 2.2 to
+3.0% above the bin 31 kHz away, and the amplitude 8 beat gave
+16 · PEAK / MEAN from 224 to 229 in its bin against R = 190, so both margins
+are narrow.
+
+The interruptions use a two-bin sweep with the signal on bin 1, in which
+bin 0, 60 kHz off, is detected first and the sweep goes on. A STOP, and in
+the next sweep ENABLE = 0, 1,000 cycles into bin 1's period, must leave the
+state idle with ACQ_DONE and DETECTED at 0, ACQ_RESULT, ACQ_PEAK and
+ACQ_MEAN as bin 0 left them and PERIODS at 1, and 600 cycles past the
+decision that bin 1 would have made there must still be no hand-off
+(TRACK_FREQ 0 and TRACK_CODE held). Each next sweep must again go on past
+bin 0, so it starts with no bin detected. An ACQ_START at the same point
+must start a sweep that runs both bins and hands off bin 1. A clk_smp stop
+of 3 us at the same point, seen by the clk_apb half of the clk_smp bridge,
+must hold the sweep, which then decides and hands off bin 1 in the cycles
+it would have used without the stop. Each interruption is tried at that
+one point only.
+
+With the release 1.1 rule restored in a copy of ``orr_acq.sv`` (the sweep
+stopping at the first detected bin), strong_beat fails with 93 mismatches
+and every case but the one-bin sweep fails. In every beat case the design
+reports ACQ_DONE while the rule still has the sweep going on, so the check
+of the bins searched, the ACQ_DONE bracket and the reads against the model
+fail. In the middle and last
+positions the hand-off goes to a bin 60, 45, 31 or 30 kHz below the signal,
+and twice the loop then settles 80.0 and 79.7 kHz off and fails the
+TRACK_FREQ check at lock. The check before each interruption finds the
+sweep already ended at bin 0. The workload (54 mismatches) and acquisition
+(3 mismatches) runs fail as well.
 
 
 Sweep rule and carrier pull-in
@@ -568,10 +757,18 @@ the first capture, and stuck-at-1 faults of bits 32 to 47 were not run.
 Results
 -------
 
-The table gives every run on the RTL of commit 6b751d2 and the bench of
-commit 4c35c80 with seed 1, with the Verilator time of each from ``make
-bench`` on this machine (about 14 s together).
-workload, acquisition, tracking and registers also pass with seeds 2 and 3.
+The table gives every run on the RTL of commit 7cd1910 with seed 1, with the
+Verilator time of each from ``make bench`` on this machine, 23.6 s
+together. The eleven runs of the bench before the strong_beat run took
+16.6 s on the same RTL, the acquisition run then failing on its bin 2
+expectation and stopping at its 4 ms watchdog.
+
+workload, acquisition, tracking, registers and strong_beat also pass with
+seed 2, and all but the workload with seed 3. With seed 3 the workload hands
+off bin 3, 30 kHz from the signal, and locks with TRACK_FREQ 0x1F28_3708,
+1.07 kHz from the signal's offset and beyond the 20,000 allowed, then counts
+3 slips. The model agrees with the design on every read of that run, so this
+is the loop after a 30 kHz hand-off at -10 dB, and it stays a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -581,41 +778,46 @@ workload, acquisition, tracking and registers also pass with seeds 2 and 3.
      - Time
      - Result
    * - workload
-     - 3.1 s
-     - Passes. The sweep detects bin 2 at phase 353 (PEAK 42,421, MEAN
-       2,776, PERIODS 6); lock 13,286 cycles after ACQ_DONE, TRACK_FREQ
-       0x1F27_EDD1 for an offset of 0x1F27_C9F3; 4 sync records and 39
-       command records. The model agrees on 783 reads and 44 records
+     - 3.0 s
+     - Passes. The sweep detects bins 2 and 3 and stops at bin 3, handing
+       off bin 2 at phase 353 (PEAK 42,421, MEAN 2,776, PERIODS 8); lock
+       13,978 cycles after ACQ_DONE, TRACK_FREQ 0x1F27_CAB2 for an offset
+       of 0x1F27_C9F3; 4 sync records and 36 command records. The model
+       agrees on 984 reads and 41 records
    * - registers
-     - 0.1 s
-     - Passes
-   * - bridges
-     - 0.7 s
-     - Passes
-   * - resets
-     - 1.8 s
-     - Passes
-   * - stop_smp, stop_ref, stop_pay
-     - 0.2 to 0.3 s each
-     - Pass
-   * - stop_apb
      - 0.2 s
      - Passes
+   * - bridges
+     - 0.9 s
+     - Passes
+   * - resets
+     - 1.1 s
+     - Passes
+   * - stop_smp, stop_ref, stop_pay
+     - 0.2 to 0.6 s each
+     - Pass
+   * - stop_apb
+     - 0.3 s
+     - Passes
    * - acquisition
-     - 4.8 s
-     - Passes. The -19.9 MHz sweep detects bin 2 at phase 611; lock after
-       27 pull-in dumps, none within the run without the frequency term.
-       The model agrees on 1,843 reads
+     - 4.6 s
+     - Passes. The -19.9 MHz sweep runs all five bins and hands off bin 3
+       at phase 611 (PERIODS 10); lock after 29 pull-in dumps, none within
+       the run without the frequency term. The model agrees on 2,241 reads
    * - tracking
-     - 6.1 s
+     - 5.8 s
      - Passes. 934 dumps judged after the hand-off, one loss of lock; the
        model agrees on 512 reads and 7 records
    * - snapshot
      - 0.3 s
      - Passes
+   * - strong_beat
+     - 6.5 s
+     - Passes, every case as in Strong beats. The model agrees on 851 reads
+       over 549,282 cycles
 
 The workload prints ``FIGURE samples_per_cycle 2.0000`` and
-``FIGURE acq_phases_per_correlator_period 1.0000`` (N = 32, W = 64, three
+``FIGURE acq_phases_per_correlator_period 1.0000`` (N = 32, W = 64, four
 bins of two periods each).
 
 Sign-off's function checks

@@ -117,4 +117,12 @@ figure that the stage reached does not give yet.
      - +0.088
      - 1 (routed by the detailed router)
      - 0
+     - see release-1.1
+   * - route-007
+     - GDS, full sign-off
+     - +0.163
+     - 0.000
+     - +0.047
+     - 1 (routed by the detailed router)
+     - 0
      - see runs/signoff.csv

@@ -587,7 +587,12 @@ module digne_orr_tb;
   initial begin
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = (test_name == "tracking") ? 12.0e6 : 4.0e6;
+    case (test_name)
+      "tracking": watchdog_ns = 12.0e6;
+      "strong_beat": watchdog_ns = 10.0e6;
+      "acquisition": watchdog_ns = 6.0e6;
+      default: watchdog_ns = 4.0e6;
+    endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
@@ -643,6 +648,7 @@ module digne_orr_tb;
       end
       "acquisition": run_acquisition();
       "tracking": run_tracking();
+      "strong_beat": run_strong_beat();
       "snapshot": run_snapshot();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -1147,6 +1147,8 @@
     logic [31:0] mean;
     logic [31:0] info;
     longint limit;
+    int stop_bin;
+    int shown_bin;
     limit = sweep_start + longint'(periods_limit + 2) * CYCLES_PER_PERIOD;
     status = 32'h0;
     read_context = {where, ", waiting for ACQ_DONE"};
@@ -1172,7 +1174,53 @@
                model.bin_results[b].peak, model.bin_results[b].phase, model.bin_results[b].mean,
                model.bin_results[b].mean == 0 ? 0.0 : 16.0 * real'(model.bin_results[b].peak) / real'(model.bin_results[b].mean));
     end
+    check_sweep_rule(where, model.bin_results, model.bin_total, model.periods_per_bin, result, peak, mean, info, stop_bin,
+                     shown_bin);
   endtask
+
+  // the sweep rule applied afresh to the bins' own PEAK and detection: the bin whose decision stops the sweep,
+  // the bin that the results show, and whether any bin was detected
+  function automatic void sweep_outcome(input bin_result_t searched [$], input int bin_total, output int stop_bin,
+                                        output int shown_bin, output bit found);
+    longint shown_peak;
+    bit new_best;
+    found = 0;
+    shown_bin = 0;
+    shown_peak = 0;
+    stop_bin = -1;
+    for (int b = 0; b < searched.size(); b++) begin
+      new_best = searched[b].detected && (!found || searched[b].peak > shown_peak);
+      if (new_best || (!found && (b == 0 || searched[b].peak > shown_peak))) begin
+        shown_bin = b;
+        shown_peak = searched[b].peak;
+      end
+      if (b + 1 >= bin_total || (found && !new_best)) begin
+        stop_bin = b;
+        found = found || new_best;
+        return;
+      end
+      found = found || new_best;
+    end
+  endfunction
+
+  // hold a finished sweep's results and PERIODS to the rule
+  function automatic void check_sweep_rule(input string where, input bin_result_t searched [$], input int bin_total,
+                                           input int periods, input logic [31:0] result, input logic [31:0] peak,
+                                           input logic [31:0] mean, input logic [31:0] info, output int stop_bin,
+                                           output int shown_bin);
+    bit found;
+    sweep_outcome(searched, bin_total, stop_bin, shown_bin, found);
+    check(stop_bin >= 0 && searched.size() == stop_bin + 1,
+          $sformatf("%s: %0d bins searched, the rule stops the sweep at bin %0d", where, searched.size(), stop_bin));
+    if (stop_bin < 0) return;
+    check(info[31:16] == 16'((stop_bin + 1) * periods),
+          $sformatf("%s: PERIODS %0d, expected %0d for a sweep stopped by bin %0d", where, info[31:16],
+                    (stop_bin + 1) * periods, stop_bin));
+    check(result == {found, 5'h0, 10'(shown_bin), 6'h0, 10'(searched[shown_bin].phase)} &&
+          peak == 32'(searched[shown_bin].peak) && mean == 32'(searched[shown_bin].mean),
+          $sformatf("%s: ACQ_RESULT %08h PEAK %0d MEAN %0d, the rule gives bin %0d at phase %0d, PEAK %0d, detected %0d",
+                    where, result, peak, mean, shown_bin, searched[shown_bin].phase, searched[shown_bin].peak, found));
+  endfunction
 
   task automatic configure_sweep(input int partner, input int start, input int length, input int bin_total,
                                  input logic [31:0] first, input logic [31:0] step, input int threshold, input bit handoff);
@@ -1374,7 +1422,9 @@
     verify_receiver("sweeps ended early", model);
 
     // at -19.9 MHz, five bins 50 kHz apart around the expected Doppler; the signal lies 24 kHz above the
-    // centre bin, so that the hand-off leaves a residual that the phase term alone does not pull in
+    // centre bin and 26 kHz below the next, so that the hand-off leaves a residual that the phase term alone
+    // does not pull in. The sweep goes on past the centre bin, and noise decides which of the two has the
+    // larger PEAK and is handed off.
     expected_doppler = carrier_word(-19.9e6);
     step = 32'h0014_0000;
     signal.amplitude = 8;
@@ -1393,7 +1443,8 @@
     configure_sweep(2, 611 - correlators, length, 5, expected_doppler - 32'd2 * step, step, 190, 1);
     start_sweep(sweep_start);
     finish_sweep("sweep at -19.9 MHz", sweep_start, 10, result, done_cycle, model);
-    check(result == {1'b1, 5'h0, 10'd2, 6'h0, 10'd611}, $sformatf("sweep at -19.9 MHz: ACQ_RESULT %08h, expected bin 2 at phase 611", result));
+    check(result[31] && result[25:16] inside {10'd2, 10'd3} && result[9:0] == 10'd611,
+          $sformatf("sweep at -19.9 MHz: ACQ_RESULT %08h, expected bin 2 or 3 at phase 611", result));
 
     // pull-in by the frequency term, lock, and every tracking register on the way
     for (int i = 0; i < 6; i++) begin
@@ -1536,6 +1587,387 @@
     check(model.lock_losses >= 1, $sformatf("the model lost lock %0d times", model.lock_losses));
     $display("[%0t] tracking: %0d dumps judged since the hand-off, %0d loss of lock", $realtime, model.dumps_judged,
              model.lock_losses);
+  endtask
+
+  // Strong beats and the sweep past a detected bin
+
+  localparam logic [31:0] BIN_STEP_60K = 32'd1574402;
+  localparam longint HALF_STEP = 787201;
+  localparam int BEAT_PARTNER = 6;
+  localparam int BEAT_DELAY = 700;
+  localparam int BEAT_START = 690;
+  localparam logic [31:0] BEAT_NOMINAL = 32'h4000_0000;
+
+  // one carrier loop update moves the offset by at most 8 e_p, 5 kHz; the offset at lock must be as close
+  localparam longint ONE_UPDATE = 131072;
+  localparam longint LOCK_TOLERANCE = 131072;
+
+  receiver_model beat_model;
+  int beat_read_errors;
+  int beat_threshold;
+  logic [31:0] beat_centre;
+
+  function automatic real offset_khz(input longint offset);
+    return real'(offset) * 163.68e3 / 4294967296.0;
+  endfunction
+
+  function automatic string khz_text(input longint offset);
+    return $sformatf("%s%.3f kHz", offset >= 0 ? "+" : "-", offset_khz(offset >= 0 ? offset : -offset));
+  endfunction
+
+  function automatic logic [31:0] beat_bin_offset(input logic [31:0] first, input int index);
+    return first + 32'(index) * BIN_STEP_60K;
+  endfunction
+
+  task automatic set_beat(input int amplitude, input int noise_level, input logic [31:0] offset);
+    signal.enabled = 1;
+    signal.amplitude = amplitude;
+    signal.partner = BEAT_PARTNER;
+    signal.delay_chips = BEAT_DELAY;
+    signal.carrier_word = BEAT_NOMINAL + offset;
+    signal.phase_offset = $urandom();
+    signal.data_pattern = 32'b10;
+    signal.pattern_length = 2;
+    noise = noise_level;
+  endtask
+
+  // hand the model what the bench logged since the last call, run it to the present cycle and judge the new reads;
+  // the run has no reset after bring-up, so the model never starts over
+  task automatic follow_model(input string where);
+    int shown;
+    shown = beat_model.errors_text.size();
+    for (int i = beat_model.pairs.size(); i < port_log.size(); i++) beat_model.pairs.push_back(port_log[i]);
+    for (int i = beat_model.time_seen.size(); i < time_log.size(); i++) beat_model.time_seen.push_back(time_log[i]);
+    for (int i = beat_model.writes.size(); i < smp_writes.size(); i++) beat_model.writes.push_back(smp_writes[i]);
+    for (int i = beat_model.reads.size(); i < smp_reads.size(); i++) beat_model.reads.push_back(smp_reads[i]);
+    beat_model.run_until(smp_cycle);
+    check(beat_model.read_errors == beat_read_errors,
+          $sformatf("%s: %0d register reads differ from the model", where, beat_model.read_errors - beat_read_errors));
+    for (int i = shown; i < beat_model.errors_text.size() && i < shown + 10; i++) begin
+      $display("[%0t]   %s", $realtime, beat_model.errors_text[i]);
+    end
+    beat_read_errors = beat_model.read_errors;
+  endtask
+
+  task automatic beat_sweep(input int bin_total, input logic [31:0] first, output longint sweep_start);
+    configure_sweep(BEAT_PARTNER, BEAT_START, correlators, bin_total, first, BIN_STEP_60K, beat_threshold, 1);
+    start_sweep(sweep_start);
+  endtask
+
+  // wait for the decision that stops a sweep, polling RX_STATUS closely around each decision cycle (E = 2n + 60),
+  // then hold the decision, the results and the hand-off to the rule
+  task automatic beat_decision(input string where, input longint sweep_start, input int bin_total, input logic [31:0] first,
+                               output int handoff_bin, output int stop_bin, output longint decision_cycle);
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] peak;
+    logic [31:0] mean;
+    logic [31:0] info;
+    logic [31:0] frequency;
+    longint frequency_cycle;
+    longint busy_cycle;
+    longint done_cycle;
+    longint limit;
+    longint epoch;
+    longint move;
+    int periods;
+    int slot;
+    int shown_bin;
+
+    periods = periods_per_bin(correlators, correlators);
+    slot = 2 * (correlators - (periods - 1) * correlators) + 60;
+    limit = sweep_start + longint'(bin_total * periods + 1) * CYCLES_PER_PERIOD;
+    status = 32'h0;
+    busy_cycle = -1;
+    read_context = {where, ", waiting for ACQ_DONE"};
+    while (!status[2] && smp_cycle < limit) begin
+      epoch = smp_cycle % CYCLES_PER_PERIOD;
+      if (epoch < slot - 80 || epoch > slot + 300) begin
+        wait_smp((slot - 80 - epoch + CYCLES_PER_PERIOD) % CYCLES_PER_PERIOD);
+        continue;
+      end
+      read_ok(REG_RX_STATUS, status);
+      if (!status[2]) busy_cycle = apb.strobe_cycle;
+    end
+    done_cycle = apb.strobe_cycle;
+    check(status[2], $sformatf("%s: ACQ_DONE not seen by cycle %0d", where, limit));
+
+    // the offset handed off, read before the carrier loop can have moved it twice
+    read_context = {where, ", hand-off"};
+    read_ok(REG_TRACK_FREQ, frequency);
+    frequency_cycle = apb.strobe_cycle;
+    read_ok(REG_RX_STATUS, status);
+    read_ok(REG_ACQ_RESULT, result);
+    read_ok(REG_ACQ_PEAK, peak);
+    read_ok(REG_ACQ_MEAN, mean);
+    read_ok(REG_ACQ_INFO, info);
+    read_context = "";
+    follow_model(where);
+    foreach (beat_model.bin_results[b]) begin
+      $display("[%0t]   bin %0d at %s from the signal: PEAK %0d at phase %0d, MEAN %0d, 16 PEAK / MEAN = %0.1f%0s",
+               $realtime, b, khz_text(signed32(beat_bin_offset(first, b) - (signal.carrier_word - BEAT_NOMINAL))),
+               beat_model.bin_results[b].peak, beat_model.bin_results[b].phase, beat_model.bin_results[b].mean,
+               16.0 * real'(beat_model.bin_results[b].peak) / real'(beat_model.bin_results[b].mean),
+               beat_model.bin_results[b].detected ? ", detected" : ", not detected");
+    end
+
+    // the rule from the bins' own results, and ACQ_DONE from the end of the stopping bin's decision cycle
+    check_sweep_rule(where, beat_model.bin_results, bin_total, periods, result, peak, mean, info, stop_bin, shown_bin);
+    decision_cycle = sweep_start + longint'((stop_bin + 1) * periods) * CYCLES_PER_PERIOD + slot;
+    check(busy_cycle <= decision_cycle && done_cycle > decision_cycle,
+          $sformatf("%s: ACQ_DONE clear in cycle %0d and set in cycle %0d, the decision on bin %0d is in cycle %0d", where,
+                    busy_cycle, done_cycle, stop_bin, decision_cycle));
+    check(result[9:0] == 10'(signal.delay_chips), $sformatf("%s: PHASE %0d, the signal is at %0d", where, result[9:0],
+                                                             signal.delay_chips));
+
+    // the hand-off bin is the one whose offset TRACK_FREQ shows, within one carrier loop update
+    handoff_bin = -1;
+    if (!result[31]) return;
+    check(status[1:0] == 2'd2, $sformatf("%s: STATE %0d after the hand-off, expected pull-in", where, status[1:0]));
+    check(frequency_cycle <= decision_cycle + 540,
+          $sformatf("%s: TRACK_FREQ read in cycle %0d, too late after the hand-off in cycle %0d", where, frequency_cycle,
+                    decision_cycle + 1));
+    for (int b = 0; b < bin_total; b++) begin
+      move = signed32(frequency - beat_bin_offset(first, b));
+      if (move <= ONE_UPDATE && move >= -ONE_UPDATE) handoff_bin = b;
+    end
+    check(handoff_bin == shown_bin,
+          $sformatf("%s: TRACK_FREQ %08h after the hand-off is bin %0d's offset, the rule gives bin %0d", where, frequency,
+                    handoff_bin, shown_bin));
+    check(beat_model.first_sums == decision_cycle + 8 || beat_model.first_sums == decision_cycle + 9,
+          $sformatf("%s: the model's tracking sums from cycle %0d, the decision is in cycle %0d", where,
+                    beat_model.first_sums, decision_cycle));
+  endtask
+
+  // pull-in and lock after a hand-off, with the offset at lock near the signal's
+  task automatic beat_lock(input string where, output longint lock_cycle, output longint lock_error);
+    logic [31:0] frequency;
+    wait_lock(where, 6, lock_cycle);
+    read_context = {where, ", lock"};
+    read_ok(REG_TRACK_FREQ, frequency);
+    read_context = "";
+    lock_error = signed32(frequency - (signal.carrier_word - BEAT_NOMINAL));
+    check(lock_error <= LOCK_TOLERANCE && lock_error >= -LOCK_TOLERANCE,
+          $sformatf("%s: TRACK_FREQ %08h at lock, %s from the signal", where, frequency, khz_text(lock_error)));
+  endtask
+
+  // one beat from ACQ_START to lock: the hand-off bin must lie within half a bin step of the signal
+  task automatic beat_case(input string label, input int amplitude, input int noise_level, input longint residual,
+                           input int bin_total, input int nearest, input bit lock);
+    string where;
+    logic [31:0] first;
+    logic [31:0] offset;
+    longint sweep_start;
+    longint decision_cycle;
+    longint lock_cycle;
+    longint lock_error;
+    longint distance;
+    int handoff_bin;
+    int stop_bin;
+    int errors_before;
+
+    errors_before = errors;
+    where = $sformatf("%0s, %0s, %0s, bin %0d of %0d", label, noise_level > 0 ? "noisy" : "noiseless",
+                      khz_text(residual), nearest, bin_total);
+    offset = beat_centre + 32'(residual);
+    first = beat_centre - 32'(nearest) * BIN_STEP_60K;
+    set_beat(amplitude, noise_level, offset);
+    beat_sweep(bin_total, first, sweep_start);
+    beat_decision(where, sweep_start, bin_total, first, handoff_bin, stop_bin, decision_cycle);
+    distance = (handoff_bin < 0) ? 2 * HALF_STEP : signed32(beat_bin_offset(first, handoff_bin) - offset);
+    check(handoff_bin >= 0 && distance <= HALF_STEP && distance >= -HALF_STEP,
+          $sformatf("%s: hand-off bin %0d at %s from the signal", where, handoff_bin, khz_text(distance)));
+    check(stop_bin == ((handoff_bin + 1 < bin_total) ? handoff_bin + 1 : handoff_bin),
+          $sformatf("%s: the sweep stopped at bin %0d, the hand-off bin is %0d", where, stop_bin, handoff_bin));
+    lock_cycle = -1;
+    lock_error = 0;
+    if (lock && handoff_bin >= 0) beat_lock(where, lock_cycle, lock_error);
+    write_ok(REG_RX_CMD, CMD_STOP);
+    follow_model(where);
+    $display("[%0t] CASE %s: signal at %s, hand-off bin %0d at %s from it, stopped at bin %0d, PERIODS %0d, %0s: %s",
+             $realtime, where, khz_text(signed32(offset)), handoff_bin, khz_text(distance), stop_bin, stop_bin + 1,
+             lock_cycle < 0 ? "no lock" : $sformatf("lock %0d cycles after the hand-off, %s off",
+                                                     lock_cycle - decision_cycle - 1, khz_text(lock_error)),
+             errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // a first bin detected and the sweep still going on: read the results before an interruption
+  task automatic beat_extra_bin(input string where, input longint sweep_start, output logic [31:0] result,
+                                output logic [31:0] peak, output logic [31:0] mean);
+    logic [31:0] status;
+    while (smp_cycle < sweep_start + CYCLES_PER_PERIOD + 1000) @(posedge clk_smp);
+    read_context = {where, ", before"};
+    read_ok(REG_RX_STATUS, status);
+    read_ok(REG_ACQ_RESULT, result);
+    read_ok(REG_ACQ_PEAK, peak);
+    read_ok(REG_ACQ_MEAN, mean);
+    read_context = "";
+    follow_model(where);
+    check(beat_model.bin_results.size() == 1 && beat_model.bin_results[0].detected && status[3:0] == 4'b0001,
+          $sformatf("%s: %0d bins searched, RX_STATUS %08h, expected bin 0 detected and the sweep going on", where,
+                    beat_model.bin_results.size(), status));
+  endtask
+
+  // after STOP or ENABLE = 0: idle with ACQ_DONE and DETECTED clear, the results kept, PERIODS 1 and no hand-off
+  task automatic beat_ended(input string where, input longint sweep_start, input logic [31:0] result,
+                            input logic [31:0] peak, input logic [31:0] mean);
+    logic [31:0] code;
+    int errors_before;
+    errors_before = errors;
+    read_context = {where, ", ended"};
+    expect_register(REG_RX_STATUS, 32'h0, 32'h0000_000F);
+    expect_register(REG_ACQ_RESULT, result, 32'hFFFF_FFFF);
+    expect_register(REG_ACQ_PEAK, peak, 32'hFFFF_FFFF);
+    expect_register(REG_ACQ_MEAN, mean, 32'hFFFF_FFFF);
+    expect_register(REG_ACQ_INFO, 32'h0001_0000 | 32'(correlators), 32'hFFFF_FFFF);
+    read_ok(REG_TRACK_CODE, code);
+
+    // past the decision and hand-off that the second bin would have made
+    while (smp_cycle < sweep_start + 2 * CYCLES_PER_PERIOD + 600) @(posedge clk_smp);
+    read_context = {where, ", past the second decision"};
+    expect_register(REG_RX_STATUS, 32'h0, 32'h0000_000F);
+    expect_register(REG_ACQ_RESULT, result, 32'hFFFF_FFFF);
+    expect_register(REG_ACQ_INFO, 32'h0001_0000 | 32'(correlators), 32'hFFFF_FFFF);
+    expect_register(REG_TRACK_FREQ, 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_TRACK_CODE, code, 32'hFFFF_FFFF);
+    read_context = "";
+    follow_model(where);
+    $display("[%0t] CASE %s: idle with ACQ_DONE = DETECTED = 0, bin %0d kept, PERIODS 1, no hand-off: %s", $realtime,
+             where, result[25:16], errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // STOP, ENABLE = 0, ACQ_START and a clk_smp stop in the extra bin of a two-bin sweep: the signal lies on bin 1,
+  // and bin 0, 60 kHz off, is detected first
+  task automatic beat_interruptions();
+    string where;
+    logic [31:0] first;
+    logic [31:0] result;
+    logic [31:0] peak;
+    logic [31:0] mean;
+    logic [31:0] status;
+    longint sweep_start;
+    longint decision_cycle;
+    int handoff_bin;
+    int stop_bin;
+    int errors_before;
+
+    first = beat_centre - BIN_STEP_60K;
+    set_beat(100, 0, beat_centre);
+
+    where = "STOP in the extra bin";
+    beat_sweep(2, first, sweep_start);
+    beat_extra_bin(where, sweep_start, result, peak, mean);
+    write_ok(REG_RX_CMD, CMD_STOP);
+    beat_ended(where, sweep_start, result, peak, mean);
+
+    // the next ACQ_START arms a sweep with no bin detected
+    where = "ENABLE = 0 in the extra bin";
+    beat_sweep(2, first, sweep_start);
+    beat_extra_bin(where, sweep_start, result, peak, mean);
+    write_ok(REG_RX_CTRL, 32'(BEAT_PARTNER) << 4);
+    beat_ended(where, sweep_start, result, peak, mean);
+
+    // ACQ_START: the new sweep runs whole
+    where = "ACQ_START in the extra bin";
+    errors_before = errors;
+    beat_sweep(2, first, sweep_start);
+    beat_extra_bin(where, sweep_start, result, peak, mean);
+    start_sweep(sweep_start);
+    read_context = {where, ", restarted"};
+    read_ok(REG_RX_STATUS, status);
+    read_ok(REG_ACQ_RESULT, result);
+    read_context = "";
+    check(status[3:0] == 4'b0001 && !result[31],
+          $sformatf("%s: RX_STATUS %08h, ACQ_RESULT %08h right after the restart", where, status, result));
+    beat_decision(where, sweep_start, 2, first, handoff_bin, stop_bin, decision_cycle);
+    check(handoff_bin == 1 && stop_bin == 1, $sformatf("%s: the new sweep handed off bin %0d and stopped at bin %0d, expected 1",
+                                                       where, handoff_bin, stop_bin));
+    $display("[%0t] CASE %s: the new sweep handed off bin %0d and stopped at bin %0d: %s", $realtime, where, handoff_bin,
+             stop_bin, errors == errors_before ? "pass" : "FAIL");
+
+    // a clk_smp stop holds the sweep, which then decides and hands off in the cycles it would have without the stop
+    where = "clk_smp stop in the extra bin";
+    errors_before = errors;
+    beat_sweep(2, first, sweep_start);
+    beat_extra_bin(where, sweep_start, result, peak, mean);
+    set_stop(AREA_SMP, 1);
+    #(1500.0);
+    read_ok(REG_STATUS, status);
+    check(status[0], $sformatf("%s: STATUS %08h with clk_smp stopped for 1.5 us, the clk_smp bridge still open", where, status));
+    #(1500.0);
+    set_stop(AREA_SMP, 0);
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+    beat_decision(where, sweep_start, 2, first, handoff_bin, stop_bin, decision_cycle);
+    check(handoff_bin == 1 && stop_bin == 1, $sformatf("%s: handed off bin %0d and stopped at bin %0d, expected 1",
+                                                       where, handoff_bin, stop_bin));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    follow_model(where);
+    $display("[%0t] CASE %s: handed off bin %0d and stopped at bin %0d: %s", $realtime, where, handoff_bin, stop_bin,
+             errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // a one-bin sweep stops at its only decision, detected, and hands off as under the first-detected rule
+  task automatic beat_one_bin();
+    string where;
+    longint sweep_start;
+    longint decision_cycle;
+    int handoff_bin;
+    int stop_bin;
+    int errors_before;
+    where = "one-bin sweep";
+    errors_before = errors;
+    set_beat(100, 0, beat_centre);
+    beat_sweep(1, beat_centre, sweep_start);
+    beat_decision(where, sweep_start, 1, beat_centre, handoff_bin, stop_bin, decision_cycle);
+    check(handoff_bin == 0 && stop_bin == 0 && decision_cycle == sweep_start + CYCLES_PER_PERIOD + 2 * correlators + 60,
+          $sformatf("%s: hand-off bin %0d, stopped at bin %0d in cycle %0d", where, handoff_bin, stop_bin, decision_cycle));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    follow_model(where);
+    $display("[%0t] CASE %s: detected, handed off bin %0d at its only decision: %s", $realtime, where, handoff_bin,
+             errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  task automatic run_strong_beat();
+    longint residual_15;
+    longint residual_29;
+    bring_up();
+    exact_timing = 1;
+    source_mode = 0;
+    valid_mode = 0;
+    load_codes(BEAT_PARTNER, BEAT_PARTNER);
+    beat_model = new(correlators, codes);
+    beat_model.pairs_first = port_log_first;
+    beat_read_errors = 0;
+    write_ok(REG_CARR_NOM, BEAT_NOMINAL);
+    write_ok(REG_DLL_GAIN, 32'd2);
+    write_ok(REG_CARR_GAINS, 32'h0007_ACAA);
+    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    beat_centre = carrier_word(5.1e6);
+    residual_15 = signed32(carrier_word(15.0e3));
+    residual_29 = signed32(carrier_word(29.0e3));
+
+    // strong beats at R = 200, which detects bins up to about 90 kHz from the signal; the one-bin sweep comes first,
+    // so that no earlier case can have moved the carrier phase that it sees
+    beat_threshold = 200;
+    beat_one_bin();
+    beat_case("middle", 100, 0, 0, 11, 5, 1);
+    beat_case("first", 100, 0, residual_15, 3, 0, 1);
+    beat_case("last", 100, 0, -residual_15, 3, 2, 1);
+    beat_case("first", 100, 0, residual_29, 3, 0, 1);
+    beat_case("last", 100, 0, -residual_29, 3, 2, 1);
+    beat_case("first", 100, 0, HALF_STEP, 3, 0, 1);
+    beat_case("first", 48, 32, residual_29, 3, 0, 1);
+    beat_case("last", 48, 32, -HALF_STEP, 3, 2, 1);
+    beat_interruptions();
+
+    // near the threshold, amplitude 8 in noise of 32
+    beat_threshold = 190;
+    beat_case("near threshold", 8, 32, signed32(carrier_word(10.0e3)), 3, 1, 0);
+    follow_model("strong beats");
+    $display("[%0t] strong beats: model agrees on %0d of %0d register reads, cycles 0 to %0d", $realtime,
+             beat_model.reads_checked - beat_model.read_errors, beat_model.reads_checked, smp_cycle);
+    check(delivered.size() == 0 && beat_model.records.size() == 0,
+          $sformatf("%0d records delivered, %0d captured by the model", delivered.size(), beat_model.records.size()));
   endtask
 
   // Snapshot and code memory
@@ -1761,8 +2193,11 @@
     edges_first = apb.setup_smp_cycle;
     start_sweep(sweep_start);
     finish_sweep("workload sweep", sweep_start, 2 * bin_total, result, done_cycle, model);
-    check(result == {1'b1, 5'h0, 10'd2, 6'h0, 10'(signal.delay_chips)},
-          $sformatf("workload sweep: ACQ_RESULT %08h, expected the centre bin 2 at phase %0d", result, signal.delay_chips));
+
+    // the sweep goes on past the centre bin, 20 kHz below the signal, and hands off whichever of it and the next
+    // bin, 30 kHz above, has the larger PEAK
+    check(result[31] && result[25:16] inside {10'd2, 10'd3} && result[9:0] == 10'(signal.delay_chips),
+          $sformatf("workload sweep: ACQ_RESULT %08h, expected bin 2 or 3 at phase %0d", result, signal.delay_chips));
     $display("FIGURE acq_phases_per_correlator_period %0.4f",
              real'(length * model.bin_results.size()) / real'(correlators * model.periods_counted));
 
