@@ -189,3 +189,38 @@ Second review
        unless complete and not busy.
      - Bench run ``test=snapshot`` (rst_smp_n during a capture after an even
        and an odd number of captures).
+
+After release 1.1
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A strong beat is detected in every bin within about 100 kHz of it.
+       The sweep stopped at the first detected bin in sweep order and could
+       hand off a residual of up to about 100 kHz, beyond the carrier
+       loop's pull-in of ±37.5 kHz, where the loop can settle 79.9 kHz off.
+     - major
+     - The sweep goes on while each next bin is detected with a larger
+       PEAK than the best detected bin, and hands off the best (release
+       1.2, specification section Acquisition).
+     - Bench run ``test=strong_beat`` (nearest bin first, in the middle and
+       last in the sweep, noiseless and in noise, near the threshold;
+       STOP, ENABLE = 0, ACQ_START and a clk_smp stop in the extra bin);
+       the acquisition unit testbench's rule cases; the carrier unit
+       testbench's residuals from −30 to +30 kHz; the bin-choice
+       measurement near the threshold (specification, Doppler sweep).
+   * - A2
+     - STOP, ENABLE = 0 or ACQ_START in the cycle of the decision that
+       stops a sweep still let the hand-off follow, so tracking entered
+       pull-in after a STOP, or under the new sweep.
+     - minor
+     - The decision takes effect and no hand-off follows (release 1.2).
+     - Acquisition unit testbench, tests 25 to 27.

@@ -470,12 +470,21 @@ selftest passes on that verdict.
 Known weaknesses
 ----------------
 
-* Detection compares a bin's peak with its own mean, so with a strong signal
-  every bin within about 100 kHz of it is detected and a sweep stops at the
-  first of them, which can leave a residual beyond the carrier loop's
-  pull-in. The specification's Doppler sweep section gives the one-bin
-  procedure to use where the per-sample signal-to-noise ratio can be well
-  above −10 dB.
+* Near the detection threshold, noise can give the bin next to the
+  signal's nearest bin the larger peak. In the bin-choice measurement
+  (specification, Doppler sweep) 6 to 9% of sweeps at about −10 dB per
+  sample handed off one bin off, at most 45.6 kHz from the signal, and 0.6
+  to 1.2% beyond the loop's measured pull-in of 37.5 kHz. With seed 3 (not
+  a sign-off seed), the bench's workload run hands off 30 kHz from the
+  signal at −10 dB and locks 1.07 kHz off with three slips, a listed miss
+  of the verification document. Start the sweep again if lock is not
+  reached or not held.
+* With R below about 50, a strong beat's side lobe about 230 kHz away can
+  be detected and stop the sweep there. Keep R at 96 or more.
+* The sweep now runs one bin past the best detected bin, so a strong beat
+  takes two to three bins more than in release 1.1, and the code phase
+  handed off can be up to 2P code periods old, 0.22 chips per km/s of
+  range rate at W = 1,024.
 * The carrier loop pulls in residuals up to ±37.5 kHz in the unit
   testbench's noiseless sweep. Beyond about ±40 kHz it can settle 79.9 kHz
   off, which the pull-in count accepts and the first lock dump rejects, so
