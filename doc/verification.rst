@@ -20,7 +20,8 @@ OPT_FAST=-O0"`` the bench builds in about a minute, against 3 to 20 minutes
 optimized, and the runs take about four times as long. A run takes the
 plusargs ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the clk_smp period),
 and ``+watchdog_ns=T`` bounds its simulated time (12 ms for the tracking run,
-10 ms for strong_beat, 6 ms for acquisition and 4 ms for the others).
+10 ms for strong_beat, 8 ms for the workload, 6 ms for acquisition and 4 ms
+for the others).
 
 Every run starts with the four resets low from time zero, so that a netlist
 that starts from a random state is judged only after its resets have acted.
@@ -217,8 +218,12 @@ Runs
        lock with code and carrier phase against the true signal, under
        random back-pressure; SLIPS = 0; rst_apb_n in lock leaving tracking
        and the time count alone; a 16-symbol sync word matched exactly 16
-       code periods after the last two-symbol match; ACQ_START in lock
-       clearing ACQ_DONE and DETECTED with TRACK_CODE held, then STOP. Every
+       code periods after the last two-symbol match, then a 32-symbol word
+       exactly 32 periods later, each with the INVERTED flag that the data
+       pattern gives from the last two-symbol record (the long word reads
+       the whole symbol history, over lock dumps that the code rate spaces
+       8,190 to 8,193 cycles apart); ACQ_START in lock clearing ACQ_DONE
+       and DETECTED with TRACK_CODE held, then STOP. Every
        read of a modelled register and every record against the receiver
        model. Prints ``FIGURE samples_per_cycle`` and
        ``FIGURE acq_phases_per_correlator_period``.

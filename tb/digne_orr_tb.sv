@@ -590,6 +590,7 @@ module digne_orr_tb;
     case (test_name)
       "tracking": watchdog_ns = 12.0e6;
       "strong_beat": watchdog_ns = 10.0e6;
+      "workload": watchdog_ns = 8.0e6;
       "acquisition": watchdog_ns = 6.0e6;
       default: watchdog_ns = 4.0e6;
     endcase

@@ -2143,6 +2143,9 @@
     bit accepted;
     record_t previous_sync;
     bit have_sync;
+    record_t last_short;
+    bit have_short;
+    bit expect_inverted;
     real next_capture_ns;
     longint time_before;
 
@@ -2310,10 +2313,8 @@
     check(have_sync, "no record on a 16-symbol sync word within 18 code periods");
 
     // the word needs 16 new symbols after the last two-symbol match, 16 code periods or 65,536 counts
+    have_short = 0;
     if (have_sync) begin
-      record_t last_short;
-      bit have_short;
-      have_short = 0;
       foreach (delivered[i]) begin
         if (!delivered[i].source && longint'(delivered[i].time_count) < time_before) begin
           last_short = delivered[i];
@@ -2325,11 +2326,55 @@
             $sformatf("16-symbol sync record at count %0d, the last two-symbol one at %0d", previous_sync.time_count,
                       last_short.time_count));
     end
+
+    // The pattern 0110 and its inverse are the same sequence two symbols apart, so the decided symbols repeat every
+    // four at either carrier polarity. A two-symbol match with INVERTED set ends on 0110, so every window that ends a
+    // multiple of four symbols later reads 0110 over and over, the word itself, and one with INVERTED clear leaves
+    // the inverse.
+    expect_inverted = have_short && !last_short.inverted;
     if (have_sync) begin
       check(previous_sync.lock && previous_sync.code_phase >= SYNC_PHASE_LOW && previous_sync.code_phase <= SYNC_PHASE_HIGH,
             $sformatf("record on the 16-symbol sync word: %s", record_text(previous_sync)));
-      $display("[%0t] workload: 16-symbol sync word matched %0d code periods after it was set", $realtime,
-               (smp_cycle - lock_cycle) / CYCLES_PER_PERIOD);
+      check(have_short && previous_sync.inverted == expect_inverted,
+            $sformatf("16-symbol sync record with INVERTED %0d after a two-symbol one with INVERTED %0d", previous_sync.inverted,
+                      last_short.inverted));
+      $display("[%0t] workload: 16-symbol sync word matched %0d code periods after it was set, INVERTED %0d", $realtime,
+               (smp_cycle - lock_cycle) / CYCLES_PER_PERIOD, previous_sync.inverted);
+    end
+
+    // a sync word of 32 symbols, matched 32 symbols after the 16-symbol one, 48 after the last two-symbol match
+    if (have_sync) begin
+      record_t sixteen_record;
+      sixteen_record = previous_sync;
+      write_ok(REG_SYNC_WORD, 32'h6666_6666);
+      write_ok(REG_SYNC_LEN, 32'd32);
+      sync_records = delivered.size();
+      lock_cycle = smp_cycle;
+      have_sync = 0;
+      while (!have_sync && smp_cycle < lock_cycle + 34 * CYCLES_PER_PERIOD) begin
+        wait_apb(200);
+        for (int i = sync_records; i < delivered.size() && !have_sync; i++) begin
+          if (!delivered[i].source) begin
+            previous_sync = delivered[i];
+            have_sync = 1;
+          end
+        end
+      end
+      check(have_sync, "no record on a 32-symbol sync word within 34 code periods");
+
+      // the first record after the write, so none came early
+      if (have_sync) begin
+        check(longint'(previous_sync.time_count) - longint'(sixteen_record.time_count) >= 32 * 4096 - 2 &&
+              longint'(previous_sync.time_count) - longint'(sixteen_record.time_count) <= 32 * 4096 + 2,
+              $sformatf("32-symbol sync record at count %0d, the 16-symbol one at %0d", previous_sync.time_count,
+                        sixteen_record.time_count));
+        check(previous_sync.inverted == expect_inverted,
+              $sformatf("32-symbol sync record with INVERTED %0d, expected %0d", previous_sync.inverted, expect_inverted));
+        check(previous_sync.lock && previous_sync.code_phase >= SYNC_PHASE_LOW && previous_sync.code_phase <= SYNC_PHASE_HIGH,
+              $sformatf("record on the 32-symbol sync word: %s", record_text(previous_sync)));
+        $display("[%0t] workload: 32-symbol sync word matched %0d code periods after it was set, INVERTED %0d", $realtime,
+                 (smp_cycle - lock_cycle) / CYCLES_PER_PERIOD, previous_sync.inverted);
+      end
     end
 
     // ACQ_START in lock stops tracking and clears the last result; the code NCO then holds
