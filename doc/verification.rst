@@ -829,7 +829,7 @@ Sign-off's function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The coverage and mutant checks below are those of the full sign-off run
-recorded in runs/signoff.csv (commit f903889, layout route-006).
+recorded in runs/signoff.csv (commit 2ea4c29, layout route-007).
 
 .. list-table::
    :header-rows: 1
@@ -839,10 +839,10 @@ recorded in runs/signoff.csv (commit f903889, layout route-006).
      - Result
      - Left
    * - Line coverage
-     - 99.8% (1,208 of 1,210)
+     - 99.8% (1,218 of 1,220)
      - early and late dumps both zero
    * - Branch coverage
-     - 99.3% (580 of 584)
+     - 99.3% (586 of 590)
      - the same, snapshot pairs with smp_valid low, 32 symbols without a
        sync match
    * - Mutants over all modules
@@ -860,7 +860,17 @@ SAMPLES bit.
 
 The second launch of a pending request in bridge_initiator survived until
 the bridges run moved PADDR, PWRITE and PWDATA after the setup cycle: the
-moved values reach the domain only if the held ones are taken again. Four
+moved values reach the domain only if the held ones are taken again.
+
+Release 1.2's RTL drew a new survivor, the sync detector's ``history_q[14]``
+inverted at its output. The inverted hold path toggles that bit in every
+cycle between lock dumps, so the fault shows only after a dump that comes an
+odd number of cycles after the one before. The workload's 16-symbol match
+followed an even spacing and passed. The workload now also matches a
+32-symbol word, which reads the history over 17 spacings of 8,190 to 8,193
+cycles, and fails on this mutant with no record on the 32-symbol word. Its
+INVERTED check is relative to the last two-symbol record, so a fault that
+inverted the flag on every record would still pass it. Four
 survivors remain.
 
 * In acq_delay_line the next word is loaded on every acknowledge, not only
@@ -902,7 +912,9 @@ In control logic, good_dumps losing bit 6 on STOP changes nothing, because
 only a hand-off leaves idle and it clears the count. judged_last cleared by
 ACQ_START changes nothing either: every bin's offset step writes it before
 that bin's decision, and an ACQ_START between the two drops the decision, as
-the acquisition run's restart at E = 8190 of a sweep's last period shows.
+the acquisition run's restart at E = 8190 of a sweep's last period shows. The
+best-detected rule reads judged_last in the same decision to end the sweep
+after its last bin, so the argument holds for the extra bins too.
 
 Runs that fail on the design are listed as open items of sign-off with their
 reason.
