@@ -12,70 +12,90 @@ grid, the record FIFO and a snapshot of the samples.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route-006 (`make pictures` draws it):
+The picture is the routed layout of run route-007 (`make pictures` draws it):
 the logic forms an inverted T under the six SRAMs, with snap1 and snap0 on the
 west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-Release 1.1, layout route-006, is **signed off**: the release run
-(`signoff run signoff/digne_orr.toml --release` at commit `755effb`) ends
+Release 1.2, layout route-007, changes acquisition only: a sweep no longer
+stops at the first detected bin but goes on while each next bin is detected
+with a larger peak, and hands off the best detected bin (specification,
+Acquisition and Doppler sweep). With a strong beat it now hands off the bin
+nearest the signal, which release 1.1 could miss by up to about 100 kHz.
+
+Release 1.2, layout route-007, is **signed off**: the release run
+(`signoff run signoff/digne_orr.toml --release` at commit `2ea4c29`) ends
 SIGNOFF PASS with 30 checks passed, and the full run recorded in
-runs/signoff.csv (made at `f903889`) ends SIGNOFF PASS with 29. The runs are
-listed in runs/release-1.1.rst; `make signoff` from a clean clone at `55f16e7`
-ends SIGNOFF PASS with every project check passing. The figures below come from the recorded
-run; the clock and view figures from `make signoff` in a clean clone.
+runs/signoff.csv (committed as `2ea4c29`) ends SIGNOFF PASS with 29. The runs
+are listed in runs/release-1.2.rst. `make signoff` from a clean clone at `2ea4c29` has no result yet. The figures below
+come from the recorded run, the clock and view figures from `make
+check-clocks` and `make check-views` on route-007 in the working build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 samples per clk_smp cycle | 2.0 (`FIGURE samples_per_cycle`) | bench `test=workload` |
 | Acquisition rate | 1 phase per correlator per code period and bin | 1.0 | bench `test=workload` |
 | Doppler range | ±20 MHz residual | acquired, pulled in and locked at +19.9 and −19.9 MHz; sweep of 667 bins, 2.133 s | bench `workload`, `acquisition` |
-| Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | ±37.5 kHz, every case within 29 dumps, no noise | `make units` carrier bench `+sweep` |
-| Setup, 5% OCV, SRAMs scaled by corner | 0 ns | func +1.023 (ss), +3.824 (tt), +4.358 (ff); shift +7.685, +9.767, +10.595 ns | sign-off on route-006 |
-| Hold, every corner | 0 ns | func +0.411 (ss), +0.253 (tt), +0.148 (ff); shift +0.471, +0.211, +0.073 ns | sign-off on route-006 |
-| Recovery and removal | 0 ns | recovery +6.510 ns (ss), removal +0.136 ns (ff) | sign-off on route-006 |
-| SRAM paths, worst | 0 ns | setup +2.047 ns (ss, out of code), hold +0.189 ns (ff, into snap0) | flow corner timing on route-006 |
-| Clock skew per domain, every corner | 0.6 ns | 0.245 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
-| Insertion delay, every corner | 3.5 ns | 3.026 ns worst (clk_smp, ss) | `make check-clocks` on route-006, clean clone |
-| Hand-off timing models | within 20 ps of flat timing | 5.7 ps worst (apb_prdata[13] clock to output, ss) | `make check-views` on route-006, clean clone at `55f16e7` |
-| Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-006 |
-| Global-route overflow | 0 | 0 in the route check | route-006 |
-| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-006 |
-| Static IR drop per rail | 3% | 0.05% at 93.9 mW on the workload | sign-off power and ir on route-006 |
+| Strong beat hands off at the nearest bin | within 30 kHz of the signal | all 9 cases run hand off within 30 kHz, then pull in and lock: 0 kHz with the nearest bin in the middle of 11, ±15, ±29 and ±30 kHz with it first or last, noiseless and at amplitude 48 in noise of ±32 (8 of the 36 offset, place and noise combinations) | bench `test=strong_beat` |
+| Choice near the threshold (−10 dB, R 170 to 200) | measured | 91.2% within 30 kHz, the rest one bin off (at most 45.6 kHz); first-detected rule 25 to 39% | `scripts/acq_bin_choice.py` |
+| Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | every residual from −30 to +30 kHz (300 cases) within 29 dumps; ±37.5 kHz in the `+sweep` run, no noise | `make units` carrier bench |
+| Setup, 5% OCV, SRAMs scaled by corner | 0 ns | func +0.438 (ss), +3.833 (tt), +4.356 (ff); shift +7.626, +9.713, +10.564 ns | sign-off on route-007 |
+| Hold, every corner | 0 ns | func +0.397 (ss), +0.199 (tt), +0.119 (ff); shift +0.316, +0.120, +0.046 ns | sign-off on route-007 |
+| Recovery and removal | 0 ns | recovery +7.067 ns (ss), removal +0.119 ns (ff) | sign-off on route-007 |
+| SRAM paths, worst | 0 ns | setup +2.208 ns (ss, out of code), hold +0.216 ns (ff, into snap0) | flow corner timing on route-007 |
+| Clock skew per domain, every corner | 0.6 ns | 0.191 ns worst (clk_smp, ss) | `make check-clocks` on route-007 |
+| Insertion delay, every corner | 3.5 ns | 2.515 ns worst (clk_smp, ss) | `make check-clocks` on route-007 |
+| Hand-off timing models | within 20 ps of flat timing | 6.1 ps worst (apb_prdata[26] clock to output, ss) | `make check-views` on route-007 |
+| Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-007 |
+| Global-route overflow | 0 | 0 in the route check | route-007 |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-007 |
+| Static IR drop per rail | 3% | 0.05% at 93.8 mW on the workload | sign-off power and ir on route-007 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release run: 30) | runs/signoff.csv |
 
-Standard cells at synthesis: 29,431 with 32 acquisition correlators, the end
-of the accepted range (runs/place-002.rst). After the layout the cells take
-431,953 µm² on a core of 2,159 by 1,200 µm.
+Standard cells at synthesis: 29,359 with 32 acquisition correlators (release
+1.1: 29,431); acquisition's unit has 13,106 (13,047). After the layout the
+cells take 420,880 µm² on a core of 2,159 by 1,200 µm. The worst setup path
+moved from tracking's prompt correlator into the carrier loop's CORDIC, which
+was already second worst (runs/route-007.rst).
 
-What is closed: the specification with its bit-exact signal path and stop
-windows, the model-checked FIFO and bridge rules, the RTL, the bench (11
-runs, exact against a cycle model), coverage, mutants, the flow to GDS,
-timing in both modes at every corner with the SRAMs' typical timing scaled
-to each corner, clock trees, routing, DRC, LVS, antennas, power and IR drop,
-the hand-off views and their check, and the project's own checks.
+Release 1.1 is layout route-006 at commit `755effb`, signed off with SIGNOFF
+PASS (runs/release-1.1.rst). To rebuild it, check that commit out in a clean
+clone, make `build/` a link to an empty folder, and run `make signoff`.
 
-Four mutants survive and are explained in the testbench document: three
-change no output at any clock ratio or time, and one (the TIME_HI copy on a
-refused TIME_LO write) shows only once the time count passes 2^32, which the
-sign-off bench cannot reach. The unit testbench `time_carry_tb` preloads the
-count and catches it.
+What is closed: the specification with its bit-exact signal path, sweep rule
+and stop windows, the model-checked FIFO and bridge rules, the RTL, the bench
+(12 runs, exact against a cycle model), coverage, the flow to GDS, timing in
+both modes at every corner with the SRAMs' typical timing scaled to each
+corner, clock trees, routing, DRC, LVS, antennas, power and IR drop, the
+hand-off views and their check, and the project's own checks.
 
-Known weaknesses are listed in the integration notes: detection at high
-signal-to-noise ratio, the carrier loop's false lock beyond ±40 kHz, and a
-bridged write that can take effect before a PSLVERR end after a pause
-(5 of 36 pauses in the APB unit bench's `+pause` run, a listed miss of
-`make units`).
+Four mutants survive over all modules and two in control logic, and the
+testbench document explains each. Three of the first four change no output
+at any clock ratio or time, and one (the TIME_HI copy on a refused TIME_LO
+write) shows only once the time count passes 2^32, which the sign-off bench
+cannot reach. The unit testbench `time_carry_tb` preloads the count and
+catches it. Sign-off's bench check counts 68 to 75 s for the twelve runs in its own
+build, against the 40 s of the bench limit, and notes only that its
+gate-level and mutant checks slow down. The runs' time from `make bench` is
+in runs/release-1.2.rst.
+
+Known weaknesses are listed in the integration notes: a one-bin-off choice
+near the detection threshold, side lobes at low thresholds, the carrier
+loop's false lock beyond ±40 kHz, and a bridged write that can take effect
+before a PSLVERR end after a pause (5 of 36 pauses in the APB unit bench's
+`+pause` run, a listed miss of `make units`).
 
 ## RTL freeze
 
 The RTL is frozen at commit `e840e83`. A later change to `rtl/` needs a
 reason from a sign-off report, a review or a failing test, written in its
 commit message. Three faults found by the exact specification were mended
-after the freeze, in commit `6b751d2`, whose message gives each reason. From
+after the freeze, in commit `6b751d2`, whose message gives each reason.
+Release 1.2 changed `rtl/orr_acq.sv` in commits `5296c42` and `7cd1910`,
+whose messages give the reasons. From
 the freeze on, CI also holds the bench to sign-off's coverage bar (90% of
 lines and of branches).
 
