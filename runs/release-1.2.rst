@@ -69,7 +69,7 @@ Figures
      - Release 1.2 (route-007)
    * - setup, func (ss / tt / ff)
      - +1.023 / +3.824 / +4.358 ns
-     - +0.438 / +3.833 / +4.357 ns
+     - +0.438 / +3.833 / +4.356 ns
    * - setup, shift (ss / tt / ff)
      - +7.685 / +9.767 / +10.595 ns
      - +7.626 / +9.713 / +10.564 ns
