@@ -768,6 +768,15 @@ together. The eleven runs of the bench before the strong_beat run took
 16.6 s on the same RTL, the acquisition run then failing on its bin 2
 expectation and stopping at its 4 ms watchdog.
 
+With the 32-symbol sync word (commit bf228fa) the workload run matches the
+16-symbol word 15 code periods after setting it and the 32-symbol word 32
+periods later, both with INVERTED 0, and the model agrees on 984 reads and
+42 records. Measured again later with ``make bench``, the workload took
+13.7 s and the twelve runs 56 s together, over the bench limit of 40 s. The
+strong_beat run, unchanged, took 13.9 s then against 6.5 s in the table, and
+tracking 12.1 s against 5.8 s, so the host ran about twice as slow, but no
+measurement of this bench shows the limit met, and it stays open.
+
 workload, acquisition, tracking, registers and strong_beat also pass with
 seed 2, and all but the workload with seed 3. With seed 3 the workload hands
 off bin 3, 30 kHz from the signal, and locks with TRACK_FREQ 0x1F28_3708,
