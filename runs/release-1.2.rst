@@ -41,7 +41,12 @@ Runs
      - make ci: 6 passed, 0 failed; 16 min beside other jobs
    * - ``make signoff THREADS=8`` from a clean clone
      - 2ea4c29
-     - no result yet
+     - SIGNOFF PASS: 30 passed; check-clocks, check-scan, check-xprop,
+       check-floorplan, bench-stop-restart, check-views (6.1 ps) and units
+       passed (units with its listed miss); exit 0; 91 min beside other jobs
+   * - ``make bench``, working build
+     - bf228fa
+     - 12 of 12 BENCH PASS, 56 s together
 
 The last line of the release run::
 
@@ -133,7 +138,11 @@ the argument stands under the new rule.
 Open
 ----
 
-The bench's twelve runs have no ``make bench`` time on this RTL yet. Sign-off's bench check counted
+The bench's twelve runs took 56 s together in ``make bench`` on the bench of
+commit ``bf228fa`` (workload 13.7 s, strong_beat 13.9 s, tracking 12.1 s),
+over the bench limit of 40 s. The host ran the unchanged strong_beat and
+tracking runs about twice as slow as the test plan's 6.5 s and 5.8 s, but no
+measurement shows the limit met. Sign-off's bench check counted
 75 s in the recorded run, which ran beside other jobs on the machine, and
 notes that over 40 s its gate-level and mutant checks take longer. The
 route check's margin is thin: the netlist of commit 5296c42 left two gcell

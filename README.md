@@ -28,9 +28,11 @@ Release 1.2, layout route-007, is **signed off**: the release run
 (`signoff run signoff/digne_orr.toml --release` at commit `2ea4c29`) ends
 SIGNOFF PASS with 30 checks passed, and the full run recorded in
 runs/signoff.csv (committed as `2ea4c29`) ends SIGNOFF PASS with 29. The runs
-are listed in runs/release-1.2.rst. `make signoff` from a clean clone at `2ea4c29` has no result yet. The figures below
-come from the recorded run, the clock and view figures from `make
-check-clocks` and `make check-views` on route-007 in the working build.
+are listed in runs/release-1.2.rst. `make signoff` from a clean clone at
+`2ea4c29` ends SIGNOFF PASS with 30, and every project check passes (units
+with its listed miss). The figures below come from the recorded run, the
+clock and view figures from `make check-clocks` and `make check-views` on
+route-007, in the working build and again in the clean clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,10 +79,15 @@ testbench document explains each. Three of the first four change no output
 at any clock ratio or time, and one (the TIME_HI copy on a refused TIME_LO
 write) shows only once the time count passes 2^32, which the sign-off bench
 cannot reach. The unit testbench `time_carry_tb` preloads the count and
-catches it. Sign-off's bench check counts 68 to 75 s for the twelve runs in its own
-build, against the 40 s of the bench limit, and notes only that its
-gate-level and mutant checks slow down. The runs' time from `make bench` is
-in runs/release-1.2.rst.
+catches it.
+
+Open: the bench's twelve runs took 56 s together in `make bench` on this RTL
+(the workload 13.7 s with its new 32-symbol sync word), over the bench limit
+of 40 s, on a host that ran the unchanged runs about twice as slow as the
+23.6 s measured at commit `7cd1910`. Sign-off's bench check counted 68 and
+75 s in its own build and notes only that its gate-level and mutant checks
+slow down. The route check's margin at the placer's routability target is
+thin (runs/route-007.rst).
 
 Known weaknesses are listed in the integration notes: a one-bin-off choice
 near the detection threshold, side lobes at low thresholds, the carrier
