@@ -13,9 +13,24 @@ module orr_carrier_tb;
   localparam int FRONT_END_LATENCY = 7;
   localparam int BLOCK_CYCLES = 512;
   localparam int PERIOD_CYCLES = 8192;
-  localparam int LOCK_COUNT = 16;
+  localparam int LOCK_COUNT = 48;
+  localparam logic [23:0] TYPICAL_GAINS = 24'h07_AA8A;
+  localparam int PULL_LIMIT = 128;
   localparam real AMPLITUDE = 20.0;
   localparam real HANDOFF_HZ = -1.5e6;
+
+  // Scale the noise to the workload's SNR. A port sample of beat 8 in uniform noise of +-32 (variance 352)
+  // mixes to a signal of 8 * 31/64 = 3.875 and a noise of sqrt(352 * (31/32)^2 / 2 + 1/12) = 12.86 in each
+  // of I and Q, so the noise per sample is 3.317 times the bench's AMPLITUDE.
+  localparam real NOISE_SIGMA = AMPLITUDE * $sqrt(352.0 * (31.0 / 32.0) ** 2 / 2.0 + 1.0 / 12.0) / 3.875;
+
+  // noisy pull-in cases, 64 code periods to lock
+  localparam int NOISY_CASES = 6;
+  localparam real NOISY_RESIDUALS [NOISY_CASES] = '{0.0, 15000.0, -15000.0, 30000.0, -30000.0, -29950.0};
+  localparam int NOISY_SEEDS [NOISY_CASES] = '{1, 2, 3, 4, 5, 6};
+  localparam int NOISY_PULL_LIMIT = 1024;
+  localparam int NOISY_LOCK_DUMPS = 33;
+  localparam real NOISY_OFFSET_LIMIT = 20000.0;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -66,12 +81,12 @@ module orr_carrier_tb;
 
   always #6.1 clk = ~clk;
 
-  // stop a hung run, allowing the pull-in check's 300 closed loops and the sweep's 984
+  // stop a hung run, allowing the pull-in check's 300 closed loops, the noisy cases and the sweep's 984
   initial begin
     if ($test$plusargs("sweep")) begin
-      #2_500_000_000;
+      #4_000_000_000;
     end else begin
-      #500_000_000;
+      #700_000_000;
     end
     $display("FAIL watchdog");
     $fatal(1);
@@ -224,12 +239,36 @@ module orr_carrier_tb;
   logic        closed_lock;
   int          closed_length;
   real         closed_mean;
+  real         loop_noise = 0.0;
+  int unsigned noise_state;
+  int          lock_count_setting = LOCK_COUNT;
+  real         loop_offset_error;
+  int          loop_slips;
+
+  function automatic int unsigned draw();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state;
+  endfunction
+
+  // two unit Gaussians from one Box-Muller step
+  function automatic void gaussian_pair(output real first, output real second);
+    real radius;
+    real angle;
+    radius = $sqrt(-2.0 * $ln((real'(draw()) + 1.0) / 4294967296.0));
+    angle = 2.0 * PI * real'(draw()) / 4294967296.0;
+    first = radius * $cos(angle);
+    second = radius * $sin(angle);
+  endfunction
 
   // Integrate the prompt of each baseband cycle with the word of FRONT_END_LATENCY cycles before.
   // Sums close at every block start in pull-in and at the period start in lock, with no gap, and
   // the data symbol changes with the code period.
   always @(negedge clk) begin
     real step;
+    real noise_i;
+    real noise_q;
     if (loop_running) begin
       for (int stage = FRONT_END_LATENCY; stage > 0; stage--) begin
         loop_words[stage] = loop_words[stage - 1];
@@ -255,6 +294,11 @@ module orr_carrier_tb;
       for (int sample = 0; sample < 2; sample++) begin
         loop_sum_i += AMPLITUDE * loop_symbol * $cos(2.0 * PI * loop_phase);
         loop_sum_q += AMPLITUDE * loop_symbol * $sin(2.0 * PI * loop_phase);
+        if (loop_noise > 0.0) begin
+          gaussian_pair(noise_i, noise_q);
+          loop_sum_i += loop_noise * noise_i;
+          loop_sum_q += loop_noise * noise_q;
+        end
         loop_phase_sum += loop_phase;
         loop_phase += step;
       end
@@ -267,7 +311,9 @@ module orr_carrier_tb;
   end
 
   // Hand off at first_cycles before a block start, dump as tracking does, and move to lock after
-  // LOCK_COUNT pull-in dumps in a row with |e_p| < 2^12, giving up after pull_limit pull-in dumps.
+  // lock_count_setting pull-in dumps in a row with |e_p| < 2^12, giving up after pull_limit pull-in
+  // dumps. The offset error after the first lock dump and the slips of all lock dumps are left in
+  // loop_offset_error and loop_slips.
   task automatic closed_loop(input real residual_hz, input real start_phase, input int first_cycles,
                              input int pull_limit, input int lock_dumps,
                              output int pulled_at, output int lock_worst);
@@ -286,11 +332,17 @@ module orr_carrier_tb;
     real  offset_hz;
     int   aliased;
     int   slipped;
+    real  signal_offset;
+    int   slips_before;
 
     // start from the detected bin
     handoff_word = $rtoi(HANDOFF_HZ / SAMPLE_RATE * 4294967296.0);
     do_handoff(32'(handoff_word));
     loop_step = real'(handoff_word) / 4294967296.0 + residual_hz / SAMPLE_RATE;
+    signal_offset = real'(handoff_word) + residual_hz / SAMPLE_RATE * 4294967296.0;
+    loop_offset_error = 0.0;
+    loop_slips = 0;
+    slips_before = 0;
     loop_phase = start_phase;
     loop_sum_i = 0.0;
     loop_sum_q = 0.0;
@@ -320,7 +372,9 @@ module orr_carrier_tb;
       lock = closed_lock;
       mean = closed_mean;
       repeat (TRACK_LATENCY - 1) @(negedge clk);
+      if (lock && lock_count == 0) slips_before = int'(slip_count);
       do_dump(dump_i, dump_q, lock, 1'b0, measured);
+      if (lock && lock_count == 0) loop_offset_error = real'($signed(model_offset)) - signal_offset;
 
       // show the trajectory: half cycles between e_p and the true phase, aliasing of e_f
       if (trace) begin
@@ -340,7 +394,7 @@ module orr_carrier_tb;
       if (!lock) begin
         pull_count++;
         run = (measured < 4096 && measured > -4096) ? run + 1 : 0;
-        if (run == LOCK_COUNT) begin
+        if (run >= lock_count_setting) begin
           pulled_at = pull_count;
           loop_lock = 1'b1;
           track_state = 2'd3;
@@ -352,6 +406,7 @@ module orr_carrier_tb;
         if (measured > lock_worst) lock_worst = measured;
         if (-measured > lock_worst) lock_worst = -measured;
         if (lock_count == lock_dumps) begin
+          loop_slips = int'(slip_count) - slips_before;
           break;
         end
       end
@@ -378,7 +433,7 @@ module orr_carrier_tb;
     int   low;
     int   high;
 
-    gains = 24'h07_ACAA;
+    gains = TYPICAL_GAINS;
     if ($value$plusargs("gains=%h", gains)) begin
       $display("sweep with CARR_GAINS %h", gains);
     end else begin
@@ -395,7 +450,7 @@ module orr_carrier_tb;
       worst = 0;
       for (int phase_index = 0; phase_index < 8; phase_index++) begin
         foreach (firsts[first_index]) begin
-          closed_loop(residual, phase_index / 16.0, firsts[first_index], 48, 12, pulled_at, lock_worst);
+          closed_loop(residual, phase_index / 16.0, firsts[first_index], PULL_LIMIT, 12, pulled_at, lock_worst);
           if (pulled_at < 0) begin
             no_pull++;
           end else if (lock_worst >= 8192) begin
@@ -431,7 +486,7 @@ module orr_carrier_tb;
 
   // Pull in every residual from low_hz to high_hz, step_hz apart, from four start phases over the
   // half cycle and three hand-off points in the block, at the typical gains. A case passes when
-  // it locks within 48 pull-in dumps and holds every one of 8 lock dumps below 2^13.
+  // it locks within PULL_LIMIT pull-in dumps and holds every one of 8 lock dumps below 2^13.
   task automatic pull_in_check(input real low_hz, input real high_hz, input real step_hz);
     int   firsts [3] = '{512, 300, 64};
     real  residual;
@@ -447,7 +502,7 @@ module orr_carrier_tb;
     real  slowest_at;
     real  worst_at;
 
-    carr_gains = 24'h07_ACAA;
+    carr_gains = TYPICAL_GAINS;
     slip_limit = 16'd8192;
     $display("pull-in check with CARR_GAINS %h from %0.1f to %0.1f kHz", carr_gains, low_hz / 1000.0, high_hz / 1000.0);
     cases = 0;
@@ -463,11 +518,11 @@ module orr_carrier_tb;
       for (int phase_index = 0; phase_index < 4; phase_index++) begin
         start_phase = (phase_index + 0.5) / 8.0;
         foreach (firsts[first_index]) begin
-          closed_loop(residual, start_phase, firsts[first_index], 48, 8, pulled_at, lock_worst);
+          closed_loop(residual, start_phase, firsts[first_index], PULL_LIMIT, 8, pulled_at, lock_worst);
           cases++;
           if (pulled_at < 0) begin
-            $display("FAIL pull-in check: %0.1f kHz from phase %0.4f, hand-off %0d cycles before a block, no lock within 48 dumps",
-                     residual / 1000.0, start_phase, firsts[first_index]);
+            $display("FAIL pull-in check: %0.1f kHz from phase %0.4f, hand-off %0d cycles before a block, no lock within %0d dumps",
+                     residual / 1000.0, start_phase, firsts[first_index], PULL_LIMIT);
             errors++;
           end else if (lock_worst >= 8192) begin
             $display("FAIL pull-in check: %0.1f kHz from phase %0.4f, hand-off %0d cycles before a block, lock |e_p| %0d",
@@ -493,6 +548,67 @@ module orr_carrier_tb;
     end
     $display("pull-in check: %0d cases, slowest pull-in %0d dumps (at %0.1f kHz), worst lock |e_p| %0d (at %0.1f kHz)",
              cases, slowest_all, slowest_at / 1000.0, worst_all, worst_at / 1000.0);
+  endtask
+
+  // Pull in at the workload's SNR. Each case's seed draws the start phase, the hand-off point and the
+  // noise. +noisy_gains=<hex> and +noisy_lock_count=<n> replace the typical settings for these cases.
+  task automatic noisy_pull_in();
+    logic [23:0] gains;
+    int   lock_setting;
+    real  residual;
+    int   seed;
+    real  start_phase;
+    int   first_cycles;
+    int   pulled_at;
+    int   lock_worst;
+    real  error_hz;
+
+    gains = TYPICAL_GAINS;
+    lock_setting = LOCK_COUNT;
+    void'($value$plusargs("noisy_gains=%h", gains));
+    void'($value$plusargs("noisy_lock_count=%d", lock_setting));
+    carr_gains = gains;
+    slip_limit = 16'd8192;
+    lock_count_setting = lock_setting;
+    $display("noisy pull-in with CARR_GAINS %h, LOCK_COUNT %0d, noise %0.2f rms per sample on I and Q, amplitude %0.1f",
+             carr_gains, lock_count_setting, NOISE_SIGMA, AMPLITUDE);
+    foreach (NOISY_SEEDS[index]) begin
+      residual = NOISY_RESIDUALS[index];
+      seed = NOISY_SEEDS[index];
+
+      // draw the case from its seed
+      noise_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0193);
+      void'(draw());
+      start_phase = real'(draw()) / 4294967296.0;
+      first_cycles = 1 + int'(draw() % BLOCK_CYCLES);
+
+      loop_noise = NOISE_SIGMA;
+      closed_loop(residual, start_phase, first_cycles, NOISY_PULL_LIMIT, NOISY_LOCK_DUMPS, pulled_at, lock_worst);
+      loop_noise = 0.0;
+
+      // judge the lock
+      if (pulled_at < 0) begin
+        $display("  %6.2f kHz, seed %0d (phase %0.3f, hand-off %0d cycles before a block): no lock within %0d pull-in dumps",
+                 residual / 1000.0, seed, start_phase, first_cycles, NOISY_PULL_LIMIT);
+        $display("FAIL noisy pull-in at %0.2f kHz, seed %0d: no lock", residual / 1000.0, seed);
+        errors++;
+        continue;
+      end
+      error_hz = loop_offset_error * SAMPLE_RATE / 4294967296.0;
+      $display("  %6.2f kHz, seed %0d (phase %0.3f, hand-off %0d cycles before a block): lock after %0d pull-in dumps, offset error %0.0f (%0.1f Hz), %0d slips in %0d lock dumps, worst lock |e_p| %0d",
+               residual / 1000.0, seed, start_phase, first_cycles, pulled_at, loop_offset_error, error_hz, loop_slips,
+               NOISY_LOCK_DUMPS, lock_worst);
+      if (loop_offset_error >= NOISY_OFFSET_LIMIT || loop_offset_error <= -NOISY_OFFSET_LIMIT) begin
+        $display("FAIL noisy pull-in at %0.2f kHz, seed %0d: false lock, offset %0.1f Hz off the signal",
+                 residual / 1000.0, seed, error_hz);
+        errors++;
+      end
+      if (loop_slips != 0) begin
+        $display("FAIL noisy pull-in at %0.2f kHz, seed %0d: %0d slips in lock", residual / 1000.0, seed, loop_slips);
+        errors++;
+      end
+    end
+    lock_count_setting = LOCK_COUNT;
   endtask
 
   initial begin
@@ -552,27 +668,27 @@ module orr_carrier_tb;
 
     // closed loop with the typical gains
     slip_limit = 16'd8192;
-    carr_gains = 24'h07_ACAA;
+    carr_gains = TYPICAL_GAINS;
     $display("closed loop, typical gains");
-    closed_loop(15000.0, 0.1, 512, 48, 12, pulled_at, lock_worst);
+    closed_loop(15000.0, 0.1, 512, PULL_LIMIT, 12, pulled_at, lock_worst);
     $display("residual 15 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at 15 kHz");
       errors++;
     end
-    closed_loop(-30000.0, 0.3, 512, 48, 12, pulled_at, lock_worst);
+    closed_loop(-30000.0, 0.3, 512, PULL_LIMIT, 12, pulled_at, lock_worst);
     $display("residual -30 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at -30 kHz");
       errors++;
     end
-    closed_loop(30000.0, 0.2, 200, 48, 12, pulled_at, lock_worst);
+    closed_loop(30000.0, 0.2, 200, PULL_LIMIT, 12, pulled_at, lock_worst);
     $display("residual 30 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at 30 kHz");
       errors++;
     end
-    closed_loop(39000.0, 0.0, 512, 48, 12, pulled_at, lock_worst);
+    closed_loop(39000.0, 0.0, 512, PULL_LIMIT, 12, pulled_at, lock_worst);
     $display("residual 39 kHz: pulled in after %0d dumps, worst lock |e_p| %0d", pulled_at, lock_worst);
     if (pulled_at < 0 || lock_worst >= 8192) begin
       $display("FAIL closed loop at 39 kHz");
@@ -581,6 +697,9 @@ module orr_carrier_tb;
 
     // every residual that the sweep rule can leave, bins 60 kHz apart
     pull_in_check(-30000.0, 30000.0, 2500.0);
+
+    // noisy pull-in at the workload's SNR
+    noisy_pull_in();
 
     if ($test$plusargs("sweep")) begin
       sweep();
