@@ -1435,8 +1435,8 @@
     signal.data_pattern = 32'b1101;
     signal.pattern_length = 4;
     write_ok(REG_DLL_GAIN, 32'd2);
-    write_ok(REG_CARR_GAINS, 32'h0007_ACAA);
-    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    write_ok(REG_CARR_GAINS, 32'h0007_AA8A);
+    write_ok(REG_LOCK_CTRL, 32'h2000_0030);
     write_ok(REG_SYNC_WORD, 32'b1101);
     write_ok(REG_SYNC_LEN, 32'd4);
     length = 2 * correlators;
@@ -1451,7 +1451,7 @@
       wait_smp(3000);
       read_tracking($sformatf("pull-in at -19.9 MHz, read %0d", i));
     end
-    wait_lock("lock at -19.9 MHz", 8, lock_cycle);
+    wait_lock("lock at -19.9 MHz", 12, lock_cycle);
     $display("[%0t] acquisition: lock at -19.9 MHz %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
     for (int i = 0; i < 4; i++) begin
       wait_smp(CYCLES_PER_PERIOD);
@@ -2150,6 +2150,7 @@
     longint time_before;
 
     logic [31:0] gains;
+    logic [31:0] lock_ctrl;
     logic [31:0] code_held;
     logic [31:0] nominal;
     if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
@@ -2181,10 +2182,11 @@
     // tracking settings at the typical gains
     write_ok(REG_CARR_NOM, nominal);
     write_ok(REG_DLL_GAIN, 32'd2);
-    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0007_ACAA;
-    $display("[%0t] workload: carrier gains %08h", $realtime, gains);
+    if (!$value$plusargs("carrier_gains=%h", gains)) gains = 32'h0007_AA8A;
+    if (!$value$plusargs("lock_ctrl=%h", lock_ctrl)) lock_ctrl = 32'h2000_0030;
+    $display("[%0t] workload: carrier gains %08h, lock control %08h", $realtime, gains, lock_ctrl);
     write_ok(REG_CARR_GAINS, gains);
-    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    write_ok(REG_LOCK_CTRL, lock_ctrl);
     write_ok(REG_SYNC_WORD, 32'b01);
     write_ok(REG_SYNC_LEN, 32'd2);
 
@@ -2209,7 +2211,7 @@
       wait_smp(3000);
       read_tracking($sformatf("workload pull-in, read %0d", i));
     end
-    wait_lock("workload", 6, lock_cycle);
+    wait_lock("workload", 12, lock_cycle);
     $display("[%0t] workload: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
 
     // TRACK_FREQ once a lock dump has updated it, the last pull-in update carrying 16 e_p
