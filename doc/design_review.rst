@@ -190,8 +190,8 @@ Second review
      - Bench run ``test=snapshot`` (rst_smp_n during a capture after an even
        and an odd number of captures).
 
-After release 1.1
------------------
+After releases 1.1 and 1.2
+--------------------------
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,21 @@ After release 1.1
      - minor
      - The decision takes effect and no hand-off follows (release 1.2).
      - Acquisition unit testbench, tests 25 to 27.
+   * - A3
+     - A hand-off at −10 dB per sample, even on the signal's frequency.
+       With the typical gains of release 1.2 (CARR_GAINS = 0x0007_ACAA,
+       LOCK_COUNT = 16) the pull-in loop's noisy frequency term left the
+       offset 610 to 740 Hz rms off when lock began, and 28 to 42% of
+       hand-offs from −30 to +30 kHz locked more than 762 Hz off or
+       slipped in their first 100 lock dumps. The workload run with seed 3
+       showed it: 1.07 kHz off and three slips.
+     - major
+     - New typical settings, CARR_GAINS = 0x0007_AA8A and LOCK_COUNT = 48
+       (release 1.3, specification section Carrier loop). No RTL change.
+       Beyond ±40 kHz the narrower loop fails more often than before (97%
+       of hand-offs at ±45 kHz, against 80 to 84%).
+     - The lock measurement of 100 hand-offs at each residual from −45 to
+       +45 kHz (specification, Carrier loop); the carrier unit testbench's
+       noisy pull-in cases; bench runs ``test=workload`` and
+       ``test=acquisition`` at the new settings, and the workload with
+       seeds 1 to 10.

@@ -50,9 +50,9 @@ the turned grid SRAMs. The block's static IR analysis feeds every strap along
 its whole length, which is what your grid gives when it crosses or overlays
 each strap with met5 or joins it from above. Feeding only the strap ends
 would add drop along 1.2 mm of met5 that the block's figure does not include.
-On the workload the block takes 93.9 mW at tt_025C_1v80, with the SRAMs at
-their typical model's power, and its own drop is at most 0.05% (0.9 mV) on
-route-006. Your grid's drop adds to that.
+On the workload the block takes 93.8 mW at tt_025C_1v80, with the SRAMs at
+their typical model's power, and its own drop is at most 0.05% (0.90 mV) on
+route-007. Your grid's drop adds to that.
 
 Clocks
 ------
@@ -474,10 +474,9 @@ Known weaknesses
   signal's nearest bin the larger peak. In the bin-choice measurement
   (specification, Doppler sweep) 6 to 9% of sweeps at about −10 dB per
   sample handed off one bin off, at most 45.6 kHz from the signal, and 0.6
-  to 1.2% beyond the loop's measured pull-in of 37.5 kHz. With seed 3 (not
-  a sign-off seed), the bench's workload run hands off 30 kHz from the
-  signal at −10 dB and locks 1.07 kHz off with three slips, a listed miss
-  of the verification document. Start the sweep again if lock is not
+  to 1.2% beyond the loop's measured pull-in of 37.5 kHz. At the typical
+  carrier settings 6 to 7% of hand-offs at ±37.5 kHz fail to lock or hold
+  lock (specification, Carrier loop). Start the sweep again if lock is not
   reached or not held.
 * With R below about 50, a strong beat's side lobe about 230 kHz away can
   be detected and stop the sweep there. Keep R at 96 or more.
@@ -488,7 +487,16 @@ Known weaknesses
 * The carrier loop pulls in residuals up to ±37.5 kHz in the unit
   testbench's noiseless sweep. Beyond about ±40 kHz it can settle 79.9 kHz
   off, which the pull-in count accepts and the first lock dump rejects, so
-  keep bins at most 60 kHz apart.
+  keep bins at most 60 kHz apart. At ±45 kHz and −10 dB per sample the
+  typical settings of release 1.3 fail in 97% of hand-offs, against 80 to
+  84% with those of release 1.2, whose wider loop crossed back by noise
+  more often.
+* The typical carrier settings (CARR_GAINS = 0x0007_AA8A, LOCK_COUNT = 48)
+  are chosen for −10 dB per sample and reach lock 0.36 to 0.62 ms after a
+  hand-off (median), about 3.4 times later than the release 1.2 setting.
+  For a beat known to be +5 dB per sample or stronger, CARR_GAINS =
+  0x0007_ACAA with LOCK_COUNT = 16 locks sooner (specification, Carrier
+  loop). Between the two, use the typical setting.
 * A bridged write whose domain clock pauses for about the stop time-out and
   then resumes can take effect just before its access ends with PSLVERR
   (5 of 36 pause lengths in the APB unit bench's ``+pause`` run, a listed

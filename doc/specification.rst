@@ -441,20 +441,55 @@ In a lock dump, abs(e_p) > SLIP_LIMIT flags a cycle slip in cycle d + 21.
 SLIPS counts it at edge d + 22, wrapping, and the next record captured from
 cycle d + 21 on carries SLIP = 1.
 
-Typical gains are G1 = 10, G2 = 10 and GF = 12 in pull-in and G1 = 10,
-G2 = 7 and GF = 0 in lock (CARR_GAINS = 0x0007_ACAA), with KC = 2 and
-LOCK_COUNT = 16. While neither error wraps, the e_f terms of a pull-in
+Typical settings are chosen for the weakest beat that the block serves,
+−10 dB per sample (amplitude 8 in uniform noise of ±32). They are G1 = 10,
+G2 = 8 and GF = 10 in pull-in and G1 = 10, G2 = 7 and GF = 0 in lock
+(CARR_GAINS = 0x0007_AA8A), with KC = 2, LOCK_COUNT = 48 and
+SLIP_LIMIT = 0x2000. While neither error wraps, the e_f terms of a pull-in
 interval add up to GF times its phase change, so the loop's proportional
 gain is G1 + GF in effect. With G1 = 10 the offset swings by only ±2.5 kHz
-as e_p wraps, and GF = 12 corrects a quarter of the frequency error on every
-pull-in dump.
+as e_p wraps, and GF = 10 corrects a sixteenth of the frequency error on
+every pull-in dump.
+
+The pull-in gains decide how far the offset lies from the signal when lock
+begins, and the lock loop tolerates little. A lock dump spans a code period
+(100 µs), so a frequency error of 1 kHz turns the carrier by 0.1 cycle from
+one lock dump to the next. The lock loop holds such an error with e_p near
+0.1 cycle, so an error of 1.25 kHz reaches SLIP_LIMIT, and beyond 2.5 kHz
+e_p wraps and the lock loop cannot pull it back. The pull-in count judges
+e_p alone, and the phase term follows the carrier's phase while the
+frequency is still off, so lock begins with whatever error the pull-in loop
+has at that dump. At −10 dB per sample the e_f of a 512-cycle pull-in dump
+is noisy, and GF = 12 passes a quarter of it into w at every dump. With the
+earlier typical setting (GF = 12, G2 = 10, LOCK_COUNT = 16) the offset one
+code period after lock was 610 to 740 Hz rms from the signal, and 28 to 42%
+of hand-offs at residuals from −30 to +30 kHz either locked more than
+20,000 units (762 Hz) off or flagged a slip in their first 100 lock dumps.
+GF = 10 and G2 = 8 cut that error to 150 to 200 Hz rms, and LOCK_COUNT = 48
+lets the slower loop settle from a 30 kHz residual before lock begins. In
+100 hand-offs at each of 0, ±10, ±20, ±25 and ±30 kHz, every one locked
+within 0.87 ms with no slip in 100 lock dumps, and the median lock time
+grew from 0.13 to 0.18 ms to 0.36 to 0.62 ms. At ±37.5 kHz 6 to 7% failed
+(42 to 45% with the earlier setting), and at ±45 kHz, beyond the frequency
+discriminator's range, 97% (80 to 84%), because the narrower loop rarely
+carries the offset back across the alias by noise. These figures come from
+``scripts/carrier_lock.py``, which follows the receiver model of the
+testbench cycle by cycle with the testbench's samples (output committed as
+runs/carrier-lock.txt).
+
+For a beat of +5 dB per sample or more, the faster setting
+CARR_GAINS = 0x0007_ACAA with LOCK_COUNT = 16 locks about 3.4 times sooner.
+At amplitude 48 in noise of ±32 it locked in every one of 300 hand-offs at
+0 and ±30 kHz within 0.19 ms, against 0.63 ms with the typical setting.
+Near −5 dB per sample (amplitude 15) it failed in 3 to 5% of hand-offs, so
+use it only where the beat is known to be strong.
 
 A new carrier word steps the baseband 34 cycles after the end of the dump's
 interval: 4 cycles in tracking, 23 in the carrier loop and 7 in the front
 end. In the carrier loop unit testbench's sweep with this timing (no noise,
 eight start phases and three hand-off points for each residual, residuals
-2.5 kHz apart), the typical gains pulled in every case from −37.5 to
-+37.5 kHz within 29 pull-in dumps and held lock with abs(e_p) below 1,750.
+2.5 kHz apart), the typical settings pulled in every case from −37.5 to
++37.5 kHz within 104 pull-in dumps and held lock with abs(e_p) below 560.
 Beyond that range the frequency error of one pull-in dump nears the
 discriminator's quarter cycle (±40 kHz), e_f aliases, and the loop can settle
 79.9 kHz off, which the pull-in count accepts and the first lock dump

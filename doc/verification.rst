@@ -212,8 +212,9 @@ Runs
      - A signal 20 kHz above an expected Doppler of +19.9 MHz, swept over
        five bins around it with a window of 2N phases, detected in the
        centre bin and the next and handed off from the one with the larger
-       PEAK; pull-in and lock at CARR_GAINS = 0x0007_ACAA;
-       TRACK_FREQ at lock; sync-word records of both polarities two code
+       PEAK; pull-in and lock at the typical CARR_GAINS = 0x0007_AA8A
+       and LOCK_COUNT = 48 within 12 code periods; TRACK_FREQ within
+       20,000 of the signal's offset one code period after lock; sync-word records of both polarities two code
        periods apart and four cycles into the period; CAPTURE records in
        lock with code and carrier phase against the true signal, under
        random back-pressure; SLIPS = 0; rst_apb_n in lock leaving tracking
@@ -345,7 +346,8 @@ Runs
        whole; STOP and ENABLE = 0 ending a sweep in idle with ACQ_DONE at 0
        past its last period; TRACK_CODE still 0 with no hand-off. Then a
        signal 24 kHz above the centre of five bins around -19.9 MHz: hand-off
-       in the centre bin or the next, pull-in, lock and TRACK_FREQ. The model, run again
+       in the centre bin or the next, pull-in and lock at the typical
+       settings within 12 code periods, and TRACK_FREQ. The model, run again
        on the same samples with GF = 0 in pull-in, must not lock within
        twice the dumps, so this case needs the frequency term. Every read of
        a modelled register against the receiver model.
@@ -669,12 +671,68 @@ The carrier loop testbench ``orr_carrier_tb`` closes the loop with the
 timing of the top level. Its default run pulls in every residual that the
 sweep can leave, from −30 to +30 kHz in steps of 2.5 kHz, from start phases
 of 1/16, 3/16, 5/16 and 7/16 cycle and with the hand-off 512, 300 and 64
-cycles before a block, at CARR_GAINS = 0x0007_ACAA and LOCK_COUNT = 16. A
-case passes when it reaches lock within 48 pull-in dumps and keeps abs(e_p)
-below 2^13 in all of its 8 lock dumps. All 300 cases passed. The slowest
-took 29 pull-in dumps (at ±25 to ±30 kHz), and the worst lock abs(e_p) was
-1,852 (at ±5 kHz), above the 1,750 of the ``+sweep`` run with its own start
-phases and hand-off points.
+cycles before a block, at the typical CARR_GAINS = 0x0007_AA8A and
+LOCK_COUNT = 48, with no noise. A case passes when it reaches lock within
+128 pull-in dumps and keeps abs(e_p) below 2^13 in all of its 8 lock dumps.
+All 300 cases passed. The slowest took 100 pull-in dumps (at −30 kHz), and
+the worst lock abs(e_p) was 417 (at +30 kHz).
+
+Six noisy cases follow at the workload's ratio. Gaussian noise of 66.35
+rms per sample on I and on Q, 3.32 times the testbench's signal amplitude
+of 20, gives the dumps the signal-to-noise ratio that amplitude 8 in
+uniform noise of ±32 at the sample port has after the front end's mixer. Each case draws its
+start phase and hand-off point from its own fixed seed. Every dump is
+checked exactly against the testbench's model, and a case passes when it
+locks within 1,024 pull-in dumps (64 code periods), the offset after its
+first lock dump lies within 20,000 units of the signal's, and none of 33
+lock dumps flags a slip. The −29.95 kHz case is the residual of the
+workload run's hand-off with seed 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 26 22
+
+   * - Residual
+     - Seed
+     - Pull-in dumps to lock
+     - Offset error after lock
+     - Slips, worst abs(e_p)
+   * - 0 kHz
+     - 1
+     - 75
+     - +3,222 (123 Hz)
+     - 0, 1,506
+   * - +15 kHz
+     - 2
+     - 88
+     - +10,049 (383 Hz)
+     - 0, 4,050
+   * - −15 kHz
+     - 3
+     - 85
+     - −1,776 (−68 Hz)
+     - 0, 1,851
+   * - +30 kHz
+     - 4
+     - 95
+     - +1,430 (55 Hz)
+     - 0, 1,025
+   * - −30 kHz
+     - 5
+     - 99
+     - −2,611 (−100 Hz)
+     - 0, 2,107
+   * - −29.95 kHz
+     - 6
+     - 96
+     - +40 (2 Hz)
+     - 0, 892
+
+One seed per residual shows that the settings lock, not how often. The
+rate comes from the lock measurement in the specification (Carrier loop):
+release 1.2's settings fail 2 of these 6 cases and 28 to 42% of the
+measurement's seeds. The testbench's signal has no code error, delay-lock
+loop error, mixer image or rounding bias.
 
 Each check was seen to fail on a bad input, in a copy of the repository:
 
@@ -697,10 +755,16 @@ Each check was seen to fail on a bad input, in a copy of the repository:
      - 12 tests fail on the code phase.
    * - Detection kept across ACQ_START
      - 25 tests fail, among them 15, 17, 24 and 26.
-   * - Pull-in check run up to +45 kHz
+   * - Pull-in check run up to +45 kHz (release 1.2's gains)
      - 18 cases fail from 40 kHz on (10, 6 and 2 of 12 locked at 40, 42.5
        and 45 kHz). Each reaches lock and then shows abs(e_p) from 15,757
        to 16,384 in lock.
+   * - Noisy cases at release 1.2's settings (``+noisy_gains=07ACAA
+       +noisy_lock_count=16``)
+     - 2 of 6 fail: 0 kHz locks −735 Hz off and slips once, +30 kHz locks
+       764 Hz off (20,035 units).
+   * - Noisy cases with LOCK_COUNT = 2,000 (``+noisy_lock_count=2000``)
+     - All 6 fail with no lock within 1,024 dumps.
    * - CARR_GAINS = 0x0007_A0AA (GF = 0 in pull-in)
      - All 300 pull-in cases fail.
    * - Release 1.1 hand-off, not cancelled by a STOP, ENABLE = 0 or
@@ -712,9 +776,11 @@ Each check was seen to fail on a bad input, in a copy of the repository:
      - Tests 22 to 24 fail on the results and tests 25 and 27 on ACQ_DONE
        and DETECTED. Test 26 passes.
 
-On this machine ``make units`` takes 22 s once built. Of this, the carrier
-loop testbench's default run takes 18 s and the acquisition testbench's 2 to
-4 s, and building the acquisition testbench takes about 40 s.
+The carrier loop testbench's default run took 39 s on this machine at
+release 1.2 and takes 55 s now, most of it in the noiseless pull-in check,
+whose cases pull in for about 100 dumps in place of 29. The noisy cases add
+about 3 s. Its ``+sweep`` run took 282 s. The acquisition testbench takes 2
+to 4 s, and building it about 40 s.
 
 Time count carries
 ------------------
@@ -777,12 +843,27 @@ strong_beat run, unchanged, took 13.9 s then against 6.5 s in the table, and
 tracking 12.1 s against 5.8 s, so the host ran about twice as slow, but no
 measurement of this bench shows the limit met, and it stays open.
 
-workload, acquisition, tracking, registers and strong_beat also pass with
-seed 2, and all but the workload with seed 3. With seed 3 the workload hands
-off bin 3, 30 kHz from the signal, and locks with TRACK_FREQ 0x1F28_3708,
-1.07 kHz from the signal's offset and beyond the 20,000 allowed, then counts
-3 slips. The model agrees with the design on every read of that run, so this
-is the loop after a 30 kHz hand-off at -10 dB, and it stays a listed miss.
+workload, acquisition, tracking, registers and strong_beat also passed with
+seed 2 on that RTL, and all but the workload with seed 3. With seed 3 the
+workload handed off bin 3, 30 kHz from the signal, and locked with
+TRACK_FREQ 0x1F28_3708, 1.07 kHz from the signal's offset and beyond the
+20,000 allowed, then counted 3 slips, with the model agreeing on every read.
+The lock measurement (specification, Carrier loop) showed that the typical
+settings of release 1.2 failed so in 28 to 42% of hand-offs at that ratio.
+
+At the typical settings of release 1.3 (CARR_GAINS = 0x0007_AA8A,
+LOCK_COUNT = 48, commit d20edc8) the workload passes with every seed from
+1 to 10. It hands off bin 2 with seeds 1, 2, 5, 6 and 8 to 10 and bin 3
+with seeds 3, 4 and 7, and TRACK_FREQ one code period after lock lies from
+−9,618 (seed 3) to +8,307 (seed 9) units from the signal's offset, with
+SLIPS 0. The acquisition run passes with seeds 1 to 10, locking after 88 to
+142 pull-in dumps and never without the frequency term. With
+``+carrier_gains=0007ACAA +lock_ctrl=20000010`` the workload with seed 3
+fails again on TRACK_FREQ 0x1F28_3708 and SLIPS 3. The twelve runs take
+51.1 s in ``make bench`` against 47.3 s for the bench of release 1.2, the
+two run side by side on this machine. The workload takes 1.0 s longer and
+the acquisition run 1.4 s, since pull-in lasts about four code periods
+longer in each, so the bench is further over its 40 s limit.
 
 .. list-table::
    :header-rows: 1
