@@ -379,9 +379,36 @@ Runs
        bin after the hand-off bin or at the last, pull in and lock. STOP,
        ENABLE = 0, ACQ_START and a clk_smp stop while a sweep goes on after
        its first detected bin. A beat of amplitude 8 in noise of ±32 at
-       R = 190. Every sweep against the sweep rule, and every read against
-       the receiver model. Prints one ``CASE`` line per case.
+       R = 190. Last, three pull-in dumps on which the carrier
+       discriminator's last input bit decides the angle (below). Every
+       sweep against the sweep rule, and every read against the receiver
+       model. Prints one ``CASE`` line per case.
      - R6
+
+The carrier discriminator's angle depends on its input's last bit for
+only about 0.3% of dumps, so a fault in its normalizing shift or rounding
+can pass a run by chance. The strong_beat run therefore ends with a
+noiseless beat of amplitude 64, which puts the larger prompt sum of every
+pull-in dump between 2^14 and 2^15, where the specified normalizing shift
+is 9. For each of three dumps
+the bench draws beat phases and runs a copy of the receiver model ahead
+over the pairs that each phase would give, until the first whole dump after
+the change has an angle that a shift of 8 would change. It then drives that
+phase, checks that the model's dump is the one foreseen, and reads
+TRACK_FREQ, PROMPT_I and PROMPT_Q 30 cycles after the dump has left
+tracking. Any other angle moves the frequency integrator and shows in every
+later TRACK_FREQ read.
+
+These reads leave out TRACK_CODE and SAMPLES, which change in every cycle.
+The bench takes a read's strobe cycle from the clk_smp cycle count at the
+clk_apb edge that ends the setup cycle. After a clk_smp stop an odd number
+of half periods long, a clk_apb edge can fall on a clk_smp edge, and the
+count can then be taken before that edge, which makes the strobe cycle one
+early. In an earlier version of this case, with seed 1, a TRACK_CODE read
+differed from the model by exactly one cycle's step, which this would
+explain. The clock edges of that read were not traced. Other runs have not
+shown it, but any read of a register that changes in every cycle, after
+such a stop, is exposed to it.
 
 The grid's assertion of one update per cell per dump (R7) is in the RTL and
 is live in every run that acquires.

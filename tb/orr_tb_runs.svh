@@ -1927,6 +1927,181 @@
              errors == errors_before ? "pass" : "FAIL");
   endtask
 
+  // The carrier discriminator's angle when its normalizing shift is cut by drop, otherwise as specified
+  function automatic int shifted_angle(input longint prompt_i, input longint prompt_q, input int drop);
+    longint x;
+    longint y;
+    longint next_x;
+    longint z;
+    int shift;
+    logic [18:0] wrapped;
+    x = prompt_i;
+    y = prompt_q;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+    end
+    shift = 0;
+    for (int s = 24; s >= 0; s--) begin
+      if (fits25(x <<< s) && fits25(y <<< s)) begin
+        shift = s;
+        break;
+      end
+    end
+    shift = (shift >= drop) ? shift - drop : 0;
+    x = (x <<< shift) >>> 2;
+    y = (y <<< shift) >>> 2;
+    z = 8;
+    for (int i = 0; i < 16; i++) begin
+      next_x = (y < 0) ? x - (y >>> i) : x + (y >>> i);
+      if (y < 0) begin
+        y = y + (x >>> i);
+        z = z - ATAN_STEPS[i];
+      end else begin
+        y = y - (x >>> i);
+        z = z + ATAN_STEPS[i];
+      end
+      x = next_x;
+    end
+    wrapped = 19'(z);
+    return int'($signed(wrapped[18:4]));
+  endfunction
+
+  // the pair that the source drives in a cycle for a noiseless signal
+  function automatic logic [16:0] noiseless_pair(input signal_t candidate, input longint cycle);
+    int first;
+    int second;
+    first = source.sample(candidate, codes, cycle, 0);
+    second = source.sample(candidate, codes, cycle, 1);
+    if (first > 127) first = 127;
+    if (first < -127) first = -127;
+    if (second > 127) second = 127;
+    if (second < -127) second = -127;
+    return {1'b1, 8'(second), 8'(first)};
+  endfunction
+
+  // Pull-in dumps whose angle depends on the discriminator's last input bit. For each, the bench draws beat
+  // phases, runs a copy of the model ahead over the pairs that the phase would give, and keeps the first phase
+  // whose first whole dump has an angle that one bit less of normalizing shift would change. The design must
+  // then give the model's angle, which every later TRACK_FREQ read shows. Amplitude 64 puts the larger prompt
+  // sum of every pull-in dump between 2^14 and 2^15, where the specified shift is 9.
+  localparam int ROUNDING_VECTORS = 3;
+
+  // Read the offset and the prompt sums 30 cycles after a dump has left tracking, where none of them changes
+  // within a cycle of the strobe. TRACK_CODE and SAMPLES change every cycle, and after a clk_smp stop an odd
+  // number of half periods long a clk_apb edge can fall on a clk_smp edge, where the bench's strobe cycle for a
+  // read can be one early.
+  task automatic read_angle_result(input string where);
+    logic [31:0] frequency;
+    logic [31:0] prompt_i;
+    logic [31:0] prompt_q;
+    read_context = where;
+    read_ok(REG_TRACK_FREQ, frequency);
+    read_ok(REG_PROMPT_I, prompt_i);
+    read_ok(REG_PROMPT_Q, prompt_q);
+    read_context = "";
+    $display("[%0t] %s: TRACK_FREQ %08h PROMPT %0d %0d", $realtime, where, frequency, signed32(prompt_i),
+             signed32(prompt_q));
+  endtask
+  localparam int ROUNDING_DRAWS = 4000;
+
+  task automatic beat_rounding();
+    string where;
+    longint sweep_start;
+    longint decision_cycle;
+    longint now;
+    longint pushed_at [$];
+    longint leaves;
+    longint sums_i;
+    longint sums_q;
+    int handoff_bin;
+    int stop_bin;
+    int errors_before;
+    int draws;
+    int found;
+    int dumps_before;
+    bit chosen;
+    receiver_model base;
+    receiver_model trial;
+    signal_t candidate;
+
+    where = "rounding vectors";
+    errors_before = errors;
+    write_ok(REG_LOCK_CTRL, 32'h2000_00FF);
+    set_beat(64, 0, beat_centre);
+    beat_sweep(1, beat_centre, sweep_start);
+    beat_decision(where, sweep_start, 1, beat_centre, handoff_bin, stop_bin, decision_cycle);
+    check(handoff_bin == 0, $sformatf("%s: hand-off bin %0d", where, handoff_bin));
+    wait_smp(1200);
+    found = 0;
+    for (int vector = 0; vector < ROUNDING_VECTORS; vector++) begin
+
+      // a copy of the model at this cycle, without the history that a copy need not carry
+      follow_model(where);
+      now = smp_cycle;
+      base = new beat_model;
+      base.pairs = beat_model.pairs[beat_model.pairs.size() - 16:$];
+      base.pairs_first = beat_model.pairs_first + beat_model.pairs.size() - 16;
+      base.time_seen.delete();
+      base.reads.delete();
+      base.read_index = 0;
+      base.records.delete();
+      base.errors_text.delete();
+
+      // draw phases until a whole dump's angle turns on the last bit
+      chosen = 0;
+      for (draws = 0; draws < ROUNDING_DRAWS && !chosen; draws++) begin
+        candidate = signal;
+        candidate.phase_offset = $urandom();
+        trial = new base;
+        pushed_at.delete();
+        for (longint cycle = now + 1; cycle <= now + 1200; cycle++) begin
+          trial.pairs.push_back(noiseless_pair(candidate, cycle));
+          dumps_before = trial.dumps.size();
+          trial.step();
+          if (trial.dumps.size() <= dumps_before) continue;
+          pushed_at.push_back(trial.cycle - 1);
+
+          // the first dump whose sums start after the new pairs reach the baseband
+          if (pushed_at.size() >= 2 && pushed_at[pushed_at.size() - 2] >= now + 8 + FRONT_END_LATENCY) begin
+            sums_i = trial.dumps[$].sums[2];
+            sums_q = trial.dumps[$].sums[3];
+            leaves = trial.dumps[$].leaves;
+            chosen = (shifted_angle(sums_i, sums_q, 0) != shifted_angle(sums_i, sums_q, 1));
+            break;
+          end
+        end
+      end
+      check(chosen, $sformatf("%s: no phase in %0d draws gives a dump whose angle turns on the last bit", where, draws));
+      if (!chosen) break;
+      found++;
+
+      // drive that phase from the next pair on, and read the dump back after it has left tracking
+      signal.phase_offset = candidate.phase_offset;
+      signal_changes.push_back(smp_cycle);
+      $display("[%0t] %s: phase %08h after %0d draws, dump (%0d, %0d) leaving in cycle %0d, angle %0d, %0d with one bit less",
+               $realtime, where, candidate.phase_offset, draws, sums_i, sums_q, leaves, shifted_angle(sums_i, sums_q, 0),
+               shifted_angle(sums_i, sums_q, 1));
+      check(shifted_angle(sums_i, sums_q, 0) == cordic_angle(sums_i, sums_q),
+            $sformatf("%s: the bench's angle of (%0d, %0d) differs from the model's", where, sums_i, sums_q));
+      while (smp_cycle < leaves + 30) @(posedge clk_smp);
+      follow_model(where);
+      check(beat_model.prompt_i_reg == 32'(sums_i) && beat_model.prompt_q_reg == 32'(sums_q),
+            $sformatf("%s: the model's dump (%0d, %0d) is not the one foreseen, (%0d, %0d)", where,
+                      signed32(beat_model.prompt_i_reg), signed32(beat_model.prompt_q_reg), sums_i, sums_q));
+      read_angle_result($sformatf("%s, vector %0d", where, vector));
+    end
+
+    // every angle shows in the offset that the later reads take
+    while (smp_cycle < leaves + 4 * CYCLES_PER_BLOCK + 30) @(posedge clk_smp);
+    read_angle_result($sformatf("%s, after", where));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    write_ok(REG_LOCK_CTRL, 32'h2000_0010);
+    follow_model(where);
+    $display("[%0t] CASE %s: %0d dumps whose angle turns on the discriminator's last input bit: %s", $realtime, where,
+             found, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
   task automatic run_strong_beat();
     longint residual_15;
     longint residual_29;
@@ -1963,6 +2138,9 @@
     // near the threshold, amplitude 8 in noise of 32
     beat_threshold = 190;
     beat_case("near threshold", 8, 32, signed32(carrier_word(10.0e3)), 3, 1, 0);
+
+    // dumps on which the discriminator's last input bit decides the angle, noiseless, after every random case
+    beat_rounding();
     follow_model("strong beats");
     $display("[%0t] strong beats: model agrees on %0d of %0d register reads, cycles 0 to %0d", $realtime,
              beat_model.reads_checked - beat_model.read_errors, beat_model.reads_checked, smp_cycle);
