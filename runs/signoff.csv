@@ -9,7 +9,7 @@ digne_orr,exceptions,34
 digne_orr,hold_slack_ns,0.046068
 digne_orr,max_delays_ns,96.6
 digne_orr,period_ns,12.2
-digne_orr,power_mw,93.7792
+digne_orr,power_mw,93.7346
 digne_orr,setup_slack_ns,0.438048
 digne_orr,synth_cells,29359
 digne_orr,timed_endpoints,31230
