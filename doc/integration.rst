@@ -50,7 +50,7 @@ the turned grid SRAMs. The block's static IR analysis feeds every strap along
 its whole length, which is what your grid gives when it crosses or overlays
 each strap with met5 or joins it from above. Feeding only the strap ends
 would add drop along 1.2 mm of met5 that the block's figure does not include.
-On the workload the block takes 93.8 mW at tt_025C_1v80, with the SRAMs at
+On the workload the block takes 93.7 mW at tt_025C_1v80, with the SRAMs at
 their typical model's power, and its own drop is at most 0.05% (0.90 mV) on
 route-007. Your grid's drop adds to that.
 

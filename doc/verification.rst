@@ -886,11 +886,15 @@ with seeds 3, 4 and 7, and TRACK_FREQ one code period after lock lies from
 SLIPS 0. The acquisition run passes with seeds 1 to 10, locking after 88 to
 142 pull-in dumps and never without the frequency term. With
 ``+carrier_gains=0007ACAA +lock_ctrl=20000010`` the workload with seed 3
-fails again on TRACK_FREQ 0x1F28_3708 and SLIPS 3. The twelve runs take
+fails again on TRACK_FREQ 0x1F28_3708 and SLIPS 3. The twelve runs took
 51.1 s in ``make bench`` against 47.3 s for the bench of release 1.2, the
-two run side by side on this machine. The workload takes 1.0 s longer and
+two run side by side on this machine. The workload took 1.0 s longer and
 the acquisition run 1.4 s, since pull-in lasts about four code periods
-longer in each, so the bench is further over its 40 s limit.
+longer in each. With the strong_beat run's rounding case (commit c0e236e),
+which took 223 draws of the model copy with seed 1, the two benches took
+60.0 s and 55.9 s side by side beside two sign-off runs, strong_beat 15.3 s
+against 13.7 s. The bench is therefore about 4 s further over its 40 s
+limit than release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +950,8 @@ Sign-off's function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The coverage and mutant checks below are those of the full sign-off run
-recorded in runs/signoff.csv (commit 2ea4c29, layout route-007).
+recorded in runs/signoff.csv (bench of commit c0e236e, recorded as commit
+0fe96ff, layout route-007).
 
 .. list-table::
    :header-rows: 1
@@ -987,8 +992,16 @@ followed an even spacing and passed. The workload now also matches a
 32-symbol word, which reads the history over 17 spacings of 8,190 to 8,193
 cycles, and fails on this mutant with no record on the 32-symbol word. Its
 INVERTED check is relative to the last two-symbol record, so a fault that
-inverted the flag on every record would still pass it. Four
-survivors remain.
+inverted the flag on every record would still pass it.
+
+Release 1.3's carrier settings moved the workload's dumps, and the first
+full run on that bench (commit d20edc8) ended with 25 of 30: the CORDIC's
+normalizing shift with its bit 0 stuck at 0, caught before by the
+workload, passed every run. That shift is 9 for a pull-in sum between 2^14
+and 2^15, and 8 changes the angle for only about 0.3% of such dumps, so the
+workload had caught it by chance. The strong_beat run's last case (above)
+now drives three dumps on which that bit decides the angle, and the run
+fails on this mutant. Four survivors remain.
 
 * In acq_delay_line the next word is loaded on every acknowledge, not only
   on the next word's. After a fetch at epoch 8191 the below, first and next

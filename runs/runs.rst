@@ -125,4 +125,4 @@ figure that the stage reached does not give yet.
      - +0.047
      - 1 (routed by the detailed router)
      - 0
-     - see release-1.2
+     - see release-1.2 and release-1.3
