@@ -18,21 +18,27 @@ west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-Release 1.2, layout route-007, changes acquisition only: a sweep no longer
-stops at the first detected bin but goes on while each next bin is detected
-with a larger peak, and hands off the best detected bin (specification,
-Acquisition and Doppler sweep). With a strong beat it now hands off the bin
-nearest the signal, which release 1.1 could miss by up to about 100 kHz.
+Release 1.3 changes no RTL and no layout. It sets the carrier loop's typical
+settings for the weakest beat that the block serves, −10 dB per sample
+(specification, Carrier loop). At that ratio the settings of release 1.2 left
+the carrier offset 610 to 740 Hz rms off when lock began, and 28 to 42% of
+hand-offs within ±30 kHz locked too far off or slipped, which the workload
+run showed with seed 3. CARR_GAINS = 0x0007_AA8A with LOCK_COUNT = 48 failed
+none of 100 hand-offs at each residual from −30 to +30 kHz, and the workload
+now passes with seeds 1 to 10. The loop did what the specification says, so
+the layout route-007 of release 1.2 stands unchanged and no ECO was needed.
 
-Release 1.2, layout route-007, is **signed off**: the release run
-(`signoff run signoff/digne_orr.toml --release` at commit `2ea4c29`) ends
-SIGNOFF PASS with 30 checks passed, and the full run recorded in
-runs/signoff.csv (committed as `2ea4c29`) ends SIGNOFF PASS with 29. The runs
-are listed in runs/release-1.2.rst. `make signoff` from a clean clone at
-`2ea4c29` ends SIGNOFF PASS with 30, and every project check passes (units
-with its listed miss). The figures below come from the recorded run, the
-clock and view figures from `make check-clocks` and `make check-views` on
-route-007, in the working build and again in the clean clone.
+Release 1.3 is layout route-007 with the bench and settings of commit
+`0fe96ff`, and it is **signed off**: the full run recorded in
+runs/signoff.csv (bench of commit `c0e236e`, recorded as `0fe96ff`) ends
+SIGNOFF PASS with 29 checks passed, and the release run
+(`signoff run signoff/digne_orr.toml --release` at `0fe96ff`) ends SIGNOFF
+PASS with 30. `make signoff` from a clean clone at `0fe96ff` ends SIGNOFF
+PASS with 30, and every project check passes (units with its listed miss).
+The runs are listed in runs/release-1.3.rst. The layout figures below are
+those of route-007 again, from the recorded run, and the clock and view
+figures come from `make check-clocks` and `make check-views` on route-007 in
+that clean clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +47,8 @@ route-007, in the working build and again in the clean clone.
 | Doppler range | ±20 MHz residual | acquired, pulled in and locked at +19.9 and −19.9 MHz; sweep of 667 bins, 2.133 s | bench `workload`, `acquisition` |
 | Strong beat hands off at the nearest bin | within 30 kHz of the signal | all 9 cases run hand off within 30 kHz, then pull in and lock: 0 kHz with the nearest bin in the middle of 11, ±15, ±29 and ±30 kHz with it first or last, noiseless and at amplitude 48 in noise of ±32 (8 of the 36 offset, place and noise combinations) | bench `test=strong_beat` |
 | Choice near the threshold (−10 dB, R 170 to 200) | measured | 91.2% within 30 kHz, the rest one bin off (at most 45.6 kHz); first-detected rule 25 to 39% | `scripts/acq_bin_choice.py` |
-| Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | every residual from −30 to +30 kHz (300 cases) within 29 dumps; ±37.5 kHz in the `+sweep` run, no noise | `make units` carrier bench |
+| Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | every residual from −30 to +30 kHz (300 cases) within 100 dumps at the typical settings; ±37.5 kHz in the `+sweep` run, no noise | `make units` carrier bench |
+| Carrier lock at −10 dB per sample | at most 1% of hand-offs within ±30 kHz lock over 762 Hz off, slip or fail to lock | 0 of 100 hand-offs failed at each of 0, ±10, ±20, ±25 and ±30 kHz (release 1.2 settings: 28 to 42); median lock 0.36 to 0.62 ms | `scripts/carrier_lock.py` |
 | Setup, 5% OCV, SRAMs scaled by corner | 0 ns | func +0.438 (ss), +3.833 (tt), +4.356 (ff); shift +7.626, +9.713, +10.564 ns | sign-off on route-007 |
 | Hold, every corner | 0 ns | func +0.397 (ss), +0.199 (tt), +0.119 (ff); shift +0.316, +0.120, +0.046 ns | sign-off on route-007 |
 | Recovery and removal | 0 ns | recovery +7.067 ns (ss), removal +0.119 ns (ff) | sign-off on route-007 |
@@ -52,7 +59,7 @@ route-007, in the working build and again in the clean clone.
 | Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-007 |
 | Global-route overflow | 0 | 0 in the route check | route-007 |
 | DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-007 |
-| Static IR drop per rail | 3% | 0.05% at 93.8 mW on the workload | sign-off power and ir on route-007 |
+| Static IR drop per rail | 3% | 0.05% at 93.7 mW on the workload | sign-off power and ir on route-007 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release run: 30) | runs/signoff.csv |
@@ -63,9 +70,11 @@ cells take 420,880 µm² on a core of 2,159 by 1,200 µm. The worst setup path
 moved from tracking's prompt correlator into the carrier loop's CORDIC, which
 was already second worst (runs/route-007.rst).
 
-Release 1.1 is layout route-006 at commit `755effb`, signed off with SIGNOFF
-PASS (runs/release-1.1.rst). To rebuild it, check that commit out in a clean
-clone, make `build/` a link to an empty folder, and run `make signoff`.
+Release 1.2 is the same layout route-007 with the settings and bench of
+commit `2ea4c29`, signed off with SIGNOFF PASS (runs/release-1.2.rst), and
+release 1.1 is layout route-006 at commit `755effb` (runs/release-1.1.rst).
+To rebuild either, check its commit out in a clean clone, make `build/` a
+link to an empty folder, and run `make signoff`.
 
 What is closed: the specification with its bit-exact signal path, sweep rule
 and stop windows, the model-checked FIFO and bridge rules, the RTL, the bench
@@ -81,17 +90,20 @@ write) shows only once the time count passes 2^32, which the sign-off bench
 cannot reach. The unit testbench `time_carry_tb` preloads the count and
 catches it.
 
-Open: the bench's twelve runs took 56 s together in `make bench` on this RTL
-(the workload 13.7 s with its new 32-symbol sync word), over the bench limit
-of 40 s, on a host that ran the unchanged runs about twice as slow as the
-23.6 s measured at commit `7cd1910`. Sign-off's bench check counted 68 and
-75 s in its own build and notes only that its gate-level and mutant checks
-slow down. The route check's margin at the placer's routability target is
-thin (runs/route-007.rst).
+Open: the bench's twelve runs took 60.0 s in `make bench` against 55.9 s
+for release 1.2's bench, run side by side beside two sign-off runs, over the
+bench limit of 40 s and about 4 s further over it than before. The new
+settings lengthen pull-in in the workload and acquisition runs, and the
+strong_beat run's new case, which catches the CORDIC shift mutant, runs a
+copy of the model ahead for each beat phase it draws. The route check's
+margin at the placer's routability target is thin (runs/route-007.rst).
+Beyond ±40 kHz, outside the loop's range, the new settings lock less often
+than release 1.2's (97% against 80 to 84% fail at ±45 kHz).
 
 Known weaknesses are listed in the integration notes: a one-bin-off choice
 near the detection threshold, side lobes at low thresholds, the carrier
-loop's false lock beyond ±40 kHz, and a bridged write that can take effect
+loop's false lock beyond ±40 kHz, its slower lock at the typical settings,
+and a bridged write that can take effect
 before a PSLVERR end after a pause (5 of 36 pauses in the APB unit bench's
 `+pause` run, a listed miss of `make units`).
 
@@ -102,7 +114,7 @@ reason from a sign-off report, a review or a failing test, written in its
 commit message. Three faults found by the exact specification were mended
 after the freeze, in commit `6b751d2`, whose message gives each reason.
 Release 1.2 changed `rtl/orr_acq.sv` in commits `5296c42` and `7cd1910`,
-whose messages give the reasons. From
+whose messages give the reasons. Release 1.3 changed no RTL. From
 the freeze on, CI also holds the bench to sign-off's coverage bar (90% of
 lines and of branches).
 
