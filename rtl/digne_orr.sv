@@ -481,6 +481,7 @@ module digne_orr #(
   // code memory: APB on port 0, code readers on port 1
   sram_256x32 code (
     .test_mode(test_mode),
+    .scan_en  (scan_en),
     .clk_0    (clk_apb),
     .select_0 (code_select),
     .write_0  (code_write),
@@ -497,6 +498,7 @@ module digne_orr #(
   // search grid, even and odd code phases
   sram_512x32 grid0 (
     .test_mode(test_mode),
+    .scan_en  (scan_en),
     .clk_0    (clk_smp),
     .select_0 (grid0_select),
     .write_0  (grid0_write),
@@ -508,6 +510,7 @@ module digne_orr #(
 
   sram_512x32 grid1 (
     .test_mode(test_mode),
+    .scan_en  (scan_en),
     .clk_0    (clk_smp),
     .select_0 (grid1_select),
     .write_0  (grid1_write),
@@ -520,6 +523,7 @@ module digne_orr #(
   // record FIFO: write in clk_smp, read in clk_pay
   sram_256x32 rec (
     .test_mode(test_mode),
+    .scan_en  (scan_en),
     .clk_0    (clk_smp),
     .select_0 (rec0_select),
     .write_0  (rec0_write),
@@ -536,6 +540,7 @@ module digne_orr #(
   // snapshot: capture in clk_smp, APB reads in clk_apb
   sram_1024x8 snap0 (
     .test_mode(test_mode),
+    .scan_en  (scan_en),
     .clk_0    (clk_smp),
     .select_0 (snap_select),
     .write_0  (snap_write),
@@ -550,6 +555,7 @@ module digne_orr #(
 
   sram_1024x8 snap1 (
     .test_mode(test_mode),
+    .scan_en  (scan_en),
     .clk_0    (clk_smp),
     .select_0 (snap_select),
     .write_0  (snap_write),

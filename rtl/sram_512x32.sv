@@ -1,6 +1,7 @@
 // Search grid memory wrapper
 module sram_512x32 (
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // port 0, read and write
   input  logic        clk_0,
@@ -15,10 +16,27 @@ module sram_512x32 (
   // tie off the unused read port
   logic [31:0] unused_rdata_1;
 
+  // Clock each port only in the cycles that select it. The memory's
+  // Liberty charges every clock edge, selected or not, and a deselected
+  // port neither reads nor writes, so its edges serve nothing. The
+  // enable is the port's select as the memory takes it, and the gate
+  // opens for every edge while scan shifts.
+  logic        enable_0;
+  logic        gated_clk_0;
+
+  assign enable_0 = select_0 & ~test_mode;
+
+  clock_gate u_gate_0 (
+    .clk      (clk_0),
+    .enable   (enable_0),
+    .scan_en  (scan_en),
+    .gated_clk(gated_clk_0)
+  );
+
   // deselect every port in test mode
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0  (clk_0),
-    .csb0  (~(select_0 & ~test_mode)),
+    .clk0  (gated_clk_0),
+    .csb0  (~enable_0),
     .web0  (~write_0),
     .wmask0(wmask_0),
     .addr0 (addr_0),

@@ -398,6 +398,7 @@ module orr_acq_tb;
 
   sram_512x32 u_grid0 (
     .test_mode(1'b0),
+    .scan_en  (1'b0),
     .clk_0    (clk),
     .select_0 (grid0_select),
     .write_0  (grid0_write),
@@ -409,6 +410,7 @@ module orr_acq_tb;
 
   sram_512x32 u_grid1 (
     .test_mode(1'b0),
+    .scan_en  (1'b0),
     .clk_0    (clk),
     .select_0 (grid1_select),
     .write_0  (grid1_write),

@@ -172,6 +172,7 @@ module orr_apb_tb;
   // memories behind their wrappers
   sram_256x32 u_code (
     .test_mode(1'b0),
+    .scan_en  (1'b0),
     .clk_0(clk_apb), .select_0(code_select), .write_0(code_write), .wmask_0(4'hF), .addr_0(code_addr),
     .wdata_0(code_wdata), .rdata_0(code_rdata),
     .clk_1(clk_smp), .select_1(1'b0), .addr_1(8'd0), .rdata_1(code_unused)
@@ -179,6 +180,7 @@ module orr_apb_tb;
 
   sram_1024x8 u_snap0 (
     .test_mode(1'b0),
+    .scan_en  (1'b0),
     .clk_0(clk_smp), .select_0(snap_fill), .write_0(1'b1), .addr_0(snap_fill_addr),
     .wdata_0(snap_fill_addr[7:0] ^ 8'h5A), .rdata_0(snap0_unused),
     .clk_1(clk_apb), .select_1(snap_rd_select), .addr_1(snap_rd_addr), .rdata_1(snap0_rdata)
@@ -186,6 +188,7 @@ module orr_apb_tb;
 
   sram_1024x8 u_snap1 (
     .test_mode(1'b0),
+    .scan_en  (1'b0),
     .clk_0(clk_smp), .select_0(snap_fill), .write_0(1'b1), .addr_0(snap_fill_addr),
     .wdata_0(snap_fill_addr[9:2] ^ 8'hC3), .rdata_0(snap1_unused),
     .clk_1(clk_apb), .select_1(snap_rd_select), .addr_1(snap_rd_addr), .rdata_1(snap1_rdata)

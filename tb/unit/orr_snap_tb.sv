@@ -41,13 +41,13 @@ module orr_snap_tb;
   );
 
   sram_1024x8 u_snap0 (
-    .test_mode(1'b0), .clk_0(clk), .select_0(snap_select), .write_0(snap_write), .addr_0(snap_addr),
+    .test_mode(1'b0), .scan_en(1'b0), .clk_0(clk), .select_0(snap_select), .write_0(snap_write), .addr_0(snap_addr),
     .wdata_0(snap0_wdata), .rdata_0(unused0), .clk_1(clk), .select_1(read_select), .addr_1(read_addr),
     .rdata_1(rdata0)
   );
 
   sram_1024x8 u_snap1 (
-    .test_mode(1'b0), .clk_0(clk), .select_0(snap_select), .write_0(snap_write), .addr_0(snap_addr),
+    .test_mode(1'b0), .scan_en(1'b0), .clk_0(clk), .select_0(snap_select), .write_0(snap_write), .addr_0(snap_addr),
     .wdata_0(snap1_wdata), .rdata_0(unused1), .clk_1(clk), .select_1(read_select), .addr_1(read_addr),
     .rdata_1(rdata1)
   );

@@ -90,7 +90,7 @@ module orr_time_tb;
   );
 
   sram_256x32 u_rec (
-    .test_mode(1'b0), .clk_0(clk_smp), .select_0(rec0_select), .write_0(rec0_write),
+    .test_mode(1'b0), .scan_en(1'b0), .clk_0(clk_smp), .select_0(rec0_select), .write_0(rec0_write),
     .wmask_0(4'hF), .addr_0(rec0_addr), .wdata_0(rec0_wdata), .rdata_0(rec0_rdata),
     .clk_1(clk_pay), .select_1(rec1_select), .addr_1(rec1_addr), .rdata_1(rec1_rdata)
   );

@@ -141,6 +141,7 @@ module orr_track_tb;
 
   sram_256x32 u_code (
     .test_mode(1'b0),
+    .scan_en  (1'b0),
     .clk_0    (clk),
     .select_0 (load_select),
     .write_0  (1'b1),

@@ -2,7 +2,7 @@
 
 UNIT_DIR := build/units
 UNIT_BENCHES := orr_frontend_tb orr_acq_tb orr_track_tb orr_carrier_tb orr_time_tb time_receiver_tb \
-                orr_snap_tb orr_apb_tb time_carry_tb
+                orr_snap_tb orr_apb_tb time_carry_tb sram_gates_tb
 UNIT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 UNIT_MODELS := $(wildcard tb/models/*.sv)
 
