@@ -23,7 +23,7 @@ include tools/tools.mk
 STAGE := scripts/stage
 
 .PHONY: all sram-views synth outline floorplan place early equivalence check-floorplan \
-        check-floorplan-selftest cts stage-timing grt route final gds views pictures signoff clean
+        check-floorplan-selftest cts stage-timing grt route final gds views pictures previous signoff clean
 
 all: place
 
@@ -229,12 +229,26 @@ pictures: final grt
 	  grep "^pictures:" $(PICTURE_DIR)/$$stage.log; \
 	done
 
+# The layout that release 1.4 replaces in the chip: route-007, rebuilt from
+# release 1.3's commit in a folder of its own, for sign-off's [frozen] check
+# and for comparisons. The checkout's own build/ stays apart.
+PREVIOUS_COMMIT := 0fe96ff
+PREVIOUS_DIR := build/route-007
+previous: $(PREVIOUS_DIR)/final.def
+
+$(PREVIOUS_DIR)/final.def:
+	@git cat-file -e $(PREVIOUS_COMMIT)^{commit} || { echo "previous: commit $(PREVIOUS_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(PREVIOUS_DIR) && mkdir -p $(PREVIOUS_DIR)/src/build
+	git archive $(PREVIOUS_COMMIT) | tar -x -C $(PREVIOUS_DIR)/src
+	$(MAKE) -C $(PREVIOUS_DIR)/src gds THREADS=$(THREADS) > $(PREVIOUS_DIR)/gds.log 2>&1 || { tail -20 $(PREVIOUS_DIR)/gds.log; exit 1; }
+	cp $(PREVIOUS_DIR)/src/build/flow/final.def $@
+
 # Sign-off from a clean checkout: the layout and its views, the sign-off
 # command and the project's own checks. Every part runs, and any failure,
 # a missing check target too, fails the target.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart check-views units
-signoff: views
+signoff: views previous
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

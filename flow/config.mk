@@ -35,6 +35,10 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB
 export CORE_UTILIZATION_TARGET = 0.45
 export CORE_ASPECT = 1.8
 export CORE_MARGIN_UM = 10
+# Release 1.4 replaces route-007 in the chip as it stands: its die, core, pins
+# and SRAM places stay those of route-007, whose cell area gave this core.
+export CORE_ROWS = 441
+export CORE_SITES = 4694
 export MACRO_EDGE_UM = 30
 export MACRO_GAP_UM = 60
 export MACRO_SPARE_MIN_UM = 60

@@ -69,8 +69,16 @@ while {$high - $low > 0.05} {
 }
 
 # Snap to rows and sites
+# A layout that replaces an earlier one in the chip keeps that one's core:
+# CORE_ROWS and CORE_SITES then give it, and the search above only reports.
 set rows [expr {int(ceil($high / 2.72))}]
 set sites [expr {int(ceil($aspect * $rows * 2.72 / 0.46))}]
+puts [format "floorplan: core from the cell area  %d rows of %d sites" $rows $sites]
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  puts [format "floorplan: core kept                %d rows of %d sites" $rows $sites]
+}
 set core_w [expr {$sites * 0.46}]
 set core_h [expr {$rows * 2.72}]
 set margin_x [expr {ceil($::env(CORE_MARGIN_UM) / 0.46) * 0.46}]

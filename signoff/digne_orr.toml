@@ -105,3 +105,17 @@ reason = "held read data and error of a bridged access, taken by the slave only 
 [[retimed]]
 registers = ["u_frontend.phase_q"]
 reason = "synthesis joins the carrier phase's delay registers with the NCO phase bits that equal them from reset on; the equivalence step of the flow (make equivalence) proves the netlist equal to the RTL"
+
+# Release 1.4 replaces route-007 in the chip without a change at the top:
+# the same die and core, the same pins in the same order. make builds
+# route-007's routed DEF from release 1.3's commit (make previous).
+[frozen]
+start = "build/route-007/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.4 is a drop-in replacement for route-007: die, core, pin shapes and pin order unchanged"
+
+# No change may lose power unnoticed: release 1.3 took 93.7 mW on the
+# workload
+[[goal]]
+figure = "power_mw"
+max = 93.7
