@@ -65,7 +65,7 @@ floorplan: outline
 # Placement through global and detailed placement, then timing by mode
 place: floorplan
 	$(STAGE) place --after floorplan \
-	  --inputs flow/scan_stitch.tcl flow/place_checks.tcl flow/setup_gaps.tcl flow/cell_padding.tcl flow/detail_place_prep.tcl flow/write_def.tcl \
+	  --inputs flow/scan_stitch.tcl flow/spares.tcl flow/place_checks.tcl flow/setup_gaps.tcl flow/cell_padding.tcl flow/detail_place_prep.tcl flow/write_def.tcl \
 	  --outputs $(RESULTS)/3_place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v -- \
 	  sh -c '$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	      do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
@@ -98,7 +98,10 @@ check-floorplan: place
 	python3 scripts/check_floorplan --def $(FLOW_DIR)/placed.def --stage placed --config flow/config.mk
 
 # The check must fail on a floorplan that breaks the targets, by its own
-# verdict and not by a crash
+# verdict and not by a crash. Among spare flops (spare_*), which it takes
+# by name, it must still fail on a functional flop in no chain, and on that
+# alone.
+UNCHAINED_CASE := tests/cases/unchained_flop
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)
 	@python3 scripts/check_floorplan --def tests/cases/bad_floorplan/bad.def --stage placed \
@@ -109,11 +112,25 @@ check-floorplan-selftest:
 	else \
 	  cat $(FLOW_DIR)/check_floorplan_bad.log; echo "check-floorplan-selftest: the bad case was not caught"; exit 1; \
 	fi
+	@python3 $(UNCHAINED_CASE)/make_case $(FLOW_DIR)/unchained.def && \
+	cmp $(FLOW_DIR)/unchained.def $(UNCHAINED_CASE)/unchained.def || \
+	  { echo "check-floorplan-selftest: $(UNCHAINED_CASE)/unchained.def is not its generator's output"; exit 1; }
+	@log=$(FLOW_DIR)/check_floorplan_unchained.log; \
+	python3 scripts/check_floorplan --def $(UNCHAINED_CASE)/unchained.def --stage placed \
+	    --config flow/config.mk > $$log 2>&1; status=$$?; \
+	grep "^check_floorplan: \(FAIL\|ok   scan\)" $$log; \
+	if [ $$status -eq 1 ] && grep -q "^check_floorplan: FAIL chains: 1 scan flops in no chain, first u_track.lock_q$$" $$log \
+	    && grep -q "^check_floorplan: FAIL, 1 checks failed$$" $$log \
+	    && grep -q "^check_floorplan: ok   scan: all 17 flops are scan flops, besides 3 spare flops" $$log; then \
+	  echo "check-floorplan-selftest: the unchained flop was caught, the spare flops taken"; \
+	else \
+	  cat $$log; echo "check-floorplan-selftest: the unchained case was not judged as planned"; exit 1; \
+	fi
 
 # Clock trees, with timing repaired in both modes
 cts: place
 	$(STAGE) cts --after place \
-	  --inputs flow/finish.mk flow/post_cts.tcl flow/shift_hold.tcl flow/cell_padding.tcl \
+	  --inputs flow/finish.mk flow/post_cts.tcl flow/clock_latency.tcl flow/shift_hold.tcl flow/cell_padding.tcl \
 	    flow/digne_orr.sdc constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc -- \
 	  sh -c '$(FLOW_MAKE) do-4_1_cts && \

@@ -53,8 +53,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/floorplan_checks.tcl
 
 # Placement
 # In the thinned box west of rec's corner (macro_plan.tcl) the density cap
-# of 40 left about 22% of the area to cells, against 55% elsewhere.
-export PLACE_DENSITY = 0.55
+# of 40 left about 22% of the area to cells, against 55% elsewhere in
+# route-007. Release 1.4 adds 443 spare cells in the same core, and at 0.55
+# the route check found one or two edges a track over in four of six
+# placements, so the density is 0.52 (route-008).
+export PLACE_DENSITY = 0.52
 export THINNED_DENSITY = 40
 # The eased boxes west and south of it step the density down to it.
 export EASED_DENSITY = 44
@@ -69,9 +72,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # With release 1.2's netlists that happened at a different place in each
 # placement (by the eased and thinned boxes west of rec, at grid1's
 # south-west corner, and 19 edges in the channel between grid0 and grid1).
-# Its target is set 10% lower, so that it spreads such spots further; 5%
-# cleared the first netlist but not the second.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.90
+# Its target was set 10% lower for route-007, and is 20% lower for
+# route-008, whose spare cells left 0.90 and 0.85 a track over in places
+# (runs/route-008.rst).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
 export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_prep.tcl

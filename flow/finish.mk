@@ -5,7 +5,23 @@
 # its registers' sinks. Skew is held to 0.3 ns at the slow corner, half the
 # 0.6 ns that every corner must meet, to leave room for routing.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
-export CTS_ARGS = -max_skew 0.3 -apply_ndr half
+# The tree builder picks its cell family from the netlist when none is
+# given, and with release 1.4's netlists it picked clkbuf alone or buf alone
+# in some placements, which made every tree 0.3 to 0.5 ns later than
+# route-007's. The list holds it to route-007's families, clkbuf and inv.
+CTS_CELLS := $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size)) \
+             $(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__inv_$(size))
+export CTS_ARGS = -max_skew 0.3 -apply_ndr half -buf_list {$(CTS_CELLS)}
+
+# Clock latency
+# The chip balances its tree to route-007's insertion delay, so each clock's
+# mean register arrival is brought to route-007's where the tree comes
+# earlier (clock_latency.tcl). The targets are route-007's, measured by that
+# script on its database after the tree, at the slow corner with placement
+# parasitics.
+export CLOCK_LATENCY_TARGETS = clk_smp 2.519 clk_ref 1.880 clk_pay 1.511 clk_apb 1.963
+export CLOCK_LATENCY_TOLERANCE = 0.05
+export CLOCK_LATENCY_CELL = sky130_fd_sc_hd__clkbuf_16
 
 # Repair after the tree
 # Port budgets follow the tree, so the SDC is read again once the tree is

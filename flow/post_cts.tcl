@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# Clock latency as the chip expects it
+source [file join [file dirname [file normalize [info script]]] clock_latency.tcl]
+clock_latency_trim
+
 # Read the constraints again, so that port budgets count from the mean
 # arrival of the built tree, then repair and legalize.
 set ::clock_tree_built 1

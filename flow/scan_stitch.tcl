@@ -290,3 +290,6 @@ foreach chain $chains {
 close $report
 global_connect
 puts "scan_stitch: $index chains, each scan output behind a buffer"
+
+# Spare cells for metal-only fixes
+source [file join [file dirname [file normalize [info script]]] spares.tcl]
