@@ -114,8 +114,9 @@ start = "build/route-007/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 1.4 is a drop-in replacement for route-007: die, core, pin shapes and pin order unchanged"
 
-# No change may lose power unnoticed: release 1.3 took 93.7 mW on the
-# workload
+# Release 1.4's power target on the workload: release 1.3's 93.7 mW less a
+# fifth of the block's own 45.7 mW (the SRAM allowance of 48 mW unchanged).
+# It replaced a bound of 93.7 mW once route-008 measured 80.4 mW.
 [[goal]]
 figure = "power_mw"
-max = 93.7
+max = 84.6
