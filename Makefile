@@ -23,7 +23,7 @@ include tools/tools.mk
 STAGE := scripts/stage
 
 .PHONY: all sram-views synth outline floorplan place early equivalence check-floorplan \
-        check-floorplan-selftest cts stage-timing grt route final gds views pictures previous signoff clean
+        check-floorplan-selftest cts stage-timing grt route-margin route final sram-gate-timing gds views pictures previous signoff clean
 
 all: place
 
@@ -173,6 +173,16 @@ grt: cts
 	@grep -h "GRT-9038\] Overflow\|GRT-0752\|GRT-9010\|GRT-9011" $(FLOW_DIR)/logs/sky130hd/$(DESIGN)/base/5_1_grt.log | tail -4
 	@grep -h "^route_check:" $(FLOW_DIR)/route_check.log
 
+# Margin of the route check: the same fresh global route with every layer's
+# derate raised by 0.02 and by 0.04 of its tracks
+ROUTE_MARGIN_DB ?= $(RESULTS)/5_1_grt.odb
+route-margin:
+	@for margin in 0.00 0.02 0.04; do \
+	  STAGE_DB=$(ROUTE_MARGIN_DB) ROUTE_MARGIN=$$margin $(PNR_RUN) flow/route_margin.tcl > $(FLOW_DIR)/route_margin_$$margin.log 2>&1 || \
+	    { tail -5 $(FLOW_DIR)/route_margin_$$margin.log; exit 1; }; \
+	  grep "^route_margin: derates" $(FLOW_DIR)/route_margin_$$margin.log; \
+	done
+
 # Detailed routing and filler cells
 route: grt
 	$(STAGE) route --after grt \
@@ -200,6 +210,19 @@ gds: final
 	  --outputs $(FLOW_DIR)/final.gds -- \
 	  sh -c '$(FLOW_MAKE) do-gds > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }; \
 	    klayout -b -r flow/pin_shapes.py -rd source=$(RESULTS)/6_final.gds -rd target=$(FLOW_DIR)/final.gds'
+
+# Setup and hold into the SRAM port gates' enables, by mode and corner
+GATE_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+sram-gate-timing:
+	@for mode in func shift; do for entry in $(GATE_CORNERS); do \
+	  corner=$${entry%%:*}; name=$${entry#*:}; \
+	  case $$corner in slow) libs="$(SLOW_LIB_FILES)"; rules=$(RCX_RULES_slow);; \
+	    fast) libs="$(FAST_LIB_FILES)"; rules=$(RCX_RULES_fast);; *) libs="$(TYPICAL_LIB_FILES)"; rules=$(RCX_RULES_typical);; esac; \
+	  GATE_LIBS="$$libs" GATE_DB=$(RESULTS)/6_final.odb GATE_SDC=constraints/$(DESIGN)_$$mode.sdc GATE_RULES=$$rules \
+	  GATE_MODE=$$mode GATE_CORNER=$$name $(PNR_RUN) flow/sram_gate_timing.tcl > $(REPORT_DIR)/sram_gates_$${mode}_$$name.log 2>&1 || \
+	    { tail -5 $(REPORT_DIR)/sram_gates_$${mode}_$$name.log; exit 1; }; \
+	  grep "^sram_gate_timing:" $(REPORT_DIR)/sram_gates_$${mode}_$$name.log; \
+	done; done
 
 # Hand-off views
 # One session per mode and corner writes the timing models, the functional
