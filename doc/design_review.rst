@@ -242,3 +242,81 @@ After releases 1.1 and 1.2
        noisy pull-in cases; bench runs ``test=workload`` and
        ``test=acquisition`` at the new settings, and the workload with
        seeds 1 to 10.
+
+Power recovery, release 1.4
+---------------------------
+
+The plan to cut the block's own power on the workload by a fifth, with a
+drop-in layout and spare cells, was reviewed the same way before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A mutant that holds a new clock gate's enable open, or one in other
+       new logic, survives a bench that can no longer change; release 1.3
+       scores exactly 26 of 30, so one new survivor fails the mutant bar.
+     - major
+     - The gate's enable is the expression that also drives the port's
+       csb, so a mutant of it changes the memory's access too. The mutant
+       check runs after each RTL change; a survivor that no proof replaces
+       gets a unit-bench test.
+     - Sign-off mutants after the RTL change and in the record run: 26 of
+       30 and 17 of 20. The one new survivor, the wrapper's test_mode
+       stuck at 0 in rec's port 0 enable, shows only in test mode, and
+       ``sram_gates_tb`` fails on it (test mode check).
+   * - P2
+     - Fewer or weaker tree buffers, or gates high in the tree, move a
+       domain's insertion delay; the chip's tree is balanced to
+       route-007's, so sample-bus hold and record-link timing at the top
+       move by as much while every block check passes.
+     - major
+     - The tree builder is held to route-007's cell families, and a buffer
+       at a clock's root brings its mean register arrival to route-007's
+       where that helps (flow/clock_latency.tcl). Moves over 50 ps are
+       given in the integration notes.
+     - ``make check-clocks`` on route-007 and route-008; the hand-off
+       views' interface arcs side by side (runs/release-1.4.rst).
+   * - P3
+     - The power goal missed after three attempts fails ``goals``, and a
+       pending row gives SIGNOFF OPEN, which a release refuses.
+     - major
+     - Sign-off held power_mw at release 1.3's 93.7 mW until route-008
+       measured 80.4 mW; the goal is now 84.6 mW.
+     - The record run's goals check.
+   * - P4
+     - Spare flops fail the floorplan check (a flop without scan, or a
+       scan flop in no chain), in CI and in make signoff.
+     - minor
+     - The check takes spare_* flops by their name alone.
+     - ``make check-floorplan`` on route-008; check-floorplan-selftest's
+       unchained case, which still fails on a functional flop in no chain.
+   * - P5
+     - The kit's SRAM Liberty charges every clock edge alike, selected or
+       not, so read-enable savings do not show; only a stopped SRAM clock
+       does, and a gate at an SRAM clock pin moves its skew and hold (snap0
+       hold at ff +0.216 ns on route-007).
+     - minor
+     - The power table of route-007 gives the SRAMs' share (13.2 mW) and
+       this fact; the SRAM port gates follow the rules of new clock gates,
+       and the SRAM paths' setup and hold are given before and after.
+     - runs/power-007.rst; the flow's corner timing of the SRAM paths on
+       both layouts; ``make check-clocks``.
+   * - P6
+     - A new gate's enable latched while its clock is stopped, or a select
+       dropped during a stop, gives a runt pulse or a lost or extra access
+       at the SRAM when the clock restarts.
+     - major
+     - The gate is the kit's latch-based clock gate, whose enable is taken
+       while the clock is low; the select comes from the port's own
+       domain and is timed into the gate at every corner and mode.
+     - ``sram_gates_tb``: clock stopped high and low for odd and even half
+       periods with the gate open, a select dropped during a stop, pulse
+       widths within 1 ps; bench runs stop_smp, stop_ref, stop_pay,
+       stop_apb and resets.

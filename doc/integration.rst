@@ -50,9 +50,13 @@ the turned grid SRAMs. The block's static IR analysis feeds every strap along
 its whole length, which is what your grid gives when it crosses or overlays
 each strap with met5 or joins it from above. Feeding only the strap ends
 would add drop along 1.2 mm of met5 that the block's figure does not include.
-On the workload the block takes 93.7 mW at tt_025C_1v80, with the SRAMs at
-their typical model's power, and its own drop is at most 0.05% (0.90 mV) on
-route-007. Your grid's drop adds to that.
+On the workload the block takes 80.4 mW at tt_025C_1v80 on route-008
+(release 1.4), with the SRAMs at their typical model's power and the 8 mW
+per SRAM that sign-off adds for their arrays, and its own drop is at most
+0.04% (0.72 mV) on route-008. Your grid's drop adds to that. Release 1.3
+(route-007) took 93.7 mW; release 1.4 clocks each SRAM port only in the
+cycles that select it, which the SRAM Liberty counts as 13.1 mW less. In the
+acquisition sweep the block takes 88.8 mW, in pull-in and tracking 79.2 mW.
 
 Clocks
 ------
@@ -88,10 +92,78 @@ is.
      - 40.0 ns
      - Stopped in safe mode. Tracking and the record link go on.
 
-Each clock has its own tree from its port. On the final layout the insertion
-delay is at most 2.83 ns and the skew at most 0.22 ns (both clk_smp at
-ss_100C_1v60), SRAM clock pins included, against limits
-of 3.5 and 0.6 ns.
+Each clock has its own tree from its port. Each SRAM port's clock pin sits
+behind a clock gate of its own, opened only in the cycles that select the
+port (specification, Memories). On route-008 the insertion delay is at most
+2.40 ns and the skew at most 0.21 ns (both clk_smp at ss_100C_1v60), SRAM
+clock pins included, against limits of 3.5 and 0.6 ns.
+
+Release 1.4 moves some insertion delays. The port budgets count from the mean
+clock arrival at the block's registers, so a chip whose trees were balanced
+to route-007 must take in these changes: at ss_100C_1v60 clk_smp arrives
+0.11 to 0.13 ns earlier than on route-007, clk_apb's earliest registers 0.10
+ns later and clk_ref's 0.06 ns later; every other figure moved by 50 ps or
+less. Register clock arrival in ns, earliest to latest (``make
+check-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - route-007
+     - route-008
+   * - clk_smp
+     - ss_100C_1v60
+     - 2.324 to 2.515
+     - 2.195 to 2.402
+   * - clk_smp
+     - tt_025C_1v80
+     - 1.262 to 1.370
+     - 1.215 to 1.321
+   * - clk_smp
+     - ff_n40C_1v95
+     - 0.838 to 0.920
+     - 0.813 to 0.895
+   * - clk_ref
+     - ss_100C_1v60
+     - 1.733 to 1.777
+     - 1.796 to 1.818
+   * - clk_ref
+     - tt_025C_1v80
+     - 0.956 to 1.003
+     - 0.988 to 1.012
+   * - clk_ref
+     - ff_n40C_1v95
+     - 0.642 to 0.676
+     - 0.659 to 0.685
+   * - clk_pay
+     - ss_100C_1v60
+     - 1.378 to 1.456
+     - 1.392 to 1.454
+   * - clk_pay
+     - tt_025C_1v80
+     - 0.761 to 0.817
+     - 0.767 to 0.796
+   * - clk_pay
+     - ff_n40C_1v95
+     - 0.511 to 0.554
+     - 0.516 to 0.543
+   * - clk_apb
+     - ss_100C_1v60
+     - 1.772 to 1.912
+     - 1.876 to 1.950
+   * - clk_apb
+     - tt_025C_1v80
+     - 0.979 to 1.064
+     - 1.019 to 1.082
+   * - clk_apb
+     - ff_n40C_1v95
+     - 0.646 to 0.715
+     - 0.672 to 0.732
+
+The hand-off views of route-008 carry these arrivals in their arcs; runs/
+release-1.4.rst sets each interface's arcs beside route-007's.
 
 Resets
 ------
@@ -150,28 +222,62 @@ gates' latches are not on the chains.
      - Length
    * - 0 to 11
      - clk_smp
-     - 502 to 504
+     - 506 to 507
    * - 12, 13
      - clk_apb
-     - 193, 192
+     - 195, 196
    * - 14
      - clk_pay
-     - 492
+     - 496
    * - 15
      - clk_ref
-     - 210
+     - 212
 
 To shift, hold test_mode and scan_en at 1 and drive one 25 MHz test clock
 into all four clock ports. test_mode holds every internal reset inactive and
-deselects every SRAM, and scan_en opens the clock gates. Shift 504 cycles to
-load or unload every chain. For a capture cycle, drop scan_en for one clock
+deselects every SRAM, and scan_en opens the clock gates, those of the SRAM
+ports too. Shift 507 cycles to load or unload every chain (route-008). For a capture cycle, drop scan_en for one clock
 with test_mode kept at 1. ``make check-scan`` flushes every chain of the
 routed netlist in simulation.
+
+Spare cells
+-----------
+
+Route-008 holds 443 spare cells for a metal-only fix, placed after global
+placement and kept through repair, routing and fill. Every input is tied to
+the cluster's own conb_1 (low, resets high), every output is open, and no
+spare is on a scan chain or a clock net. ``scripts/spare_report`` lists them
+from a DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Kind
+     - Count
+     - Names and places
+   * - inv_2, buf_2, nand2_1, nor2_1, and2_1, or2_1, xor2_1, mux2_1, o21ai_1
+     - 30 each
+     - spare_gNN_KIND, NN 00 to 29: one of each kind in each of 30
+       clusters on an even 166.9 um grid over the logic area
+   * - a21oi_1
+     - 29
+     - spare_gNN_a21oi_1, NN 00 to 28: the 298 gates, 1% of the logic
+       gates, leave the last cluster nine kinds
+   * - dfrtp_1, dfxtp_1
+     - 38 each
+     - spare_CLOCK_NN_dfrtp_1 and spare_CLOCK_NN_dfxtp_1: one pair in each
+       group spread over a domain's flops, 31 groups for clk_smp, 3 for
+       clk_pay, 2 each for clk_apb and clk_ref; their clock pins are tied
+       low, so a fix connects them to a leaf net of the tree
+   * - conb_1
+     - 68
+     - spare_gNN_tie and spare_CLOCK_NN_tie, the ties
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of route-006 from the routed
+``make views`` writes the hand-off views of the current layout (route-008) from the routed
 database (``6_final.odb``) and the merged GDS into ``build/flow/handoff``.
 Each extraction and each timing model comes from a session with one corner
 loaded, because a second corner in the same session gives the fast model the
@@ -362,10 +468,12 @@ flow's corner timing (``sram:`` lines of the final timing reports):
      - 0.252
 
 No path through an SRAM failed with the factors by corner, so no repair was
-needed for them. On route-006, built with these constraints, the worst
-SRAM setup slack is +2.047 ns at ss (code's read port into the code-port
-register) and the worst SRAM hold slack +0.189 ns at ff (snap0's data
-input). These route-005 figures were taken with the early check
+needed for them. On route-008, whose SRAM clock pins sit behind the port
+gates, the worst SRAM setup slack is +3.321 ns at ss (code's read port into
+the code-port register) and the worst SRAM hold slack +0.180 ns at ff
+(snap0's write address); route-007 had +2.208 and +0.216 ns. On route-006,
+built with these constraints, they were +2.047 ns and +0.189 ns (snap0's
+data input). These route-005 figures were taken with the early check
 derate of the first version of these constraints (hold -0.032 ns at ff), which
 times the SRAM hold checks as the hold uncertainty now does.
 
@@ -509,7 +617,14 @@ Known weaknesses
   standard cells (SRAM timing at the corners), which bound the SRAMs but
   were not measured on them. The views' clock-to-output arcs carry no
   on-chip-variation derate (see Hand-off views).
-* Sign-off's mutant check counts mutant 28 (the TIME_HI copy on a refused
+* The SRAM power in the figures is the kit's Liberty's: a charge per clock
+  edge and 8 mW per SRAM for the arrays. Release 1.4's saving is that of
+  the clock edges the gates stop; what the arrays take per access is not
+  modelled, so the real saving may differ.
+* Route-008's clock insertion differs from route-007's by up to 0.13 ns
+  (clk_smp at ss; see Clocks). A chip timed with route-007's views must be
+  timed again with route-008's.
+* Sign-off's mutant check counts mutant 27 (the TIME_HI copy on a refused
   TIME_LO write) as a survivor, because its bench cannot reach a time count
   above 2^32 within its 40 s. The unit testbench ``time_carry_tb`` of
   ``make units`` catches it.

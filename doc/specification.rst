@@ -619,7 +619,12 @@ Memories
 All six are sky130_sram_macros with port 0 read-write and port 1 read-only,
 each port with its own clock. Their Liberty is typical only, so they carry a
 10% derate. Read data comes after the falling edge and is registered with no
-logic in front. An unused port is tied inactive.
+logic in front. An unused port is tied inactive. Each used port's clock
+passes a clock gate in the memory's wrapper, opened by the port's select as
+the memory takes it (select and not test_mode), so that a port is clocked
+only in the cycles that select it; a deselected port neither reads nor
+writes, and its read data holds the last word read. The gate opens for
+every edge while scan_en is high.
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +690,8 @@ Clocks and resets
 Hold uncertainty is 50 ps everywhere. No clock is generated or muxed inside
 the block. Clock gates (sky130_fd_sc_hd__sdlclkp behind the clock_gate
 wrapper, its SCE on scan_en) turn off idle acquisition correlators, the
-snapshot writer while idle, and load the registers that the bridges write.
+snapshot writer while idle, and each SRAM port in the cycles that do not
+select it, and load the registers that the bridges write.
 
 Each reset port drives one eight-stage synchronizer in its domain, whose
 output drives a buffered reset tree. Only control state has a reset. Datapath

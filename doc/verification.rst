@@ -852,6 +852,54 @@ of bit 31 lost (pairs and records), and TIME_HI reading the live count
 clk_ref to clk_smp phase only, the preload's jump reaches clk_smp well before
 the first capture, and stuck-at-1 faults of bits 32 to 47 were not run.
 
+SRAM port clock gates
+---------------------
+
+Release 1.4 puts a clock gate in front of each of the ten used SRAM ports
+(specification, Memories). The locked sign-off bench runs them in all twelve
+runs, the stop and reset runs included, and passes unchanged. The unit
+testbench ``sram_gates_tb`` (run by ``make units``, 0.1 s) builds one copy
+of each memory wrapper, clocked as the top clocks them (81.84, 25 and 50 MHz,
+each with its own phase and stop control), and watches the macros' clock and
+select pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Pass condition
+   * - Idle, busy, idle
+     - For each of the ten ports: no macro clock edge in 40 deselected
+       cycles while address and data move; then 8 writes and 8 reads with
+       gaps (reads only on the read ports), one macro edge per selected
+       cycle and read data equal to a reference array; then 40 more idle
+       cycles with no edge and the read data held. No other port sees an
+       edge meanwhile.
+   * - Clock stop with the gate open
+     - Select held high, the port's clock stopped low and high, for 4 and
+       for 7 half periods, with a write or a read caught by the stop: no
+       runt or extra pulse at the macro, and the access right after the
+       restart. A select dropped during a stop: the first edge after it
+       does not reach the macro, and memory and read data hold.
+   * - Every edge
+     - Throughout, each macro clock rise falls on a source clock rise, and
+       each high pulse is the source's high phase within 1 ps.
+   * - Test mode
+     - With test_mode high and scan_en low no edge reaches a macro; with
+       scan_en high every source edge does (163 of 163 on a clk_smp
+       port), the memories are never selected, and their contents hold.
+
+Each check failed on a broken copy of the wrappers outside the repository:
+the enable tied to 1 (idle edges, read data not held), the gate replaced by
+an AND (runt pulses), its rise delayed by 2 ps (pulse width), the enable
+taken by a falling-edge flop in place of the latch (the dropped select),
+the enable without test_mode (test mode; this is the control mutant that
+sign-off's mutant check left as a survivor, see below), scan_en not wired to
+SCE, and csb without test_mode. Not covered: the gate model has no delay, so
+the pulse checks test function, not the cell's timing, which sign-off's
+gating checks judge at every corner.
+
 Results
 -------
 
@@ -895,6 +943,11 @@ which took 223 draws of the model copy with seed 1, the two benches took
 60.0 s and 55.9 s side by side beside two sign-off runs, strong_beat 15.3 s
 against 13.7 s. The bench is therefore about 4 s further over its 40 s
 limit than release 1.2's.
+
+Release 1.4 leaves the bench and the model as release 1.3's (they are
+locked). On the RTL with the SRAM port gates (commit e47a2d0) the twelve
+runs pass, and three ``make bench`` runs alone on an idle machine took
+57.1, 55.3 and 57.0 s, over the 40 s limit.
 
 .. list-table::
    :header-rows: 1
@@ -950,8 +1003,9 @@ Sign-off's function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The coverage and mutant checks below are those of the full sign-off run
-recorded in runs/signoff.csv (bench of commit c0e236e, recorded as commit
-0fe96ff, layout route-007).
+recorded in runs/signoff.csv (release 1.4: the locked bench of release 1.3
+on the RTL of commit e47a2d0, recorded as commit 247074e, layout
+route-008).
 
 .. list-table::
    :header-rows: 1
@@ -971,7 +1025,7 @@ recorded in runs/signoff.csv (bench of commit c0e236e, recorded as commit
      - 26 of 30 caught
      - at the bar of 26, see below
    * - Mutants in control logic
-     - 18 of 20 caught
+     - 17 of 20 caught
      - above the bar of 14
 
 Every survivor that changes the receiver's signal path is now caught, among
@@ -1037,6 +1091,14 @@ The stop-window trials catch the clk_apb heartbeat's inverted toggle rule
 (a 220 ns clk_apb pause, inside the always-seen bound, left the clk_smp
 bridge reading open) and a stuck settle bit of the clk_pay bridge's watcher
 (the rst_pay_n trial with clk_apb held high).
+
+Release 1.4's SRAM port gates drew one new control mutant that survives:
+in rec's wrapper, test_mode stuck at 0 in the port-0 enable (select and not
+test_mode). It changes the memory's clock and csb only while test_mode is
+high, which no sign-off run drives, since test mode is for the scan flush.
+The unit testbench ``sram_gates_tb`` fails on this fault in every wrapper
+(see SRAM port clock gates). Over all modules the draw left release 1.3's
+four survivors, and two more mutants were proved to change no output.
 
 In control logic, good_dumps losing bit 6 on STOP changes nothing, because
 only a hand-off leaves idle and it clears the count. judged_last cleared by

@@ -126,3 +126,11 @@ figure that the stage reached does not give yet.
      - 1 (routed by the detailed router)
      - 0
      - see release-1.2 and release-1.3
+   * - route-008
+     - GDS, full sign-off
+     - +0.989
+     - 0.000
+     - +0.111
+     - 1 (routed by the detailed router)
+     - 0
+     - see route-008 and release-1.4

@@ -12,100 +12,113 @@ grid, the record FIFO and a snapshot of the samples.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route-007 (`make pictures` draws it):
+The picture is the routed layout of run route-008 (`make pictures` draws it):
 the logic forms an inverted T under the six SRAMs, with snap1 and snap0 on the
 west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
-Release 1.3 changes no RTL and no layout. It sets the carrier loop's typical
-settings for the weakest beat that the block serves, −10 dB per sample
-(specification, Carrier loop). At that ratio the settings of release 1.2 left
-the carrier offset 610 to 740 Hz rms off when lock began, and 28 to 42% of
-hand-offs within ±30 kHz locked too far off or slipped, which the workload
-run showed with seed 3. CARR_GAINS = 0x0007_AA8A with LOCK_COUNT = 48 failed
-none of 100 hand-offs at each residual from −30 to +30 kHz, and the workload
-now passes with seeds 1 to 10. The loop did what the specification says, so
-the layout route-007 of release 1.2 stands unchanged and no ECO was needed.
+Release 1.4 cuts the block's power on the workload from 93.7 to 80.4 mW at
+tt_025C_1v80, on layout route-008, which replaces route-007 in the chip
+without a change at the top: the same die, core, pins in the same order, SRAM
+places and power grid (sign-off's frozen check against route-007's routed
+DEF). The block's own share, without the 48 mW that sign-off adds for the six
+SRAM arrays, fell from 45.7 to 32.4 mW (29%, against the 20% asked). Of
+route-007's 45.7 mW, 13.2 mW were SRAM clock edges: the kit's SRAM Liberty
+charges every edge of every port, selected or not, and the ports are selected
+in a small fraction of the cycles (runs/power-007.rst). Each SRAM port's
+clock now passes a clock gate that its select opens (commit `e47a2d0`), and
+those edges take 0.14 mW (runs/power-008.rst). In tracking, where a pass is
+spent, the block takes 79.1 mW (92.5 before), in the acquisition sweep 88.8
+(101.9). Route-008 also holds 443 spare cells for a metal-only fix
+(integration notes, Spare cells).
 
-Release 1.3 is layout route-007 with the bench and settings of commit
-`0fe96ff`, and it is **signed off**: the full run recorded in
-runs/signoff.csv (bench of commit `c0e236e`, recorded as `0fe96ff`) ends
-SIGNOFF PASS with 29 checks passed, and the release run
-(`signoff run signoff/digne_orr.toml --release` at `0fe96ff`) ends SIGNOFF
-PASS with 30. `make signoff` from a clean clone at `0fe96ff` ends SIGNOFF
-PASS with 30, and every project check passes (units with its listed miss).
-The runs are listed in runs/release-1.3.rst. The layout figures below are
-those of route-007 again, from the recorded run, and the clock and view
-figures come from `make check-clocks` and `make check-views` on route-007 in
-that clean clone.
+Release 1.4 is layout route-008 with the RTL and bench of commit `247074e`.
+The full sign-off run recorded in runs/signoff.csv ends SIGNOFF PASS with 30
+checks passed, the locked bench and model unchanged (`signoff lock` passes).
+The release run and `make signoff` from a clean clone are listed with their
+verdicts in runs/release-1.4.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Power on the workload (goal) | 84.6 mW | 80.4 mW (release 1.3: 93.7 mW) | sign-off power on route-008 |
 | Throughput | 2 samples per clk_smp cycle | 2.0 (`FIGURE samples_per_cycle`) | bench `test=workload` |
 | Acquisition rate | 1 phase per correlator per code period and bin | 1.0 | bench `test=workload` |
 | Doppler range | ±20 MHz residual | acquired, pulled in and locked at +19.9 and −19.9 MHz; sweep of 667 bins, 2.133 s | bench `workload`, `acquisition` |
-| Strong beat hands off at the nearest bin | within 30 kHz of the signal | all 9 cases run hand off within 30 kHz, then pull in and lock: 0 kHz with the nearest bin in the middle of 11, ±15, ±29 and ±30 kHz with it first or last, noiseless and at amplitude 48 in noise of ±32 (8 of the 36 offset, place and noise combinations) | bench `test=strong_beat` |
-| Choice near the threshold (−10 dB, R 170 to 200) | measured | 91.2% within 30 kHz, the rest one bin off (at most 45.6 kHz); first-detected rule 25 to 39% | `scripts/acq_bin_choice.py` |
-| Carrier pull-in | ±30 kHz (bins ≤ 60 kHz apart) | every residual from −30 to +30 kHz (300 cases) within 100 dumps at the typical settings; ±37.5 kHz in the `+sweep` run, no noise | `make units` carrier bench |
-| Carrier lock at −10 dB per sample | at most 1% of hand-offs within ±30 kHz lock over 762 Hz off, slip or fail to lock | 0 of 100 hand-offs failed at each of 0, ±10, ±20, ±25 and ±30 kHz (release 1.2 settings: 28 to 42); median lock 0.36 to 0.62 ms | `scripts/carrier_lock.py` |
-| Setup, 5% OCV, SRAMs scaled by corner | 0 ns | func +0.438 (ss), +3.833 (tt), +4.356 (ff); shift +7.626, +9.713, +10.564 ns | sign-off on route-007 |
-| Hold, every corner | 0 ns | func +0.397 (ss), +0.199 (tt), +0.119 (ff); shift +0.316, +0.120, +0.046 ns | sign-off on route-007 |
-| Recovery and removal | 0 ns | recovery +7.067 ns (ss), removal +0.119 ns (ff) | sign-off on route-007 |
-| SRAM paths, worst | 0 ns | setup +2.208 ns (ss, out of code), hold +0.216 ns (ff, into snap0) | flow corner timing on route-007 |
-| Clock skew per domain, every corner | 0.6 ns | 0.191 ns worst (clk_smp, ss) | `make check-clocks` on route-007 |
-| Insertion delay, every corner | 3.5 ns | 2.515 ns worst (clk_smp, ss) | `make check-clocks` on route-007 |
-| Hand-off timing models | within 20 ps of flat timing | 6.1 ps worst (apb_prdata[26] clock to output, ss) | `make check-views` on route-007 |
-| Die area (goal) | 2,700,000 µm² | 2,661,755 µm² | sign-off on route-007 |
-| Global-route overflow | 0 | 0 in the route check | route-007 |
-| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-007 |
-| Static IR drop per rail | 3% | 0.05% at 93.7 mW on the workload | sign-off power and ir on route-007 |
+| Strong beat hands off at the nearest bin | within 30 kHz of the signal | all 9 cases run hand off within 30 kHz, then pull in and lock | bench `test=strong_beat` |
+| Carrier lock at −10 dB per sample | at most 1% of hand-offs within ±30 kHz lock over 762 Hz off, slip or fail to lock | 0 of 100 hand-offs failed at each of 0, ±10, ±20, ±25 and ±30 kHz | `scripts/carrier_lock.py` (release 1.3) |
+| Setup, 5% OCV, SRAMs scaled by corner | 0 ns | func +1.117 (ss), +4.440 (tt), +4.763 (ff); shift +7.690, +9.750, +10.595 ns | sign-off on route-008 |
+| Hold, every corner | 0 ns | func +0.539 (ss), +0.268 (tt), +0.140 (ff); shift +0.483, +0.221, +0.104 ns | sign-off on route-008 |
+| Recovery and removal | 0 ns | recovery +6.385 ns (ss), removal +0.127 ns (ff) | sign-off on route-008 |
+| SRAM paths, worst | 0 ns | setup +3.321 ns (ss, out of code), hold +0.180 ns (ff, into snap0) | flow corner timing on route-008 |
+| SRAM port gates' enables | 0 ns | setup +7.514 ns (ss), hold +0.400 ns (ff) | `make sram-gate-timing` |
+| Clock skew per domain, every corner | 0.6 ns | 0.208 ns worst (clk_smp, ss) | `make check-clocks` on route-008 |
+| Insertion delay, every corner | 3.5 ns | 2.402 ns worst (clk_smp, ss) | `make check-clocks` on route-008 |
+| Hand-off timing models | within 20 ps of flat timing | 6.0 ps worst (scan_out[0] clock to output, ss) | `make check-views` on route-008 |
+| Die area (goal) | 2,700,000 µm² | 2,661,755 µm², route-007's | sign-off on route-008 |
+| Global-route overflow | 0 | 0 in the route check | route-008 |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | sign-off on route-008 |
+| Static IR drop per rail | 3% | 0.04% at 80.4 mW on the workload | sign-off power and ir on route-008 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (release run: 30) | runs/signoff.csv |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | runs/signoff.csv |
 
-Standard cells at synthesis: 29,359 with 32 acquisition correlators (release
-1.1: 29,431); acquisition's unit has 13,106 (13,047). After the layout the
-cells take 420,880 µm² on a core of 2,159 by 1,200 µm. The worst setup path
-moved from tracking's prompt correlator into the carrier loop's CORDIC, which
-was already second worst (runs/route-007.rst).
+Standard cells at synthesis: 29,407 (route-007: 29,359), with the ten SRAM
+port gates. After the layout the cells take 434,299 µm² (420,880) on
+route-007's core of 2,159 by 1,200 µm, 443 spare cells among them; wire
+length is 1,621,506 µm (1,611,825). The worst setup path at ss is an
+acquisition correlator's sum (delay-line tap into correlator 4), +1.117 ns;
+route-007's was the carrier loop's, +0.438 ns. The worst hold at ff is the
+shift-mode path from the clk_smp bridge's held write data into DLL_GAIN,
++0.104 ns.
 
-Release 1.2 is the same layout route-007 with the settings and bench of
-commit `2ea4c29`, signed off with SIGNOFF PASS (runs/release-1.2.rst), and
-release 1.1 is layout route-006 at commit `755effb` (runs/release-1.1.rst).
-To rebuild either, check its commit out in a clean clone, make `build/` a
-link to an empty folder, and run `make signoff`.
+What changed, and what moved: the ten gates and their enables in the SRAM
+wrappers (the enable also drives each port's csb); a flow that keeps
+route-007's outline, adds the spares after global placement, holds the tree
+builder to route-007's cell families, brings each clock's mean register
+arrival near route-007's with a buffer at the root where that helps, and
+places at a density of 0.52 with the placer's routability target at 0.80
+(runs/route-008.rst). Insertion delay still moved: at ss clk_smp's registers
+are clocked 0.11 to 0.13 ns earlier than on route-007, clk_apb's earliest
+0.10 ns later and clk_ref's 0.06 ns later; the integration notes give every
+domain and corner, and the chip's timing must take these in. The route
+check's margin is thin as it was: with every layer's derate raised by 0.02
+of its tracks, route-008 leaves one gcell edge over and route-007 two.
+
+To rebuild release 1.3, check out commit `0fe96ff` in a clean clone, make
+`build/` a link to an empty folder, and run `make signoff`; `make previous`
+builds its routed DEF (route-007) beside the current layout, for the frozen
+check. Release 1.2 is route-007 at `2ea4c29` (runs/release-1.2.rst), and
+release 1.1 route-006 at `755effb` (runs/release-1.1.rst).
 
 What is closed: the specification with its bit-exact signal path, sweep rule
 and stop windows, the model-checked FIFO and bridge rules, the RTL, the bench
-(12 runs, exact against a cycle model), coverage, the flow to GDS, timing in
-both modes at every corner with the SRAMs' typical timing scaled to each
-corner, clock trees, routing, DRC, LVS, antennas, power and IR drop, the
-hand-off views and their check, and the project's own checks.
+(12 runs, exact against a cycle model, locked), coverage, the flow to GDS,
+timing in both modes at every corner with the SRAMs' typical timing scaled
+to each corner, clock trees, routing, DRC, LVS, antennas, power and IR drop,
+the hand-off views and their check, the SRAM port gates' unit bench, and the
+project's own checks.
 
-Four mutants survive over all modules and two in control logic, and the
-testbench document explains each. Three of the first four change no output
-at any clock ratio or time, and one (the TIME_HI copy on a refused TIME_LO
-write) shows only once the time count passes 2^32, which the sign-off bench
-cannot reach. The unit testbench `time_carry_tb` preloads the count and
-catches it.
+Four mutants survive over all modules and three in control logic, and the
+testbench document explains each. The new control survivor, rec's port-0
+enable with test_mode stuck at 0, shows only in test mode; the unit bench
+`sram_gates_tb` fails on it.
 
-Open: the bench's twelve runs took 60.0 s in `make bench` against 55.9 s
-for release 1.2's bench, run side by side beside two sign-off runs, over the
-bench limit of 40 s and about 4 s further over it than before. The new
-settings lengthen pull-in in the workload and acquisition runs, and the
-strong_beat run's new case, which catches the CORDIC shift mutant, runs a
-copy of the model ahead for each beat phase it draws. The route check's
-margin at the placer's routability target is thin (runs/route-007.rst).
-Beyond ±40 kHz, outside the loop's range, the new settings lock less often
-than release 1.2's (97% against 80 to 84% fail at ±45 kHz).
+Open: the bench's twelve runs took 57.1, 55.3 and 57.0 s in three
+`make bench` runs alone on an idle machine, over the bench limit of 40 s
+(release 1.3 measured 60.0 s beside two sign-off runs). The bench is
+locked, so release 1.4 could not shorten it. The route check's margin is
+thin (above). Beyond ±40 kHz, outside the loop's range, the typical
+settings lock less often than release 1.2's (97% against 80 to 84% fail at
+±45 kHz). The insertion delays that moved over 50 ps (above) are a change
+for the chip's timing.
 
 Known weaknesses are listed in the integration notes: a one-bin-off choice
 near the detection threshold, side lobes at low thresholds, the carrier
 loop's false lock beyond ±40 kHz, its slower lock at the typical settings,
-and a bridged write that can take effect
-before a PSLVERR end after a pause (5 of 36 pauses in the APB unit bench's
-`+pause` run, a listed miss of `make units`).
+and a bridged write that can take effect before a PSLVERR end after a pause
+(5 of 36 pauses in the APB unit bench's `+pause` run, a listed miss of
+`make units`).
 
 ## RTL freeze
 
@@ -114,7 +127,9 @@ reason from a sign-off report, a review or a failing test, written in its
 commit message. Three faults found by the exact specification were mended
 after the freeze, in commit `6b751d2`, whose message gives each reason.
 Release 1.2 changed `rtl/orr_acq.sv` in commits `5296c42` and `7cd1910`,
-whose messages give the reasons. Release 1.3 changed no RTL. From
+whose messages give the reasons. Release 1.3 changed no RTL. Release 1.4
+changed the three SRAM wrappers and the top in commit `e47a2d0`, whose
+message gives the reason from the power measurement of route-007. From
 the freeze on, CI also holds the bench to sign-off's coverage bar (90% of
 lines and of branches).
 
@@ -134,6 +149,9 @@ each step.
 | `make place` | Synthesis, floorplan and placement, keyed on the inputs' content |
 | `make signoff` | The whole flow to GDS, the views, the sign-off command and the project's own checks |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC by corner for hand-off |
+| `make previous` | route-007's routed DEF, built from release 1.3's commit, for the frozen check |
+| `make route-margin` | The route check again with every layer's derate raised by 0.02 and 0.04 |
+| `make sram-gate-timing` | Setup and hold into the SRAM port gates' enables, by mode and corner |
 | `make model` | The Murphi model of the record FIFO's stop and reset rules (outside CI) |
 
 Timing is flat: the block is one level, so the flat-timing item of a
