@@ -36,8 +36,11 @@ spent, the block takes 79.1 mW (92.5 before), in the acquisition sweep 88.8
 Release 1.4 is layout route-008 with the RTL and bench of commit `247074e`.
 The full sign-off run recorded in runs/signoff.csv ends SIGNOFF PASS with 30
 checks passed, the locked bench and model unchanged (`signoff lock` passes).
-The release run and `make signoff` from a clean clone are listed with their
-verdicts in runs/release-1.4.rst.
+The release run (`signoff run signoff/digne_orr.toml --release` at `247074e`)
+ends SIGNOFF PASS with 31, and `make signoff` from a clean clone at
+`247074e` ends SIGNOFF PASS with 31, rebuilds route-008's and route-007's
+DEFs byte for byte, and passes every project check (units with its listed
+miss). The runs are listed in runs/release-1.4.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
