@@ -286,12 +286,18 @@ $(PREVIOUS_DIR)/final.def:
 # Sign-off from a clean checkout: the layout and its views, the sign-off
 # command and the project's own checks. Every part runs, and any failure,
 # a missing check target too, fails the target.
+# Route-009, the release 1.5 ECO on route-008, is signed off beside it by
+# its own configuration; the two sign-off runs go side by side.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart check-views units
-signoff: views previous
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
+SIGNOFF_JOBS ?= 6
+signoff: views previous eco-views eco-synth
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > build/signoff/full.log 2>&1 & main=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > build/signoff/eco.log 2>&1 & eco=$$!; \
+	wait $$main || status=1; wait $$eco || status=1; \
+	cat build/signoff/full.log build/signoff/eco.log; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
@@ -304,6 +310,7 @@ signoff: views previous
 -include model/model.mk
 -include ci.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(FLOW_DIR)
