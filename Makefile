@@ -287,20 +287,28 @@ $(PREVIOUS_DIR)/final.def:
 # command and the project's own checks. Every part runs, and any failure,
 # a missing check target too, fails the target.
 # Route-009, the release 1.5 ECO on route-008, is signed off beside it by
-# its own configuration; the two sign-off runs go side by side.
+# its own configuration. The two sign-off runs and the two sets of project
+# checks go side by side, each into a log of its own, shown at the end.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart check-views units
 SIGNOFF_JOBS ?= 6
+SIGNOFF_LOGS := build/signoff/logs
 signoff: views previous eco-views eco-synth
-	@status=0; mkdir -p build/signoff; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > build/signoff/full.log 2>&1 & main=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > build/signoff/eco.log 2>&1 & eco=$$!; \
-	wait $$main || status=1; wait $$eco || status=1; \
-	cat build/signoff/full.log build/signoff/eco.log; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "signoff: $$check FAILED"; status=1; }; \
-	done; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & main=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
+	{ status=0; for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check THREADS=4 || { echo "signoff: $$check FAILED"; status=1; }; \
+	  done; exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	{ status=0; for check in $(ECO_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check THREADS=4 || { echo "signoff: $$check FAILED"; status=1; }; \
+	  done; exit $$status; } > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & eco_checks=$$!; \
+	status=0; \
+	for job in $$main $$eco $$checks $$eco_checks; do wait $$job || status=1; done; \
+	for log in signoff signoff_eco checks checks_eco; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	grep -h "^signoff: .* FAILED" $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
 	exit $$status
 
 # Bench targets

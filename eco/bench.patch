@@ -13,7 +13,7 @@ diff -ruN a/tb/digne_orr_tb.sv b/tb/digne_orr_tb.sv
        default: watchdog_ns = 4.0e6;
 diff -ruN a/tb/orr_tb_runs.svh b/tb/orr_tb_runs.svh
 --- a/tb/orr_tb_runs.svh	2026-12-25 12:18:01.828966580 +0000
-+++ b/tb/orr_tb_runs.svh	2026-12-25 13:03:20.493277668 +0000
++++ b/tb/orr_tb_runs.svh	2026-12-25 14:00:07.254261324 +0000
 @@ -594,6 +594,8 @@
      bit ended;
      int order [4];
@@ -74,7 +74,7 @@ diff -ruN a/tb/orr_tb_runs.svh b/tb/orr_tb_runs.svh
      check(delivered.size() == 0 && beat_model.records.size() == 0,
            $sformatf("%0d records delivered, %0d captured by the model", delivered.size(), beat_model.records.size()));
 +
-+    // re-acquisition: K and C around a held lock, and commands in the cycle of an arming
++    // re-acquisition: K and C around a held lock, commands in the cycle of an arming, PULL_LIMIT loaded at a period start
 +    resweep_strong_beats();
 +    follow_model("strong beats");
 +    $display("[%0t] strong beats: model agrees on %0d of %0d register reads, cycles 0 to %0d", $realtime,
@@ -99,7 +99,7 @@ diff -ruN a/tb/orr_tb_runs.svh b/tb/orr_tb_runs.svh
  
      // TRACK_FREQ once a lock dump has updated it, the last pull-in update carrying 16 e_p
      wait_smp(CYCLES_PER_PERIOD + 100);
-@@ -2574,4 +2617,568 @@
+@@ -2574,4 +2617,618 @@
      $display("[%0t] workload: ACQ_START in lock and STOP left TRACK_CODE at %08h", $realtime, code_held);
      wait_drained(40000.0);
      verify_receiver("workload", model);
@@ -334,8 +334,8 @@ diff -ruN a/tb/orr_tb_runs.svh b/tb/orr_tb_runs.svh
 +    resweep_decision({where, ", automatic sweep"}, aim + CYCLES_PER_PERIOD, beat_centre, resweep_next);
 +  endtask
 +
-+  // STOP in the cycle of an arming prevents it, as AUTO_HANDOFF = 0 does one period start earlier. STOP leaves C above
-+  // PULL_LIMIT, and idle must still never arm.
++  // STOP in the cycle of an arming prevents it, as AUTO_HANDOFF = 0 does one period start earlier. STOP ends tracking,
++  // which clears C, and idle must never arm, even with PULL_LIMIT at 1.
 +  task automatic resweep_stop_cycle(input longint handoff);
 +    string where;
 +    logic [31:0] status;
@@ -366,7 +366,7 @@ diff -ruN a/tb/orr_tb_runs.svh b/tb/orr_tb_runs.svh
 +          $sformatf("%s: RX_STATUS %08h, %0d armings after STOP in cycle %0d", where, status,
 +                    beat_model.auto_armings.size() - armings, aim));
 +
-+    // lower PULL_LIMIT below the count left by STOP
++    // lower PULL_LIMIT to 1 while idle
 +    write_ok(REG_LOCK_CTRL, lock_control(1));
 +    wait_cycle(aim + CYCLES_PER_PERIOD + 200);
 +    resweep_status({where, ", idle"}, status);
@@ -452,14 +452,64 @@ diff -ruN a/tb/orr_tb_runs.svh b/tb/orr_tb_runs.svh
 +    $display("[%0t] CASE %s: no arming at cycle %0d: %s", $realtime, where, aim, errors == errors_before ? "pass" : "FAIL");
 +  endtask
 +
++  // PULL_LIMIT and C are compared as they were in the cycle before, so a LOCK_CTRL write whose load starts a period
++  // counts from the period start after it. PULL_LIMIT falls from 255 to 1 at such an edge, below C, and the receiver
++  // must not arm there but at the next period start.
++  task automatic resweep_limit_at_start();
++    string where;
++    logic [31:0] status;
++    longint sweep_start;
++    longint handoff;
++    longint aim;
++    int k;
++    int armings;
++    int errors_before;
++    bit placed;
++
++    where = "PULL_LIMIT lowered at a period start";
++    errors_before = errors;
++    write_ok(REG_LOCK_CTRL, lock_control(255));
++    set_beat(100, 0, beat_centre);
++    beat_sweep(1, beat_centre, sweep_start);
++    resweep_decision(where, sweep_start, beat_centre, handoff);
++    armings = beat_model.auto_armings.size();
++
++    // load PULL_LIMIT 1 at the edge of a period start, with C at 2 or more, well before the hold
++    reachable_start(handoff, 3, k);
++    check(k >= 3 && k <= 10, $sformatf("%s: the first reachable period start is number %0d after the hand-off", where, k));
++    aim = start_after(handoff, k);
++    write_at(REG_LOCK_CTRL, lock_control(1), aim, placed);
++
++    // expect tracking to go on through that period start
++    wait_cycle(aim + 200);
++    resweep_status(where, status);
++    check(status[1:0] >= 2'd2 && status[19:16] == 4'd0 && beat_model.auto_armings.size() == armings,
++          $sformatf("%s: RX_STATUS %08h after PULL_LIMIT 1, below C %0d, loaded at the edge of cycle %0d, %0d armings",
++                    where, status, k - 1, aim, beat_model.auto_armings.size() - armings));
++
++    // expect the arming at the next one
++    wait_cycle(aim + CYCLES_PER_PERIOD + 200);
++    resweep_status({where, ", next period start"}, status);
++    check(status[1:0] == 2'd1 && status[19:16] == 4'd1 && beat_model.auto_armings.size() == armings + 1 &&
++          beat_model.auto_armings[$] == aim + CYCLES_PER_PERIOD,
++          $sformatf("%s: RX_STATUS %08h, %0d armings, the last in cycle %0d, expected cycle %0d", where, status,
++                    beat_model.auto_armings.size() - armings,
++                    beat_model.auto_armings.size() > 0 ? beat_model.auto_armings[$] : -1, aim + CYCLES_PER_PERIOD));
++    write_ok(REG_RX_CMD, CMD_STOP);
++    follow_model(where);
++    $display("[%0t] CASE %s: PULL_LIMIT 1, below C %0d, loaded at cycle %0d, no arming there, armed at cycle %0d: %s",
++             $realtime, where, k - 1, aim, aim + CYCLES_PER_PERIOD, errors == errors_before ? "pass" : "FAIL");
++  endtask
++
 +  task automatic resweep_strong_beats();
 +    resweep_held_lock();
 +    resweep_stop_cycle(resweep_next);
 +    resweep_start_cycle();
 +    resweep_enable_cycle();
++    resweep_limit_at_start();
 +    write_ok(REG_LOCK_CTRL, lock_control(0));
 +    follow_model("re-acquisition");
-+    check(beat_model.auto_armings.size() == 1, $sformatf("%0d automatic armings in the strong-beat cases, expected 1",
++    check(beat_model.auto_armings.size() == 2, $sformatf("%0d automatic armings in the strong-beat cases, expected 2",
 +                                                         beat_model.auto_armings.size()));
 +  endtask
 +

@@ -201,6 +201,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff_checks
 eco-stop-restart: eco-bench
 	python3 scripts/bench_stop_restart --bench $(ECO_BENCH_DIR)/obj/Vdigne_orr_tb \
 	  --summary $(ECO_HANDOFF_DIR)/stop_restart.txt --logs $(CHECK_DIR)/eco_stop_restart
+	@if [ -d $(ECO_VIEW_DIR) ]; then cp $(ECO_HANDOFF_DIR)/stop_restart.txt $(ECO_VIEW_DIR)/stop_restart.txt; fi
 
 eco-xprop: eco-src eco-final
 	@$(MAKE) --no-print-directory $@-run
@@ -212,9 +213,9 @@ eco-xprop-run:
 	  $(addprefix --source ,$(ECO_CELL_MODELS) $(ECO_SRAM_MODELS) $(ECO_DIR)/final.v) --out $(CHECK_DIR)/eco_xprop
 
 # Hand-off views of route-009, one session per mode and corner as for
-# route-008
+# route-008; make eco-stop-restart adds the bench's stop-restart summary
 ECO_VIEW_DIR := $(ECO_DIR)/handoff
-eco-views: eco-gds eco-stop-restart
+eco-views: eco-gds
 	$(STAGE) eco-views --after eco-gds \
 	  --inputs flow/views.tcl flow/sram_hold_model.tcl flow/finish.mk flow/config.mk constraints/digne_orr_func.sdc constraints/digne_orr_shift.sdc \
 	  --outputs $(ECO_VIEW_DIR)/$(DESIGN).gds $(ECO_VIEW_DIR)/$(DESIGN).lef $(ECO_VIEW_DIR)/$(DESIGN).v $(ECO_VIEW_DIR)/$(DESIGN)_pg.v \
@@ -232,12 +233,11 @@ eco-views: eco-gds eco-stop-restart
 	        $(PNR_RUN) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	      grep "^views:" $$log; \
 	    done'
-	cp $(ECO_HANDOFF_DIR)/stop_restart.txt $(ECO_VIEW_DIR)/stop_restart.txt
 	@ls -l $(ECO_VIEW_DIR)
 
 # The project's own checks on route-009
 ECO_CHECK_DIR := $(ECO_DIR)/checks
-.PHONY: eco-views eco-check-clocks eco-check-scan eco-check-floorplan eco-check-floorplan-selftest eco-check-views eco-checks
+.PHONY: eco-masks eco-picture eco-views eco-check-clocks eco-check-scan eco-check-floorplan eco-check-floorplan-selftest eco-check-views
 eco-check-clocks: eco-views
 	$(MAKE) --no-print-directory check-clocks CHECK_DEF=$(ECO_DIR)/final.def VIEW_DIR=$(ECO_VIEW_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
 
@@ -269,8 +269,8 @@ eco-check-views: eco-views
 	$(MAKE) --no-print-directory check-views RESULTS=$(ECO_RESULTS) CHECK_DEF=$(ECO_DIR)/final.def \
 	  VIEW_DIR=$(ECO_VIEW_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
 
-ECO_CHECKS := eco-compat eco-bench eco-stop-restart eco-xprop eco-check-scan eco-check-floorplan \
-  eco-check-floorplan-selftest eco-check-clocks eco-check-views
+ECO_CHECKS := eco-check-floorplan eco-check-floorplan-selftest eco-check-clocks eco-check-views eco-xprop \
+  eco-check-scan eco-compat eco-bench eco-stop-restart
 
 # Sign-off of route-009 and the project's own checks on it
 ECO_SIGNOFF_DIR := build/signoff/eco
@@ -282,3 +282,16 @@ eco-signoff: eco-views eco-synth
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "eco-signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Masks that route-009 changes: route-008's and route-009's GDS compared
+# layer by layer
+eco-masks: eco-gds
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_DIR)/masks.txt
+
+# Picture of the new cells in route-009, as doc/eco-1.5.png
+eco-picture: eco-final
+	python3 scripts/eco_new_cells $(FLOW_DIR)/final.def $(ECO_DIR)/final.def > $(ECO_DIR)/new_cells.txt
+	ECO_PICTURE_DEF=$(ECO_DIR)/final.def ECO_PICTURE_CELLS=$(ECO_DIR)/new_cells.txt ECO_PICTURE_FILE=doc/eco-1.5.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@grep "^eco_picture:" $(ECO_DIR)/picture.log

@@ -15,7 +15,7 @@ diff -ruN a/model/orr_model_pkg.sv b/model/orr_model_pkg.sv
        REG_PROMPT_I: info.moving = 1;
 diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
 --- a/model/orr_receiver_pkg.sv	2026-12-25 12:18:01.830575498 +0000
-+++ b/model/orr_receiver_pkg.sv	2026-12-25 13:03:30.179413640 +0000
++++ b/model/orr_receiver_pkg.sv	2026-12-25 13:52:20.669314401 +0000
 @@ -173,12 +173,15 @@
      int code_gain;
      logic [23:0] carrier_gains;
@@ -48,13 +48,15 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
      logic [31:0] handoff_offset;
      int handoff_phase;
  
-@@ -256,6 +261,15 @@
+@@ -256,6 +261,17 @@
      int lock_losses;
      longint first_sums;
  
 +    // re-acquisition: held count K, pull count C, the automatic flag and RESWEEPS
 +    int held_count;
 +    int pull_count;
++    int pull_count_before;
++    int pull_limit_before;
 +    bit auto_armed;
 +    int resweeps;
 +    bit lock_dump_left;
@@ -64,7 +66,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
      // updates that take effect at the next edge
      int next_state;
      logic [31:0] next_offset;
-@@ -290,10 +304,13 @@
+@@ -290,10 +306,13 @@
        code_gain = 0;
        carrier_gains = 24'h0;
        lock_count = 1;
@@ -78,7 +80,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
        stop_now = 0;
        capture_now = 0;
        cycle = 0;
-@@ -314,6 +331,7 @@
+@@ -314,6 +333,7 @@
        samples = 0;
        state = STATE_IDLE;
        armed = 0;
@@ -86,13 +88,15 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
        sweeping = 0;
        periods_counted = 0;
        line_phase = 0;
-@@ -327,6 +345,14 @@
+@@ -327,6 +347,16 @@
        acq_peak = 32'h0;
        acq_mean = 32'h0;
        handoff_cycle = -10;
 +      handoffs.delete();
 +      held_count = 0;
 +      pull_count = 0;
++      pull_count_before = 0;
++      pull_limit_before = 0;
 +      auto_armed = 0;
 +      resweeps = 0;
 +      lock_dump_left = 0;
@@ -101,7 +105,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
        code_phase = 32'h0;
        code_phase_before = 32'h0;
        rate = 0;
-@@ -373,6 +399,7 @@
+@@ -373,6 +403,7 @@
            if (!enable) stop_now = 1;
          end
          REG_RX_CMD: begin
@@ -109,7 +113,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
            if (data[1]) stop_now = 1;
            else if (data[0] && enable) arm_now = 1;
            if (data[2]) capture_now = 1;
-@@ -390,6 +417,7 @@
+@@ -390,6 +421,7 @@
          REG_CARR_GAINS: carrier_gains = data[23:0];
          REG_LOCK_CTRL: begin
            lock_count = (data[7:0] == 8'd0) ? 1 : int'(data[7:0]);
@@ -117,7 +121,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
            slip_limit = int'(data[31:16]);
          end
          REG_SYNC_WORD: sync_word = data;
-@@ -422,6 +450,7 @@
+@@ -422,6 +454,7 @@
      function void arm_sweep();
        stop_receiver();
        armed = 1;
@@ -125,7 +129,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
        acq_done = 0;
        acq_detected = 0;
        bin_found = 0;
-@@ -542,11 +571,11 @@
+@@ -542,11 +575,11 @@
        end
      endfunction
  
@@ -139,46 +143,57 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
          sweeping = 1;
          bin = 0;
          start_period(1);
-@@ -594,6 +623,8 @@
+@@ -594,6 +627,7 @@
        lock_dumps = -1;
        dumps.delete();
        pending.delete();
-+      pull_count = 0;
 +      handoffs.push_back(cycle - 1);
  
        // the first code read waits a cycle behind the acquisition line's read
        if (((epoch - 8 * line_phase - 4) & 255) == 0) sums_from = cycle + 7;
-@@ -789,6 +820,45 @@
+@@ -789,6 +823,57 @@
        end
      endfunction
  
 +    // Re-acquisition
 +
-+    // an automatic arming in this cycle, from the registers and counts as they are in it
++    // An automatic arming in this cycle. PULL_LIMIT and C are taken as they were in the cycle before, so a LOCK_CTRL
++    // write that loads at the edge starting a period counts only from the next period start.
 +    function bit resweep_due();
 +      bit allowed;
 +      bit period_start;
 +      bit tracking;
-+      allowed = pull_limit > 0 && enable && auto_handoff && !stop_now;
++      allowed = pull_limit_before > 0 && enable && auto_handoff && !stop_now;
 +      period_start = (cycle % CYCLES_PER_PERIOD == 0) && cycle != 0;
 +      tracking = (state == STATE_PULL_IN || state == STATE_LOCK);
 +      if (!allowed) return 0;
-+      if (period_start && tracking && held_count < 16 && pull_count >= pull_limit) return 1;
++      if (period_start && tracking && held_count < 16 && pull_count_before >= pull_limit_before) return 1;
 +      return auto_armed && acq_done && !acq_detected;
 +    endfunction
 +
 +    // K, C, the automatic flag and RESWEEPS as the edge at the end of this cycle loads them
 +    function void resweep_counts();
 +      bit held;
++      bit tracking;
 +      held = (held_count == 16);
++      tracking = (state == STATE_PULL_IN || state == STATE_LOCK);
++
++      // keep this cycle's PULL_LIMIT and C for the next cycle's arming
++      pull_count_before = pull_count;
++      pull_limit_before = pull_limit;
++
++      // count lock dumps up to the hold
 +      if (state != STATE_LOCK) held_count = 0;
 +      else if (lock_dump_left && held_count < 16) begin
 +        held_count++;
 +        if (held_count == 16) held_cycles.push_back(cycle + 1);
 +      end
-+      if (held) pull_count = 0;
-+      else if ((cycle % CYCLES_PER_PERIOD == 0) && cycle != 0 && (state == STATE_PULL_IN || state == STATE_LOCK) &&
-+               pull_count < 255) pull_count++;
++
++      // clear C after every idle or held cycle, the one before a hand-off included, else count period starts
++      if (held || !tracking) pull_count = 0;
++      else if ((cycle % CYCLES_PER_PERIOD == 0) && cycle != 0 && pull_count < 255) pull_count++;
++
++      // update the automatic flag and RESWEEPS
 +      if (start_now) begin
 +        auto_armed = 0;
 +        resweeps = 0;
@@ -194,7 +209,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
      // Records
  
      function void capture(bit command, bit inverted);
-@@ -819,7 +889,7 @@
+@@ -819,7 +904,7 @@
  
      function logic [31:0] register_value(logic [11:0] address);
        case (address)
@@ -203,7 +218,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
          REG_ACQ_RESULT: return acq_result;
          REG_ACQ_PEAK: return acq_peak;
          REG_ACQ_MEAN: return acq_mean;
-@@ -840,7 +910,7 @@
+@@ -840,7 +925,7 @@
      endfunction
  
      static function logic [31:0] register_mask(logic [11:0] address);
@@ -212,7 +227,7 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
        return 32'hFFFF_FFFF;
      endfunction
  
-@@ -918,7 +988,9 @@
+@@ -918,7 +1003,9 @@
  
        // discriminator work, dumps leaving tracking, then command captures, all within the cycle
        run_due(0);
@@ -222,12 +237,12 @@ diff -ruN a/model/orr_receiver_pkg.sv b/model/orr_receiver_pkg.sv
          dump_leaves(dumps[0]);
          void'(dumps.pop_front());
        end
-@@ -926,15 +998,18 @@
+@@ -926,15 +1013,18 @@
        capture_now = 0;
        check_reads();
  
 -      // end of the cycle: decisions and commands
-+      // end of the cycle: the automatic arming from this cycle's values, then decisions and commands
++      // end of the cycle: the automatic arming, then decisions and commands
 +      auto_now = resweep_due();
 +      resweep_counts();
        run_due(1);
