@@ -269,8 +269,8 @@ eco-check-views: eco-views
 	$(MAKE) --no-print-directory check-views RESULTS=$(ECO_RESULTS) CHECK_DEF=$(ECO_DIR)/final.def \
 	  VIEW_DIR=$(ECO_VIEW_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
 
-ECO_CHECKS := eco-check-floorplan eco-check-floorplan-selftest eco-check-clocks eco-check-views eco-xprop \
-  eco-check-scan eco-compat eco-bench eco-stop-restart
+ECO_CHECKS := eco-check-floorplan eco-check-floorplan-selftest eco-check-clocks eco-xprop eco-check-scan \
+  eco-compat eco-bench eco-stop-restart eco-check-views
 
 # Sign-off of route-009 and the project's own checks on it
 ECO_SIGNOFF_DIR := build/signoff/eco
