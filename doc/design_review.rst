@@ -320,3 +320,83 @@ drop-in layout and spare cells, was reviewed the same way before the work.
        periods with the gate open, a select dropped during a stop, pulse
        widths within 1 ps; bench runs stop_smp, stop_ref, stop_pay,
        stop_apb and resets.
+
+Re-acquisition ECO, release 1.5
+-------------------------------
+
+The plan to add the re-acquisition function (PULL_LIMIT, RESWEEPS) to
+route-008 as a metal-only ECO on its spare cells was reviewed the same way
+before the work. The specification's Re-acquisition section and the patches
+in ``eco/`` hold the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A hand-off 45 kHz off settles at the 79.9 kHz alias; pull-in
+       accepts it after 48 good dumps (3 code periods), four bad lock dumps
+       return it to pull-in, and so on for the whole pass. A count that
+       restarts on every exit from lock peaks near 3 periods, below any
+       limit taken from the lock times (up to about 9 periods), so it never
+       re-arms.
+     - blocker
+     - The pull count adds up pull-in and lock periods across locks, and
+       clears only once one lock has held for 16 lock dumps. A lock at the
+       alias that holds 16 lock dumps still clears it; this is listed in
+       the integration notes' known weaknesses.
+     - The patched ``stop_apb`` run: a hand-off on the alias locks, loses
+       lock and locks again, and PULL_LIMIT 9 re-arms at the tenth period
+       start with clk_apb stopped.
+   * - E2
+     - The locked bench's registers run writes 0xFFFF_FF43 to LOCK_CTRL and
+       expects 0xFFFF_0043 from the model's write mask, so with a new field
+       the run fails. The bench already has twelve runs, and an extra bench
+       does not count at a release, where mutants stand at the bar.
+     - major
+     - The locked bench's files run unpatched against the patched RTL and
+       model, with PULL_LIMIT 0 but for the registers run's write, which
+       the patched model's mask now reads back whole. The new cases go
+       into patched copies of existing runs.
+     - ``make eco-compat`` (twelve runs); the bench, coverage and mutants
+       of ``signoff/digne_orr_eco.toml``.
+   * - E3
+     - ``[frozen] layers`` names the layers kept; listing the changed
+       layers there fails the check on exactly those, and via4 and met5
+       are never compared.
+     - major
+     - The metal-only form was missed in three attempts (runs/route-009.rst),
+       so route-009 is the placement-keeping form, whose ``[frozen]`` keeps
+       placement, pins, pin order and outline and names no layers. The
+       masks that changed come from a layer-by-layer comparison of the two
+       GDS files.
+     - The frozen check of the ECO configuration; ``scripts/gds_layer_diff.py``
+       on route-008 and route-009.
+   * - E4
+     - A bridge write's strobe is cleared asynchronously by the crossing
+       reset; new PULL_LIMIT flops on a leaf clock with a per-bit enable
+       can load bit 2 and not bit 3 when rst_apb_n asserts at the edge,
+       giving L = 4 instead of 12.
+     - major
+     - The eight PULL_LIMIT flops take LOCK_CTRL's gated clock, one on
+       each of eight leaves of its tree, with no enable of their own.
+     - The patched ``resets`` run: rst_apb_n swept over a LOCK_CTRL write in
+       64 phases, every read back whole or unchanged; ``make
+       eco-check-clocks`` for their arrival.
+   * - E5
+     - Joining the re-arm to ACQ_START inside the sweep's logic changes the
+       next state of every register it reaches; copying those cones needs
+       more mux2 than the 30 spares and an adder.
+     - major
+     - The re-arm joins the ACQ_START pulse net through one OR gate ahead of
+       its three loads, and only the new registers' cones are mapped
+       (``eco/resweep_patch.sv``). The comparison with PULL_LIMIT is
+       registered, since the pulse feeds the sweep's deep start logic.
+     - Sign-off's equiv and rtl checks of route-009 against the patched
+       RTL; its slack check, with the re-arm path in the worst setup path
+       at ss.

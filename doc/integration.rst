@@ -274,6 +274,90 @@ from a DEF.
      - 68
      - spare_gNN_tie and spare_CLOCK_NN_tie, the ties
 
+Release 1.5: re-acquisition ECO
+-------------------------------
+
+Release 1.5 is layout route-009: route-008 with the re-acquisition function
+of the specification's Re-acquisition section added as an ECO. With
+PULL_LIMIT (LOCK_CTRL[15:8]) above 0, ENABLE and AUTO_HANDOFF at 1, the
+receiver arms a new sweep by itself when lock has not held for PULL_LIMIT
+code periods after a hand-off, and again after each automatic sweep that
+detects no bin, so a pass goes on ranging while clk_apb is stopped in safe
+mode. RESWEEPS (RX_STATUS[19:16]) counts those armings, up to 15, and an
+ACQ_START write clears it. The typical PULL_LIMIT is 64. With PULL_LIMIT at
+0 the block behaves as release 1.4, cycle for cycle. The release 1.5
+specification and interface document are release 1.4's with
+``eco/specification.patch`` applied (``make eco-src`` writes them to
+``build/eco/src/doc``).
+
+Route-009 keeps every cell of route-008 in its place, with the same die,
+core, pins and pin order (sign-off's frozen check), so it drops into the
+chip without a change at the top. The new logic takes free sites: 247 cells
+besides filler cells, 29 of them flip-flops. It is not the metal-only change
+that the spare cells were placed for: the spares are too few and too far
+apart for a patch of this size within the constraints' 0.5 ns transition
+(runs/route-009.rst), so the new cells change the base layers where they
+sit, and the routing of the nets that they join changes on met1 to met4 and
+their vias. Via4 and met5, which carry only the supply straps, are
+unchanged.
+
+The eight PULL_LIMIT flops take LOCK_CTRL's gated clock, one on each of
+eight leaves of its tree, so a LOCK_CTRL write loads all 32 bits on one
+edge or none, also when rst_apb_n clears the bridge's strobe. Each other new
+flop hangs on a clk_smp leaf that feeds flops alone, at most two new flops to
+a leaf.
+
+Route-009's clock arrivals are route-008's within 22 ps (``make
+eco-check-clocks``; route-008's figures are under Clocks), so a chip timed
+with route-008's views needs no new balance of its trees; time it again with
+route-009's views (``make eco-views``). Register clock arrival in ns,
+earliest to latest, where it moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - route-008
+     - route-009
+   * - clk_smp
+     - ss_100C_1v60
+     - 2.195 to 2.402
+     - 2.196 to 2.413
+   * - clk_smp
+     - tt_025C_1v80
+     - 1.215 to 1.321
+     - 1.215 to 1.343
+   * - clk_smp
+     - ff_n40C_1v95
+     - 0.813 to 0.895
+     - 0.814 to 0.907
+   * - clk_apb
+     - ss_100C_1v60
+     - 1.876 to 1.950
+     - 1.882 to 1.953
+   * - clk_apb
+     - tt_025C_1v80
+     - 1.019 to 1.082
+     - 1.020 to 1.083
+   * - clk_apb
+     - ff_n40C_1v95
+     - 0.672 to 0.732
+     - 0.673 to 0.732
+
+clk_ref and clk_pay are unchanged at every corner. The skew is at most 0.217
+ns (clk_smp at ss), against 0.6 ns.
+
+The 29 new flops are on no scan chain; ``eco/unchained_flops.txt`` lists
+them (u_apb.u_smp_regs.u_lock_ctrl.value_q[24] to [31], u_resweep's
+pull_count[0] to [7], held_count[0] to [4], resweeps[0] to [3],
+automatic_q, reached_q, limit_set_q and epoch_high_q), and the floorplan
+check takes these names, and no others, as flops without a chain. A
+stuck-at fault in them, or in the gates that only they feed or read, is
+found only by functional patterns: 29 of the block's 7,201 flops (0.4%) and
+about 220 of its 29,600 logic cells (0.7%) lose scan access. No ATPG run
+measured the loss in fault coverage.
+
 Hand-off views
 --------------
 
@@ -624,7 +708,16 @@ Known weaknesses
 * Route-008's clock insertion differs from route-007's by up to 0.13 ns
   (clk_smp at ss; see Clocks). A chip timed with route-007's views must be
   timed again with route-008's.
-* Sign-off's mutant check counts mutant 27 (the TIME_HI copy on a refused
+* Re-acquisition (release 1.5) clears its pull count once one lock has held
+  for 16 lock dumps. At the 79.9 kHz alias a lock often holds that long:
+  in model trials at −10 dB per sample, 3 of 5 hand-offs on the alias did,
+  and no automatic sweep then follows while the lock lasts. Software that
+  sees lock with a TRACK_FREQ far from the expected Doppler should start a
+  sweep itself.
+* The release 1.5 flops have no scan, and RESWEEPS saturating at 15 and an
+  ACQ_START written with ENABLE at 0 are not exercised by the bench
+  (verification plan, Release 1.5).
+* Sign-off's mutant check counts mutant 27 (28 in release 1.5's draw; the TIME_HI copy on a refused
   TIME_LO write) as a survivor, because its bench cannot reach a time count
   above 2^32 within its 40 s. The unit testbench ``time_carry_tb`` of
   ``make units`` catches it.

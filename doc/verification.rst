@@ -1108,5 +1108,93 @@ the acquisition run's restart at E = 8190 of a sweep's last period shows. The
 best-detected rule reads judged_last in the same decision to end the sweep
 after its last bin, so the argument holds for the extra bins too.
 
+Release 1.5: re-acquisition
+---------------------------
+
+Release 1.5 adds PULL_LIMIT and RESWEEPS (specification, Re-acquisition) as
+an ECO of route-008, so the release 1.4 bench and model stay as they are and
+their changes are patches in ``eco/`` (``model.patch``, ``bench.patch``)
+that ``make eco-src`` applies to a copy under ``build/eco/src``. The new
+cases go into patched copies of existing runs, since sign-off takes twelve
+runs at most. ``make eco-bench`` builds and runs the patched bench on the
+patched RTL; ``make eco-compat`` runs the release 1.4 bench's own files,
+unpatched, on the patched RTL and model, where PULL_LIMIT stays 0 but for
+the registers run's write of 0xFFFF_FF43, which the patched model's mask now
+reads back whole.
+
+The model patch makes LOCK_CTRL writable in all bits, adds RESWEEPS to
+RX_STATUS, and follows the pull and held counts, the automatic flag and
+RESWEEPS cycle by cycle. It also corrects a case that release 1.4's bench
+never reached: a sweep armed in a cycle with E = 0 starts one period later,
+as the specification's Acquisition section says, where the model started
+it at once. Automatic armings come at E = 0, so the new cases need it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - New cases
+   * - registers
+     - PULL_LIMIT written 0xFF, 0x5A and 0x00 and read back.
+   * - resets
+     - rst_apb_n swept over a LOCK_CTRL write in 64 phases 10 ns apart,
+       PULL_LIMIT going 0x5A to 0xA5 and back: every read after gives the
+       whole old or the whole new register, never a mix of bits (53 writes
+       took effect, 11 did not).
+   * - workload
+     - PULL_LIMIT 21 written during the existing lock so that the count
+       would reach it in the period after lock comes to hold; no arming.
+   * - strong_beat
+     - Noiseless one-bin sweeps of 32 phases: a held lock lost by four
+       zeroed lock dumps and regained, the count starting again from 0;
+       PULL_LIMIT 16 written during the count and arming exactly at the
+       cycle that the model gives, across a 3 us clk_smp stop; AUTO_HANDOFF
+       = 0, then STOP, then ENABLE = 0 in the arming cycle, each with no
+       arming; an ACQ_START write in the arming cycle arming as a write and
+       clearing RESWEEPS; an ACQ_START sweep with no bin ending idle;
+       PULL_LIMIT lowered from 255 to 1 by a write that loads at the edge
+       that starts a period, with the pull count at 6: no arming at that
+       period start, arming at the next (the one-cycle-ahead comparison).
+   * - stop_apb
+     - After rst_smp_n, a hand-off on the 79.9 kHz alias with clk_apb
+       stopped: the loop locks, loses lock and locks again, and PULL_LIMIT 9
+       arms at the tenth period start; the beat fades and two automatic
+       sweeps with no bin each arm again in the cycle after their decision;
+       the beat returns, is handed off and locks, and the sync records
+       (one after the recovery) match the model while clk_apb is still
+       stopped. clk_apb restarts and RESWEEPS reads 3; rst_smp_n with
+       clk_smp stopped clears it.
+
+Each case was seen to fail on a model broken at the rule it aims at (the
+held count at 15, the pull count not cleared by a held lock, PULL_LIMIT
+compared in every cycle, an empty sweep's re-arm not marked automatic, STOP
+not blocking the arming, STOP clearing RESWEEPS, an automatic arming winning
+over an ACQ_START write, the count not cleared when idle, and PULL_LIMIT
+taken from the arming cycle in place of the cycle before, which only the
+last strong_beat case catches). Two rules are not seen by any case: the
+pull count taken from the cycle before the period start, and the count
+cleared in every idle cycle rather than at the hand-off alone. A model
+broken at either passes every run. At the ports they differ only when a
+hand-off or a held lock's end falls in the last cycle of a period, which
+the hand-off's timing (2n + 62 cycles into a period) and the held count's
+(16 about 21 cycles before a loss can act) do not allow; that reasoning is
+not proved.
+
+Not covered: RESWEEPS saturating at 15 (about 30 more code periods),
+rst_smp_n with clk_smp running during the count, STOP or ENABLE = 0 in the
+cycle after an empty sweep's decision, and whether an ACQ_START written with
+ENABLE = 0 clears RESWEEPS (the model takes it that it does). The "lock has
+not held" term of the count rule matters only when the 16th lock dump
+leaves in the cycle just before a period start, which no run reaches, so a
+mutant that drops it can survive. The alias case picks its beat phase by
+running the model ahead, because at the alias a lock often holds 16 lock
+dumps (3 of 5 detected hand-offs in model trials at −10 dB per sample), and
+that clears the count (integration notes, Known weaknesses).
+
+The patched runs add about 580,000 clk_smp cycles to strong_beat and
+170,000 to stop_apb, whose watchdogs are 16 and 6 ms. A held lock takes 16 lock
+dumps, one per code period, so these cases cannot be much shorter.
+
 Runs that fail on the design are listed as open items of sign-off with their
 reason.

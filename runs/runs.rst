@@ -134,3 +134,19 @@ figure that the stage reached does not give yet.
      - 1 (routed by the detailed router)
      - 0
      - see route-008 and release-1.4
+   * - route-009 metal-only (attempt 1)
+     - GDS, route-008's spares alone, no repair
+     - -8.565
+     - -1057.985
+     - -1.793
+     - 3 (routed by the detailed router)
+     - 0
+     - see route-009
+   * - route-009
+     - GDS, full sign-off (ECO of route-008)
+     - +0.630
+     - 0.000
+     - +0.113
+     - 1 (routed by the detailed router)
+     - 0
+     - 436,521

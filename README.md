@@ -18,6 +18,58 @@ west, grid0 and grid1 turned on the north, and code and rec on the east.
 
 ## Status
 
+Release 1.5 adds re-acquisition: with PULL_LIMIT (LOCK_CTRL[15:8]) above 0,
+the receiver sweeps again by itself when lock has not held for PULL_LIMIT
+code periods after a hand-off, and again after each automatic sweep that
+finds no bin, so a pass goes on ranging while clk_apb is stopped in safe
+mode; RESWEEPS (RX_STATUS[19:16]) counts those sweeps. With PULL_LIMIT at 0
+the block behaves as release 1.4. It is an ECO of route-008: release 1.4's
+RTL, bench, model and flow stay as they are, the changes to the
+specification, interface document, RTL, model and bench are patches in
+`eco/`, and `make eco-gds` builds layout route-009 from route-008's routed
+database. The metal-only form on route-008's 443 spare cells was missed in
+three attempts, since the spares are too few and too far apart to drive the
+new logic's nets within the constraints' 0.5 ns transition
+(runs/route-009.rst). Route-009 therefore keeps every cell of route-008 in
+its place and puts the new logic, 247 cells with its repair buffers, in free
+sites; die, core, pins and pin order are route-008's (sign-off's frozen
+check: 0 cells moved, removed or resized). Its base layers and met1 to met4
+change where the new cells sit, via4 and met5 do not.
+
+![Route-009's new cells](doc/eco-1.5.png)
+
+The picture shows the area of route-009 that holds the new logic, its 247
+cells in green among route-008's (`make eco-picture`).
+
+Release 1.5 is layout route-009 built at commit `4b0df7f`. Its sign-off run
+(`signoff run signoff/digne_orr_eco.toml --record`, rows `digne_orr_eco` of
+runs/signoff.csv) ends SIGNOFF PASS with 30 checks passed, the release 1.4
+configuration unchanged beside it; runs/release-1.5.rst lists the release
+and clean-clone runs.
+
+| Target | Limit | Route-009 (release 1.5) | Route-008 (release 1.4) |
+|---|---|---|---|
+| Power on the workload (goal) | 84.6 mW | 80.5 mW | 80.4 mW |
+| Setup, 5% OCV | 0 ns | func +0.782 (ss), +4.441 (tt), +4.763 (ff); shift +7.312, +9.548, +10.460 ns | func +1.117, +4.440, +4.763; shift +7.690, +9.750, +10.595 ns |
+| Hold, every corner | 0 ns | func +0.477, +0.243, +0.140; shift +0.484, +0.204, +0.099 ns | func +0.539, +0.268, +0.140; shift +0.483, +0.221, +0.104 ns |
+| Cells of route-008 moved, removed, resized | 0 (frozen placement) | 0, 0, 0; 247 added, 438 nets rerouted | — |
+| DRC, LVS, antennas, IR drop | 0, clean, 0, 3% | 0, clean, 0, 0.04% | 0, clean, 0, 0.04% |
+| Equivalence with the patched RTL | proved | equiv and rtl pass | — |
+| Coverage | 90% | 100% lines, 99.5% branches | 99.8%, 99.3% |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+
+The worst setup path of route-009 at ss runs from the tracking state through
+the registered re-arm into the sweep's start logic (+0.782 ns). The
+patched bench's twelve runs took 84 s in the sign-off run on a loaded
+machine, and the bench's new cases are listed in the verification plan; the
+locked bench's own files pass all twelve runs on the patched RTL and model
+(`make eco-compat`). The 29 new flops are on no scan chain (integration
+notes, Release 1.5). Open for release 1.5: the metal-only form (above), the
+bench time (below), and an alias lock that holds 16 lock dumps, which
+clears the pull count so that no automatic sweep follows (integration
+notes, Known weaknesses).
+
 Release 1.4 cuts the block's power on the workload from 93.7 to 80.4 mW at
 tt_025C_1v80, on layout route-008, which replaces route-007 in the chip
 without a change at the top: the same die, core, pins in the same order, SRAM
@@ -88,7 +140,11 @@ domain and corner, and the chip's timing must take these in. The route
 check's margin is thin as it was: with every layer's derate raised by 0.02
 of its tracks, route-008 leaves one gcell edge over and route-007 two.
 
-To rebuild release 1.3, check out commit `0fe96ff` in a clean clone, make
+To build release 1.5, run `make eco-gds` (route-009, from route-008's routed
+database) and `make eco-signoff` (its sign-off and checks); `make signoff`
+builds and signs off both layouts. To build release 1.4 alone, run `make
+gds` or `make views`: route-008 is what the release 1.4 sources give. To
+rebuild release 1.3, check out commit `0fe96ff` in a clean clone, make
 `build/` a link to an empty folder, and run `make signoff`; `make previous`
 builds its routed DEF (route-007) beside the current layout, for the frozen
 check. Release 1.2 is route-007 at `2ea4c29` (runs/release-1.2.rst), and
@@ -156,6 +212,11 @@ each step.
 | `make route-margin` | The route check again with every layer's derate raised by 0.02 and 0.04 |
 | `make sram-gate-timing` | Setup and hold into the SRAM port gates' enables, by mode and corner |
 | `make model` | The Murphi model of the record FIFO's stop and reset rules (outside CI) |
+| `make eco-gds` | Release 1.5: the patched sources, the new logic mapped and placed in route-008's free sites, routed, and route-009's GDS |
+| `make eco-signoff` | Release 1.5: route-009's views, its sign-off run and the project's checks on it |
+| `make eco-bench`, `make eco-compat` | The patched bench on the patched RTL; the locked bench's files on the patched RTL and model |
+| `make eco-spares`, `make eco-spares-route` | The metal-only form on route-008's spare cells: the assignment within the 0.5 ns transition, and the one within Liberty's load limits routed and timed |
+| `make eco-masks`, `make eco-picture` | The layers that route-009 changes against route-008; doc/eco-1.5.png |
 
 Timing is flat: the block is one level, so the flat-timing item of a
 hierarchy does not apply.
