@@ -51,7 +51,7 @@ and clean-clone runs.
 |---|---|---|---|
 | Power on the workload (goal) | 84.6 mW | 80.5 mW | 80.4 mW |
 | Setup, 5% OCV | 0 ns | func +0.782 (ss), +4.441 (tt), +4.763 (ff); shift +7.312, +9.548, +10.460 ns | func +1.117, +4.440, +4.763; shift +7.690, +9.750, +10.595 ns |
-| Hold, every corner | 0 ns | func +0.477, +0.243, +0.140; shift +0.484, +0.204, +0.099 ns | func +0.539, +0.268, +0.140; shift +0.483, +0.221, +0.104 ns |
+| Hold, every corner | 0 ns | func +0.539, +0.268, +0.140; shift +0.484, +0.204, +0.099 ns | func +0.539, +0.268, +0.140; shift +0.483, +0.221, +0.104 ns |
 | Cells of route-008 moved, removed, resized | 0 (frozen placement) | 0, 0, 0; 247 added, 438 nets rerouted | — |
 | DRC, LVS, antennas, IR drop | 0, clean, 0, 3% | 0, clean, 0, 0.04% | 0, clean, 0, 0.04% |
 | Equivalence with the patched RTL | proved | equiv and rtl pass | — |
