@@ -41,11 +41,12 @@ change where the new cells sit, via4 and met5 do not.
 The picture shows the area of route-009 that holds the new logic, its 247
 cells in green among route-008's (`make eco-picture`).
 
-Release 1.5 is layout route-009 built at commit `4b0df7f`. Its sign-off run
-(`signoff run signoff/digne_orr_eco.toml --record`, rows `digne_orr_eco` of
-runs/signoff.csv) ends SIGNOFF PASS with 30 checks passed, the release 1.4
-configuration unchanged beside it; runs/release-1.5.rst lists the release
-and clean-clone runs.
+Release 1.5 is layout route-009 at commit `7b1bfb8` (the layout and sign-off
+configuration as at `4b0df7f`). Its recorded sign-off run (`signoff run
+signoff/digne_orr_eco.toml --record`, rows `digne_orr_eco` of
+runs/signoff.csv) ends SIGNOFF PASS with 30 checks passed, and its release
+run SIGNOFF PASS with 31, the release 1.4 configuration unchanged beside it;
+runs/release-1.5.rst lists the runs.
 
 | Target | Limit | Route-009 (release 1.5) | Route-008 (release 1.4) |
 |---|---|---|---|
