@@ -141,8 +141,12 @@ Tests
   first record (sequence 0, within 3.6 us) in a build that was not
   diagnosed, so the netlist form of these sweeps was dropped and the gate
   simulation's stop runs stand for it.
-* Bench time: the patched bench's twelve runs took 82 and 84 s in the two
-  sign-off runs, on a loaded machine.
+* Bench time: the patched bench's twelve runs took 70.4 and 70.6 s in two
+  ``make eco-bench`` runs of the clean clone's ``make signoff``, with
+  nothing else running (the locked bench: 57.1, 55.3 and 57.0 s alone in
+  release 1.4), over the 40 s limit; 82 and 84 s in the two sign-off runs
+  on a loaded machine. The new cases add most of it: strong_beat went from
+  13.5 to 25.4 s, stop_apb from 0.4 to 5.1 s.
 
 Runs
 ----
@@ -167,6 +171,16 @@ Runs
      - ``4b0df7f``
      - SIGNOFF PASS: 31 passed (record compared); 33 min beside a clean
        clone's build
+   * - ``make signoff THREADS=8`` in a clean clone (``build/`` an empty link)
+     - ``7b1bfb8``
+     - both configurations SIGNOFF PASS with 31 (``digne_orr`` and
+       ``digne_orr_eco``); route-008's and route-009's DEFs rebuilt byte for
+       byte; check-clocks, check-scan, check-xprop, check-floorplan,
+       bench-stop-restart, check-views and units (its listed ``+pause``
+       miss) passed, and eco-check-floorplan with its selftest,
+       eco-check-clocks, eco-xprop, eco-check-scan, eco-compat (12 of 12),
+       eco-bench (12 of 12), eco-stop-restart and eco-check-views (largest
+       difference 6.0 ps) passed; exit 0; 127 min
    * - ``.ci/run`` in a clean clone with an empty HOME
      - ``8435780``
      - 7 passed, 0 failed (eco-patches among them); 12.5 min

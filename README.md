@@ -45,7 +45,9 @@ Release 1.5 is layout route-009 at commit `7b1bfb8` (the layout and sign-off
 configuration as at `4b0df7f`). Its recorded sign-off run (`signoff run
 signoff/digne_orr_eco.toml --record`, rows `digne_orr_eco` of
 runs/signoff.csv) ends SIGNOFF PASS with 30 checks passed, and its release
-run SIGNOFF PASS with 31, the release 1.4 configuration unchanged beside it;
+run SIGNOFF PASS with 31. `make signoff` from a clean clone at `7b1bfb8`
+rebuilds route-008 and route-009 byte for byte, ends SIGNOFF PASS with 31
+for both configurations, and passes every project check on both layouts;
 runs/release-1.5.rst lists the runs.
 
 | Target | Limit | Route-009 (release 1.5) | Route-008 (release 1.4) |
@@ -62,8 +64,8 @@ runs/release-1.5.rst lists the runs.
 
 The worst setup path of route-009 at ss runs from the tracking state through
 the registered re-arm into the sweep's start logic (+0.782 ns). The
-patched bench's twelve runs took 84 s in the sign-off run on a loaded
-machine, and the bench's new cases are listed in the verification plan; the
+patched bench's twelve runs took 70.4 and 70.6 s alone, against the 40 s
+limit, and the bench's new cases are listed in the verification plan; the
 locked bench's own files pass all twelve runs on the patched RTL and model
 (`make eco-compat`). The 29 new flops are on no scan chain (integration
 notes, Release 1.5). Open for release 1.5: the metal-only form (above), the
