@@ -184,3 +184,6 @@ Runs
    * - ``.ci/run`` in a clean clone with an empty HOME
      - ``8435780``
      - 7 passed, 0 failed (eco-patches among them); 12.5 min
+   * - ``.ci/run`` in a clean clone with an empty HOME
+     - ``942b13a``
+     - 7 passed, 0 failed; 16 min
