@@ -269,11 +269,11 @@ pictures: final grt
 	  grep "^pictures:" $(PICTURE_DIR)/$$stage.log; \
 	done
 
-# The layout that release 1.4 replaces in the chip: route-007, rebuilt from
-# release 1.3's commit in a folder of its own, for sign-off's [frozen] check
+# The layout that this release replaces in the chip: route-008, rebuilt from
+# release 1.4's commit in a folder of its own, for sign-off's [frozen] check
 # and for comparisons. The checkout's own build/ stays apart.
-PREVIOUS_COMMIT := 0fe96ff
-PREVIOUS_DIR := build/route-007
+PREVIOUS_COMMIT := 247074e
+PREVIOUS_DIR := build/route-008
 previous: $(PREVIOUS_DIR)/final.def
 
 $(PREVIOUS_DIR)/final.def:
@@ -285,30 +285,24 @@ $(PREVIOUS_DIR)/final.def:
 
 # Sign-off from a clean checkout: the layout and its views, the sign-off
 # command and the project's own checks. Every part runs, and any failure,
-# a missing check target too, fails the target.
-# Route-009, the release 1.5 ECO on route-008, is signed off beside it by
-# its own configuration. The two sign-off runs and the two sets of project
-# checks go side by side, each into a log of its own, shown at the end.
+# a missing check target too, fails the target. The sign-off run and the
+# project checks go side by side, each into a log of its own, shown at the
+# end.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart check-views units
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff/logs
-signoff: views previous eco-views eco-synth
+signoff: views previous
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & main=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
 	{ status=0; for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check THREADS=4 || { echo "signoff: $$check FAILED"; status=1; }; \
 	  done; exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
-	{ status=0; for check in $(ECO_CHECKS); do \
-	    echo "signoff: $$check"; \
-	    $(MAKE) --no-print-directory $$check THREADS=4 || { echo "signoff: $$check FAILED"; status=1; }; \
-	  done; exit $$status; } > $(SIGNOFF_LOGS)/checks_eco.log 2>&1 & eco_checks=$$!; \
 	status=0; \
-	for job in $$main $$eco $$checks $$eco_checks; do wait $$job || status=1; done; \
-	for log in signoff signoff_eco checks checks_eco; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
-	grep -h "^signoff: .* FAILED" $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/checks_eco.log; \
+	for job in $$main $$checks; do wait $$job || status=1; done; \
+	for log in signoff checks; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	grep -h "^signoff: .* FAILED" $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
 
 # Bench targets
@@ -318,7 +312,6 @@ signoff: views previous eco-views eco-synth
 -include model/model.mk
 -include ci.mk
 -include scripts/checks.mk
--include eco/eco.mk
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -1,18 +1,13 @@
 # Continuous integration: the README's test command
 
 CI_DIR := build/ci
-CI_STEPS := signoff-function place equivalence early check-floorplan check-floorplan-selftest eco-patches
+CI_STEPS := signoff-function place equivalence early check-floorplan check-floorplan-selftest
 
-.PHONY: ci signoff-function eco-patches
+.PHONY: ci signoff-function
 
 # sign-off's function checks, in their own report folder
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
-
-# the release 1.5 patches apply to the locked sources, and the ECO's
-# sign-off configuration reads
-eco-patches: eco-src
-	signoff validate signoff/$(DESIGN)_eco.toml
 
 # run every step, report each, and fail if one failed
 ci:

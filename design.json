@@ -33,6 +33,7 @@
     "rtl/record_link.sv",
     "rtl/ref_regs.sv",
     "rtl/reset_sync.sv",
+    "rtl/resweep_control.sv",
     "rtl/serial_divider.sv",
     "rtl/sincos_table.sv",
     "rtl/smp_regs.sv",

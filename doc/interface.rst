@@ -638,7 +638,8 @@ clk_smp registers
      - [1:0] STATE (0 idle, 1 acquiring, 2 pull-in, 3 lock); [2] ACQ_DONE;
        [3] ACQ_DETECTED; [4] TIME_VALID; [5] FIFO_CLOSED; [6] FIFO_FULL;
        [7] REF_STOPPED; [14:8] FIFO_LEVEL (records committed and not yet
-       taken by the clk_pay side)
+       taken by the clk_pay side); [19:16] RESWEEPS (sweeps armed by the
+       receiver itself, up to 15, cleared by ACQ_START)
    * - 0x08C
      - CARR_NOM
      - RW
@@ -707,7 +708,9 @@ clk_smp registers
      - LOCK_CTRL
      - RW
      - 0
-     - [7:0] LOCK_COUNT (0 means 1); [31:16] SLIP_LIMIT in 2^-16 cycles
+     - [7:0] LOCK_COUNT (0 means 1); [15:8] PULL_LIMIT, code periods
+       without a held lock before the receiver sweeps again (0 never);
+       [31:16] SLIP_LIMIT in 2^-16 cycles
    * - 0x0C0
      - TRACK_CODE
      - R
@@ -890,6 +893,13 @@ Outcomes where requests meet
        been detected the best detected bin. The new sweep starts with no
        bin detected. Change ACQ_WINDOW, the ACQ_BIN registers and
        ACQ_THRESHOLD only between sweeps.
+   * - Automatic arming (PULL_LIMIT above 0) against ACQ_START, STOP or
+       ENABLE = 0
+     - An ACQ_START write in the same cycle arms the sweep as a write and
+       clears RESWEEPS. STOP or ENABLE = 0 in that cycle, or before it,
+       prevents the arming, and no later automatic arming follows until a
+       new hand-off. The specification's Re-acquisition section gives the
+       cycles.
    * - STOP or ENABLE = 0 during a sweep
      - The sweep ends with ACQ_DONE and DETECTED at 0, no hand-off, and the
        state returns to idle, also while the sweep goes on after a detected

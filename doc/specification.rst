@@ -547,12 +547,105 @@ more.
 A hand-off more than 37.5 kHz from the signal, which near the threshold
 came in 0.6 to 1.2% of sweeps, can leave the carrier loop outside its
 pull-in. If the receiver does not reach lock, or returns to pull-in soon
-after reaching it, start the sweep again.
+after reaching it, the sweep must start again. With PULL_LIMIT at 0 that is
+left to software. With PULL_LIMIT above 0 the receiver does it by itself
+(Re-acquisition below), so that ranging goes on while clk_apb is stopped.
 
 The rule searches the bins from the first detected bin to the one after
 the best, so a sweep in which a strong beat is detected takes two to
 three bins more than the first-detected rule would (P periods each, 3.2 ms
 at W = 1,024).
+
+Re-acquisition
+~~~~~~~~~~~~~~
+
+With PULL_LIMIT (LOCK_CTRL[15:8]) above 0, ENABLE at 1 and AUTO_HANDOFF at 1,
+the receiver arms a new sweep by itself when tracking has not held lock for
+PULL_LIMIT code periods after a hand-off, and arms it again after an
+automatic sweep that detects no bin. With PULL_LIMIT at 0 the block behaves
+exactly as without this function. No record, time count, bridge or FIFO
+rule changes.
+
+The terms below are those of the clk_smp cycle t, with registers as they
+are in that cycle and a value loaded at edge t + 1 holding from cycle t + 1.
+A period start is a cycle with E = 0 other than cycle 0. The tracking state
+is pull-in or lock as RX_STATUS shows it, and is idle while a sweep is armed
+or runs.
+
+Two internal counts decide the re-arm:
+
+* The held count K (0 to 16) counts good lock dumps in a row. A lock dump
+  is good when its e_p, given in cycle d + 21, lies within ±2^12 (a
+  sixteenth of a cycle, the bound of a good pull-in dump). At edge d + 22
+  K adds one for a good lock dump, up to 16, and loads 0 for any other lock
+  dump. It also loads 0 at every edge that ends a cycle whose state is not
+  lock. Pull-in dumps judged after the change to lock leave it as it is.
+  Lock has held in the cycles in which K is 16.
+* The pull count C (0 to 255) counts the period starts since the hand-off
+  that were not part of a held lock. It loads 0 at every edge that ends a
+  cycle whose state is idle, so at edge h + 1 of a hand-off, and at every
+  edge that ends a cycle in which lock has held. Otherwise it adds one, up
+  to 255, at the edge that ends a period start whose state is pull-in or
+  lock.
+
+Pull-in periods therefore add up across locks that end before they have
+held, as when the loop flaps between pull-in and lock at the alias 79.9 kHz
+from the signal (Carrier loop). C also counts the periods of such a lock.
+
+A lock counts as held only on evidence that the carrier is tracked. At the
+alias the carrier turns by eight whole cycles over a lock dump, so the
+signal cancels in the dump's sums and e_p is mostly noise, spread over
+±2^14. Lock is lost only after four dumps in a row at 2^13 or more, so such
+a lock often lasts for tens of lock dumps: a held count that took every lock
+dump left 494 of 579 false locks at ±45 kHz unarmed where the re-arm was due, in model
+trials at −10 dB per sample. Noise alone gives a good lock dump about one
+time in four, so sixteen good lock dumps in a row come by chance about once
+in 4 · 10^9, while a true lock at −10 dB per sample keeps abs(e_p) far below
+2^12 once its frequency error has settled.
+
+PULL_LIMIT and C are compared one cycle ahead: in cycle t they count as
+they were in cycle t − 1. An automatic arming is allowed in cycle t when
+PULL_LIMIT was above 0 in cycle t − 1, ENABLE and AUTO_HANDOFF are 1, and
+STOP does not pulse. The receiver arms in cycle t, exactly as an ACQ_START
+pulse in cycle t would (a = t), when the arming is allowed and either
+
+* t is a period start, the state is pull-in or lock, lock has not held and
+  C ≥ PULL_LIMIT in cycle t − 1 (E = 8191), or
+* the last sweep was armed automatically, and ACQ_DONE is 1 and DETECTED is
+  0, which holds first in the cycle after the decision that stopped that
+  sweep with no bin detected.
+
+A sweep counts as armed automatically from the edge after its arming cycle
+until the edge after the first cycle in which ACQ_DONE is 1, ACQ_START or
+STOP pulses, or ENABLE is 0. So an automatic sweep that detects no bin is
+armed again once, in the cycle after its decision, and that repeats while
+the signal is gone. A sweep armed by an ACQ_START write that detects no bin
+ends idle as before. An ACQ_START write in the same cycle as an automatic
+arming arms the sweep as a write.
+
+C reaches PULL_LIMIT at the edge that ends the PULL_LIMIT-th counted period
+start, and the arming comes at the next period start, so between
+PULL_LIMIT and PULL_LIMIT + 1 code periods after a hand-off that never held
+lock. PULL_LIMIT counts only at period starts and after empty automatic
+sweeps, so a LOCK_CTRL write takes effect from the next period start and
+leaves C as it is. A write that loads at the edge that starts a period
+(s + 1 = t) counts from the period start after it. A STOP,
+ENABLE = 0 or ACQ_START ends tracking, and C and K with it, and a clk_smp
+stop holds both counts with the rest of the domain.
+
+RESWEEPS (RX_STATUS[19:16]) counts the automatic armings, up to 15. It loads
+0 at the edge that ends an ACQ_START write's pulse, and at rst_smp_n, and an
+automatic arming never clears it. RX_STATUS reads it like the other fields.
+
+The typical PULL_LIMIT is 64. At −10 dB per sample every hand-off within
+±30 kHz locked within 0.87 ms, nine periods, and lock must then hold for 16
+lock dumps, so C reaches about 26 in a good pass. 64 leaves more than twice
+that. After a hand-off that fails, the receiver arms again 6.4 to 6.5 ms
+later, and the new sweep starts at the next period start, 0.1 ms after
+that. A full sweep of 667 bins takes 2.133 s, so a failed hand-off adds
+about 0.3% to the time to lock. A fade that drops lock for longer than
+PULL_LIMIT periods also starts a new sweep, and while no bin is detected the
+receiver sweeps again and again until the signal returns.
 
 Time transfer
 ~~~~~~~~~~~~~

@@ -198,10 +198,7 @@ package orr_model_pkg;
         info.writable = 1;
         info.mask = 32'h00FF_FFFF;
       end
-      REG_LOCK_CTRL: begin
-        info.writable = 1;
-        info.mask = 32'hFFFF_00FF;
-      end
+      REG_LOCK_CTRL: info.writable = 1;
       REG_TRACK_CODE: info.moving = 1;
       REG_TRACK_FREQ: info.moving = 1;
       REG_PROMPT_I: info.moving = 1;
@@ -396,10 +393,10 @@ package orr_model_pkg;
       end
     endfunction
 
-    // chip value, +1 for bit 0 and -1 for bit 1
+    // chip value, +1 for bit 0 and -1 for bit 1; the code length is a power of two, so the mask wraps as floor_mod would
     function int chip(int partner, int index);
       int wrapped;
-      wrapped = int'(floor_mod(index, CODE_CHIPS));
+      wrapped = index & (CODE_CHIPS - 1);
       return words[partner * 32 + (wrapped >> 5)][wrapped & 31] ? -1 : 1;
     endfunction
   endclass
@@ -417,14 +414,15 @@ package orr_model_pkg;
 
     // received chip count of the pair on the port in a cycle, which the next edge takes, so that the
     // code reaches the baseband delay_chips and one cycle behind the local epoch
+    // The source is called twice in every cycle, so the powers of two divide by shifts, which round down as floor_div.
     function longint received_chip(signal_t signal, longint cycle);
-      return floor_div(cycle + FRONT_END_LATENCY, CYCLES_PER_CHIP) - longint'(signal.delay_chips);
+      return ((cycle + FRONT_END_LATENCY) >>> $clog2(CYCLES_PER_CHIP)) - longint'(signal.delay_chips);
     endfunction
 
     function int data_sign(signal_t signal, longint cycle);
       longint symbol;
       int bit_index;
-      symbol = floor_div(received_chip(signal, cycle), CODE_CHIPS);
+      symbol = received_chip(signal, cycle) >>> $clog2(CODE_CHIPS);
       bit_index = int'(floor_mod(symbol, signal.pattern_length));
       return signal.data_pattern[bit_index] ? -1 : 1;
     endfunction
@@ -435,7 +433,7 @@ package orr_model_pkg;
       int sign;
       real value;
       if (!signal.enabled || cycle < 0) return 0;
-      sign = codes.chip(signal.partner, int'(floor_mod(received_chip(signal, cycle), CODE_CHIPS)));
+      sign = codes.chip(signal.partner, int'(received_chip(signal, cycle) & (CODE_CHIPS - 1)));
       sign = sign * data_sign(signal, cycle);
       phase = 64'(signal.carrier_word) * 64'(2 * cycle + half) + 64'(signal.phase_offset);
       value = real'(signal.amplitude * sign) * cosine[phase[31:20]];

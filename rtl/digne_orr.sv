@@ -79,6 +79,7 @@ module digne_orr #(
   logic [31:0] sync_word;
   logic [5:0]  sync_len;
   logic        acq_start;
+  logic [7:0]  pull_limit;
   logic        stop_cmd;
   logic        capture_cmd;
   logic        snap_start;
@@ -100,13 +101,17 @@ module digne_orr #(
   logic [31:0] freq_offset;
   logic [15:0] pll_err;
   logic        err_valid;
+  logic        err_lock;
   logic        slip;
   logic [15:0] slip_count;
 
   // tracking
   logic [1:0]  track_state;
+  logic [1:0]  tracking_state;
   logic        dump_valid;
   logic        dump_lock;
+  logic        lock_dump_good;
+  logic        lock_dump_bad;
   logic [23:0] prompt_i;
   logic [23:0] prompt_q;
   logic [31:0] code_phase;
@@ -116,6 +121,8 @@ module digne_orr #(
   logic [31:0] trk_code_word;
 
   // acquisition
+  logic        sweep_start;
+  logic [3:0]  resweeps;
   logic        acq_busy;
   logic        acq_done;
   logic        acq_detected;
@@ -226,6 +233,7 @@ module digne_orr #(
     .freq_offset   (freq_offset),
     .pll_err       (pll_err),
     .err_valid     (err_valid),
+    .err_lock      (err_lock),
     .slip          (slip),
     .slip_count    (slip_count)
   );
@@ -235,7 +243,7 @@ module digne_orr #(
     .rst_n         (rst_smp_sync_n),
     .enable        (rx_enable),
     .stop_cmd      (stop_cmd),
-    .acq_start     (acq_start),
+    .acq_start     (sweep_start),
     .acq_busy      (acq_busy),
     .handoff       (handoff),
     .handoff_code  (handoff_code),
@@ -248,13 +256,17 @@ module digne_orr #(
     .lock_count    (lock_count),
     .pll_err       (pll_err),
     .err_valid     (err_valid),
+    .err_lock      (err_lock),
     .trk_code_req  (trk_code_req),
     .trk_code_index(trk_code_index),
     .trk_code_ack  (trk_code_ack),
     .trk_code_word (trk_code_word),
     .track_state   (track_state),
+    .tracking_state(tracking_state),
     .dump_valid    (dump_valid),
     .dump_lock     (dump_lock),
+    .lock_dump_good(lock_dump_good),
+    .lock_dump_bad (lock_dump_bad),
     .prompt_i      (prompt_i),
     .prompt_q      (prompt_q),
     .code_phase    (code_phase)
@@ -293,6 +305,10 @@ module digne_orr #(
     .bin_count     (bin_count),
     .threshold     (threshold),
     .auto_handoff  (auto_handoff),
+    .pull_limit    (pull_limit),
+    .tracking_state(tracking_state),
+    .lock_dump_good(lock_dump_good),
+    .lock_dump_bad (lock_dump_bad),
     .bb_valid      (bb_valid),
     .bb_i0         (bb_i0),
     .bb_q0         (bb_q0),
@@ -302,6 +318,8 @@ module digne_orr #(
     .acq_code_word (acq_code_word),
     .grid0_rdata   (grid0_rdata),
     .grid1_rdata   (grid1_rdata),
+    .sweep_start   (sweep_start),
+    .resweeps      (resweeps),
     .acq_busy      (acq_busy),
     .acq_done      (acq_done),
     .acq_detected  (acq_detected),
@@ -433,6 +451,7 @@ module digne_orr #(
     .dll_shift        (dll_shift),
     .carr_gains       (carr_gains),
     .lock_count       (lock_count),
+    .pull_limit       (pull_limit),
     .slip_limit       (slip_limit),
     .sync_word        (sync_word),
     .sync_len         (sync_len),
@@ -459,6 +478,7 @@ module digne_orr #(
     .fifo_closed      (fifo_closed),
     .fifo_full        (fifo_full),
     .fifo_level       (fifo_level),
+    .resweeps         (resweeps),
     .records_committed(records_committed),
     .records_refused  (records_refused),
     .snap_busy        (snap_busy),

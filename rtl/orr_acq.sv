@@ -16,6 +16,10 @@ module orr_acq #(
   input  logic [9:0]  bin_count,
   input  logic [7:0]  threshold,
   input  logic        auto_handoff,
+  input  logic [7:0]  pull_limit,
+  input  logic [1:0]  tracking_state,
+  input  logic        lock_dump_good,
+  input  logic        lock_dump_bad,
   input  logic        bb_valid,
   input  logic [7:0]  bb_i0,
   input  logic [7:0]  bb_q0,
@@ -25,6 +29,8 @@ module orr_acq #(
   input  logic [31:0] acq_code_word,
   input  logic [31:0] grid0_rdata,
   input  logic [31:0] grid1_rdata,
+  output logic        sweep_start,
+  output logic [3:0]  resweeps,
   output logic        acq_busy,
   output logic        acq_done,
   output logic        acq_detected,
@@ -66,6 +72,7 @@ module orr_acq #(
   logic [8:0]  corr_slot;
   logic        period_end;
   logic        offset_step;
+  logic        rearm;
   logic        abort;
   logic        arm;
   logic        decide;
@@ -159,9 +166,30 @@ module orr_acq #(
   assign start_period = (sweep_now == SWEEP_ARMED) | ((sweep_now == SWEEP_RUN) & ~(period_last & bin_last));
   assign next_phase = new_bin ? window_start : period_phase + 10'(N);
 
+  // arm again when lock does not hold after a hand-off
+  resweep_control u_resweep (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pull_limit     (pull_limit),
+    .enable         (enable),
+    .auto_handoff   (auto_handoff),
+    .acq_start_write(acq_start),
+    .stop_cmd       (stop_cmd),
+    .acq_done       (acq_done),
+    .acq_detected   (acq_detected),
+    .tracking_state (tracking_state),
+    .lock_dump_good (lock_dump_good),
+    .lock_dump_bad  (lock_dump_bad),
+    .epoch_high     (epoch[12]),
+    .rearm          (rearm),
+    .resweeps       (resweeps)
+  );
+
+  assign sweep_start = acq_start | rearm;
+
   // sequence the sweep, starting at once when ACQ_START comes in the last cycle of a period
-  assign arm = acq_start & enable;
-  assign abort = acq_start | stop_cmd | ~enable;
+  assign arm = sweep_start & enable;
+  assign abort = sweep_start | stop_cmd | ~enable;
   assign decide = peak_done & (sweep != SWEEP_IDLE) & (sweep != SWEEP_ARMED);
 
   // go on past a detected bin while each next bin is detected with a larger peak
@@ -412,7 +440,7 @@ module orr_acq #(
   acq_peak u_peak (
     .clk          (clk),
     .rst_n        (rst_n),
-    .clear        (acq_start | stop_cmd | ~enable),
+    .clear        (sweep_start | stop_cmd | ~enable),
     .update       (update_final),
     .bin_first    (update_first),
     .bin_last     (update_last),
@@ -439,7 +467,7 @@ module orr_acq #(
       mean <= 32'd0;
     end else begin
       handoff <= finish & (found | peak_detected) & auto_handoff & ~abort;
-      if (acq_start) begin
+      if (sweep_start) begin
         acq_done <= 1'b0;
         acq_detected <= 1'b0;
       end else if (finish) begin

@@ -18,6 +18,7 @@ module orr_carrier (
   output logic [31:0] freq_offset,
   output logic [15:0] pll_err,
   output logic        err_valid,
+  output logic        err_lock,
   output logic        slip,
   output logic [15:0] slip_count
 );
@@ -44,6 +45,11 @@ module orr_carrier (
       lock_q <= dump_lock;
     end
   end
+
+  // give the kind of the dump whose error is out
+  // Dumps leave tracking hundreds of cycles apart, so the kind still holds
+  // when err_valid comes 21 cycles after dump_valid.
+  assign err_lock = lock_q;
 
   // angle of the prompt
   cordic_atan u_cordic (

@@ -17,11 +17,15 @@ module orr_track (
   input  logic [7:0]  lock_count,
   input  logic [15:0] pll_err,
   input  logic        err_valid,
+  input  logic        err_lock,
   input  logic        trk_code_ack,
   input  logic [31:0] trk_code_word,
   output logic [1:0]  track_state,
+  output logic [1:0]  tracking_state,
   output logic        dump_valid,
   output logic        dump_lock,
+  output logic        lock_dump_good,
+  output logic        lock_dump_bad,
   output logic [23:0] prompt_i,
   output logic [23:0] prompt_q,
   output logic [31:0] code_phase,
@@ -324,6 +328,11 @@ module orr_track (
     end
   end
 
+  // judge lock dumps by the pull-in bound for the held count
+  assign lock_dump_good = err_valid & err_lock & error_small;
+  assign lock_dump_bad = err_valid & err_lock & ~error_small;
+
   assign track_state = acq_busy ? 2'd1 : state;
+  assign tracking_state = state;
 
 endmodule

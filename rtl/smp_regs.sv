@@ -27,6 +27,7 @@ module smp_regs (
   output logic [3:0]  dll_shift,
   output logic [23:0] carr_gains,
   output logic [7:0]  lock_count,
+  output logic [7:0]  pull_limit,
   output logic [15:0] slip_limit,
   output logic [31:0] sync_word,
   output logic [5:0]  sync_len,
@@ -59,6 +60,7 @@ module smp_regs (
   input  logic [6:0]  fifo_level,
   input  logic [15:0] records_committed,
   input  logic [15:0] records_refused,
+  input  logic [3:0]  resweeps,
   input  logic [5:0]  acq_correlators
 );
 
@@ -92,7 +94,7 @@ module smp_regs (
   logic        load;
   logic [5:0]  ctrl;
   logic [20:0] window;
-  logic [23:0] lock_ctrl;
+  logic [31:0] lock_ctrl;
   logic [31:0] scratch;
   logic [3:0]  command_toggle;
   logic [3:0]  command_seen_q;
@@ -167,10 +169,10 @@ module smp_regs (
     .q(carr_gains)
   );
 
-  gated_register #(.WIDTH(24)) u_lock_ctrl (
+  gated_register #(.WIDTH(32)) u_lock_ctrl (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .load(load && addr == LOCK_CTRL),
-    .d({wdata[31:16], wdata[7:0]}),
+    .d(wdata),
     .q(lock_ctrl)
   );
 
@@ -202,7 +204,8 @@ module smp_regs (
   assign window_start = window[9:0];
   assign window_len = window[20:10];
   assign lock_count = lock_ctrl[7:0];
-  assign slip_limit = lock_ctrl[23:8];
+  assign pull_limit = lock_ctrl[15:8];
+  assign slip_limit = lock_ctrl[31:16];
 
   // toggle on a command write, pulse for one cycle after it
   gated_register #(.WIDTH(4)) u_command (
@@ -249,7 +252,7 @@ module smp_regs (
         writable = 1'b1;
       end
       RX_STATUS: begin
-        rdata = {17'd0, fifo_level, ref_stopped, fifo_full, fifo_closed, time_valid, acq_detected, acq_done, track_state};
+        rdata = {12'd0, resweeps, 1'b0, fifo_level, ref_stopped, fifo_full, fifo_closed, time_valid, acq_detected, acq_done, track_state};
       end
       CARR_NOM: begin
         rdata = carr_nom;
@@ -296,7 +299,7 @@ module smp_regs (
         writable = 1'b1;
       end
       LOCK_CTRL: begin
-        rdata = {slip_limit, 8'd0, lock_count};
+        rdata = lock_ctrl;
         writable = 1'b1;
       end
       TRACK_CODE: begin

@@ -106,13 +106,14 @@ reason = "held read data and error of a bridged access, taken by the slave only 
 registers = ["u_frontend.phase_q"]
 reason = "synthesis joins the carrier phase's delay registers with the NCO phase bits that equal them from reset on; the equivalence step of the flow (make equivalence) proves the netlist equal to the RTL"
 
-# Release 1.4 replaces route-007 in the chip without a change at the top:
-# the same die and core, the same pins in the same order. make builds
-# route-007's routed DEF from release 1.3's commit (make previous).
+# Route-010 replaces route-008 (and its ECO, route-009) in the chip without
+# a change at the top: the same die and core, the same pins in the same
+# order. make builds route-008's routed DEF from release 1.4's commit (make
+# previous).
 [frozen]
-start = "build/route-007/final.def"
+start = "build/route-008/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.4 is a drop-in replacement for route-007: die, core, pin shapes and pin order unchanged"
+reason = "route-010 is a drop-in replacement for route-008 and route-009: die, core, pin shapes and pin order unchanged"
 
 # Release 1.4's power target on the workload: release 1.3's 93.7 mW less a
 # fifth of the block's own 45.7 mW (the SRAM allowance of 48 mW unchanged).

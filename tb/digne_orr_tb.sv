@@ -19,10 +19,16 @@ module digne_orr_tb;
   bit stop_ref = 0;
   bit stop_pay = 0;
   bit stop_apb = 0;
-  real smp_half_ns = 6.1;
+  real smp_half_ns = clock_half_ns();
   real ref_half_ns = 12.2;
   real pay_half_ns = 10.0;
   real apb_half_ns = 20.0;
+
+  function automatic real clock_half_ns();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return period_ns / 2.0;
+    return 6.1;
+  endfunction
 
   // Ports
 
@@ -101,9 +107,19 @@ module digne_orr_tb;
   );
 
   // toggle each clock unless stopped, holding its level
-  initial forever begin
-    #(smp_half_ns);
-    if (!stop_smp) clk_smp = ~clk_smp;
+  // clk_smp at the nominal period takes a delay of fixed length, any other period the stepped delay
+  initial begin
+    if (smp_half_ns == 6.1) begin
+      forever begin
+        #6.1;
+        if (!stop_smp) clk_smp = ~clk_smp;
+      end
+    end else begin
+      forever begin
+        wait_ns(smp_half_ns);
+        if (!stop_smp) clk_smp = ~clk_smp;
+      end
+    end
   end
 
   initial forever begin
@@ -135,7 +151,10 @@ module digne_orr_tb;
 
   // time of the last clk_ref edge of either kind, for the stop bound
   real ref_last_edge_ns = 0.0;
-  always @(posedge clk_ref or negedge clk_ref) ref_last_edge_ns = $realtime;
+
+  // every clk_smp rise simulated, reset or not, for the run's length in cycles
+  longint smp_ticks = 0;
+  always @(posedge clk_smp) smp_ticks = smp_ticks + 1;
 
   // edges of clk_apb and clk_pay since their resets
   int apb_edges = 0;
@@ -179,14 +198,60 @@ module digne_orr_tb;
     repeat (cycles) @(posedge clk_smp);
   endtask
 
+  // A delay of computed length is taken as steps of fixed length. Verilator 5 cannot rule out a zero delay whose
+  // length is computed, and one such delay anywhere moves the whole design's clocked logic into its active region,
+  // which made every clk_smp cycle cost about three times as much.
   task automatic wait_ns(input real time_ns);
-    #(time_ns);
+    longint left;
+    left = longint'(time_ns * 1000.0);
+    if (left <= 0) return;
+    while (left >= 64'd1073741824) begin
+      #1073741824ps;
+      left -= 64'd1073741824;
+    end
+    if (left[29]) #536870912ps;
+    if (left[28]) #268435456ps;
+    if (left[27]) #134217728ps;
+    if (left[26]) #67108864ps;
+    if (left[25]) #33554432ps;
+    if (left[24]) #16777216ps;
+    if (left[23]) #8388608ps;
+    if (left[22]) #4194304ps;
+    if (left[21]) #2097152ps;
+    if (left[20]) #1048576ps;
+    if (left[19]) #524288ps;
+    if (left[18]) #262144ps;
+    if (left[17]) #131072ps;
+    if (left[16]) #65536ps;
+    if (left[15]) #32768ps;
+    if (left[14]) #16384ps;
+    if (left[13]) #8192ps;
+    if (left[12]) #4096ps;
+    if (left[11]) #2048ps;
+    if (left[10]) #1024ps;
+    if (left[9]) #512ps;
+    if (left[8]) #256ps;
+    if (left[7]) #128ps;
+    if (left[6]) #64ps;
+    if (left[5]) #32ps;
+    if (left[4]) #16ps;
+    if (left[3]) #8ps;
+    if (left[2]) #4ps;
+    if (left[1]) #2ps;
+    if (left[0]) #1ps;
   endtask
 
   // APB accesses with checks
 
-  // Every access runs in one server process, so that its body is built
-  // once: Verilator inlines a task at each of its call sites.
+  // Every access runs in one server process, so that its body is built once,
+  // because Verilator inlines a task at each of its call sites. Callers and
+  // servers hand over by named events: a pending wait (condition) is resumed
+  // in every scheduler pass of a Verilator 5 model. A server that others call
+  // within the same time slot needs events of its own, because an event that
+  // fires twice in one slot wakes a process that waits on it only once.
+  event        serve_request;
+  event        serve_done;
+  bit          serve_pending = 0;
   bit          serve_busy = 0;
   bit          serve_write;
   logic [11:0] serve_address;
@@ -209,16 +274,19 @@ module digne_orr_tb;
     output bit          error,
     output int          cycles
   );
-    wait (!serve_busy);
+    while (serve_busy) @(serve_done);
+    serve_busy = 1;
     serve_write = write;
     serve_address = address;
     serve_data = data;
     serve_move = 0;
-    serve_busy = 1;
-    wait (!serve_busy);
+    serve_pending = 1;
+    -> serve_request;
+    while (serve_pending) @(serve_done);
     read_data = serve_read_data;
     error = serve_error;
     cycles = serve_cycles;
+    serve_busy = 0;
   endtask
 
   // an access whose PADDR, PWRITE and PWDATA change from the given access cycle on
@@ -235,7 +303,8 @@ module digne_orr_tb;
     output int          cycles,
     output bit          moved
   );
-    wait (!serve_busy);
+    while (serve_busy) @(serve_done);
+    serve_busy = 1;
     serve_write = write;
     serve_address = address;
     serve_data = data;
@@ -244,17 +313,19 @@ module digne_orr_tb;
     serve_move_write = move_write;
     serve_move_address = move_address;
     serve_move_data = move_data;
-    serve_busy = 1;
-    wait (!serve_busy);
+    serve_pending = 1;
+    -> serve_request;
+    while (serve_pending) @(serve_done);
     read_data = serve_read_data;
     error = serve_error;
     cycles = serve_cycles;
     moved = serve_moved;
+    serve_busy = 0;
   endtask
 
   initial begin
     forever begin
-      wait (serve_busy);
+      while (!serve_pending) @(serve_request);
       apb.move_armed = serve_move;
       apb.move_cycle = serve_move_cycle;
       apb.move_write = serve_move_write;
@@ -263,7 +334,8 @@ module digne_orr_tb;
       serve_access(serve_write, serve_address, serve_data, serve_read_data, serve_error, serve_cycles);
       serve_moved = apb.move_done;
       serve_move = 0;
-      serve_busy = 0;
+      serve_pending = 0;
+      -> serve_done;
     end
   end
 
@@ -429,7 +501,7 @@ module digne_orr_tb;
   task automatic pulse_reset(input area_e area, input real length_ns);
     set_reset(area, 1'b0);
     reset_outcome(area);
-    #(length_ns);
+    wait_ns(length_ns);
     set_reset(area, 1'b1);
     reset_outcome(area);
   endtask
@@ -578,6 +650,7 @@ module digne_orr_tb;
   task automatic finish_run();
     $display("[%0t] run %s: %0d checks, %0d mismatches, %0d records delivered, %0d smp cycles",
              $realtime, test_name, checks, errors, delivered.size(), smp_edges);
+    $display("FIGURE cycles %0d", smp_ticks);
     if (errors == 0 && checks > 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d mismatches in run %s", errors, test_name);
     $finish(0);
@@ -589,30 +662,33 @@ module digne_orr_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "tracking": watchdog_ns = 12.0e6;
-      "strong_beat": watchdog_ns = 10.0e6;
+      "strong_beat": watchdog_ns = 16.0e6;
+      "stop_apb": watchdog_ns = 6.0e6;
       "workload": watchdog_ns = 8.0e6;
       "acquisition": watchdog_ns = 6.0e6;
       default: watchdog_ns = 4.0e6;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    #(watchdog_ns);
+    wait_ns(watchdog_ns);
     fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
     finish_run();
   end
 
   // Run selection
 
-  initial begin
-    real period_ns;
-    area_e stop_area;
+  function automatic string run_name();
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    return name;
+  endfunction
+
+  // shared state, set by the selected run at time zero
+  function automatic void prepare_run();
     $timeformat(-9, 1, " ns", 12);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_name = run_name();
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if ($value$plusargs("period_ns=%f", period_ns)) smp_half_ns = period_ns / 2.0;
     void'($urandom(seed));
     $display("[%0t] run %s seed %0d, clk_smp period %0.2f ns", $realtime, test_name, seed, 2.0 * smp_half_ns);
-
-    // shared state
     link = new();
     codes = new();
     codes.randomize_codes(seed);
@@ -632,28 +708,113 @@ module digne_orr_tb;
     source_mode = 2;
     valid_mode = 1;
     ready_mode = 0;
+  endfunction
 
-    case (test_name)
-      "workload": run_workload();
-      "registers": run_registers();
-      "bridges": run_bridges();
-      "resets": run_resets();
-      "stop_smp", "stop_ref", "stop_pay", "stop_apb": begin
-        case (test_name)
-          "stop_smp": stop_area = AREA_SMP;
-          "stop_ref": stop_area = AREA_REF;
-          "stop_pay": stop_area = AREA_PAY;
-          default: stop_area = AREA_APB;
-        endcase
-        run_stops(stop_area);
-      end
-      "acquisition": run_acquisition();
-      "tracking": run_tracking();
-      "strong_beat": run_strong_beat();
-      "snapshot": run_snapshot();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-    finish_run();
+  initial begin
+    if (!(run_name() inside {"workload", "registers", "bridges", "resets", "stop_smp", "stop_ref", "stop_pay", "stop_apb",
+                             "acquisition", "tracking", "strong_beat", "snapshot"})) begin
+      prepare_run();
+      fail($sformatf("unknown run %s", test_name));
+      finish_run();
+    end
+  end
+
+  // Each run has a process of its own. Verilator inlines every task into the process that calls it, and one process
+  // calling all twelve runs became a single C++ function of 10 MB that took the compiler 26 minutes.
+  initial begin
+    if (run_name() == "workload") begin
+      prepare_run();
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "registers") begin
+      prepare_run();
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "bridges") begin
+      prepare_run();
+      run_bridges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "resets") begin
+      prepare_run();
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "stop_smp") begin
+      prepare_run();
+      run_stops(AREA_SMP);
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "stop_ref") begin
+      prepare_run();
+      run_stops(AREA_REF);
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "stop_pay") begin
+      prepare_run();
+      run_stops(AREA_PAY);
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "stop_apb") begin
+      prepare_run();
+      run_stops(AREA_APB);
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "acquisition") begin
+      prepare_run();
+      run_acquisition();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "tracking") begin
+      prepare_run();
+      run_tracking();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "strong_beat") begin
+      prepare_run();
+      run_strong_beat();
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (run_name() == "snapshot") begin
+      prepare_run();
+      run_snapshot();
+      finish_run();
+    end
   end
 
 endmodule

@@ -70,6 +70,26 @@ package orr_bench_pkg;
     if (!condition) fail(text);
   endfunction
 
+  // Bring a receiver model up to the present cycle with what the bench logged since the last call, and judge the new
+  // reads. A class method is compiled once, where a task or function would be inlined at every call site.
+  class model_follower;
+    static function int forward(receiver_model model, int errors_before, string where);
+      int shown;
+      shown = model.errors_text.size();
+      for (int i = model.pairs.size(); i < port_log.size(); i++) model.pairs.push_back(port_log[i]);
+      for (int i = model.time_seen.size(); i < time_log.size(); i++) model.time_seen.push_back(time_log[i]);
+      for (int i = model.writes.size(); i < smp_writes.size(); i++) model.writes.push_back(smp_writes[i]);
+      for (int i = model.reads.size(); i < smp_reads.size(); i++) model.reads.push_back(smp_reads[i]);
+      model.run_until(smp_cycle);
+      check(model.read_errors == errors_before,
+            $sformatf("%s: %0d register reads differ from the model", where, model.read_errors - errors_before));
+      for (int i = shown; i < model.errors_text.size() && i < shown + 10; i++) begin
+        $display("[%0t]   %s", $realtime, model.errors_text[i]);
+      end
+      return model.read_errors;
+    endfunction
+  endclass
+
   function automatic longint wrap32(longint value);
     return signed32(32'(value));
   endfunction

@@ -63,7 +63,7 @@
     foreach (bursts[i]) begin
       valid_burst = bursts[i];
       valid_mode = 3;
-      wait (valid_burst == 0);
+      while (valid_burst != 0) @(posedge clk_smp);
       wait_smp(20);
       valid_mode = 1;
       expect_register(REG_SAMPLES, (i == 0) ? 32'(bursts[0]) : 32'(bursts[0] + bursts[1]), 32'hFFFF_FFFF);
@@ -192,7 +192,7 @@
       apb.access(write, address, new_value, data, error, cycles, ended);
       begin
         @(negedge clk_apb);
-        #(1.0 + offset_ns);
+        wait_ns(1.0 + offset_ns);
         set_stop(area, 1);
       end
     join
@@ -253,9 +253,9 @@
       apb.access(1, address, new_value, data, error, cycles, ended);
       begin
         @(negedge clk_apb);
-        #(1.0 + offset_ns);
+        wait_ns(1.0 + offset_ns);
         set_stop(area, 1);
-        #(pause_ns);
+        wait_ns(pause_ns);
         set_stop(area, 0);
         resume_ns = $realtime;
       end
@@ -594,6 +594,8 @@
     bit ended;
     int order [4];
     int waited;
+    int taken;
+    int trials;
     logic [31:0] errors_held;
 
     bring_up();
@@ -609,7 +611,7 @@
       fork
         issue_captures(4);
         begin
-          #($urandom_range(100, 900) * 1.0);
+          wait_ns($urandom_range(100, 900) * 1.0);
           pulse_reset(areas[a], 40.0);
         end
       join
@@ -660,14 +662,14 @@
       foreach (order[i]) begin
         set_reset(areas[order[i]], 1'b0);
         reset_outcome(areas[order[i]]);
-        #($urandom_range(0, 30) * 1.0);
+        wait_ns($urandom_range(0, 30) * 1.0);
       end
       #(40.0);
       order.shuffle();
       foreach (order[i]) begin
         set_reset(areas[order[i]], 1'b1);
         reset_outcome(areas[order[i]]);
-        #($urandom_range(0, 200) * 1.0);
+        wait_ns($urandom_range(0, 200) * 1.0);
       end
       wait_domain_out(AREA_APB);
       wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
@@ -685,14 +687,14 @@
     for (int round = 0; round < 3; round++) begin
       ready_mode = 2;
       issue_captures(4);
-      #($urandom_range(0, 600) * 1.0);
+      wait_ns($urandom_range(0, 600) * 1.0);
       foreach (areas[a]) if ($urandom_range(1)) set_stop(areas[a], 1);
-      #($urandom_range(0, 300) * 1.0);
+      wait_ns($urandom_range(0, 300) * 1.0);
       order.shuffle();
       foreach (order[i]) begin
         set_reset(areas[order[i]], 1'b0);
         reset_outcome(areas[order[i]]);
-        #($urandom_range(0, 50) * 1.0);
+        wait_ns($urandom_range(0, 50) * 1.0);
       end
       #(100.0);
       foreach (areas[a]) set_stop(areas[a], 0);
@@ -729,21 +731,21 @@
     // the load of a record into the link against rst_smp_n and rst_pay_n in each cycle
     ready_mode = 0;
     align_ns = 2440.0;
-    #(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
+    wait_ns(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
     reference_ns = $realtime;
     capture_command(accepted);
-    wait (rec_valid);
-    valid_delay_ns = $realtime - reference_ns;
+    while (!rec_valid) @(posedge clk_pay);
+    valid_delay_ns = $realtime - 2.0 * pay_half_ns - reference_ns;
     check_drained("reference record load");
     $display("[%0t] resets: record reaches rec_valid %0.1f ns after the aligned start", $realtime, valid_delay_ns);
     for (int domain = 0; domain < 2; domain++) begin
       step_ns = (domain == 0) ? 4.0 : 5.0;
       for (real offset = -159.95; offset <= 20.0; offset += step_ns) begin
-        #(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
+        wait_ns(align_ns - ($realtime - align_ns * $floor($realtime / align_ns)));
         fork
           capture_command(accepted);
           begin
-            #(valid_delay_ns + offset);
+            wait_ns(valid_delay_ns + offset);
             pulse_reset(domain == 0 ? AREA_SMP : AREA_PAY, 40.0);
           end
         join
@@ -753,7 +755,7 @@
         wait_fifo_open(60);
         set_carrier_nominal();
         check_time_restarted();
-        #(align_ns * 2.0);
+        wait_ns(align_ns * 2.0);
       end
       $display("[%0t] resets: %s swept across the record load", $realtime, domain == 0 ? "rst_smp_n" : "rst_pay_n");
     end
@@ -769,7 +771,7 @@
           apb.access(1, scratch_of(areas[target]), ~old_value, data, error, cycles, ended);
           begin
             @(negedge clk_apb);
-            #(1.0 + offset);
+            wait_ns(1.0 + offset);
             pulse_reset(AREA_APB, 40.0);
           end
         join
@@ -787,6 +789,35 @@
       end
       $display("[%0t] resets: rst_apb_n swept across a write to %s", $realtime, area_name(areas[target]));
     end
+
+    // the same for LOCK_CTRL, whose PULL_LIMIT goes from 5A to A5 or back, every bit of the register changing
+    taken = 0;
+    trials = 0;
+    for (real offset = 0.05; offset < 16.0 * 40.0; offset += 10.0) begin
+      old_value = {16'($urandom), (trials % 2 == 0) ? 8'h5A : 8'hA5, 8'($urandom)};
+      write_ok(REG_LOCK_CTRL, old_value);
+      fork
+        apb.access(1, REG_LOCK_CTRL, ~old_value, data, error, cycles, ended);
+        begin
+          @(negedge clk_apb);
+          wait_ns(1.0 + offset);
+          pulse_reset(AREA_APB, 40.0);
+        end
+      join
+      wait_domain_out(AREA_APB);
+      wait_apb(20);
+      expect_register(REG_ERRORS, 32'h0, 32'hFFFF_FFFF);
+      read_when_open(REG_LOCK_CTRL, BRIDGE_REOPEN_CYCLES, data, waited);
+      check(data == old_value || data == ~old_value,
+            $sformatf("LOCK_CTRL %08h (PULL_LIMIT %02h) after rst_apb_n %0.0f ns into a write of %08h over %08h", data,
+                      data[15:8], offset, ~old_value, old_value));
+      if (ended && !error) check(data == ~old_value, "LOCK_CTRL write ended without error before rst_apb_n but did not take effect");
+      taken += (data == ~old_value);
+      trials++;
+      registers.write(REG_LOCK_CTRL, data);
+    end
+    check(taken > 0 && taken < trials, $sformatf("LOCK_CTRL writes cut by rst_apb_n: %0d of %0d took effect", taken, trials));
+    $display("[%0t] resets: rst_apb_n swept across a LOCK_CTRL write, %0d of %0d took effect", $realtime, taken, trials);
 
     // test_mode holds every internal reset inactive, so reset pulses change nothing; this comes last,
     // because the bench's own counts follow the reset ports
@@ -887,7 +918,7 @@
         count_before = apb.end_ref_count;
       end
       open_before = link.outstanding();
-      #($urandom_range(0, 400) * 1.0);
+      wait_ns($urandom_range(0, 400) * 1.0);
 
       // stop for a varied time, short ones included
       length_ns = (stop % 5 == 4) ? $urandom_range(20, 120) * 1.0 : $urandom_range(1500, 5000) * 1.0;
@@ -912,7 +943,7 @@
               if (length_ns > 900.0) check(write_error, "write to stopped clk_smp ended without PSLVERR");
             end
             begin
-              #(length_ns);
+              wait_ns(length_ns);
               set_stop(area, 0);
               restart_ns = $realtime;
             end
@@ -939,7 +970,7 @@
               if (length_ns > 900.0) check(write_error, "write to stopped clk_ref ended without PSLVERR");
             end
             begin
-              #(length_ns - 1.0);
+              wait_ns(length_ns - 1.0);
               set_stop(area, 0);
               restart_ns = $realtime;
             end
@@ -963,7 +994,7 @@
               if (length_ns > 900.0) check(write_error, "write to stopped clk_pay ended without PSLVERR");
             end
             begin
-              #(length_ns);
+              wait_ns(length_ns);
               set_stop(area, 0);
               restart_ns = $realtime;
             end
@@ -972,7 +1003,7 @@
         default: begin
           // records flow on while clk_apb is stopped
           ready_mode = 0;
-          #(length_ns);
+          wait_ns(length_ns);
           restart_ns = $realtime;
           if (length_ns > 900.0) begin
             check(link.outstanding() == 0, $sformatf("%0d records still held after %0.0f ns with clk_apb stopped",
@@ -1003,7 +1034,7 @@
 
       // a write refused while stopped reads back unchanged, unless the clock ran again before it ended
       if (area != AREA_APB) begin
-        if (!write_done) wait (write_done);
+        while (!write_done) @(posedge clk_apb);
         wait_bridges_open(60);
         read_ok(scratch_of(area), data);
         if (!write_error) begin
@@ -1055,6 +1086,9 @@
 
     // pauses at the edges of the stop-detection windows, and the watchers after their own resets
     window_tests(area);
+
+    // re-acquisition with clk_apb stopped
+    if (area == AREA_APB) resweep_apb_stopped();
   endtask
 
   // Receiver model against the design
@@ -1277,7 +1311,7 @@
     apb_edge_ns = apb_half_ns + 2.0 * apb_half_ns * $ceil((edge_ns - apb_half_ns) / (2.0 * apb_half_ns));
     placed = (apb_edge_ns < edge_ns + 2.0 * smp_half_ns) && (apb_edge_ns - 59.0 > $realtime);
     if (!placed) return;
-    #(apb_edge_ns - 59.0 - $realtime);
+    wait_ns(apb_edge_ns - 59.0 - $realtime);
     write_ok(REG_RX_CMD, command);
     check(apb.strobe_cycle + 1 == pulse, $sformatf("command %08h pulsed in cycle %0d, aimed at %0d", command, apb.strobe_cycle + 1, pulse));
   endtask
@@ -1633,21 +1667,10 @@
 
   // hand the model what the bench logged since the last call, run it to the present cycle and judge the new reads;
   // the run has no reset after bring-up, so the model never starts over
-  task automatic follow_model(input string where);
-    int shown;
-    shown = beat_model.errors_text.size();
-    for (int i = beat_model.pairs.size(); i < port_log.size(); i++) beat_model.pairs.push_back(port_log[i]);
-    for (int i = beat_model.time_seen.size(); i < time_log.size(); i++) beat_model.time_seen.push_back(time_log[i]);
-    for (int i = beat_model.writes.size(); i < smp_writes.size(); i++) beat_model.writes.push_back(smp_writes[i]);
-    for (int i = beat_model.reads.size(); i < smp_reads.size(); i++) beat_model.reads.push_back(smp_reads[i]);
-    beat_model.run_until(smp_cycle);
-    check(beat_model.read_errors == beat_read_errors,
-          $sformatf("%s: %0d register reads differ from the model", where, beat_model.read_errors - beat_read_errors));
-    for (int i = shown; i < beat_model.errors_text.size() && i < shown + 10; i++) begin
-      $display("[%0t]   %s", $realtime, beat_model.errors_text[i]);
-    end
-    beat_read_errors = beat_model.read_errors;
-  endtask
+  function automatic void follow_model(input string where);
+    beat_read_errors = model_follower::forward(beat_model, beat_read_errors, where);
+  endfunction
+
 
   task automatic beat_sweep(input int bin_total, input logic [31:0] first, output longint sweep_start);
     configure_sweep(BEAT_PARTNER, BEAT_START, correlators, bin_total, first, BIN_STEP_60K, beat_threshold, 1);
@@ -1738,6 +1761,7 @@
           $sformatf("%s: the model's tracking sums from cycle %0d, the decision is in cycle %0d", where,
                     beat_model.first_sums, decision_cycle));
   endtask
+
 
   // pull-in and lock after a hand-off, with the offset at lock near the signal's
   task automatic beat_lock(input string where, output longint lock_cycle, output longint lock_error);
@@ -2102,9 +2126,20 @@
              found, errors == errors_before ? "pass" : "FAIL");
   endtask
 
+  typedef struct {
+    string label;
+    int amplitude;
+    int noise_level;
+    longint residual;
+    int bin_total;
+    int nearest;
+    bit lock;
+  } beat_case_t;
+
   task automatic run_strong_beat();
     longint residual_15;
     longint residual_29;
+    beat_case_t cases [];
     bring_up();
     exact_timing = 1;
     source_mode = 0;
@@ -2125,19 +2160,22 @@
     // so that no earlier case can have moved the carrier phase that it sees
     beat_threshold = 200;
     beat_one_bin();
-    beat_case("middle", 100, 0, 0, 11, 5, 1);
-    beat_case("first", 100, 0, residual_15, 3, 0, 1);
-    beat_case("last", 100, 0, -residual_15, 3, 2, 1);
-    beat_case("first", 100, 0, residual_29, 3, 0, 1);
-    beat_case("last", 100, 0, -residual_29, 3, 2, 1);
-    beat_case("first", 100, 0, HALF_STEP, 3, 0, 1);
-    beat_case("first", 48, 32, residual_29, 3, 0, 1);
-    beat_case("last", 48, 32, -HALF_STEP, 3, 2, 1);
-    beat_interruptions();
+    cases = '{'{"middle", 100, 0, 0, 11, 5, 1}, '{"first", 100, 0, residual_15, 3, 0, 1},
+              '{"last", 100, 0, -residual_15, 3, 2, 1}, '{"first", 100, 0, residual_29, 3, 0, 1},
+              '{"last", 100, 0, -residual_29, 3, 2, 1}, '{"first", 100, 0, HALF_STEP, 3, 0, 1},
+              '{"first", 48, 32, residual_29, 3, 0, 1}, '{"last", 48, 32, -HALF_STEP, 3, 2, 1},
+              '{"near threshold", 8, 32, signed32(carrier_word(10.0e3)), 3, 1, 0}};
 
-    // near the threshold, amplitude 8 in noise of 32
-    beat_threshold = 190;
-    beat_case("near threshold", 8, 32, signed32(carrier_word(10.0e3)), 3, 1, 0);
+    // The cases run from one loop, so that beat_case is compiled once. The interruptions come before the last case,
+    // which is near the threshold, amplitude 8 in noise of 32.
+    foreach (cases[i]) begin
+      if (cases[i].label == "near threshold") begin
+        beat_interruptions();
+        beat_threshold = 190;
+      end
+      beat_case(cases[i].label, cases[i].amplitude, cases[i].noise_level, cases[i].residual, cases[i].bin_total,
+                cases[i].nearest, cases[i].lock);
+    end
 
     // dumps on which the discriminator's last input bit decides the angle, noiseless, after every random case
     beat_rounding();
@@ -2146,6 +2184,12 @@
              beat_model.reads_checked - beat_model.read_errors, beat_model.reads_checked, smp_cycle);
     check(delivered.size() == 0 && beat_model.records.size() == 0,
           $sformatf("%0d records delivered, %0d captured by the model", delivered.size(), beat_model.records.size()));
+
+    // re-acquisition: K and C around a held lock, commands in the cycle of an arming, PULL_LIMIT loaded at a period start
+    resweep_strong_beats();
+    follow_model("strong beats");
+    $display("[%0t] strong beats: model agrees on %0d of %0d register reads, cycles 0 to %0d", $realtime,
+             beat_model.reads_checked - beat_model.read_errors, beat_model.reads_checked, smp_cycle);
   endtask
 
   // Snapshot and code memory
@@ -2329,6 +2373,8 @@
 
     logic [31:0] gains;
     logic [31:0] lock_ctrl;
+    longint held_aim;
+    int held_limit;
     logic [31:0] code_held;
     logic [31:0] nominal;
     if (!$value$plusargs("lock_periods=%d", lock_periods)) lock_periods = 8;
@@ -2391,6 +2437,7 @@
     end
     wait_lock("workload", 12, lock_cycle);
     $display("[%0t] workload: lock %0d cycles after ACQ_DONE", $realtime, lock_cycle - done_cycle);
+    resweep_hold_aim(model, lock_ctrl, held_aim, held_limit);
 
     // TRACK_FREQ once a lock dump has updated it, the last pull-in update carrying 16 e_p
     wait_smp(CYCLES_PER_PERIOD + 100);
@@ -2574,4 +2621,798 @@
     $display("[%0t] workload: ACQ_START in lock and STOP left TRACK_CODE at %08h", $realtime, code_held);
     wait_drained(40000.0);
     verify_receiver("workload", model);
+
+    // expect the hold in the period before C would have reached PULL_LIMIT, and no arming
+    check(model.held_cycles.size() == 1 && model.held_cycles[0] > held_aim - CYCLES_PER_PERIOD &&
+          model.held_cycles[0] <= held_aim && model.auto_armings.size() == 0,
+          $sformatf("workload: lock held from cycle %0d, PULL_LIMIT %0d aimed at cycle %0d, %0d automatic armings",
+                    model.held_cycles.size() > 0 ? model.held_cycles[0] : -1, held_limit, held_aim,
+                    model.auto_armings.size()));
+    $display("[%0t] CASE workload: lock held from cycle %0d, %0d cycles before the period start at which C would reach PULL_LIMIT %0d",
+             $realtime, model.held_cycles.size() > 0 ? model.held_cycles[0] : -1,
+             held_aim - (model.held_cycles.size() > 0 ? model.held_cycles[0] : 0), held_limit);
+  endtask
+
+  // Re-acquisition
+
+  // the 79.9 kHz alias, half a carrier cycle per pull-in dump
+  localparam logic [31:0] ALIAS_OFFSET = 32'h0020_0000;
+
+  function automatic logic [31:0] lock_control(input int limit);
+    return 32'h2000_0010 | (32'(limit & 255) << 8);
+  endfunction
+
+  function automatic logic [31:0] rx_control(input bit enable, input bit handoff);
+    return 32'(enable) | (32'(BEAT_PARTNER) << 4) | (32'(handoff) << 8) | (32'(handoff) << 9);
+  endfunction
+
+  // the k-th period start after a cycle, k counted from 1
+  function automatic longint start_after(input longint cycle, input int k);
+    return (cycle / CYCLES_PER_PERIOD + longint'(k)) * CYCLES_PER_PERIOD;
+  endfunction
+
+  // period starts in the cycles from..to - 1
+  function automatic int starts_between(input longint from, input longint to);
+    return int'((to - 1) / CYCLES_PER_PERIOD - (from - 1) / CYCLES_PER_PERIOD);
+  endfunction
+
+  // Edges are counted plainly up to two cycles short of the target, and the last ones with the settling step, which
+  // takes an extra time slot.
+  task automatic wait_cycle(input longint cycle);
+    if (smp_cycle < cycle - 2) repeat (cycle - 2 - smp_cycle) @(posedge clk_smp);
+    while (smp_cycle < cycle) begin
+      @(posedge clk_smp);
+      #1;
+    end
+  endtask
+
+  // the cycle in which the model's next lock dump leaves tracking, from its code phase and rate
+  function automatic longint next_lock_dump(input receiver_model model);
+    longint step;
+    foreach (model.dumps[i]) if (model.dumps[i].kind == STATE_LOCK) return model.dumps[i].leaves;
+    step = 2 * ((longint'(1) << 18) + longint'(model.rate));
+    return model.cycle + ((longint'(1) << 32) - longint'(model.code_phase) + step - 1) / step + 4;
+  endfunction
+
+  // K counts a lock dump at edge d + 22, when its e_p has been judged
+  localparam int JUDGED_AFTER = 22;
+
+  // the angle of a dump of (0, 0)
+  localparam int ZERO_DUMP_ANGLE = -14585;
+
+  // the first period start at which K has reached a value, the model being in a clean lock with K below it
+  function automatic longint held_count_start(input receiver_model model, input int count);
+    longint leaves;
+    leaves = next_lock_dump(model) + longint'(count - model.held_count - 1) * CYCLES_PER_PERIOD;
+    return ((leaves + JUDGED_AFTER - 1 + CYCLES_PER_PERIOD) / CYCLES_PER_PERIOD) * CYCLES_PER_PERIOD;
+  endfunction
+
+  // a copy of the beat's model at the present cycle, without the history that a copy need not carry
+  function automatic receiver_model model_copy();
+    receiver_model copy;
+    copy = new beat_model;
+    copy.pairs = beat_model.pairs[beat_model.pairs.size() - 16:$];
+    copy.pairs_first = beat_model.pairs_first + beat_model.pairs.size() - 16;
+    copy.time_seen.delete();
+    copy.reads.delete();
+    copy.read_index = 0;
+    copy.records.delete();
+    copy.errors_text.delete();
+    return copy;
+  endfunction
+
+  // Run a copy of the model ahead on the present noiseless beat, and give K in each period start up to a cycle and C in
+  // the cycle before it, the two that decide an arming there.
+  function automatic void foresee_counts(input longint last_cycle, output longint starts [$], output int held_at [$],
+                                         output int pulled_at [$]);
+    receiver_model trial;
+    follow_model("foresight");
+    trial = model_copy();
+    for (longint cycle = smp_cycle + 1; cycle <= last_cycle; cycle++) begin
+      trial.pairs.push_back(noiseless_pair(signal, cycle));
+      if (trial.cycle % CYCLES_PER_PERIOD == 0) begin
+        starts.push_back(trial.cycle);
+        held_at.push_back(trial.held_count);
+        pulled_at.push_back(trial.pull_count_before);
+      end
+      trial.step();
+    end
+  endfunction
+
+  // C at a later period start, counting every period start up to it
+  function automatic int pull_count_at(input receiver_model model, input longint start);
+    return model.pull_count + starts_between(model.cycle, start);
+  endfunction
+
+  // A write acts in cycle pulse when the clk_apb edge that ends its setup falls in cycle pulse - 4. Edge times are taken
+  // from each clock's last rise, so neither clock may stop between this and the write.
+  function automatic real setup_edge_for(input longint pulse);
+    real cycle_ns;
+    real period_ns;
+    real rise_ns;
+    cycle_ns = last_rise_ns[int'(AREA_SMP)] + real'(pulse - 4 - smp_cycle) * 2.0 * smp_half_ns;
+    period_ns = 2.0 * apb_half_ns;
+    rise_ns = last_rise_ns[int'(AREA_APB)] + period_ns * $ceil((cycle_ns + 1.0 - last_rise_ns[int'(AREA_APB)]) / period_ns);
+    if (rise_ns > cycle_ns + 2.0 * smp_half_ns - 1.0 || rise_ns - 59.0 <= $realtime) return -1.0;
+    return rise_ns;
+  endfunction
+
+  // the first period start, from the k-th after a cycle on, that a write can hit
+  task automatic reachable_start(input longint after, input int first, output int k);
+    @(posedge clk_smp);
+    #1;
+    for (k = first; k < first + 64; k++) if (setup_edge_for(start_after(after, k)) > 0.0) return;
+    k = -1;
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input longint pulse, output bit placed);
+    real rise_ns;
+    settle_smp_bridge(address);
+    @(posedge clk_smp);
+    #1;
+    rise_ns = setup_edge_for(pulse);
+    placed = (rise_ns > 0.0);
+    check(placed, $sformatf("no clk_apb edge puts a write to %03h in cycle %0d", address, pulse));
+    if (!placed) return;
+    wait_ns(rise_ns - 59.0 - $realtime);
+    write_ok(address, data);
+    check(apb.strobe_cycle + 1 == pulse, $sformatf("write of %08h to %03h acted in cycle %0d, aimed at %0d", data, address,
+                                                  apb.strobe_cycle + 1, pulse));
+  endtask
+
+  // drive invalid pairs, so that the baseband is zero in the cycles from..to - 1
+  task automatic zero_baseband(input longint from, input longint to);
+    wait_cycle(from - FRONT_END_LATENCY - 2);
+    valid_mode = 1;
+    wait_cycle(to - FRONT_END_LATENCY - 2);
+    valid_mode = 0;
+  endtask
+
+  // TRACK_CODE holds from the cycle after an arming, so it pins the arming to its cycle
+  task automatic resweep_status(input string where, output logic [31:0] status);
+    logic [31:0] code;
+    read_context = where;
+    read_ok(REG_RX_STATUS, status);
+    read_ok(REG_TRACK_CODE, code);
+    read_context = "";
+    follow_model(where);
+    $display("[%0t] %s: RX_STATUS %08h (STATE %0d, RESWEEPS %0d) TRACK_CODE %08h, K %0d, C %0d", $realtime, where, status,
+             status[1:0], status[19:16], code, beat_model.held_count, beat_model.pull_count);
+  endtask
+
+  longint resweep_next;
+
+  task automatic resweep_decision(input string where, input longint sweep_start, input logic [31:0] bin, output longint handoff);
+    int handoff_bin;
+    int stop_bin;
+    longint decision_cycle;
+    beat_decision(where, sweep_start, 1, bin, handoff_bin, stop_bin, decision_cycle);
+    check(handoff_bin == 0 && stop_bin == 0,
+          $sformatf("%s: hand-off bin %0d, stopped at bin %0d of a one-bin sweep", where, handoff_bin, stop_bin));
+    handoff = decision_cycle + 1;
+  endtask
+
+  // A held lock is lost over four faded lock dumps and regained. The hold cleared C, so C counts again from the loss,
+  // pull-in and lock periods alike, until K is 16 once more. PULL_LIMIT is written, during the count, with the value that
+  // C has at the period start by which the new lock has made 15 lock dumps, and the receiver must arm exactly there.
+  task automatic resweep_held_lock();
+    string where;
+    logic [31:0] status;
+    longint starts [$];
+    int held_at [$];
+    int pulled_at [$];
+    longint sweep_start;
+    longint handoff;
+    longint boundary;
+    longint aim;
+    int limit;
+    int armings;
+    int holds;
+    int losses;
+    int errors_before;
+
+    where = "held lock lost and regained";
+    errors_before = errors;
+    write_ok(REG_LOCK_CTRL, lock_control(255));
+    set_beat(100, 0, beat_centre);
+    beat_sweep(1, beat_centre, sweep_start);
+    resweep_decision(where, sweep_start, beat_centre, handoff);
+    armings = beat_model.auto_armings.size();
+    holds = beat_model.held_cycles.size();
+
+    // wait for the hold
+    for (int i = 0; i < 24 && beat_model.held_cycles.size() == holds; i++) begin
+      wait_smp(CYCLES_PER_PERIOD);
+      resweep_status(where, status);
+    end
+    check(beat_model.held_cycles.size() == holds + 1,
+          $sformatf("%s: lock not held within 24 periods of the hand-off in cycle %0d", where, handoff));
+    $display("[%0t] %s: lock held from cycle %0d, %0d periods after the hand-off", $realtime, where,
+             beat_model.held_cycles[$], (beat_model.held_cycles[$] - handoff) / CYCLES_PER_PERIOD);
+
+    // Zero four whole lock dumps. The fade overlaps its neighbours by 100 cycles, which leaves the dump before it good
+    // and falls in pull-in after it.
+    losses = beat_model.lock_losses;
+    boundary = next_lock_dump(beat_model) - 4;
+    if (boundary - smp_cycle < 200) boundary += CYCLES_PER_PERIOD;
+    zero_baseband(boundary - 100, boundary + 4 * CYCLES_PER_PERIOD + 100);
+    wait_cycle(boundary + 4 * CYCLES_PER_PERIOD + 200);
+    resweep_status(where, status);
+    check(beat_model.state == STATE_PULL_IN && beat_model.lock_losses == losses + 1 && status[1:0] == 2'd2,
+          $sformatf("%s: STATE %0d after four faded lock dumps, the model in %0d after %0d losses", where, status[1:0],
+                    beat_model.state, beat_model.lock_losses - losses));
+
+    // relock until K counts again
+    for (int i = 0; i < 24 && beat_model.held_count == 0; i++) begin
+      wait_smp(CYCLES_PER_PERIOD / 4);
+      follow_model(where);
+    end
+    check(beat_model.held_count > 0 && beat_model.held_count < 15,
+          $sformatf("%s: K %0d six periods after the loss", where, beat_model.held_count));
+    $display("[%0t] %s: relock with K %0d and C %0d in cycle %0d", $realtime, where, beat_model.held_count,
+             beat_model.pull_count, beat_model.cycle);
+
+    // Zero one whole lock dump of the new lock. Its e_p of -14585 loads K with 0, and the three bad dumps that it and
+    // the loop's ringing give are one short of a loss.
+    where = "one bad lock dump";
+    losses = beat_model.lock_losses;
+    boundary = next_lock_dump(beat_model) - 4;
+    if (boundary - smp_cycle < 200) boundary += CYCLES_PER_PERIOD;
+    zero_baseband(boundary - 100, boundary + CYCLES_PER_PERIOD + 100);
+    wait_cycle(boundary + CYCLES_PER_PERIOD + 4 + JUDGED_AFTER + 10);
+    resweep_status(where, status);
+    check(status[1:0] == 2'd3 && beat_model.state == STATE_LOCK && beat_model.lock_losses == losses &&
+          beat_model.last_phase_error == ZERO_DUMP_ANGLE && beat_model.held_count == 0,
+          $sformatf("%s: STATE %0d, the model in %0d with e_p %0d, K %0d and %0d losses", where, status[1:0],
+                    beat_model.state, beat_model.last_phase_error, beat_model.held_count, beat_model.lock_losses - losses));
+
+    // aim PULL_LIMIT at the period start in which K is 15 again, as a copy of the model sees it
+    foresee_counts(smp_cycle + 40 * CYCLES_PER_PERIOD, starts, held_at, pulled_at);
+    aim = -1;
+    foreach (starts[i]) begin
+      if (aim < 0 && starts[i] > smp_cycle + 2 * CYCLES_PER_PERIOD && held_at[i] == 15) begin
+        aim = starts[i];
+        limit = pulled_at[i];
+      end
+    end
+    check(aim > 0 && limit > 0 && limit < 256, $sformatf("%s: no period start with K at 15 foreseen", where));
+    write_ok(REG_LOCK_CTRL, lock_control(limit));
+    $display("[%0t] %s: K %0d and C %0d in cycle %0d, PULL_LIMIT %0d aimed at cycle %0d", $realtime, where,
+             beat_model.held_count, beat_model.pull_count, beat_model.cycle, limit, aim);
+
+    // stop clk_smp during the count
+    wait_smp(CYCLES_PER_PERIOD);
+    set_stop(AREA_SMP, 1);
+    #(3000.0);
+    set_stop(AREA_SMP, 0);
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+
+    // expect the arming there, one lock dump short of a hold
+    wait_cycle(aim + 200);
+    resweep_status(where, status);
+    check(beat_model.auto_armings.size() == armings + 1 && beat_model.auto_armings[$] == aim &&
+          beat_model.held_cycles.size() == holds + 1,
+          $sformatf("%s: %0d armings, the last in cycle %0d, aimed at %0d, %0d holds", where,
+                    beat_model.auto_armings.size() - armings, beat_model.auto_armings.size() > 0 ? beat_model.auto_armings[$] : -1,
+                    aim, beat_model.held_cycles.size() - holds));
+    check(status[1:0] == 2'd1 && status[19:16] == 4'd1,
+          $sformatf("%s: RX_STATUS %08h after the arming, expected acquiring with RESWEEPS 1", where, status));
+    $display("[%0t] CASE held lock lost and regained, one bad lock dump: C from the loss reached %0d at cycle %0d with K at 15 after the bad dump, armed there: %s",
+             $realtime, limit, aim, errors == errors_before ? "pass" : "FAIL");
+
+    // hand off from the automatic sweep
+    resweep_decision({where, ", automatic sweep"}, aim + CYCLES_PER_PERIOD, beat_centre, resweep_next);
+  endtask
+
+  // STOP in the cycle of an arming prevents it, as AUTO_HANDOFF = 0 does one period start earlier. STOP ends tracking,
+  // which clears C, and idle must never arm, even with PULL_LIMIT at 1.
+  task automatic resweep_stop_cycle(input longint handoff);
+    string where;
+    logic [31:0] status;
+    longint aim;
+    int k;
+    int armings;
+    int errors_before;
+    bit placed;
+
+    where = "STOP in the arming cycle";
+    errors_before = errors;
+    armings = beat_model.auto_armings.size();
+    reachable_start(handoff, 3, k);
+    check(k > 0, $sformatf("%s: no period start reachable", where));
+    aim = start_after(handoff, k);
+    write_ok(REG_LOCK_CTRL, lock_control(k - 2));
+    write_ok(REG_RX_CTRL, rx_control(1, 0));
+    wait_cycle(start_after(handoff, k - 1) + 200);
+    resweep_status({where, ", AUTO_HANDOFF = 0"}, status);
+    check(status[1:0] >= 2'd2 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h with AUTO_HANDOFF = 0 past a period start with C %0d over PULL_LIMIT %0d", where,
+                    status, beat_model.pull_count, k - 2));
+    write_ok(REG_RX_CTRL, rx_control(1, 1));
+    write_at(REG_RX_CMD, CMD_STOP, aim, placed);
+    wait_cycle(aim + 200);
+    resweep_status(where, status);
+    check(status[1:0] == 2'd0 && status[19:16] == 4'd1 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h, %0d armings after STOP in cycle %0d", where, status,
+                    beat_model.auto_armings.size() - armings, aim));
+
+    // lower PULL_LIMIT to 1 while idle
+    write_ok(REG_LOCK_CTRL, lock_control(1));
+    wait_cycle(aim + CYCLES_PER_PERIOD + 200);
+    resweep_status({where, ", idle"}, status);
+    check(status[1:0] == 2'd0 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h a period start after STOP, C %0d", where, status, beat_model.pull_count));
+    $display("[%0t] CASE %s: no arming at cycle %0d, none held back by AUTO_HANDOFF = 0, none from idle: %s", $realtime,
+             where, aim, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // ACQ_START in the cycle of an arming arms the sweep as a write, so RESWEEPS stays cleared, and the sweep, which finds
+  // no bin, ends idle without an arming after its decision
+  task automatic resweep_start_cycle();
+    string where;
+    logic [31:0] status;
+    longint sweep_start;
+    longint handoff;
+    longint aim;
+    int k;
+    int armings;
+    int errors_before;
+    bit placed;
+
+    where = "ACQ_START in the arming cycle";
+    errors_before = errors;
+    set_beat(100, 0, beat_centre);
+    beat_sweep(1, beat_centre, sweep_start);
+    resweep_status({where, ", ACQ_START"}, status);
+    check(status[19:16] == 4'd0 && status[3:0] == 4'b0001,
+          $sformatf("%s: RX_STATUS %08h after ACQ_START, expected acquiring with RESWEEPS cleared", where, status));
+    resweep_decision(where, sweep_start, beat_centre, handoff);
+    armings = beat_model.auto_armings.size();
+    reachable_start(handoff, 2, k);
+    check(k > 0, $sformatf("%s: no period start reachable", where));
+    aim = start_after(handoff, k);
+    write_ok(REG_LOCK_CTRL, lock_control(k - 1));
+
+    // remove the beat just before the arming
+    wait_cycle(aim - 1000);
+    signal.enabled = 0;
+    noise = 8;
+    write_at(REG_RX_CMD, CMD_ACQ_START, aim, placed);
+    wait_cycle(aim + 200);
+    resweep_status(where, status);
+    check(status[1:0] == 2'd1 && status[19:16] == 4'd0 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h, %0d automatic armings", where, status, beat_model.auto_armings.size() - armings));
+
+    // expect idle after the decision
+    wait_cycle(aim + 2 * CYCLES_PER_PERIOD + 2 * correlators + 60 + 300);
+    resweep_status({where, ", after the decision"}, status);
+    check(status[3:0] == 4'b0100 && status[19:16] == 4'd0 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h after a sweep armed by the write found no bin", where, status));
+    $display("[%0t] CASE %s: armed as a write at cycle %0d, RESWEEPS %0d, idle after no bin: %s", $realtime, where, aim,
+             status[19:16], errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // ENABLE = 0 in the cycle of an arming prevents it
+  task automatic resweep_enable_cycle();
+    string where;
+    logic [31:0] status;
+    longint sweep_start;
+    longint handoff;
+    longint aim;
+    int k;
+    int armings;
+    int errors_before;
+    bit placed;
+
+    where = "ENABLE = 0 in the arming cycle";
+    errors_before = errors;
+    set_beat(100, 0, beat_centre);
+    beat_sweep(1, beat_centre, sweep_start);
+    resweep_decision(where, sweep_start, beat_centre, handoff);
+    armings = beat_model.auto_armings.size();
+    reachable_start(handoff, 2, k);
+    check(k > 0, $sformatf("%s: no period start reachable", where));
+    aim = start_after(handoff, k);
+    write_ok(REG_LOCK_CTRL, lock_control(k - 1));
+    write_at(REG_RX_CTRL, rx_control(0, 1), aim, placed);
+    wait_cycle(aim + 200);
+    resweep_status(where, status);
+    check(status[1:0] == 2'd0 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h, %0d automatic armings", where, status, beat_model.auto_armings.size() - armings));
+    $display("[%0t] CASE %s: no arming at cycle %0d: %s", $realtime, where, aim, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // PULL_LIMIT and C are compared as they were in the cycle before, so a LOCK_CTRL write whose load starts a period
+  // counts from the period start after it. PULL_LIMIT falls from 255 to 1 at such an edge, below C, and the receiver
+  // must not arm there but at the next period start.
+  task automatic resweep_limit_at_start();
+    string where;
+    logic [31:0] status;
+    longint sweep_start;
+    longint handoff;
+    longint aim;
+    int k;
+    int armings;
+    int errors_before;
+    bit placed;
+
+    where = "PULL_LIMIT lowered at a period start";
+    errors_before = errors;
+    write_ok(REG_LOCK_CTRL, lock_control(255));
+    set_beat(100, 0, beat_centre);
+    beat_sweep(1, beat_centre, sweep_start);
+    resweep_decision(where, sweep_start, beat_centre, handoff);
+    armings = beat_model.auto_armings.size();
+
+    // load PULL_LIMIT 1 at the edge of a period start, with C at 2 or more, well before the hold
+    reachable_start(handoff, 3, k);
+    check(k >= 3 && k <= 10, $sformatf("%s: the first reachable period start is number %0d after the hand-off", where, k));
+    aim = start_after(handoff, k);
+    write_at(REG_LOCK_CTRL, lock_control(1), aim, placed);
+
+    // expect tracking to go on through that period start
+    wait_cycle(aim + 200);
+    resweep_status(where, status);
+    check(status[1:0] >= 2'd2 && status[19:16] == 4'd0 && beat_model.auto_armings.size() == armings,
+          $sformatf("%s: RX_STATUS %08h after PULL_LIMIT 1, below C %0d, loaded at the edge of cycle %0d, %0d armings",
+                    where, status, k - 1, aim, beat_model.auto_armings.size() - armings));
+
+    // expect the arming at the next one
+    wait_cycle(aim + CYCLES_PER_PERIOD + 200);
+    resweep_status({where, ", next period start"}, status);
+    check(status[1:0] == 2'd1 && status[19:16] == 4'd1 && beat_model.auto_armings.size() == armings + 1 &&
+          beat_model.auto_armings[$] == aim + CYCLES_PER_PERIOD,
+          $sformatf("%s: RX_STATUS %08h, %0d armings, the last in cycle %0d, expected cycle %0d", where, status,
+                    beat_model.auto_armings.size() - armings,
+                    beat_model.auto_armings.size() > 0 ? beat_model.auto_armings[$] : -1, aim + CYCLES_PER_PERIOD));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    follow_model(where);
+    $display("[%0t] CASE %s: PULL_LIMIT 1, below C %0d, loaded at cycle %0d, no arming there, armed at cycle %0d: %s",
+             $realtime, where, k - 1, aim, aim + CYCLES_PER_PERIOD, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  task automatic resweep_strong_beats();
+    resweep_held_lock();
+    resweep_stop_cycle(resweep_next);
+    resweep_start_cycle();
+    resweep_enable_cycle();
+    resweep_limit_at_start();
+    write_ok(REG_LOCK_CTRL, lock_control(0));
+    follow_model("re-acquisition");
+    check(beat_model.auto_armings.size() == 2, $sformatf("%0d automatic armings in the strong-beat cases, expected 2",
+                                                         beat_model.auto_armings.size()));
+  endtask
+
+  // In the workload's lock, carry the sweep's model on to the present and aim PULL_LIMIT at the period start by which K
+  // has reached 16. C would reach PULL_LIMIT in the period in which lock comes to hold, and no arming may follow.
+  task automatic resweep_hold_aim(input receiver_model model, input logic [31:0] lock_ctrl, output longint aim,
+                                  output int limit);
+    for (int i = model.pairs.size(); i < port_log.size(); i++) model.pairs.push_back(port_log[i]);
+    for (int i = model.time_seen.size(); i < time_log.size(); i++) model.time_seen.push_back(time_log[i]);
+    for (int i = model.writes.size(); i < smp_writes.size(); i++) model.writes.push_back(smp_writes[i]);
+    for (int i = model.reads.size(); i < smp_reads.size(); i++) model.reads.push_back(smp_reads[i]);
+    model.run_until(smp_cycle);
+    check(model.read_errors == 0, $sformatf("workload lock: %0d register reads differ from the model", model.read_errors));
+    check(model.state == STATE_LOCK && model.held_count < 15,
+          $sformatf("workload lock: the model in state %0d with K %0d", model.state, model.held_count));
+    aim = held_count_start(model, 16);
+    limit = pull_count_at(model, aim);
+    write_ok(REG_LOCK_CTRL, (lock_ctrl & 32'hFFFF_00FF) | (32'(limit & 255) << 8));
+    $display("[%0t] workload: K %0d and C %0d in cycle %0d, PULL_LIMIT %0d aimed at cycle %0d", $realtime, model.held_count,
+             model.pull_count, model.cycle, limit, aim);
+  endtask
+
+  // The beat's phase decides whether a lock on the alias is lost within a few lock dumps. Copies of the model run ahead
+  // on noiseless pairs until a phase gives a lock, its loss and a new lock before the arming, and no hold.
+  localparam int ALIAS_DRAWS = 48;
+
+  task automatic alias_phase(input string where, input longint arming, output bit found);
+    receiver_model base;
+    receiver_model trial;
+    signal_t candidate;
+    longint now;
+    bit relocked;
+    int draws;
+    follow_model(where);
+    now = smp_cycle;
+    base = new beat_model;
+    base.pairs = beat_model.pairs[beat_model.pairs.size() - 16:$];
+    base.pairs_first = beat_model.pairs_first + beat_model.pairs.size() - 16;
+    base.time_seen.delete();
+    base.reads.delete();
+    base.read_index = 0;
+    base.records.delete();
+    base.errors_text.delete();
+    found = 0;
+    for (draws = 0; draws < ALIAS_DRAWS && !found; draws++) begin
+      candidate = signal;
+      candidate.phase_offset = $urandom();
+      trial = new base;
+      relocked = 0;
+      for (longint cycle = now + 1; cycle <= arming + 1; cycle++) begin
+        trial.pairs.push_back(noiseless_pair(candidate, cycle));
+        trial.step();
+        if (trial.lock_losses > 0 && trial.state == STATE_LOCK) relocked = 1;
+      end
+      found = relocked && trial.held_cycles.size() == 0 && trial.auto_armings.size() == 1 && trial.auto_armings[0] == arming;
+    end
+    check(found, $sformatf("%s: no beat phase in %0d draws makes the alias lose lock and lock again", where, draws));
+    if (found) signal.phase_offset = candidate.phase_offset;
+    $display("[%0t] %s: beat phase %08h after %0d draws", $realtime, where, signal.phase_offset, draws);
+  endtask
+
+  // A hand-off 45 kHz from the signal, beyond the frequency discriminator's range, settles on the 79.9 kHz alias and
+  // locks. e_p of that lock's dumps is mostly noise, so K seldom counts far, and the receiver must arm at the first period
+  // start after C has reached PULL_LIMIT, although the lock has lasted 16 lock dumps or more. Counting every lock dump,
+  // as release 1.5 did, would have held that lock and cleared C. The beat's phase is drawn by copies of the model run
+  // ahead, so that the lock lasts from its start to the arming. The draw judges the good lock dumps in a row from the
+  // copy's e_p itself, so that it does not lean on the model's held count, which the case checks.
+  localparam int HELD_ALIAS_LIMIT = 21;
+  localparam int HELD_ALIAS_DRAWS = 24;
+  localparam logic [31:0] ALIAS_BAND_LOW = 32'h001C_0000;
+  localparam logic [31:0] ALIAS_BAND_HIGH = 32'h0024_0000;
+
+  task automatic held_alias_phase(input string where, input longint handoff, input longint arming, output bit found,
+                                  output int in_row);
+    receiver_model base;
+    receiver_model trial;
+    signal_t candidate;
+    longint now;
+    int judged;
+    int draws;
+    int good_run;
+    int longest_good;
+    follow_model(where);
+    now = smp_cycle;
+    base = model_copy();
+    found = 0;
+    for (draws = 0; draws < HELD_ALIAS_DRAWS && !found; draws++) begin
+      candidate = signal;
+      candidate.phase_offset = $urandom();
+      trial = new base;
+      judged = 0;
+      in_row = 0;
+      good_run = 0;
+      longest_good = 0;
+      for (longint cycle = now + 1; cycle < arming; cycle++) begin
+        trial.pairs.push_back(noiseless_pair(candidate, cycle));
+        trial.step();
+        if (trial.dumps_judged != judged) begin
+          judged = trial.dumps_judged;
+          if (trial.state == STATE_LOCK) in_row++;
+          if (trial.lock_dump_judged) begin
+            good_run = (trial.last_phase_error < 4096 && trial.last_phase_error > -4096) ? good_run + 1 : 0;
+            if (good_run > longest_good) longest_good = good_run;
+          end
+        end
+      end
+      found = trial.handoffs.size() == base.handoffs.size() + 1 && trial.handoffs[$] == handoff &&
+              trial.lock_losses == base.lock_losses && trial.state == STATE_LOCK && in_row >= 16 && longest_good < 16;
+    end
+    check(found, $sformatf("%s: no beat phase in %0d draws gives a lasting lock on the alias", where, draws));
+    if (found) signal.phase_offset = candidate.phase_offset;
+    $display("[%0t] %s: beat phase %08h after %0d draws, %0d lock dumps in a row foreseen before the arming", $realtime,
+             where, signal.phase_offset, draws, in_row);
+  endtask
+
+  task automatic resweep_held_alias();
+    string where;
+    logic [31:0] status;
+    logic [31:0] frequency;
+    longint sweep_start;
+    longint handoff;
+    longint arming;
+    longint offset_error;
+    int armings;
+    int holds;
+    int losses;
+    int in_row;
+    int locked_reads;
+    int errors_before;
+    bit found;
+
+    where = "alias lock of 16 lock dumps";
+    errors_before = errors;
+    follow_model(where);
+    armings = beat_model.auto_armings.size();
+    holds = beat_model.held_cycles.size();
+    losses = beat_model.lock_losses;
+    write_ok(REG_LOCK_CTRL, lock_control(HELD_ALIAS_LIMIT));
+    set_beat(100, 0, beat_centre + carrier_word(45.0e3));
+    signal_changes.push_back(smp_cycle);
+    beat_sweep(1, beat_centre, sweep_start);
+    handoff = sweep_start + CYCLES_PER_PERIOD + 2 * correlators + 61;
+    arming = start_after(handoff, HELD_ALIAS_LIMIT + 1);
+    @(posedge clk_smp);
+    #1;
+    held_alias_phase(where, handoff, arming, found, in_row);
+    resweep_decision(where, sweep_start, beat_centre, handoff);
+
+    // the lock on the alias, read once a period up to the arming
+    locked_reads = 0;
+    while (smp_cycle < arming - CYCLES_PER_PERIOD) begin
+      wait_smp(CYCLES_PER_PERIOD);
+      resweep_status(where, status);
+      if (status[1:0] == 2'd3) locked_reads++;
+      else check(locked_reads == 0, $sformatf("%s: STATE %0d after %0d reads in lock", where, status[1:0], locked_reads));
+    end
+    read_context = where;
+    read_ok(REG_TRACK_FREQ, frequency);
+    read_context = "";
+    offset_error = signed32(frequency - (signal.carrier_word - BEAT_NOMINAL));
+    check(locked_reads >= 14 && (offset_error < 0 ? -offset_error : offset_error) >= longint'(ALIAS_BAND_LOW) &&
+          (offset_error < 0 ? -offset_error : offset_error) <= longint'(ALIAS_BAND_HIGH),
+          $sformatf("%s: %0d reads in lock, TRACK_FREQ %s from the signal", where, locked_reads, khz_text(offset_error)));
+
+    // expect lock just before the arming, and the arming exactly at the period start after C reached PULL_LIMIT
+    wait_cycle(arming - 400);
+    resweep_status({where, ", before the arming"}, status);
+    check(status[1:0] == 2'd3 && status[19:16] == 4'd0,
+          $sformatf("%s: RX_STATUS %08h before the arming, expected lock with RESWEEPS 0", where, status));
+    wait_cycle(arming + 200);
+    resweep_status({where, ", after the arming"}, status);
+    check(status[1:0] == 2'd1 && status[19:16] == 4'd1,
+          $sformatf("%s: RX_STATUS %08h after the arming, expected acquiring with RESWEEPS 1", where, status));
+    check(beat_model.auto_armings.size() == armings + 1 && beat_model.auto_armings[$] == arming &&
+          beat_model.held_cycles.size() == holds && beat_model.lock_losses == losses,
+          $sformatf("%s: %0d armings, the last in cycle %0d, expected %0d; %0d holds, %0d losses", where,
+                    beat_model.auto_armings.size() - armings,
+                    beat_model.auto_armings.size() > armings ? beat_model.auto_armings[$] : -1, arming,
+                    beat_model.held_cycles.size() - holds, beat_model.lock_losses - losses));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    follow_model(where);
+    $display("[%0t] CASE %s: lock %s from the signal through %0d reads and %0d lock dumps in a row, no hold, armed at cycle %0d, the period start after C reached %0d: %s",
+             $realtime, where, khz_text(offset_error), locked_reads, in_row, arming, HELD_ALIAS_LIMIT,
+             errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // A hand-off on the 79.9 kHz alias with clk_apb stopped. Pull-in accepts it, and at the typical gains the lock that
+  // follows is lost and regained, so with PULL_LIMIT = 9 the receiver arms again at the tenth period start. The beat
+  // then fades, each automatic sweep that finds no bin arms the next, and once the beat returns on the bin it is handed
+  // off and locks, and sync records flow. clk_apb then returns to find three automatic armings, and rst_smp_n with
+  // clk_smp stopped clears them.
+  task automatic resweep_apb_stopped();
+    string where;
+    string seen;
+    string expected;
+    logic [31:0] status;
+    logic [31:0] alias_bin;
+    longint sweep_start;
+    longint handoff;
+    longint arming;
+    longint second_handoff;
+    longint wait_limit;
+    int first_record;
+    int compared;
+    int locked;
+    int wanted;
+    int errors_before;
+    bit found;
+
+    where = "re-acquisition with clk_apb stopped";
+    errors_before = errors;
+    $display("[%0t] %s", $realtime, where);
+
+    // start a clk_smp run of its own, every access at a known strobe cycle
+    pulse_reset(AREA_SMP, 40.0);
+    wait_domain_out(AREA_SMP);
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+    wait_fifo_open(80);
+    exact_timing = 1;
+    carrier_check = 0;
+    ready_mode = 0;
+    source_mode = 0;
+    valid_mode = 0;
+    link.have_last = 0;
+    beat_model = new(correlators, codes);
+    beat_model.pairs_first = port_log_first;
+    beat_read_errors = 0;
+    load_codes(BEAT_PARTNER, BEAT_PARTNER);
+    write_ok(REG_CARR_NOM, BEAT_NOMINAL);
+    write_ok(REG_DLL_GAIN, 32'd2);
+    write_ok(REG_CARR_GAINS, 32'h0007_AA8A);
+    write_ok(REG_LOCK_CTRL, lock_control(9));
+    write_ok(REG_SYNC_WORD, 32'b01);
+    write_ok(REG_SYNC_LEN, 32'd2);
+    beat_centre = carrier_word(5.1e6);
+    beat_threshold = 200;
+    alias_bin = beat_centre + ALIAS_OFFSET;
+    set_beat(100, 0, beat_centre);
+    first_record = delivered.size();
+    beat_sweep(1, alias_bin, sweep_start);
+    handoff = sweep_start + CYCLES_PER_PERIOD + 2 * correlators + 61;
+    arming = start_after(handoff, 10);
+    @(posedge clk_smp);
+    #1;
+    alias_phase(where, arming, found);
+    wait_apb(4);
+    set_stop(AREA_APB, 1);
+
+    // expect the hand-off on the alias
+    wait_cycle(handoff + 100);
+    follow_model(where);
+    check(beat_model.handoffs.size() == 1 && beat_model.handoffs[0] == handoff,
+          $sformatf("%s: %0d hand-offs, expected one in cycle %0d", where, beat_model.handoffs.size(), handoff));
+
+    // expect lock, its loss, a new lock and the arming at the tenth period start
+    wait_cycle(arming + 100);
+    follow_model(where);
+    check(beat_model.auto_armings.size() == 1 && beat_model.auto_armings[0] == arming,
+          $sformatf("%s: %0d armings, the first in cycle %0d, expected cycle %0d", where, beat_model.auto_armings.size(),
+                    beat_model.auto_armings.size() > 0 ? beat_model.auto_armings[0] : -1, arming));
+    check(beat_model.lock_losses >= 1 && beat_model.held_cycles.size() == 0,
+          $sformatf("%s: %0d losses of lock and %0d holds on the alias", where, beat_model.lock_losses,
+                    beat_model.held_cycles.size()));
+    $display("[%0t] %s: the alias lost lock %0d times in %0d dumps, armed in cycle %0d", $realtime, where,
+             beat_model.lock_losses, beat_model.dumps_judged, arming);
+
+    // fade for two sweeps, each arming the next in the cycle after its decision
+    signal.enabled = 0;
+    noise = 8;
+    wait_cycle(arming + 4 * CYCLES_PER_PERIOD + 500);
+    set_beat(100, 0, alias_bin);
+    signal_changes.push_back(smp_cycle);
+    second_handoff = arming + 6 * CYCLES_PER_PERIOD + 2 * correlators + 61;
+    wait_cycle(second_handoff + 100);
+    follow_model(where);
+    check(beat_model.auto_armings.size() == 3 &&
+          beat_model.auto_armings[1] == arming + 2 * CYCLES_PER_PERIOD + 2 * correlators + 61 &&
+          beat_model.auto_armings[2] == arming + 4 * CYCLES_PER_PERIOD + 2 * correlators + 61,
+          $sformatf("%s: %0d armings while the beat was gone, expected two, each in the cycle after a decision", where,
+                    beat_model.auto_armings.size() - 1));
+    check(beat_model.handoffs.size() == 2 && beat_model.handoffs[1] == second_handoff,
+          $sformatf("%s: hand-off after the beat returned in cycle %0d, expected %0d", where, beat_model.handoffs[$],
+                    second_handoff));
+
+    // compare the records, a sync record after the second hand-off among them, still without clk_apb
+    wanted = -1;
+    wait_limit = second_handoff + 6 * CYCLES_PER_PERIOD;
+    while ((wanted < 0 || delivered.size() <= first_record + wanted) && smp_cycle < wait_limit) begin
+      wait_smp(CYCLES_PER_PERIOD / 8);
+      follow_model(where);
+      for (int i = 0; i < beat_model.records.size() && wanted < 0; i++) if (beat_model.records[i].cycle > second_handoff) wanted = i;
+    end
+    check(wanted >= 0 && delivered.size() > first_record + wanted,
+          $sformatf("%s: no sync record after the second hand-off delivered by cycle %0d", where, wait_limit));
+    compared = 0;
+    locked = 0;
+    for (int i = first_record; i < delivered.size(); i++) begin
+      locked += delivered[i].lock;
+      seen = record_text(delivered[i]);
+      expected = (compared < beat_model.records.size()) ? record_text(beat_model.records[compared].record) : "none";
+      check(seen == expected, $sformatf("%s: record %s, model %s", where, seen, expected));
+      compared++;
+    end
+    check(stop_apb && compared > 0, $sformatf("%s: %0d records compared before clk_apb returned", where, compared));
+    $display("[%0t] %s: %0d records delivered and matched with clk_apb stopped, %0d of them in lock", $realtime, where,
+             compared, locked);
+
+    // restart clk_apb
+    set_stop(AREA_APB, 0);
+    wait_bridges_open(60);
+    resweep_status(where, status);
+    check(status[19:16] == 4'd3 && status[1:0] == 2'd3,
+          $sformatf("%s: RX_STATUS %08h once clk_apb returned, expected lock and RESWEEPS 3", where, status));
+    write_ok(REG_RX_CMD, CMD_STOP);
+    follow_model(where);
+    $display("[%0t] CASE %s: three automatic armings, hand-off and lock, %0d records: %s", $realtime, where, compared,
+             errors == errors_before ? "pass" : "FAIL");
+
+    // an alias lock that lasts and is still armed again
+    resweep_held_alias();
+
+    // reset clk_smp with its clock stopped
+    errors_before = errors;
+    set_stop(AREA_SMP, 1);
+    #(200.0);
+    pulse_reset(AREA_SMP, 40.0);
+    #(200.0);
+    set_stop(AREA_SMP, 0);
+    wait_domain_out(AREA_SMP);
+    wait_bridges_open(BRIDGE_REOPEN_CYCLES + 20);
+    read_ok(REG_RX_STATUS, status);
+    check(status[19:16] == 4'd0 && status[3:0] == 4'd0,
+          $sformatf("RX_STATUS %08h after rst_smp_n with clk_smp stopped, RESWEEPS was 3", status));
+    $display("[%0t] CASE rst_smp_n with clk_smp stopped: RX_STATUS %08h: %s", $realtime, status,
+             errors == errors_before ? "pass" : "FAIL");
   endtask

@@ -75,9 +75,13 @@
   always @(posedge clk_ref) begin
     last_toggle_ns[int'(AREA_REF)] = $realtime;
     last_rise_ns[int'(AREA_REF)] = $realtime;
+    ref_last_edge_ns = $realtime;
   end
 
-  always @(negedge clk_ref) last_toggle_ns[int'(AREA_REF)] = $realtime;
+  always @(negedge clk_ref) begin
+    last_toggle_ns[int'(AREA_REF)] = $realtime;
+    ref_last_edge_ns = $realtime;
+  end
 
   always @(posedge clk_pay) begin
     last_toggle_ns[int'(AREA_PAY)] = $realtime;
@@ -158,7 +162,7 @@
   // hold a clock for a whole number of half periods; the caller starts between two slots
   task automatic pause_clock(input area_e area, input int halves);
     set_stop(area, 1);
-    #(halves * half_of(area));
+    wait_ns(halves * half_of(area));
     set_stop(area, 0);
   endtask
 
@@ -173,7 +177,7 @@
     first_slot = target - (clock_level(area) ? half : 0.0) - real'(rises - 1) * 2.0 * half;
     placed = (target < high_ns - 1.0) && (first_slot - 0.5 * half > $realtime);
     if (!placed) return;
-    #(first_slot - 0.5 * half - $realtime);
+    wait_ns(first_slot - 0.5 * half - $realtime);
     set_stop(area, 0);
   endtask
 
@@ -186,7 +190,9 @@
   localparam int PORT_FIFO = 3;
   localparam int PORT_OPEN_READ = 4;
 
-  bit port_busy = 0;
+  event port_requested;
+  event port_done;
+  bit port_pending = 0;
   int request_kind;
   bit request_write;
   logic [11:0] request_address;
@@ -200,7 +206,7 @@
 
   initial forever begin
     int waited;
-    wait (port_busy);
+    while (!port_pending) @(port_requested);
     case (request_kind)
       PORT_ACCESS: access(request_write, request_address, request_data, reply_data, reply_error, reply_cycles);
       PORT_CAPTURE: capture_command(reply_accepted);
@@ -209,7 +215,8 @@
       default: read_when_open(request_address, request_bound, reply_data, waited);
     endcase
     reply_setup_ns = apb.setup_ns;
-    port_busy = 0;
+    port_pending = 0;
+    -> port_done;
   end
 
   task automatic port_request(input int kind, input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -219,8 +226,9 @@
     request_address = address;
     request_data = data;
     request_bound = bound;
-    port_busy = 1;
-    wait (!port_busy);
+    port_pending = 1;
+    -> port_requested;
+    while (port_pending) @(port_done);
   endtask
 
   task automatic port_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -396,9 +404,21 @@
     end
   endfunction
 
+  // Each clk_apb rise is traced with the edge count it leaves. A reset that falls while clk_apb is high is no rise.
+  bit apb_low_seen = 0;
+  real trace_rise_ns [$];
+  longint trace_rise_count [$];
+
+  always @(negedge clk_apb) apb_low_seen = 1;
+
   always @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) domain_reset(AREA_APB);
     else domain_step(AREA_APB);
+    if (clk_apb && apb_low_seen) begin
+      trace_rise_ns.push_back($realtime);
+      trace_rise_count.push_back(domain_edges[int'(AREA_APB)]);
+      apb_low_seen = 0;
+    end
   end
 
   always @(posedge clk_smp or negedge rst_smp_n) begin
@@ -541,16 +561,9 @@
     real setup_ns;
   } window_access_t;
 
-  real trace_rise_ns [$];
-  longint trace_rise_count [$];
   window_access_t trace_accesses [$];
   real trace_start_ns;
 
-  always @(posedge clk_apb) begin
-    #0;
-    trace_rise_ns.push_back($realtime);
-    trace_rise_count.push_back(domain_edges[int'(AREA_APB)]);
-  end
 
   function automatic void trace_start();
     trace_rise_ns.delete();
@@ -767,7 +780,7 @@
     tries = 0;
     forever begin
       wait_rise(peer);
-      #(0.5 * half_of(peer));
+      wait_ns(0.5 * half_of(peer));
       if (domain_edges[int'(peer)] < 16 || domain_edges[int'(peer)] % 8 != 0) continue;
       change_ns = last_rise_ns[int'(peer)];
       tries++;
@@ -873,7 +886,7 @@
       begin
         @(posedge clk_apb);
         @(posedge clk_apb);
-        #(0.5 * apb_half_ns);
+        wait_ns(0.5 * apb_half_ns);
         pause_clock(AREA_APB, halves);
       end
     join
@@ -948,9 +961,9 @@
           port_capture(accepted);
         end
         begin
-          #(real'(k) * 2.0 * smp_half_ns);
+          wait_ns(real'(k) * 2.0 * smp_half_ns);
           wait_rise(AREA_REF);
-          #(0.5 * ref_half_ns);
+          wait_ns(0.5 * ref_half_ns);
           count_at = source_value[SOURCE_TIME];
           pause_clock(AREA_REF, halves);
         end
@@ -993,9 +1006,9 @@
   task automatic hold_after_change(input area_e area, input bit level);
     do begin
       wait_rise(area);
-      #(0.5 * half_of(area));
+      wait_ns(0.5 * half_of(area));
     end while (!(domain_edges[int'(area)] >= 16 && domain_edges[int'(area)] % 8 == 0 && beat_level(domain_edges[int'(area)]) == level));
-    #(half_of(area));
+    wait_ns(half_of(area));
     set_stop(area, 1);
   endtask
 
@@ -1033,7 +1046,7 @@
     // reset clk_apb while its own heartbeat is high, so that the far half sees a change as soon as its clock returns
     do begin
       @(posedge clk_apb);
-      #(0.5 * apb_half_ns);
+      wait_ns(0.5 * apb_half_ns);
     end while (beat_level(domain_edges[int'(AREA_APB)]) != 1);
     trace_start();
     pulse_reset(AREA_APB, 40.0);
@@ -1139,7 +1152,7 @@
     // hold clk_apb high just after its heartbeat changed, eight edges before the next change
     do begin
       @(posedge clk_apb);
-      #(0.5 * apb_half_ns);
+      wait_ns(0.5 * apb_half_ns);
     end while (!(domain_edges[int'(AREA_APB)] >= 16 && domain_edges[int'(AREA_APB)] % 8 == 0 &&
                  beat_level(domain_edges[int'(AREA_APB)]) == level));
     trace_start();
@@ -1148,7 +1161,7 @@
     // reset the far domain, its port rising between two slots of its clock
     wait_ns(100.0);
     wait_rise(far);
-    #(0.5 * half_of(far));
+    wait_ns(0.5 * half_of(far));
     length_ns = 4.0 * half_of(far) * $ceil(40.0 / (4.0 * half_of(far)));
     pulse_reset(far, length_ns);
     release_ns = $realtime;
@@ -1201,7 +1214,7 @@
     hold_after_change(AREA_PAY, 0);
     wait_ns(1000.0);
     wait_rise(AREA_SMP);
-    #(0.5 * smp_half_ns);
+    wait_ns(0.5 * smp_half_ns);
     pulse_reset(AREA_SMP, 48.8);
     release_ns = $realtime;
 
@@ -1244,11 +1257,11 @@
     fifo_settle_ns = 1.0e12;
     last_disruption_ns = $realtime;
     wait_rise(AREA_REF);
-    #(0.5 * ref_half_ns);
+    wait_ns(0.5 * ref_half_ns);
     set_stop(AREA_REF, 1);
     wait_ns(500.0);
     wait_rise(AREA_SMP);
-    #(0.5 * smp_half_ns);
+    wait_ns(0.5 * smp_half_ns);
     pulse_reset(AREA_SMP, 48.8);
     release_ns = $realtime;
 
@@ -1284,7 +1297,10 @@
   localparam int TRIAL_FIFO_RESET = 5;
   localparam int TRIAL_TIME_RESET = 6;
 
-  bit trial_busy = 0;
+  // one request event for every kind of trial, which are never nested
+  event trial_request;
+  event trial_done;
+  bit trial_pending = 0;
   int trial_kind;
   int trial_watcher;
   int trial_halves;
@@ -1304,45 +1320,52 @@
     trial_level = level;
     trial_timed = timed;
     trial_order = order;
-    trial_busy = 1;
-    wait (!trial_busy);
+    trial_pending = 1;
+    -> trial_request;
+    while (trial_pending) @(trial_done);
   endtask
 
   initial forever begin
-    wait (trial_busy && trial_kind == TRIAL_PEER);
+    while (!(trial_pending && trial_kind == TRIAL_PEER)) @(trial_request);
     peer_trial(trial_watcher, trial_halves, trial_wanted);
-    trial_busy = 0;
+    trial_pending = 0;
+    -> trial_done;
   end
 
   initial forever begin
-    wait (trial_busy && trial_kind == TRIAL_APB);
+    while (!(trial_pending && trial_kind == TRIAL_APB)) @(trial_request);
     apb_trial(trial_watcher, trial_halves, trial_wanted);
-    trial_busy = 0;
+    trial_pending = 0;
+    -> trial_done;
   end
 
   initial forever begin
-    wait (trial_busy && trial_kind == TRIAL_SWEEP);
+    while (!(trial_pending && trial_kind == TRIAL_SWEEP)) @(trial_request);
     time_sweep(trial_halves);
-    trial_busy = 0;
+    trial_pending = 0;
+    -> trial_done;
   end
 
   initial forever begin
-    wait (trial_busy && trial_kind == TRIAL_APB_RESET);
+    while (!(trial_pending && trial_kind == TRIAL_APB_RESET)) @(trial_request);
     apb_reset_trial(trial_area, trial_level, trial_timed, trial_order);
-    trial_busy = 0;
+    trial_pending = 0;
+    -> trial_done;
   end
 
   initial forever begin
-    wait (trial_busy && trial_kind == TRIAL_FAR_RESET);
+    while (!(trial_pending && trial_kind == TRIAL_FAR_RESET)) @(trial_request);
     far_reset_trial(trial_area, trial_level);
-    trial_busy = 0;
+    trial_pending = 0;
+    -> trial_done;
   end
 
   initial forever begin
-    wait (trial_busy && trial_kind >= TRIAL_FIFO_RESET);
+    while (!(trial_pending && trial_kind >= TRIAL_FIFO_RESET)) @(trial_request);
     if (trial_kind == TRIAL_FIFO_RESET) fifo_reset_trial();
     else time_reset_trial();
-    trial_busy = 0;
+    trial_pending = 0;
+    -> trial_done;
   end
 
   // Window trials of one run

@@ -118,6 +118,8 @@ module orr_apb_tb;
   logic [3:0]  dll_shift;
   logic [23:0] carr_gains;
   logic [7:0]  lock_count;
+  logic [7:0]  pull_limit;
+  logic [3:0]  resweeps = 4'd0;
   logic [15:0] slip_limit;
   logic [31:0] sync_word;
   logic [5:0]  sync_len;
@@ -152,14 +154,14 @@ module orr_apb_tb;
     .rx_enable(rx_enable), .rx_partner(rx_partner), .auto_handoff(auto_handoff), .sync_enable(sync_enable),
     .carr_nom(carr_nom), .window_start(window_start), .window_len(window_len), .bin_first(bin_first),
     .bin_step(bin_step), .bin_count(bin_count), .threshold(threshold), .dll_shift(dll_shift),
-    .carr_gains(carr_gains), .lock_count(lock_count), .slip_limit(slip_limit), .sync_word(sync_word),
+    .carr_gains(carr_gains), .lock_count(lock_count), .pull_limit(pull_limit), .slip_limit(slip_limit), .sync_word(sync_word),
     .sync_len(sync_len), .acq_start(acq_start), .stop_cmd(stop_cmd), .capture_cmd(capture_cmd),
     .snap_start(snap_start),
     .track_state(track_state), .acq_done(acq_done), .acq_detected(acq_detected), .result_phase(result_phase),
     .result_bin(result_bin), .peak(peak), .mean(mean), .periods(periods), .code_phase(code_phase),
     .freq_offset(freq_offset), .prompt_i(prompt_i), .prompt_q(prompt_q), .slip_count(slip_count),
     .pair_valid(pair_valid), .time_valid(time_valid), .ref_stopped(ref_stopped), .fifo_closed(fifo_closed),
-    .fifo_full(fifo_full), .fifo_level(fifo_level), .records_committed(records_committed),
+    .fifo_full(fifo_full), .fifo_level(fifo_level), .resweeps(resweeps), .records_committed(records_committed),
     .records_refused(records_refused), .snap_busy(snap_busy | busy_force), .snap_complete(snap_complete),
     .acq_correlators(6'd24),
     .time_count(time_count), .delivered(delivered), .pay_level(pay_level),
@@ -485,7 +487,7 @@ module orr_apb_tb;
       masks[8] = 32'h0000_00FF;
       masks[13] = 32'h0000_000F;
       masks[14] = 32'h00FF_FFFF;
-      masks[15] = 32'hFFFF_00FF;
+      masks[15] = 32'hFFFF_FFFF;
       masks[20] = 32'hFFFF_FFFF;
       masks[21] = 32'h0000_003F;
       masks[25] = 32'hFFFF_FFFF;
@@ -503,7 +505,7 @@ module orr_apb_tb;
       check(bin_first == words[5] && bin_step == words[6] && bin_count == words[7][9:0], "bins");
       check(threshold == words[8][7:0] && dll_shift == words[13][3:0], "threshold, dll");
       check(carr_gains == words[14][23:0], "carr_gains");
-      check(lock_count == words[15][7:0] && slip_limit == words[15][31:16], "lock_ctrl");
+      check(lock_count == words[15][7:0] && pull_limit == words[15][15:8] && slip_limit == words[15][31:16], "lock_ctrl");
       check(sync_word == words[20] && sync_len == words[21][5:0], "sync");
       write_ok(12'h080, 32'd0);
     end
@@ -515,6 +517,7 @@ module orr_apb_tb;
     time_valid = 1'b1;
     fifo_full = 1'b1;
     fifo_level = 7'd64;
+    resweeps = 4'hA;
     result_phase = 10'h2AB;
     result_bin = 10'h155;
     peak = random32();
@@ -527,7 +530,7 @@ module orr_apb_tb;
     slip_count = 16'h0102;
     records_committed = 16'h1111;
     records_refused = 16'h2222;
-    read_expect(12'h088, 32'h0000_405E);
+    read_expect(12'h088, 32'h000A_405E);
     read_expect(12'h0A4, 32'h8155_02AB);
     read_expect(12'h0A8, peak);
     read_expect(12'h0AC, mean);
@@ -547,7 +550,8 @@ module orr_apb_tb;
     fifo_level = 7'd5;
     ref_stopped = 1'b1;
     fifo_closed = 1'b1;
-    read_expect(12'h088, 32'h0000_05FC);
+    resweeps = 4'h5;
+    read_expect(12'h088, 32'h0005_05FC);
 
     $display("commands and sample count");
     @(posedge clk_smp);
