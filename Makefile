@@ -23,7 +23,7 @@ include tools/tools.mk
 STAGE := scripts/stage
 
 .PHONY: all sram-views synth outline floorplan place early equivalence check-floorplan \
-        check-floorplan-selftest cts stage-timing grt route-margin route final sram-gate-timing gds views pictures previous signoff clean
+        check-floorplan-selftest spare-reach cts stage-timing grt route-margin route final sram-gate-timing gds views pictures previous signoff clean
 
 all: place
 
@@ -97,13 +97,27 @@ check-floorplan: place
 	python3 scripts/check_floorplan --def $(FLOW_DIR)/floorplan.def --stage floorplan --config flow/config.mk
 	python3 scripts/check_floorplan --def $(FLOW_DIR)/placed.def --stage placed --config flow/config.mk
 
+# Spare cells' reach and pitch from the slow corner's Liberty and the
+# flow's wire estimate; the file is committed, and the self-test below
+# fails when it is stale
+SPARE_REACH_RUN = python3 scripts/spare_reach.py --kinds "$(SPARE_GATES)" --buffers "$(SPARE_BUFFERS)" \
+  --flops "$(SPARE_FLOP) $(SPARE_CLOCK_GATE)" --input-transition $(SPARE_INPUT_TRANSITION) --margin $(SPARE_MARGIN_UM)
+spare-reach:
+	$(SPARE_REACH_RUN) -o flow/spare_reach.txt
+
 # The check must fail on a floorplan that breaks the targets, by its own
 # verdict and not by a crash. Among spare flops (spare_*), which it takes
 # by name, it must still fail on a functional flop in no chain, and on that
-# alone.
+# alone. With every flop chained, it must fail on one kind of spare gate
+# left too thin to reach every point of the logic area, and on that alone.
 UNCHAINED_CASE := tests/cases/unchained_flop
+REACH_CASE := tests/cases/spare_reach
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)
+	@$(SPARE_REACH_RUN) -o $(FLOW_DIR)/spare_reach.txt 2> $(FLOW_DIR)/spare_reach.log || \
+	  { cat $(FLOW_DIR)/spare_reach.log; echo "check-floorplan-selftest: the reach could not be derived"; exit 1; }
+	@cmp $(FLOW_DIR)/spare_reach.txt flow/spare_reach.txt || \
+	  { echo "check-floorplan-selftest: flow/spare_reach.txt is not make spare-reach's output"; exit 1; }
 	@python3 scripts/check_floorplan --def tests/cases/bad_floorplan/bad.def --stage placed \
 	    --config flow/config.mk > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; status=$$?; \
 	grep "^check_floorplan: FAIL" $(FLOW_DIR)/check_floorplan_bad.log; \
@@ -125,6 +139,20 @@ check-floorplan-selftest:
 	  echo "check-floorplan-selftest: the unchained flop was caught, the spare flops taken"; \
 	else \
 	  cat $$log; echo "check-floorplan-selftest: the unchained case was not judged as planned"; exit 1; \
+	fi
+	@python3 $(UNCHAINED_CASE)/make_case --thin nor2_2 $(FLOW_DIR)/thin_nor2_2.def && \
+	cmp $(FLOW_DIR)/thin_nor2_2.def $(REACH_CASE)/thin_nor2_2.def || \
+	  { echo "check-floorplan-selftest: $(REACH_CASE)/thin_nor2_2.def is not its generator's output"; exit 1; }
+	@log=$(FLOW_DIR)/check_floorplan_reach.log; \
+	python3 scripts/check_floorplan --def $(REACH_CASE)/thin_nor2_2.def --stage placed \
+	    --config flow/config.mk > $$log 2>&1; status=$$?; \
+	grep "^check_floorplan: \(FAIL\|ok   chains\)" $$log; \
+	if [ $$status -eq 1 ] && grep -q "^check_floorplan: FAIL reach: nor2_2: .* points beyond it$$" $$log \
+	    && grep -q "^check_floorplan: FAIL, 1 checks failed$$" $$log \
+	    && grep -q "^check_floorplan: ok   chains: 16 chains within their domains" $$log; then \
+	  echo "check-floorplan-selftest: the thinned nor2_2 spares were caught, and only they"; \
+	else \
+	  cat $$log; echo "check-floorplan-selftest: the thinned spares were not judged as planned"; exit 1; \
 	fi
 
 # Clock trees, with timing repaired in both modes
@@ -289,7 +317,7 @@ $(PREVIOUS_DIR)/final.def:
 # project checks go side by side, each into a log of its own, shown at the
 # end.
 SIGNOFF_DIR := build/signoff/full
-SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan bench-stop-restart check-views units
+SIGNOFF_CHECKS := check-clocks check-scan check-xprop check-floorplan check-floorplan-selftest bench-stop-restart netlist-stop-restart check-views units
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff/logs
 signoff: views previous

@@ -400,3 +400,77 @@ in ``eco/`` hold the fixes.
      - Sign-off's equiv and rtl checks of route-009 against the patched
        RTL; its slack check, with the re-arm path in the worst setup path
        at ss.
+
+Full-layer revision, release 1.6
+--------------------------------
+
+The plan for route-010, a new layout from the sources with re-acquisition
+folded in, was reviewed before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A bar that counts every ±45 kHz hand-off as an alias fails a
+       correct rule, since some of them truly lock. "Re-armed within 64
+       periods" cannot be met, since C reaches 64 at the 64th period start
+       and the arming comes at the 65th. One miss in 100 bounds a rate only
+       at 4.7%.
+     - major
+     - Each trial is judged by its outcome with fixed seeds: a false lock
+       (over 2.5 kHz off) must arm at the first period start after C
+       reaches PULL_LIMIT, a true lock (in lock within 762 Hz) must not
+       arm, and trials between are reported. 300 hand-offs at each of 0,
+       ±10, ±20, ±25, ±30, ±37.5 and ±45 kHz bound the rate at 1% with 95%
+       confidence.
+     - ``scripts/resweep_trials.py``, output in runs/resweep-trials.txt;
+       runs/resweep-trials.rst compares the held rules tried.
+   * - V2
+     - Folding re-acquisition into the sources changes the bench and model
+       that release 1.5's lock held, and RTL landed without the bench
+       leaves PULL_LIMIT at 0 in every run, so the resweep_control mutants
+       survive.
+     - major
+     - The lock holds the limits alone. RTL, model and bench land in one
+       commit, and the bench's changes come from a writer who wrote no RTL.
+     - CI (lock, bench, coverage, mutants) and the record run.
+   * - V3
+     - The same bench reads 33 s or 70 s by host, so the 40 s bar can be
+       met or missed with no change. The alias case of release 1.5
+       (PULL_LIMIT 9) cannot tell the new held rule from the old, since K
+       needs 17 periods to reach 16.
+     - major
+     - The bar is the median of three ``make bench`` runs alone on a named
+       machine, each run printing its simulated cycles; each run's budget
+       comes from a profile with the new cases counted. The new alias case
+       runs at least 19 periods.
+     - ``make bench`` three times (verification plan); the new alias case.
+   * - V4
+     - Drive-2 nor2, a21oi, o21ai and xor2 reach 0.5 ns at 0.023 to
+       0.026 pF, about 100 to 115 um. Kept at 1.5% of cells, the spares
+       again form about 30 clusters 167 um apart, and route-008's failure
+       repeats on the kinds that the release 1.5 logic used most.
+     - major
+     - Each kind's pitch comes from its reach and its count from the pitch
+       over the logic area, so every point of the logic area lies within
+       each kind's reach; the die is unchanged.
+     - The floorplan check's reach test on route-010, and its self-test on
+       a layout with spares taken out.
+   * - V5
+     - Every bridged register loads through its own clock gate. A spare
+       flop on an ungated leaf can take a register bit only through an
+       enable, which brings back E4's partial load under rst_apb_n, and
+       moving its clock pin to a gated leaf touched two trees in release
+       1.5.
+     - minor
+     - Beside each register file a spare clock gate (SCE on scan_en,
+       enable tied low) drives a few spare flops; other spare flops sit on
+       their domain's tree near its control logic.
+     - ``make check-clocks`` on route-010 (spare gated branches within the
+       domain's skew); the integration notes' spare table.

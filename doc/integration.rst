@@ -94,76 +94,80 @@ is.
 
 Each clock has its own tree from its port. Each SRAM port's clock pin sits
 behind a clock gate of its own, opened only in the cycles that select the
-port (specification, Memories). On route-008 the insertion delay is at most
-2.40 ns and the skew at most 0.21 ns (both clk_smp at ss_100C_1v60), SRAM
+port (specification, Memories). On route-010 the insertion delay is at most
+2.90 ns and the skew at most 0.24 ns (both clk_smp at ss_100C_1v60), SRAM
 clock pins included, against limits of 3.5 and 0.6 ns.
 
-Release 1.4 moves some insertion delays. The port budgets count from the mean
+Route-010 moves insertion delays against route-009 (and route-008, whose
+trees route-009 kept within 22 ps). The port budgets count from the mean
 clock arrival at the block's registers, so a chip whose trees were balanced
-to route-007 must take in these changes: at ss_100C_1v60 clk_smp arrives
-0.11 to 0.13 ns earlier than on route-007, clk_apb's earliest registers 0.10
-ns later and clk_ref's 0.06 ns later; every other figure moved by 50 ps or
-less. Register clock arrival in ns, earliest to latest (``make
-check-clocks``):
+to route-008 or route-009 must take in these changes: clk_smp arrives 0.45
+to 0.49 ns later at ss_100C_1v60, 0.24 to 0.26 ns later at tt_025C_1v80 and
+0.14 to 0.18 ns later at ff_n40C_1v95, and clk_apb 0.14 to 0.16, 0.08 and
+0.05 to 0.06 ns later. clk_ref and clk_pay moved by 17 ps or less. The tree
+builder made the clk_smp tree three levels deeper than route-008's (11
+against 9) on the new placement, and two trials with other clustering and
+buffer distances came out later still (runs/route-010.rst). Register clock
+arrival in ns, earliest to latest (``make check-clocks``):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - route-007
-     - route-008
+     - route-009
+     - route-010
    * - clk_smp
      - ss_100C_1v60
-     - 2.324 to 2.515
-     - 2.195 to 2.402
+     - 2.196 to 2.413
+     - 2.662 to 2.902
    * - clk_smp
      - tt_025C_1v80
-     - 1.262 to 1.370
-     - 1.215 to 1.321
+     - 1.215 to 1.343
+     - 1.476 to 1.582
    * - clk_smp
      - ff_n40C_1v95
-     - 0.838 to 0.920
-     - 0.813 to 0.895
+     - 0.814 to 0.907
+     - 0.989 to 1.049
    * - clk_ref
      - ss_100C_1v60
-     - 1.733 to 1.777
      - 1.796 to 1.818
+     - 1.795 to 1.816
    * - clk_ref
      - tt_025C_1v80
-     - 0.956 to 1.003
      - 0.988 to 1.012
+     - 0.986 to 1.022
    * - clk_ref
      - ff_n40C_1v95
-     - 0.642 to 0.676
      - 0.659 to 0.685
+     - 0.664 to 0.698
    * - clk_pay
      - ss_100C_1v60
-     - 1.378 to 1.456
      - 1.392 to 1.454
+     - 1.376 to 1.437
    * - clk_pay
      - tt_025C_1v80
-     - 0.761 to 0.817
      - 0.767 to 0.796
+     - 0.755 to 0.798
    * - clk_pay
      - ff_n40C_1v95
-     - 0.511 to 0.554
      - 0.516 to 0.543
+     - 0.512 to 0.551
    * - clk_apb
      - ss_100C_1v60
-     - 1.772 to 1.912
-     - 1.876 to 1.950
+     - 1.882 to 1.953
+     - 2.022 to 2.110
    * - clk_apb
      - tt_025C_1v80
-     - 0.979 to 1.064
-     - 1.019 to 1.082
+     - 1.020 to 1.083
+     - 1.105 to 1.161
    * - clk_apb
      - ff_n40C_1v95
-     - 0.646 to 0.715
-     - 0.672 to 0.732
+     - 0.673 to 0.732
+     - 0.731 to 0.778
 
-The hand-off views of route-008 carry these arrivals in their arcs; runs/
-release-1.4.rst sets each interface's arcs beside route-007's.
+The hand-off views of route-010 carry these arrivals in their arcs; time the
+chip again with them.
 
 Resets
 ------
@@ -222,7 +226,7 @@ gates' latches are not on the chains.
      - Length
    * - 0 to 11
      - clk_smp
-     - 506 to 507
+     - 508 to 509
    * - 12, 13
      - clk_apb
      - 195, 196
@@ -236,127 +240,233 @@ gates' latches are not on the chains.
 To shift, hold test_mode and scan_en at 1 and drive one 25 MHz test clock
 into all four clock ports. test_mode holds every internal reset inactive and
 deselects every SRAM, and scan_en opens the clock gates, those of the SRAM
-ports too. Shift 507 cycles to load or unload every chain (route-008). For a capture cycle, drop scan_en for one clock
+ports too. Shift 509 cycles to load or unload every chain (route-010). Every one of
+the 7,201 functional flops is on a chain, the re-acquisition flops
+included; the spare flops are not. For a capture cycle, drop scan_en for one clock
 with test_mode kept at 1. ``make check-scan`` flushes every chain of the
 routed netlist in simulation.
 
 Spare cells
 -----------
 
-Route-008 holds 443 spare cells for a metal-only fix, placed after global
-placement and kept through repair, routing and fill. Every input is tied to
-the cluster's own conb_1 (low, resets high), every output is open, and no
-spare is on a scan chain or a clock net. ``scripts/spare_report`` lists them
-from a DEF.
+The block holds about 900 spare cells for metal-only fixes: nine gate kinds
+and a buffer on grids that cover the logic area, reset flops on every clock
+tree, and beside each register file a spare clock gate with flops of its
+own. They are placed after global placement and kept through repair,
+routing and fill. Every gate input is tied to its pod's conb_1 (low, resets
+and sets high) and every output is open. No spare is on a scan chain.
+``scripts/spare_report DEF`` lists them by kind and clock domain, with their
+area and whether each is free, used or loose.
+
+Every pin is held to a 0.5 ns transition, so a spare can drive a net only as
+long as its reach. The reach is the load at which the kind's slower output
+edge reaches 0.5 ns at ss_100C_1v60 from a 0.5 ns input transition, less one
+input pin of 0.0044 pF (the median input of the spare kinds), divided by the
+0.172 fF per um of met1 that the flow's estimates use. A square grid of pitch
+p leaves no point farther than p from a grid point, counted along x plus
+along y as the router runs, so a gate's pitch is its reach less 15 um for
+the moves of legalisation. The buffer's pitch is half its reach, so that a
+repeater always reaches the next buffer along a row or column and still has
+wire left for its load. ``make spare-reach`` writes these figures into
+``flow/spare_reach.txt`` from the Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 66
+   :widths: 14 14 12 12 14 12 22
 
    * - Kind
+     - Load at 0.5 ns (pF)
+     - Reach (um)
+     - Pitch (um)
+     - Grid, pitch (um)
      - Count
-     - Names and places
-   * - inv_2, buf_2, nand2_1, nor2_1, and2_1, or2_1, xor2_1, mux2_1, o21ai_1
-     - 30 each
-     - spare_gNN_KIND, NN 00 to 29: one of each kind in each of 30
-       clusters on an even 166.9 um grid over the logic area
-   * - a21oi_1
-     - 29
-     - spare_gNN_a21oi_1, NN 00 to 28: the 298 gates, 1% of the logic
-       gates, leave the last cluster nine kinds
-   * - dfrtp_1, dfxtp_1
-     - 38 each
-     - spare_CLOCK_NN_dfrtp_1 and spare_CLOCK_NN_dfxtp_1: one pair in each
-       group spread over a domain's flops, 31 groups for clk_smp, 3 for
-       clk_pay, 2 each for clk_apb and clk_ref; their clock pins are tied
-       low, so a fix connects them to a leaf net of the tree
-   * - conb_1
-     - 68
-     - spare_gNN_tie and spare_CLOCK_NN_tie, the ties
+     - Worst point (um)
+   * - xor2_2
+     - 0.0233
+     - 109.5
+     - 94.5
+     - 0, 94.5
+     - 99
+     - 98.8
+   * - a21oi_2
+     - 0.0234
+     - 110.3
+     - 95.3
+     - 0, 94.5
+     - 99
+     - 98.7
+   * - o21ai_2
+     - 0.0234
+     - 110.2
+     - 95.2
+     - 0, 94.5
+     - 99
+     - 98.8
+   * - nor2_2
+     - 0.0258
+     - 123.9
+     - 108.9
+     - 1, 108.9
+     - 89
+     - 114.2
+   * - buf_2
+     - 0.0644
+     - 348.1
+     - 174.1
+     - 2, 174.1
+     - 43
+     - 185.0
+   * - nand2_2
+     - 0.0585
+     - 313.8
+     - 298.8
+     - 3, 298.8
+     - 14
+     - 299.9
+   * - mux2_2
+     - 0.0601
+     - 322.8
+     - 307.8
+     - 3, 298.8
+     - 14
+     - 294.9
+   * - and2_2
+     - 0.0606
+     - 325.8
+     - 310.8
+     - 3, 298.8
+     - 14
+     - 296.2
+   * - or2_2
+     - 0.0617
+     - 332.5
+     - 317.5
+     - 3, 298.8
+     - 14
+     - 296.8
+   * - inv_2
+     - 0.0675
+     - 365.8
+     - 350.8
+     - 4, 350.8
+     - 20
+     - 312.4
 
-Release 1.5: re-acquisition ECO
--------------------------------
+Kinds whose pitches lie within 10% of each other share a grid at the
+smallest of them, and stand together as a pod with one tie, since a tie for
+each gate would cost more cells than the closer pitch does. The five grids
+are offset from one another, so their pods interleave. A grid point that
+falls in an SRAM, in a blockage or within 20 um of either moves to the
+nearest point of the logic area in its own grid square, which keeps pods
+off the SRAM pin rows and out of the mouths of the channels between SRAMs.
+The worst point column is the farthest point of the logic area from a spare
+of the kind on a trial layout of the flow. The counts follow the
+logic area and can change by a few pods from one placement to the next.
 
-Release 1.5 is layout route-009: route-008 with the re-acquisition function
-of the specification's Re-acquisition section added as an ECO. With
-PULL_LIMIT (LOCK_CTRL[15:8]) above 0, ENABLE and AUTO_HANDOFF at 1, the
+``make check-floorplan`` holds the placed layout to the grids. It samples
+the logic area (the core less the SRAMs and the soft blockages) every 10 um
+and fails if any sample lies farther than a kind's reach from the nearest
+spare of that kind, counted along x plus along y. A point between samples
+can lie up to 10 um farther than the nearest sample. Each SRAM is wider and
+taller than any reach, so a spare within reach never lies behind one.
+
+Spare flops are dfrtp_2 with D tied low and RESET_B tied high. Each domain
+has 1% of its flops as spares on its own tree, at least four, in pairs
+spread over the domain's flops, and the register files have the gated
+groups below. The clock gates are sdlclkp_2, which the flow may resize
+(sdlclkp_4 on the trial layout). Flops and clock gates carry no dont_touch,
+because the tree builder must hang them on the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 24 30
+
+   * - Domain
+     - Flops on the tree
+     - Register file
+     - Clock gate
+     - Gated flops
+   * - clk_smp
+     - 62
+     - smp_regs
+     - spare_smp_regs_gate
+     - 8, spare_smp_regs_N_dfrtp_2
+   * - clk_ref
+     - 4
+     - ref_regs
+     - spare_ref_regs_gate
+     - 4, spare_ref_regs_N_dfrtp_2
+   * - clk_pay
+     - 6
+     - pay_regs
+     - spare_pay_regs_gate
+     - 4, spare_pay_regs_N_dfrtp_2
+   * - clk_apb
+     - 4
+     - apb_regs (u_apb.u_slave)
+     - spare_apb_regs_gate
+     - 4, spare_apb_regs_N_dfrtp_2
+
+Each spare clock gate stands by the flop nearest the middle of its register
+file's flops. Its CLK is on the domain's tree and SCE on scan_en, as every
+register's gate is, and GATE is tied low, so that its flops take no clock
+edge in functional mode until a fix joins GATE to a load strobe. In shift
+mode scan_en opens it, and the clock check measures the gated flops there
+with the rest of the domain (``make check-clocks``). On route-010 the skew
+with every spare is at most 0.240 ns (clk_smp at ss_100C_1v60) against the
+0.6 ns limit.
+
+On route-010 the spares are 904 cells of 8,199 um2, 2.4% of the logic
+cells, 307 of them ties (``scripts/spare_report``). Against a trial
+layout of the same RTL with route-008's spare plan, the new plan cost
+8,300 um2 of cells with their repair (1.0 point of utilization) and 1.2 mW
+on the flow's own vectorless estimate (runs/route-010.rst). A metal fix uses
+them as follows.
+
+* A gate: cut its inputs from the pod's tie net (``spare_pG_NNN_lo``) and
+  connect them to the new drivers, then connect its output to its loads.
+  The other gates of the pod keep the tie. A net longer than its driver's
+  reach needs a buf_2 repeater for every buf_2 pitch of wire.
+* A flop on the tree: its clock pin needs no change. Connect D to the new
+  logic, RESET_B to the domain's reset if the flop must reset, and Q to
+  its loads.
+* A new register field: move the register file's spare clock gate's GATE
+  from its tie to the field's load strobe, connect the gated flops' D to
+  the write data and RESET_B to the register file's reset, and their Q to
+  the read data. All bits then load on one gated edge, as the 17 bridged
+  registers do, and no clock tree changes.
+
+A flop taken from the spares is on no scan chain, so its faults, and those
+of the logic that only it feeds or reads, are found only by functional
+patterns.
+
+Re-acquisition
+--------------
+
+With PULL_LIMIT (LOCK_CTRL[15:8]) above 0, ENABLE and AUTO_HANDOFF at 1, the
 receiver arms a new sweep by itself when lock has not held for PULL_LIMIT
 code periods after a hand-off, and again after each automatic sweep that
 detects no bin, so a pass goes on ranging while clk_apb is stopped in safe
 mode. RESWEEPS (RX_STATUS[19:16]) counts those armings, up to 15, and an
 ACQ_START write clears it. The typical PULL_LIMIT is 64. With PULL_LIMIT at
-0 the block behaves as release 1.4, cycle for cycle. The release 1.5
-specification and interface document are release 1.4's with
-``eco/specification.patch`` applied (``make eco-src`` writes them to
-``build/eco/src/doc``).
+0 the block behaves as release 1.4, cycle for cycle. The registers are
+release 1.5's; the specification's Re-acquisition section gives the rules.
 
-Route-009 keeps every cell of route-008 in its place, with the same die,
-core, pins and pin order (sign-off's frozen check), so it drops into the
-chip without a change at the top. The new logic takes free sites: 247 cells
-besides filler cells, 29 of them flip-flops. It is not the metal-only change
-that the spare cells were placed for: the spares are too few and too far
-apart for a patch of this size within the constraints' 0.5 ns transition
-(runs/route-009.rst), so the new cells change the base layers where they
-sit, and the routing of the nets that they join changes on met1 to met4 and
-their vias. Via4 and met5, which carry only the supply straps, are
-unchanged.
+Release 1.6 changes one rule of release 1.5: lock counts as held only after
+16 good lock dumps in a row, a good lock dump being one whose phase error
+lies within a sixteenth of a cycle. A lock at the carrier loop's 79.9 kHz
+alias therefore re-arms like a failed pull-in, where release 1.5's rule
+left most such locks unarmed. In model trials at −10 dB per sample every
+false lock re-armed 6.41 to 6.51 ms after its hand-off, and of 3,900
+hand-offs one true lock was re-armed: a hand-off at +45 kHz whose loop sat
+at the alias for 31 periods and found the signal only seven periods before
+the re-arm was due (runs/resweep-trials.rst).
 
-The eight PULL_LIMIT flops take LOCK_CTRL's gated clock, one on each of
-eight leaves of its tree, so a LOCK_CTRL write loads all 32 bits on one
-edge or none, also when rst_apb_n clears the bridge's strobe. Each other new
-flop hangs on a clk_smp leaf that feeds flops alone, at most two new flops to
-a leaf.
-
-Route-009's clock arrivals are route-008's within 22 ps (``make
-eco-check-clocks``; route-008's figures are under Clocks), so a chip timed
-with route-008's views needs no new balance of its trees; time it again with
-route-009's views (``make eco-views``). Register clock arrival in ns,
-earliest to latest, where it moved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - route-008
-     - route-009
-   * - clk_smp
-     - ss_100C_1v60
-     - 2.195 to 2.402
-     - 2.196 to 2.413
-   * - clk_smp
-     - tt_025C_1v80
-     - 1.215 to 1.321
-     - 1.215 to 1.343
-   * - clk_smp
-     - ff_n40C_1v95
-     - 0.813 to 0.895
-     - 0.814 to 0.907
-   * - clk_apb
-     - ss_100C_1v60
-     - 1.876 to 1.950
-     - 1.882 to 1.953
-   * - clk_apb
-     - tt_025C_1v80
-     - 1.019 to 1.082
-     - 1.020 to 1.083
-   * - clk_apb
-     - ff_n40C_1v95
-     - 0.672 to 0.732
-     - 0.673 to 0.732
-
-clk_ref and clk_pay are unchanged at every corner. The skew is at most 0.217
-ns (clk_smp at ss), against 0.6 ns.
-
-The 29 new flops are on no scan chain; ``eco/unchained_flops.txt`` lists
-them (u_apb.u_smp_regs.u_lock_ctrl.value_q[24] to [31], u_resweep's
-pull_count[0] to [7], held_count[0] to [4], resweeps[0] to [3],
-automatic_q, reached_q, limit_set_q and epoch_high_q), and the floorplan
-check takes these names, and no others, as flops without a chain. A
-stuck-at fault in them, or in the gates that only they feed or read, is
-found only by functional patterns: 29 of the block's 7,201 flops (0.4%) and
-about 220 of its 29,600 logic cells (0.7%) lose scan access. No ATPG run
-measured the loss in fault coverage.
+Route-010 is built from the sources alone and replaces route-008 and
+route-009 with the same die, core, pins and pin order (sign-off's frozen
+check against route-008), SRAM places, power grid and clock plan. Its clock
+arrivals differ (Clocks above). Every flop of the re-acquisition logic is
+on a scan chain (Scan above).
 
 Hand-off views
 --------------
@@ -705,18 +815,16 @@ Known weaknesses
   edge and 8 mW per SRAM for the arrays. Release 1.4's saving is that of
   the clock edges the gates stop; what the arrays take per access is not
   modelled, so the real saving may differ.
-* Route-008's clock insertion differs from route-007's by up to 0.13 ns
-  (clk_smp at ss; see Clocks). A chip timed with route-007's views must be
-  timed again with route-008's.
-* Re-acquisition (release 1.5) clears its pull count once one lock has held
-  for 16 lock dumps. At the 79.9 kHz alias a lock often holds that long:
-  in model trials at −10 dB per sample, 3 of 5 hand-offs on the alias did,
-  and no automatic sweep then follows while the lock lasts. Software that
-  sees lock with a TRACK_FREQ far from the expected Doppler should start a
-  sweep itself.
-* The release 1.5 flops have no scan, and RESWEEPS saturating at 15 and an
-  ACQ_START written with ENABLE at 0 are not exercised by the bench
-  (verification plan, Release 1.5).
+* Route-010's clock insertion differs from route-009's by up to 0.49 ns
+  (clk_smp at ss; see Clocks). A chip timed with route-008's or route-009's
+  views must be timed again with route-010's.
+* Re-acquisition re-armed one true lock in 3,900 model trials: a hand-off
+  at +45 kHz that sat at the 79.9 kHz alias and found the signal only seven
+  periods before the re-arm was due. Any rule that re-arms every false lock
+  at that period start does the same, unless seven lock dumps could tell a
+  true lock (runs/resweep-trials.rst). A hand-off that far off is rare
+  (0.6 to 1.2% of sweeps near the detection threshold hand off more than
+  37.5 kHz away), and the sweep that follows finds the signal again.
 * Sign-off's mutant check counts mutant 27 (28 in release 1.5's draw; the TIME_HI copy on a refused
   TIME_LO write) as a survivor, because its bench cannot reach a time count
   above 2^32 within its 40 s. The unit testbench ``time_carry_tb`` of

@@ -78,6 +78,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
 export SCAN_CHAINS = clk_smp 12 clk_apb 2 clk_pay 1 clk_ref 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Spare cells
+# scan_stitch.tcl places them after the chains (spares.tcl), each gate
+# kind on a grid whose pitch comes from its reach at the slow corner
+# (spare_reach.txt, written by make spare-reach from these lists).
+# The reach is taken from a 0.5 ns input transition, the limit that every
+# pin is held to, and a gate's pitch keeps 15 um of it for the moves of
+# legalisation.
+SPARE_GATES := inv_2 nand2_2 nor2_2 and2_2 or2_2 xor2_2 mux2_2 a21oi_2 o21ai_2
+SPARE_BUFFERS := buf_2
+SPARE_INPUT_TRANSITION := 0.5
+SPARE_MARGIN_UM := 15
+export SPARE_FLOP = dfrtp_2
+export SPARE_CLOCK_GATE = sdlclkp_2
+export SPARE_REACH_FILE = $(FLOW_SCRIPTS)/spare_reach.txt
+# Each register file gets a spare clock gate with flops of its own. Its
+# enable is tied low, so its flops take no clock edge until a fix joins the
+# enable to a register's write strobe. Scan enable opens it, so the clock
+# check measures those flops in shift mode.
+export SPARE_GATE_ENABLE = lo
+export SPARE_REGISTER_FILES = smp_regs u_apb.u_smp_regs clk_smp 8 ref_regs u_apb.u_ref_regs clk_ref 4 \
+  pay_regs u_apb.u_pay_regs clk_pay 4 apb_regs u_apb.u_slave clk_apb 4
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_prep.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 

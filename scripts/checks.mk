@@ -136,6 +136,98 @@ bench-stop-restart-selftest:
 	  cat $(CHECK_DIR)/stop_restart_bad.log; echo "bench-stop-restart-selftest: not caught"; exit 1; \
 	fi
 
+# Stop-restart runs of the bench on a routed netlist
+.PHONY: netlist-stop-restart netlist-stop-restart-selftest
+
+# The kit's functional cell models hold each flip-flop's state in a
+# sequential UDP. Verilator turns it into a blocking assignment and drops
+# its UNIT_DELAY, so a flip-flop can take its neighbour's new value on the
+# same edge. The netlist is therefore flattened with the cells' Liberty
+# functions, whose flip-flops use nonblocking assignments. Only the clock
+# gates, which Liberty gives as a state table, keep the kit's model.
+NETLIST ?= $(FLOW_DIR)/final.v
+NETLIST_BENCH_SRC ?= .
+NETLIST_BENCH_DIR ?= $(CHECK_DIR)/netlist_bench
+NETLIST_STARTS ?= random1 random2 random3 ones
+NETLIST_LIBERTY := $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+NETLIST_SRAM_MODELS = $(wildcard $(NETLIST_BENCH_SRC)/tb/models/sky130_sram_*.sv)
+NETLIST_BENCH_FILES = $(addprefix $(NETLIST_BENCH_SRC)/,$(BENCH_SOURCES))
+netlist-stop-restart netlist-stop-restart-selftest: THREADS = 2
+
+# The bench's main process is one coroutine of about 150,000 lines, which
+# the compiler takes 90 s to build at -O0 against 17 min at -O1, while the
+# four runs slow down by about one minute in all.
+# The flip-flops start from random values or all ones, as in sign-off's gate
+# runs. A reset that is low from time zero gives no edge unless
+# --x-initial-edge is set, and a register whose gated clock does not run
+# during reset then keeps its random start value.
+NETLIST_VERILATE = verilator --binary --timing --quiet-stats -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module digne_orr_tb -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique --x-initial-edge -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+define netlist_bench_build
+	@test -f "$(1)" || { echo "netlist-stop-restart: FAIL the netlist $(1) is missing"; exit 1; }
+	@test -n "$(BENCH_SOURCES)" -a -n "$(NETLIST_SRAM_MODELS)" || \
+	  { echo "netlist-stop-restart: FAIL no bench sources or memory models under $(NETLIST_BENCH_SRC)"; exit 1; }
+	rm -rf $(2) && mkdir -p $(2)
+	@echo "netlist-stop-restart: flattening $(1) with the Liberty functions"
+	@yosys -q -l $(2)/flatten.log -p 'read_liberty -ignore_miss_func $(NETLIST_LIBERTY); \
+	    read_verilog -sv -lib $(NETLIST_SRAM_MODELS); read_verilog $(1); hierarchy -top $(DESIGN); \
+	    flatten; hierarchy -top $(DESIGN); write_verilog -noattr $(2)/netlist.v' > /dev/null 2>&1 || \
+	  { tail -20 $(2)/flatten.log; echo "netlist-stop-restart: FAIL flattening $(1)"; exit 1; }
+	@left=$$(grep -o '^ *sky130_fd_sc_hd__[a-z0-9_]* ' $(2)/netlist.v | sort -u | grep -v '__s*dlclkp_'); \
+	if [ -n "$$left" ]; then echo "netlist-stop-restart: FAIL cells without a Liberty function:" $$left; exit 1; fi
+	@echo "netlist-stop-restart: building the bench in $(2)"
+	@start=$$(date +%s); \
+	$(NETLIST_VERILATE) -I$(NETLIST_BENCH_SRC)/tb --Mdir $(2)/obj \
+	  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(NETLIST_SRAM_MODELS) $(2)/netlist.v \
+	  $(NETLIST_BENCH_FILES) > $(2)/build.log 2>&1 || \
+	  { tail -40 $(2)/build.log; echo "netlist-stop-restart: FAIL the bench build"; exit 1; }; \
+	echo "netlist-stop-restart: bench built in $$(( $$(date +%s) - start )) s"
+endef
+
+# run the four stop runs from each start, then join the summaries
+define netlist_bench_runs
+	@status=0; rm -f $(1)/stop_restart.txt; \
+	for start in $(NETLIST_STARTS); do \
+	  case $$start in \
+	    ones) plusargs="+verilator+rand+reset+1";; \
+	    random[0-9]*) plusargs="+verilator+rand+reset+2 +verilator+seed+$${start#random}";; \
+	    *) echo "netlist-stop-restart: FAIL unknown start $$start"; exit 1;; \
+	  esac; \
+	  echo "netlist-stop-restart: start $$start ($$plusargs)"; \
+	  python3 scripts/bench_stop_restart --bench $(1)/obj/Vdigne_orr_tb \
+	    --summary $(1)/stop_restart_$$start.txt --logs $(1)/$$start \
+	    $$(for plusarg in $$plusargs; do printf -- '--plusarg %s ' $$plusarg; done) || status=1; \
+	  { echo "Start $$start"; cat $(1)/stop_restart_$$start.txt; echo; } >> $(1)/stop_restart.txt; \
+	done; \
+	grep -H "passed, .* failed" $(1)/stop_restart_*.txt; \
+	exit $$status
+endef
+
+netlist-stop-restart:
+	$(call netlist_bench_build,$(NETLIST),$(NETLIST_BENCH_DIR))
+	$(call netlist_bench_runs,$(NETLIST_BENCH_DIR))
+
+# The runs must fail on a copy of the netlist whose record outputs carry
+# sequence bits 0 and 1 swapped
+NETLIST_BAD_DIR ?= $(CHECK_DIR)/netlist_bench_bad
+netlist-stop-restart-selftest:
+	@mkdir -p $(NETLIST_BAD_DIR)
+	sed -e 's/(rec_data\[48\])/(rec_data_swap)/' -e 's/(rec_data\[49\])/(rec_data[48])/' \
+	  -e 's/(rec_data_swap)/(rec_data[49])/' $(NETLIST) > $(NETLIST_BAD_DIR)/swapped.v
+	@test $$(diff $(NETLIST) $(NETLIST_BAD_DIR)/swapped.v | grep -c '^>') -eq 2 || \
+	  { echo "netlist-stop-restart-selftest: the two record outputs were not found in $(NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory netlist-stop-restart NETLIST=$(NETLIST_BAD_DIR)/swapped.v \
+	    NETLIST_BENCH_DIR=$(NETLIST_BAD_DIR)/bench NETLIST_STARTS=random1 > $(NETLIST_BAD_DIR)/check.log 2>&1; \
+	status=$$?; grep "FAIL" $(NETLIST_BAD_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^0 passed, 4 failed" $(NETLIST_BAD_DIR)/bench/stop_restart_random1.txt \
+	    && grep -q "MISMATCH record seq" $(NETLIST_BAD_DIR)/bench/stop_restart_random1.txt; then \
+	  echo "netlist-stop-restart-selftest: the swapped record bits were caught in every run"; \
+	else \
+	  tail -30 $(NETLIST_BAD_DIR)/check.log; echo "netlist-stop-restart-selftest: the swapped record bits were not caught"; exit 1; \
+	fi
+
 # Hand-off views
 .PHONY: check-views check-views-selftest
 

@@ -12,22 +12,32 @@ grid, the record FIFO and a snapshot of the samples. With PULL_LIMIT above 0
 the receiver sweeps again by itself when lock does not hold after a
 hand-off, so a pass goes on ranging while clk_apb is stopped in safe mode.
 
+<img src="doc/layout.png" alt="Route-010" width="480">
+
+Route-010, routed (`make pictures`): the logic forms an inverted T under the
+six SRAMs.
+
 ## Status
 
 Release 1.6 is in progress. Its sources have landed: re-acquisition
 (PULL_LIMIT in LOCK_CTRL[15:8], RESWEEPS in RX_STATUS[19:16]) is ordinary
 RTL, model and bench, and lock counts as held only after 16 good lock dumps
-in a row, so a lock at the carrier loop's 79.9 kHz alias re-arms. The model
-trials of that rule are in runs/resweep-trials.rst: every false lock of
-3,900 hand-offs re-armed on time, and one true lock was re-armed (an open
-item). Layout route-010, its checks and its sign-off runs follow; until they
-land, release 1.5 (route-009 at `7b1bfb8`, runs/release-1.5.rst) is the
-signed-off layout, and its figures stand.
+in a row, so a lock at the carrier loop's 79.9 kHz alias re-arms
+(runs/resweep-trials.rst). Layout route-010 is built from them with the
+flow of route-008 and a new spare plan (runs/route-010.rst): same die,
+core, pins and pin order as route-008, every functional flop on a scan
+chain, spares on grids whose pitch follows each kind's reach. The project's
+layout checks pass on it (clocks, floorplan with the reach test, scan
+flush, four-state, views, route margin 0, 1 and 2 edges over), and a
+sign-off run of every layout, logic and timing check, function and power
+left out, passed. Its clock insertion moves against route-009 (clk_smp up
+to 0.49 ns later at ss; integration notes, Clocks). The full sign-off runs
+follow; until they land, release 1.5 (route-009 at `7b1bfb8`,
+runs/release-1.5.rst) is the signed-off layout.
 
-Open: route-010 and its sign-off; the bench time against the 40 s bar,
-which is measured once the bench's model-break target has run; the
-verification plan's table for the new bench; the re-acquisition trial miss
-(signoff/pending, row resweep-true-lock).
+Open: route-010's sign-off runs; the bench time against the 40 s bar, to be
+measured alone; the verification plan's table for the new bench; the
+re-acquisition trial miss (signoff/pending, row resweep-true-lock).
 
 ## Building and testing
 
@@ -44,6 +54,7 @@ checkout before the first run.
 | `make gds`, `make views` | The layout; its GDS, LEF, Liberty, netlists, SPEF and SDC by corner |
 | `make bench`, `make units` | The testbench's twelve runs with their times and cycles; the unit testbenches |
 | `make bench-model-breaks` | The bench against the model broken at each re-acquisition rule |
+| `make netlist-stop-restart` | The stop-restart sweep on the routed netlist |
 | `make previous` | Route-008's routed DEF from release 1.4's commit, for the frozen check |
 | `make route-margin` | The route check with every layer's derate raised by 0.02 and 0.04 |
 | `python3 scripts/resweep_trials.py` | The re-acquisition model trials (runs/resweep-trials.txt) |
