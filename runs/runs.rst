@@ -150,3 +150,11 @@ figure that the stage reached does not give yet.
      - 1 (routed by the detailed router)
      - 0
      - 436,521
+   * - route-010
+     - GDS, full sign-off (from the sources, new spares)
+     - +1.030
+     - 0.000
+     - +0.100
+     - 0 (route check; 0, 1 and 2 edges at derates +0, +0.02, +0.04)
+     - 0
+     - 443,142

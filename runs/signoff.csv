@@ -1,19 +1,20 @@
 name,figure,value
 digne_orr,bench_acq_phases_per_correlator_period,1
+digne_orr,bench_cycles,577248
 digne_orr,bench_samples_per_cycle,2
-digne_orr,cell_area_um2,434299
+digne_orr,cell_area_um2,443141
 digne_orr,core_area_um2,2.59005e+06
 digne_orr,die_area_um2,2.66176e+06
-digne_orr,excepted_endpoints,2948
+digne_orr,excepted_endpoints,2960
 digne_orr,exceptions,34
-digne_orr,hold_slack_ns,0.103655
+digne_orr,hold_slack_ns,0.069531
 digne_orr,max_delays_ns,96.6
 digne_orr,period_ns,12.2
-digne_orr,power_mw,80.3781
-digne_orr,setup_slack_ns,1.11725
-digne_orr,synth_cells,29407
-digne_orr,timed_endpoints,30822
-digne_orr,wire_length_um,1.62151e+06
+digne_orr,power_mw,80.9494
+digne_orr,setup_slack_ns,1.16337
+digne_orr,synth_cells,29710
+digne_orr,timed_endpoints,30965
+digne_orr,wire_length_um,1.64339e+06
 digne_orr_eco,bench_acq_phases_per_correlator_period,1
 digne_orr_eco,bench_samples_per_cycle,2
 digne_orr_eco,cell_area_um2,436521

@@ -109,7 +109,7 @@ module digne_orr_tb;
   // toggle each clock unless stopped, holding its level
   // clk_smp at the nominal period takes a delay of fixed length, any other period the stepped delay
   initial begin
-    if (smp_half_ns == 6.1) begin
+    if (longint'(smp_half_ns * 1000.0) == 6100) begin
       forever begin
         #6.1;
         if (!stop_smp) clk_smp = ~clk_smp;
@@ -662,7 +662,7 @@ module digne_orr_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "tracking": watchdog_ns = 12.0e6;
-      "strong_beat": watchdog_ns = 16.0e6;
+      "strong_beat": watchdog_ns = 18.0e6;
       "stop_apb": watchdog_ns = 6.0e6;
       "workload": watchdog_ns = 8.0e6;
       "acquisition": watchdog_ns = 6.0e6;

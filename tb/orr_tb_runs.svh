@@ -2792,9 +2792,11 @@
     handoff = decision_cycle + 1;
   endtask
 
-  // A held lock is lost over four faded lock dumps and regained. The hold cleared C, so C counts again from the loss,
-  // pull-in and lock periods alike, until K is 16 once more. PULL_LIMIT is written, during the count, with the value that
-  // C has at the period start by which the new lock has made 15 lock dumps, and the receiver must arm exactly there.
+  // A held lock is lost over four faded lock dumps and regained. The hold cleared C, so C counts again from the first bad
+  // dump, pull-in and lock periods alike, until K is 16 once more. Once the new lock counts, one faded lock dump loads K
+  // with 0 and leaves the lock as it is. PULL_LIMIT is written, during the count, with the value that C has at the period
+  // start at which K is back at 15, as a copy of the model foresees it, and the receiver must arm exactly there. Counting
+  // every lock dump, as release 1.5 did, would have held the lock before and not armed.
   task automatic resweep_held_lock();
     string where;
     logic [31:0] status;
@@ -3102,8 +3104,9 @@
              model.pull_count, model.cycle, limit, aim);
   endtask
 
-  // The beat's phase decides whether a lock on the alias is lost within a few lock dumps. Copies of the model run ahead
-  // on noiseless pairs until a phase gives a lock, its loss and a new lock before the arming, and no hold.
+  // The beat's phase decides whether a lock on the alias is lost within a few lock dumps, or now and then holds. Copies
+  // of the model run ahead on noiseless pairs until a phase gives a lock, its loss and a new lock before the arming, and
+  // no hold.
   localparam int ALIAS_DRAWS = 48;
 
   task automatic alias_phase(input string where, input longint arming, output bit found);
@@ -3269,8 +3272,8 @@
   // A hand-off on the 79.9 kHz alias with clk_apb stopped. Pull-in accepts it, and at the typical gains the lock that
   // follows is lost and regained, so with PULL_LIMIT = 9 the receiver arms again at the tenth period start. The beat
   // then fades, each automatic sweep that finds no bin arms the next, and once the beat returns on the bin it is handed
-  // off and locks, and sync records flow. clk_apb then returns to find three automatic armings, and rst_smp_n with
-  // clk_smp stopped clears them.
+  // off and locks, and sync records flow. clk_apb then returns to find three automatic armings. After the alias lock that
+  // lasts, rst_smp_n with clk_smp stopped clears RESWEEPS.
   task automatic resweep_apb_stopped();
     string where;
     string seen;
