@@ -825,7 +825,7 @@ Known weaknesses
   true lock (runs/resweep-trials.rst). A hand-off that far off is rare
   (0.6 to 1.2% of sweeps near the detection threshold hand off more than
   37.5 kHz away), and the sweep that follows finds the signal again.
-* Sign-off's mutant check counts mutant 27 (28 in release 1.5's draw; the TIME_HI copy on a refused
-  TIME_LO write) as a survivor, because its bench cannot reach a time count
+* Sign-off's mutant check counts mutant 28 (27 in release 1.4's draw; the
+  TIME_HI copy on a refused TIME_LO write) as a survivor, because its bench cannot reach a time count
   above 2^32 within its 40 s. The unit testbench ``time_carry_tb`` of
   ``make units`` catches it.

@@ -11,17 +11,19 @@ Running the bench
 -----------------
 
 The bench builds with Verilator (``--binary --timing``) into
-``build/bench/``. You run every run with ``make bench``, and one run with
-``make bench-one RUN=stop_pay``. Each run prints its progress, then a summary
-line, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Add
+``build/bench/``, or into the folder that ``BENCH_DIR`` names, in about two
+and a half minutes with four jobs. You run every run with ``make bench``, and
+one run with ``make bench-one RUN=stop_pay``. Each run prints its progress,
+then a summary line and ``FIGURE cycles N``, the clk_smp cycles it simulated,
+and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. ``make
+bench`` lists each run's time, cycles and verdict and the total time. Add
 ``BENCH_SEED=N`` to change the seed of the randomized runs, and
-``BENCH_FLAGS`` to pass options to Verilator. With ``BENCH_FLAGS="-MAKEFLAGS
-OPT_FAST=-O0"`` the bench builds in about a minute, against 3 to 20 minutes
-optimized, and the runs take about four times as long. A run takes the
-plusargs ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the clk_smp period),
-and ``+watchdog_ns=T`` bounds its simulated time (12 ms for the tracking run,
-10 ms for strong_beat, 8 ms for the workload, 6 ms for acquisition and 4 ms
-for the others).
+``BENCH_FLAGS`` to pass options to Verilator. A run takes the plusargs
+``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the clk_smp period), and
+``+watchdog_ns=T`` bounds its simulated time (18 ms for strong_beat, 12 ms for
+the tracking run, 8 ms for the workload, 6 ms for acquisition and stop_apb and
+4 ms for the others). ``make bench-model-breaks`` checks that the re-acquisition
+cases catch faults in the model (see Model breaks).
 
 Every run starts with the four resets low from time zero, so that a netlist
 that starts from a random state is judged only after its resets have acted.
@@ -59,10 +61,11 @@ It is in two packages.
        bins, correlators, grid, peak search, decision cycle, PERIODS,
        hand-off), the code NCO, the early, prompt and late dumps, the
        delay-lock loop, the CORDIC, the loop filter, the receiver state,
-       slips, symbol decisions, the sync word and every record field, and
-       the registers RX_STATUS[3:0], ACQ_RESULT, ACQ_PEAK, ACQ_MEAN,
-       ACQ_INFO, TRACK_CODE, TRACK_FREQ, PROMPT_I, PROMPT_Q, SLIPS and
-       SAMPLES
+       slips, symbol decisions, the sync word and every record field,
+       re-acquisition (held count, pull count, automatic arming and
+       RESWEEPS), and the registers RX_STATUS[3:0] and [19:16], ACQ_RESULT,
+       ACQ_PEAK, ACQ_MEAN, ACQ_INFO, TRACK_CODE, TRACK_FREQ, PROMPT_I,
+       PROMPT_Q, SLIPS and SAMPLES
 
 The model does not cover the FIFO, the link, TIME_VALID after a clk_ref stop
 or anything outside clk_smp. TIME_VALID is taken as 1, so the runs that
@@ -224,7 +227,9 @@ Runs
        pattern gives from the last two-symbol record (the long word reads
        the whole symbol history, over lock dumps that the code rate spaces
        8,190 to 8,193 cycles apart); ACQ_START in lock clearing ACQ_DONE
-       and DETECTED with TRACK_CODE held, then STOP. Every
+       and DETECTED with TRACK_CODE held, then STOP. PULL_LIMIT written
+       in lock so that the pull count would reach it in the period in which
+       lock comes to hold, and no arming. Every
        read of a modelled register and every record against the receiver
        model. Prints ``FIGURE samples_per_cycle`` and
        ``FIGURE acq_phases_per_correlator_period``.
@@ -235,7 +240,8 @@ Runs
        ERROR_ADDR, writes to read-only registers changing nothing, the code
        window protection judged by the RX_CTRL write just before, the
        snapshot window rules, TIME_LO and TIME_HI, SAMPLES after bursts of
-       exactly 677 and 1,000 valid pairs, and after a second
+       exactly 677 and 1,000 valid pairs, LOCK_CTRL with PULL_LIMIT written
+       0xFF, 0x5A and 0x00 and read back whole, and after a second
        rst_apb_n every bridge closed (STATUS = 7, a bridged access ending in
        cycle 2)
      -
@@ -280,7 +286,8 @@ Runs
        rst_pay_n between two beats with the receiver reset, rst_smp_n and
        rst_pay_n swept in 4 to 5 ns steps across a record load, rst_apb_n
        swept in 10 ns steps across a bridge write to each domain (the
-       register whole, ERRORS still 0 twenty cycles later), and last each
+       register whole, ERRORS still 0 twenty cycles later) and across 64
+       LOCK_CTRL writes, and last each
        reset pulsed with test_mode at 1 (bridges open, registers and the time
        count untouched)
      - R3, R4, S4
@@ -331,7 +338,8 @@ Runs
        (FIFO_CLOSED and a refused, counted CAPTURE after the flag of
        edge 21); in stop_ref, rst_smp_n with clk_ref held (REF_STOPPED 1
        and TIME_VALID 0 after the flag of edge 9, both back 600 ns after
-       clk_ref returns).
+       clk_ref returns). stop_apb then runs the re-acquisition cases after
+       a clk_smp reset of their own (see Re-acquisition).
      - R1, R5, S1, S3
    * - acquisition
      - A sweep of noise over two bins with W = 1.5N + 1 from phase 97
@@ -379,8 +387,9 @@ Runs
        bin after the hand-off bin or at the last, pull in and lock. STOP,
        ENABLE = 0, ACQ_START and a clk_smp stop while a sweep goes on after
        its first detected bin. A beat of amplitude 8 in noise of ±32 at
-       R = 190. Last, three pull-in dumps on which the carrier
-       discriminator's last input bit decides the angle (below). Every
+       R = 190. Then three pull-in dumps on which the carrier
+       discriminator's last input bit decides the angle (below), and last
+       the re-acquisition cases (see Re-acquisition). Every
        sweep against the sweep rule, and every read against the receiver
        model. Prints one ``CASE`` line per case.
      - R6
@@ -1108,93 +1117,366 @@ the acquisition run's restart at E = 8190 of a sweep's last period shows. The
 best-detected rule reads judged_last in the same decision to end the sweep
 after its last bin, so the argument holds for the extra bins too.
 
-Release 1.5: re-acquisition
----------------------------
+On the present bench and RTL, sign-off's bench, coverage and mutant checks
+(run alone with four jobs) pass: 100% of lines (1,258 of 1,258), 99.5% of
+branches (605 of 608: the two snapshot branches and the 32 symbols without
+a sync match above), 26 of 30 mutants over all modules (2 more proved
+equivalent) and 17 of 20 in control logic, against release 1.5's 18 of 20.
+The survivors over all modules are the four above. In control logic they
+are good_dumps' bit 6 and rec's test_mode above, and one new one:
+``reached_q`` in resweep_control without its reset. That flop loads
+C >= PULL_LIMIT at every edge, and both are 0 in reset, so without its reset
+it reads 1 where the design's reads 0 only while rst_smp_n is low and in the
+first cycle after, when tracking is idle and no arming can be made. No test can catch it; the
+proof did not decide within its time, so the draw counts it as a survivor.
 
-Release 1.5 adds PULL_LIMIT and RESWEEPS (specification, Re-acquisition) as
-an ECO of route-008, so the release 1.4 bench and model stay as they are and
-their changes are patches in ``eco/`` (``model.patch``, ``bench.patch``)
-that ``make eco-src`` applies to a copy under ``build/eco/src``. The new
-cases go into patched copies of existing runs, since sign-off takes twelve
-runs at most. ``make eco-bench`` builds and runs the patched bench on the
-patched RTL; ``make eco-compat`` runs the release 1.4 bench's own files,
-unpatched, on the patched RTL and model, where PULL_LIMIT stays 0 but for
-the registers run's write of 0xFFFF_FF43, which the patched model's mask now
-reads back whole.
+Re-acquisition
+--------------
 
-The model patch makes LOCK_CTRL writable in all bits, adds RESWEEPS to
-RX_STATUS, and follows the pull and held counts, the automatic flag and
-RESWEEPS cycle by cycle. It also corrects a case that release 1.4's bench
-never reached: a sweep armed in a cycle with E = 0 starts one period later,
-as the specification's Acquisition section says, where the model started
-it at once. Automatic armings come at E = 0, so the new cases need it.
+With PULL_LIMIT above 0 the receiver sweeps again by itself (DIGNE-ORR
+specification, section Re-acquisition). The model follows the held count K,
+the pull count C, the automatic flag and RESWEEPS cycle by cycle. K takes a
+lock dump at edge d + 22, once its e_p has been judged, and counts it as good
+when abs(e_p) < 2^12, the bound of a good pull-in dump, as the RTL does. A
+sweep armed in a cycle with E = 0 starts a period later. Every case of
+release 1.4's runs keeps PULL_LIMIT at 0, where the receiver behaves as
+release 1.4's, so those cases check what they checked then. The re-acquisition
+cases run in five of the twelve runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
    * - Run
-     - New cases
+     - Cases
    * - registers
      - PULL_LIMIT written 0xFF, 0x5A and 0x00 and read back.
    * - resets
      - rst_apb_n swept over a LOCK_CTRL write in 64 phases 10 ns apart,
        PULL_LIMIT going 0x5A to 0xA5 and back: every read after gives the
-       whole old or the whole new register, never a mix of bits (53 writes
-       took effect, 11 did not).
+       whole old or the whole new register (53 writes took effect, 11 did
+       not).
    * - workload
-     - PULL_LIMIT 21 written during the existing lock so that the count
-       would reach it in the period after lock comes to hold; no arming.
+     - PULL_LIMIT 21 written during the lock so that C would reach it in
+       the period in which lock comes to hold; no arming.
    * - strong_beat
-     - Noiseless one-bin sweeps of 32 phases: a held lock lost by four
-       zeroed lock dumps and regained, the count starting again from 0;
-       PULL_LIMIT 16 written during the count and arming exactly at the
-       cycle that the model gives, across a 3 us clk_smp stop; AUTO_HANDOFF
-       = 0, then STOP, then ENABLE = 0 in the arming cycle, each with no
-       arming; an ACQ_START write in the arming cycle arming as a write and
-       clearing RESWEEPS; an ACQ_START sweep with no bin ending idle;
-       PULL_LIMIT lowered from 255 to 1 by a write that loads at the edge
-       that starts a period, with the pull count at 6: no arming at that
-       period start, arming at the next (the one-cycle-ahead comparison).
+     - Noiseless one-bin sweeps of 32 phases. A held lock lost by four
+       faded lock dumps and regained; once the new lock counts, one faded
+       lock dump (e_p = -14585) loads K with 0 and the lock stays; PULL_LIMIT
+       written during the count with C of the period start at which K is
+       back at 15, and the arming exactly there, across a 3 us clk_smp stop.
+       AUTO_HANDOFF = 0, then STOP, then ENABLE = 0 in the arming cycle, each
+       with no arming; an ACQ_START write in the arming cycle arming as a
+       write and clearing RESWEEPS; an ACQ_START sweep with no bin ending
+       idle; PULL_LIMIT lowered from 255 to 1 by a write that loads at the
+       edge that starts a period, with C at 6: no arming at that period
+       start, arming at the next.
    * - stop_apb
      - After rst_smp_n, a hand-off on the 79.9 kHz alias with clk_apb
        stopped: the loop locks, loses lock and locks again, and PULL_LIMIT 9
        arms at the tenth period start; the beat fades and two automatic
        sweeps with no bin each arm again in the cycle after their decision;
-       the beat returns, is handed off and locks, and the sync records
-       (one after the recovery) match the model while clk_apb is still
-       stopped. clk_apb restarts and RESWEEPS reads 3; rst_smp_n with
-       clk_smp stopped clears it.
+       the beat returns, is handed off and locks, and the sync records match
+       the model while clk_apb is still stopped; clk_apb restarts and
+       RESWEEPS reads 3. Then a hand-off 45 kHz from the signal, which the
+       loop carries to the alias and locks: with PULL_LIMIT 21 the lock lasts
+       18 lock dumps in a row, K never holds, and the receiver arms at the
+       22nd period start after the hand-off. Last, rst_smp_n with clk_smp
+       stopped clears RESWEEPS.
 
-Each case was seen to fail on a model broken at the rule it aims at (the
-held count at 15, the pull count not cleared by a held lock, PULL_LIMIT
-compared in every cycle, an empty sweep's re-arm not marked automatic, STOP
-not blocking the arming, STOP clearing RESWEEPS, an automatic arming winning
-over an ACQ_START write, the count not cleared when idle, and PULL_LIMIT
-taken from the arming cycle in place of the cycle before, which only the
-last strong_beat case catches). Two rules are not seen by any case: the
-pull count taken from the cycle before the period start, and the count
-cleared in every idle cycle rather than at the hand-off alone. A model
-broken at either passes every run. At the ports they differ only when a
-hand-off or a held lock's end falls in the last cycle of a period, which
-the hand-off's timing (2n + 62 cycles into a period) and the held count's
-(16 about 21 cycles before a loss can act) do not allow; that reasoning is
-not proved.
+Two cases need a beat phase or a cycle that only the model can give, and
+run copies of it ahead on the noiseless beat. The first stop_apb case draws
+beat phases until the alias lock is lost and regained before the arming;
+the alias lock that lasts draws them until the lock runs from its start to
+the arming with at least 16 lock dumps in a row and no 16 good ones, judged
+from the copy's e_p rather than from its K. The strong_beat case takes the
+period start at which K is 15 again from a copy, because the loop rings
+for a few dumps after the faded one. In both new cases release 1.5's rule,
+which counted every lock dump, would have held the lock, cleared C and not
+armed.
 
-Not covered: RESWEEPS saturating at 15 (about 30 more code periods),
-rst_smp_n with clk_smp running during the count, STOP or ENABLE = 0 in the
-cycle after an empty sweep's decision, and whether an ACQ_START written with
-ENABLE = 0 clears RESWEEPS (the model takes it that it does). The "lock has
-not held" term of the count rule matters only when the 16th lock dump
-leaves in the cycle just before a period start, which no run reaches, so a
-mutant that drops it can survive. The alias case picks its beat phase by
-running the model ahead, because at the alias a lock often holds 16 lock
-dumps (3 of 5 detected hand-offs in model trials at −10 dB per sample), and
-that clears the count (integration notes, Known weaknesses).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
 
-The patched runs add about 580,000 clk_smp cycles to strong_beat and
-170,000 to stop_apb, whose watchdogs are 16 and 6 ms. A held lock takes 16 lock
-dumps, one per code period, so these cases cannot be much shorter.
+   * - Case
+     - Run
+     - Result with seed 1
+   * - One bad lock dump
+     - strong_beat
+     - After the faded dump K 0 and C 7 in cycle 800,368, lock kept;
+       PULL_LIMIT 27 aimed at cycle 966,656, armed there with K at 15
+   * - Alias lock of 16 lock dumps
+     - stop_apb
+     - Lock 81.2 kHz below the signal through 18 reads, 18 lock dumps in a
+       row, K at most 2 in the reads, armed at cycle 368,640, one beat
+       phase drawn
 
-Runs that fail on the design are listed as open items of sign-off with their
-reason.
+Release 1.5's cases
+~~~~~~~~~~~~~~~~~~~
+
+Each of release 1.5's cases keeps its run and checks what it did then, with
+the held count's new timing and rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Release 1.5 case
+     - Run now
+     - Change
+   * - PULL_LIMIT written and read back
+     - registers
+     - none
+   * - rst_apb_n swept over a LOCK_CTRL write
+     - resets
+     - none
+   * - PULL_LIMIT 21 in the workload's lock, no arming
+     - workload
+     - the aim takes K at edge d + 22
+   * - Held lock lost by four faded lock dumps and regained, arming at the
+       model's cycle across a clk_smp stop
+     - strong_beat
+     - K loads 0 at the first faded dump, so C counts from there; the
+       aim now includes the one bad lock dump above and comes from a copy
+       of the model
+   * - AUTO_HANDOFF = 0, STOP, ENABLE = 0 and ACQ_START in the arming
+       cycle; an ACQ_START sweep with no bin ending idle
+     - strong_beat
+     - none
+   * - PULL_LIMIT lowered at a period start
+     - strong_beat
+     - none
+   * - Alias hand-off with clk_apb stopped, fading sweeps, records,
+       RESWEEPS 3, rst_smp_n with clk_smp stopped
+     - stop_apb
+     - the beat phase is drawn on the new rule, for the loss and relock;
+       a hold on the alias is now rare
+   * - Release 1.4's twelve runs
+     - the same runs
+     - none; PULL_LIMIT stays 0 in each of their cases
+
+Model breaks
+~~~~~~~~~~~~
+
+``make bench-model-breaks`` applies each sed script in
+``tests/cases/model_breaks`` to a copy of the model, builds the bench on
+that copy and runs the run that the script's ``# run:`` line names, which
+must fail. It first runs each named run on the model as it is, which must
+pass, and it fails a script that changes nothing. It takes about 25 minutes,
+most of it for the ten builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Fault
+     - Run
+     - First mismatch
+   * - Held count at 15
+     - strong_beat
+     - one bad lock dump: the model's copy finds no period start with K
+       at 15 and C above 0
+   * - Pull count not cleared by a held lock
+     - strong_beat
+     - one bad lock dump: 2 reads differ
+   * - PULL_LIMIT compared in every cycle
+     - strong_beat
+     - one bad lock dump: 1 read differs
+   * - Empty sweep's re-arm not marked automatic
+     - stop_apb
+     - 1 arming while the beat was gone, expected two
+   * - STOP not blocking the arming
+     - strong_beat
+     - STOP in the arming cycle: 1 read differs
+   * - STOP clearing RESWEEPS
+     - strong_beat
+     - STOP in the arming cycle: 1 read differs
+   * - Automatic arming winning over an ACQ_START write
+     - strong_beat
+     - ACQ_START in the arming cycle: 1 read differs
+   * - Count not cleared when idle
+     - strong_beat
+     - ACQ_START in the arming cycle: 1 read differs
+   * - PULL_LIMIT taken from the arming cycle
+     - strong_beat
+     - PULL_LIMIT lowered at a period start: 2 reads differ
+   * - Every lock dump counted (release 1.5's rule)
+     - stop_apb
+     - alias lock of 16 lock dumps, after the arming: 2 reads differ
+
+The target was seen to fail on two scripts of its own: one whose pattern
+matches no line (it changes nothing) and one that rewords a comment, whose
+run then passes.
+
+Not covered
+~~~~~~~~~~~
+
+* Two rules are seen by no case: C taken from the cycle before the period
+  start, and C cleared in every idle cycle rather than at the hand-off
+  alone. A model broken at either passes every run. At the ports they
+  differ only when a hand-off or a held lock's end falls in the last cycle
+  of a period, which the hand-off's timing (2n + 62 cycles into a period)
+  and K's (16 at about E = 26) do not allow; that reasoning is not proved.
+* The "lock has not held" term of the arming rule matters only when K
+  reaches 16 in the cycle just before a period start, which no run reaches,
+  so a mutant that drops it can survive.
+* A pull-in dump judged after the change to lock cannot occur: pull-in
+  dumps are 512 cycles apart and the state changes 22 cycles after the dump
+  that decides it, so no such dump is ever in flight. The rule that such a
+  dump leaves K as it is is modelled but not exercised.
+* e_p at exactly ±2^12 in a lock dump is not driven, so the bound's edge
+  (abs(e_p) < 2^12) is checked by the model alone.
+* RESWEEPS saturating at 15 (about 30 more code periods), rst_smp_n with
+  clk_smp running during the count, STOP or ENABLE = 0 in the cycle after an
+  empty sweep's decision, and whether an ACQ_START written with ENABLE = 0
+  clears RESWEEPS (the model takes it that it does).
+* The held count at 15 is caught by the case's own foresight, not by a read
+  that differs.
+
+Bench time
+----------
+
+Sign-off runs the twelve runs again for every mutant and gate-level start,
+so together they must stay under 40 s. On this machine (15 cores, AMD EPYC,
+each run single-threaded) release 1.5's bench took 70.4 and 70.6 s alone,
+and 71.0 s in a new measurement beside the present one. The present bench
+takes 30.6, 31.1 and 30.9 s (median 30.9 s) in three ``make bench`` runs,
+with a load average of about 2, that is one run and little else.
+
+A minimal top that only runs the design with its four clocks and no bench
+takes 4.4 us per clk_smp cycle. Release 1.5's bench took 22 to 28 us per
+cycle in every run, whatever the run did, so the bench, not the design or the
+model, set its time. perf gave per run 50 to 59% in design evaluation, 21
+to 24% in the scheduler's coroutine handling, 9 to 12% in bench code and
+1 to 4% in the receiver model. Two causes made up most of it:
+
+* Nine idle server processes each waited on ``wait (condition)``.
+  Verilator 5 resumes such a wait in every scheduler pass to test its
+  condition again, about a hundred coroutine resumptions per clk_smp cycle.
+  The servers now hand over by named events, which wake only when
+  triggered.
+* Any delay of computed length (``#(expression)``), one ``#0``, and the
+  ``+period_ns`` plusarg's write to the clk_smp half period, each made
+  Verilator move the design's clocked logic from its NBA region into its
+  active region, since such a delay might be zero. A computed delay is now
+  taken as steps of fixed length (``wait_ns``), clk_smp at its nominal
+  period toggles after a fixed delay, and the trace of clk_apb rises is
+  taken in the edge counter's own process.
+
+Smaller cuts: one event per server kind, no pending ``wait`` anywhere, the
+final cycles of ``wait_cycle`` alone taking the extra time slot, a class
+method for the model's follower, and the sample source dividing by shifts.
+The model's work per cycle needed no change. Every run's output is the same
+as before these cuts, apart from the time of one print in the resets run
+and the order of events that fall in the same time slot in the bridges, stop
+and resets runs, whose random draws then differ; each run passes.
+
+The bench now takes 8.3 to 10.0 us per cycle: perf gives 58 to 65% in
+design evaluation (which includes the triggers of the design's gated
+clocks), 20 to 22% in the scheduler, 3 to 6% in bench code and 1 to 7% in
+the model. The budget of each run is its cycles at 10 us per cycle, rounded
+up; the model's copies add to stop_apb's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 14 14 12
+
+   * - Run
+     - clk_smp cycles
+     - Release 1.5 cycles
+     - Release 1.5 time
+     - Time now
+     - Budget
+   * - workload
+     - 577,248
+     - 577,224
+     - 12.8 s
+     - 5.0 s
+     - 6.0 s
+   * - registers
+     - 8,546
+     - 8,522
+     - 0.3 s
+     - 0.1 s
+     - 0.2 s
+   * - bridges
+     - 60,271
+     - 59,985
+     - 1.7 s
+     - 0.6 s
+     - 0.8 s
+   * - resets
+     - 116,310
+     - 115,891
+     - 2.6 s
+     - 1.0 s
+     - 1.3 s
+   * - stop_smp
+     - 14,467
+     - 14,443
+     - 0.4 s
+     - 0.2 s
+     - 0.3 s
+   * - stop_ref
+     - 17,592
+     - 17,564
+     - 0.4 s
+     - 0.2 s
+     - 0.3 s
+   * - stop_pay
+     - 27,457
+     - 27,695
+     - 0.8 s
+     - 0.3 s
+     - 0.4 s
+   * - stop_apb
+     - 383,567
+     - 184,415
+     - 5.0 s
+     - 3.6 s
+     - 4.5 s
+   * - acquisition
+     - 372,516
+     - 372,492
+     - 8.7 s
+     - 3.7 s
+     - 4.5 s
+   * - tracking
+     - 547,425
+     - 547,401
+     - 12.0 s
+     - 4.8 s
+     - 6.0 s
+   * - snapshot
+     - 24,294
+     - 24,262
+     - 0.6 s
+     - 0.4 s
+     - 0.4 s
+   * - strong_beat
+     - 1,229,157
+     - 1,155,406
+     - 25.7 s
+     - 11.2 s
+     - 13.0 s
+   * - Total
+     - 3,378,850
+     - 3,105,300
+     - 71.0 s
+     - 30.9 s
+     - 37.7 s
+
+Cycles are the clk_smp rises that a run simulates, as its ``FIGURE
+cycles`` line gives them; release 1.5's count (from its summary line) leaves
+out the rises in reset. The new cases add 199,000 cycles to stop_apb and
+74,000 to strong_beat. Sign-off builds the bench with its own options; in
+its run with four jobs the twelve runs took 44 s together.
+
+Building the bench took 29 minutes (1,729 s). Verilator inlines every task
+into the process that calls it, and one process called all twelve runs, so
+one coroutine of 10.8 MB of C++ was compiled alone at -Os for 26 minutes,
+the other files taking seconds. Each run now has a process of its own, the
+strong-beat cases run from one loop and the model's follower is a class
+method, so that the largest file is 3.7 MB, and the bench builds in 130 to
+150 s with four jobs. The build options are the same as before.
