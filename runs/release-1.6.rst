@@ -141,9 +141,12 @@ Function
   The profile and budgets are in the verification plan.
 * Mutants 26 of 30 (2 more proved equivalent) and 17 of 20 in control
   logic: the release bar of 18 of 20 is missed by one, survivor 100
-  (resweep_control's reached_q never reset), argued equivalent at the
-  ports and not proved (signoff/pending). Other survivors: 5, 11, 28, 30,
-  93 and 96.
+  (resweep_control's reached_q never reset), which sign-off did not prove
+  equivalent. ``make mutant-equivalence`` proves both forms of it equal to
+  the RTL at the ports (property-directed reachability, from any start
+  after one reset cycle) and finds a real fault of the same register, so
+  no test can catch it; the pending row is a tool row. Other survivors: 5,
+  11, 28, 30, 93 and 96.
 * Coverage 100% of lines (1,258) and 99.5% of branches (605 of 608).
 * Gate simulation 24 of 24. Model breaks: ``make bench-model-breaks``
   catches all ten (nine of release 1.5 and the new held rule's).
@@ -169,7 +172,8 @@ Open
 ----
 
 * The re-acquisition trial bar, missed by one true lock (pending row).
-* The control mutant bar, 17 of 20 against 18 (pending row).
+* The control mutant bar, 17 of 20 against 18, with survivor 100 proved
+  equivalent by the project's own check (pending tool row).
 * The bench time was measured at a load average of about 2, not with the
   machine idle; sign-off's own builds read 49 and 56 s beside other runs.
 * Clock insertion moved by up to 0.49 ns (clk_smp at ss); the chip must be

@@ -259,3 +259,33 @@ check-views-selftest:
 	else \
 	  tail -20 $(CHECK_DIR)/views/bad/check.log; echo "check-views-selftest: the bad views were not caught"; exit 1; \
 	fi
+
+# Survivor 100 of the mutant draw, resweep_control's reached_q never reset,
+# proved equal to the RTL at the ports by property-directed reachability,
+# from any start after one reset cycle, in both forms the mutant can take.
+# The proof must also fail on a real fault of the same register.
+MUTANT_DIR := $(CHECK_DIR)/mutant_reached
+MUTANT_CASE := tests/cases/mutant_reached
+.PHONY: mutant-equivalence
+
+define mutant_proof
+	@printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread -formal resweep_control.sv mutant_$(1).sv wrap_$(1).sv\nprep -top wrap_$(1)\nasync2sync\n\n[files]\n$(abspath rtl/resweep_control.sv)\n$(abspath $(MUTANT_DIR))/mutant_$(1).sv\n$(abspath $(MUTANT_CASE))/wrap_$(1).sv\n' > $(MUTANT_DIR)/$(1).sby
+	@cd $(MUTANT_DIR) && timeout 600 sby -f $(1).sby > $(1).log 2>&1; echo $$? > $(1).status
+endef
+
+mutant-equivalence:
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	python3 $(MUTANT_CASE)/make_mutants.py rtl/resweep_control.sv $(MUTANT_DIR)
+	$(call mutant_proof,hold)
+	$(call mutant_proof,free)
+	$(call mutant_proof,late)
+	@status=0; \
+	for form in hold free; do \
+	  if [ "$$(cat $(MUTANT_DIR)/$$form.status)" = 0 ] && grep -q "DONE (PASS" $(MUTANT_DIR)/$$form.log; then \
+	    echo "mutant-equivalence: $$form proved equal to the RTL"; \
+	  else echo "mutant-equivalence: FAIL $$form not proved ($(MUTANT_DIR)/$$form.log)"; status=1; fi; \
+	done; \
+	if grep -q "DONE (FAIL" $(MUTANT_DIR)/late.log; then \
+	  echo "mutant-equivalence: the '>' fault was found, as it must be"; \
+	else echo "mutant-equivalence: FAIL the '>' fault was not found ($(MUTANT_DIR)/late.log)"; status=1; fi; \
+	exit $$status

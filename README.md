@@ -58,9 +58,10 @@ checks passed. The release run at `d789500` and `make signoff` from a clean clon
 - The re-acquisition trials re-armed one true lock in 3,900 hand-offs: a
   hand-off at +45 kHz that found the signal seven periods before the re-arm
   was due (signoff/pending, `resweep-true-lock`).
-- Control mutants are 17 of 20 against this release's bar of 18: the new
-  survivor, `reached_q` without its reset, is argued equivalent at the
-  ports but not proved (signoff/pending, `control-mutants-18`).
+- Control mutants are 17 of 20 against this release's bar of 18: sign-off
+  counts the new survivor, `reached_q` without its reset, which `make
+  mutant-equivalence` proves equal to the RTL at the ports, so no test can
+  catch it (signoff/pending, `control-mutants-18`, a tool row).
 - The bench time was measured beside a light load, not with the machine
   idle; sign-off's own build read 49 and 56 s beside other runs.
 - Clock insertion moved against route-009 (clk_smp up to 0.49 ns later at
