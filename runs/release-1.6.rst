@@ -35,13 +35,20 @@ Runs
        units with its listed ``+pause`` miss). The sign-off run failed on
        its record check alone, since the record rows were not committed
        yet (29 passed; lock not applicable outside the checkout's folder).
-   * - ``signoff run signoff/digne_orr.toml --release``
+   * - ``signoff run signoff/digne_orr.toml --release`` (clone beside the
+       checkout, route-010 rebuilt at that commit)
      - ``d789500``
-     - running at the time of this record; see the next update
+     - SIGNOFF PASS, 31 passed (lock and record among them); not
+       applicable: rebuilt, levels, faults.
    * - ``make signoff THREADS=8`` in a clean clone, build/ linked to an
        empty folder
      - ``d789500``
      - running at the time of this record; see the next update
+
+CI at ``d789500`` in a clean clone with an empty HOME (``.ci/run``): 6
+passed, 0 failed in 881 s (sign-off's function checks with lock not
+applicable outside the checkout's folder, placement, equivalence, the
+early run, the floorplan check and its self-test).
 
 Timing and power (record run)
 -----------------------------

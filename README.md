@@ -31,7 +31,9 @@ metal-only fix can use (integration notes, Spare cells).
 
 Its record run (`signoff run signoff/digne_orr.toml --record` at
 `b6ab92d`, rows `digne_orr` of runs/signoff.csv) ends SIGNOFF PASS with 30
-checks passed. The release run at `d789500` and `make signoff` from a clean clone at that commit are running; until they land, runs/release-1.6.rst lists what has run.
+checks passed. Its release run (`--release` at `d789500`) ends SIGNOFF PASS with 31.
+`make signoff` from a clean clone at `d789500` is running; until it lands,
+runs/release-1.6.rst lists what has run.
 
 | Target | Limit | Route-010 | Run |
 |---|---|---|---|
