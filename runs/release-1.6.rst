@@ -41,9 +41,12 @@ Runs
      - SIGNOFF PASS, 31 passed (lock and record among them); not
        applicable: rebuilt, levels, faults.
    * - ``make signoff THREADS=8`` in a clean clone, build/ linked to an
-       empty folder
+       empty folder, HOME empty
      - ``d789500``
-     - running at the time of this record; see the next update
+     - SIGNOFF PASS, 30 passed (lock not applicable outside the checkout's
+       folder); route-010 and route-008 rebuilt byte for byte against the
+       checkout's build; every project check passed, units with its listed
+       ``+pause`` miss; exit 0.
 
 CI at ``d789500`` in a clean clone with an empty HOME (``.ci/run``): 6
 passed, 0 failed in 881 s (sign-off's function checks with lock not
@@ -138,14 +141,16 @@ against 0.6 and 3.5 ns. The hand-off views agree with flat timing within
 Function
 --------
 
-* Bench: twelve runs pass. ``make bench`` took 30.58, 31.09 and 30.86 s
-  (median 30.9 s) on this machine (15 cores, AMD EPYC, load average about
-  2 from other work, so not strictly alone); release 1.5's bench took 71.0 s
-  on the same host. Sign-off's own build of the bench took 49 s for the
-  twelve runs in the record run and 56 s in the clean clone's, beside other
-  runs. Each run prints ``FIGURE cycles``: from 8,546 (registers) to
-  1,229,157 (strong_beat). The build fell from 1,729 s to about 140 s.
-  The profile and budgets are in the verification plan.
+* Bench: twelve runs pass. ``make bench`` took 29.07, 29.40 and 29.25 s
+  (median 29.25 s) alone on this machine (15 cores, AMD EPYC, load average
+  0.0 before the runs), after a build of 118 s; the bench writer's three
+  runs beside a load of about 2 took 30.58, 31.09 and 30.86 s. Release
+  1.5's bench took 71.0 s on the same host. Sign-off's own build of the
+  bench took 49 s for the twelve runs in the record run, 53 s in CI and
+  56 s in the clean clone's, beside other runs. Each run prints ``FIGURE
+  cycles``: from 8,546 (registers, 0.08 s) to 1,229,157 (strong_beat,
+  10.45 s). The build fell from 1,729 s to about 120 to 150 s. The profile
+  and budgets are in the verification plan.
 * Mutants 26 of 30 (2 more proved equivalent) and 17 of 20 in control
   logic: the release bar of 18 of 20 is missed by one, survivor 100
   (resweep_control's reached_q never reset), which sign-off did not prove
@@ -181,8 +186,6 @@ Open
 * The re-acquisition trial bar, missed by one true lock (pending row).
 * The control mutant bar, 17 of 20 against 18, with survivor 100 proved
   equivalent by the project's own check (pending tool row).
-* The bench time was measured at a load average of about 2, not with the
-  machine idle; sign-off's own builds read 49 and 56 s beside other runs.
 * Clock insertion moved by up to 0.49 ns (clk_smp at ss); the chip must be
   timed again with route-010's views.
 * Spares come to 2.4% of the logic cells, under the plan's 2.7 to 3.5%,

@@ -31,9 +31,10 @@ metal-only fix can use (integration notes, Spare cells).
 
 Its record run (`signoff run signoff/digne_orr.toml --record` at
 `b6ab92d`, rows `digne_orr` of runs/signoff.csv) ends SIGNOFF PASS with 30
-checks passed. Its release run (`--release` at `d789500`) ends SIGNOFF PASS with 31.
-`make signoff` from a clean clone at `d789500` is running; until it lands,
-runs/release-1.6.rst lists what has run.
+checks passed. Its release run (`--release` at `d789500`) ends SIGNOFF PASS with 31, and
+`make signoff` from a clean clone at `d789500` ends SIGNOFF PASS with 30,
+rebuilds route-010 and route-008 byte for byte and passes every project
+check. CI passed at `d789500`. runs/release-1.6.rst lists every run.
 
 | Target | Limit | Route-010 | Run |
 |---|---|---|---|
@@ -50,7 +51,7 @@ runs/release-1.6.rst lists what has run.
 | Scan | every functional flop on a chain | 7,201 of 7,201 on 16 chains | floorplan check, `make check-scan` |
 | Spares within reach | every point of the logic area | every kind, 904 cells | floorplan check |
 | Re-acquisition, −10 dB per sample | false locks re-armed on time, no true lock re-armed | 613 of 613; 1 of 3,287 re-armed | runs/resweep-trials.rst |
-| Bench time | 40 s | 30.9 s (median of three, load about 2) | `make bench` |
+| Bench time | 40 s | 29.3 s, median of three alone (15 cores, AMD EPYC) | `make bench` |
 | Coverage | 90% (99% this release) | 100% lines, 99.5% branches | record run |
 | Mutants | 26 of 30, 18 of 20 this release | 26 of 30, 17 of 20 | record run |
 | Stop-restart, routed netlist | every run matches the model | 16 of 16 | `make netlist-stop-restart` |
@@ -64,8 +65,8 @@ runs/release-1.6.rst lists what has run.
   counts the new survivor, `reached_q` without its reset, which `make
   mutant-equivalence` proves equal to the RTL at the ports, so no test can
   catch it (signoff/pending, `control-mutants-18`, a tool row).
-- The bench time was measured beside a light load, not with the machine
-  idle; sign-off's own build read 49 and 56 s beside other runs.
+- Sign-off's own build of the bench read 49 to 56 s for the twelve runs
+  beside other runs, against 29.3 s for `make bench` alone.
 - Clock insertion moved against route-009 (clk_smp up to 0.49 ns later at
   ss), so the chip must be timed again with route-010's views.
 - Spares are 2.4% of the logic cells, under the plan's 2.7 to 3.5%, since
