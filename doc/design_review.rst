@@ -474,3 +474,64 @@ folded in, was reviewed before the work.
        their domain's tree near its control logic.
      - ``make check-clocks`` on route-010 (spare gated branches within the
        domain's skew); the integration notes' spare table.
+
+Metal-only ECO, release 1.7
+---------------------------
+
+The plan for route-011, a signal term for the re-arm read from the CORDIC's
+normalizing shift s and mapped on route-010's spares, was reviewed before
+the work. The model trials that the fixes call for decided against the
+change, and no ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A pull-in dump, and the first lock dump after pull-in, turn only
+       part of a cycle at the alias and keep about 2/pi of their sum, so a
+       strong beat at ±45 kHz would be withheld from its re-arm. A 2^15
+       threshold fails from an amplitude of about 104, and amplitude 4
+       gives a true lock of only 31,744.
+     - major
+     - Only a lock dump that follows a lock dump is read. Trial sets at
+       −10 dB per sample, at a lower amplitude (6 LSB, also −10 dB)
+       and without noise at 100 and 127 LSB with ±45 kHz hand-offs.
+     - The resweep-signal run record. Full lock dumps at the alias reached
+       60,847 at amplitude 100 and 77,004 at 127 (about 600 times the
+       amplitude, not 217), above a true lock's at amplitude 8 (down to
+       21,062), so no threshold holds over the range. Without noise half
+       of the alias locks held under release 1.6's own rule.
+   * - W2
+     - A comparator on the 24-bit dumps takes about 24 gates and 14 tapped
+       flops, more than route-010's spares hold within reach, and six
+       levels before the sweep's start logic.
+     - major
+     - Read s from the CORDIC (s <= 8 is 2^15 or more), a decode of a few
+       gates into reached_q's input, registered. Map and time it on
+       route-010 before the choice is final.
+     - Not mapped, since no rule met the trial bars. Marking a full lock
+       dump needs one flop more (the kind of the dump before the last),
+       which only a spare flop on the clk_smp tree could give.
+   * - W3
+     - The CORDIC keeps the angle modulo half a cycle, so the loop can
+       rest 4.995 kHz (or 14.99 kHz) from the signal with K at 16, lock
+       shown and no record made. The trial seeds never reach it.
+     - major
+     - A stated limit of the specification for both rules, measured by
+       forced trials and listed.
+     - Forced trials in the resweep-signal run record (the loop set 3 to
+       7 kHz off at the first lock, and fades of 3 to 6 ms once lock has
+       held); signoff/pending ``resweep-half-cycle``.
+   * - W4
+     - A true lock reached within a few periods of the due start has no
+       full lock dump yet and is still re-armed.
+     - minor
+     - Reported as a class of its own, with no lower threshold for other
+       dumps.
+     - Trials with PULL_LIMIT 4 to 8 in the resweep-signal run record.

@@ -824,7 +824,21 @@ Known weaknesses
   at that period start does the same, unless seven lock dumps could tell a
   true lock (runs/resweep-trials.rst). A hand-off that far off is rare
   (0.6 to 1.2% of sweeps near the detection threshold hand off more than
-  37.5 kHz away), and the sweep that follows finds the signal again.
+  37.5 kHz away), and the sweep that follows finds the signal again. A
+  metal-only fix that reads the size of the prompt sums was tried in model
+  trials and not made (runs/resweep-signal.rst).
+* With a strong beat and little noise, a lock at the 79.9 kHz alias can
+  hold, and the receiver then stays there without sweeping again: at
+  ±45 kHz and no noise about half the hand-offs at 100 and 127 LSB did so
+  in model trials. RX_STATUS shows lock while TRACK_FREQ lies about
+  79.9 kHz from the signal and no sync word is found. Watch for lock
+  without records, and start the sweep again by ACQ_START.
+* The loop can also hold lock 4.995 kHz from the signal, where the carrier
+  turns half a cycle per lock dump (specification, Re-acquisition). The
+  symbol decisions then alternate and no sync word is found, and no
+  automatic sweep follows. Model trials reached it with the loop set 4 to
+  6 kHz off at lock; fades of 3 to 6 ms once lock had held did not leave a
+  loop there (runs/resweep-signal.rst).
 * Sign-off's mutant check counts mutant 28 (27 in release 1.4's draw; the
   TIME_HI copy on a refused TIME_LO write) as a survivor, because its bench cannot reach a time count
   above 2^32 within its 40 s. The unit testbench ``time_carry_tb`` of

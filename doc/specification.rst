@@ -603,6 +603,21 @@ time in four, so sixteen good lock dumps in a row come by chance about once
 in 4 · 10^9, while a true lock at −10 dB per sample keeps abs(e_p) far below
 2^12 once its frequency error has settled.
 
+The rule has two limits, measured in model trials (the resweep-signal run
+record). It relies on noise at the alias: without noise the signal cancels
+there only to a residue, e_p settles on it, and the lock holds. At ±45 kHz
+with no noise, 289 of 600 alias locks held at a beat amplitude of 100 LSB
+and 300 of 600 at 127, and none of them was re-armed at its due period
+start. Second, the discriminator takes the angle modulo half a cycle, so the
+loop can also rest where the carrier turns by half a cycle over a lock
+dump, 4.995 kHz from the signal. There the prompt keeps about two thirds of
+its sum with alternating sign, e_p is small and the lock holds, although
+the symbol decisions alternate and no sync word is found. A loop set 5 kHz
+off at the first lock stayed there in every trial. Neither the phase error
+nor the size of the prompt sums tells these locks from a true lock over the
+range of beat amplitudes, since an alias lock at 127 LSB gives larger
+prompt sums than a true lock at 8 LSB and −10 dB per sample.
+
 PULL_LIMIT and C are compared one cycle ahead: in cycle t they count as
 they were in cycle t − 1. An automatic arming is allowed in cycle t when
 PULL_LIMIT was above 0 in cycle t − 1, ENABLE and AUTO_HANDOFF are 1, and

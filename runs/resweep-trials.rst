@@ -82,3 +82,9 @@ two false locks (seeds 156 and 98 at ±45 kHz) whose noise gave four good
 dumps at the due period start. The bar (no true lock re-armed in 300
 hand-offs per residual) is missed by this one trial, one in 3,900
 hand-offs. A re-armed true lock costs one sweep.
+
+runs/resweep-trials.txt and runs/resweep-rules.txt were made by the script
+at release 1.6's commit. Release 1.7's script gives the same trials and the
+same figures with ``--sets minus10 --strong-shift -1``
+(runs/resweep-signal/rule_release16.txt), and adds the record of every dump
+(runs/resweep-signal.rst).
