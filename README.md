@@ -14,8 +14,8 @@ hand-off, so a pass goes on ranging while clk_apb is stopped in safe mode.
 
 <img src="doc/layout.png" alt="Route-010" width="480">
 
-Route-010, routed (`make pictures`): the logic forms an inverted T under the
-six SRAMs.
+Route-010 (`make pictures`): the logic forms an inverted T under the six
+SRAMs.
 
 ## Status
 
@@ -23,11 +23,10 @@ Release 1.6 is layout route-010 at commit `d789500`, a full-layer revision
 built from the sources alone. It replaces route-008 and route-009 in the
 chip with the same die, core, pins and pin order (sign-off's frozen check
 against route-008), SRAM places and power grid, but its clock insertion
-moves (integration notes, Clocks). Re-acquisition is now ordinary RTL,
-model and bench; lock counts as held only after 16 good lock dumps in a row,
-so a lock at the carrier loop's 79.9 kHz alias re-arms; every functional
-flop is on a scan chain; and the spare cells follow a plan that a
-metal-only fix can use (integration notes, Spare cells).
+moves (integration notes, Clocks). Re-acquisition is ordinary RTL, model
+and bench, lock counts as held only after 16 good lock dumps in a row,
+every functional flop is on a scan chain, and the spares follow a plan
+that a metal-only fix can use.
 
 Its record run (`signoff run signoff/digne_orr.toml --record` at
 `b6ab92d`, rows `digne_orr` of runs/signoff.csv) ends SIGNOFF PASS with 30
@@ -35,6 +34,10 @@ checks passed. Its release run (`--release` at `d789500`) ends SIGNOFF PASS with
 `make signoff` from a clean clone at `d789500` ends SIGNOFF PASS with 30,
 rebuilds route-010 and route-008 byte for byte and passes every project
 check. CI passed at `d789500`. runs/release-1.6.rst lists every run.
+
+Release 1.7, a metal-only fix of the re-arm on route-010's spares, was not
+made, since no rule on the size of the prompt sums met the model trials'
+bars (runs/release-1.7.rst). Route-010 stays the layout.
 
 | Target | Limit | Route-010 | Run |
 |---|---|---|---|
@@ -51,6 +54,7 @@ check. CI passed at `d789500`. runs/release-1.6.rst lists every run.
 | Scan | every functional flop on a chain | 7,201 of 7,201 on 16 chains | floorplan check, `make check-scan` |
 | Spares within reach | every point of the logic area | every kind, 904 cells | floorplan check |
 | Re-acquisition, −10 dB per sample | false locks re-armed on time, no true lock re-armed | 613 of 613; 1 of 3,287 re-armed | runs/resweep-trials.rst |
+| Re-acquisition, no noise, 100 and 127 LSB, ±45 kHz | false locks re-armed on time | 311, 300 of 600 | runs/resweep-signal.rst |
 | Bench time | 40 s | 29.3 s, median of three alone (15 cores, AMD EPYC) | `make bench` |
 | Coverage | 90% (99% this release) | 100% lines, 99.5% branches | record run |
 | Mutants | 26 of 30, 18 of 20 this release | 26 of 30, 17 of 20 | record run |
@@ -60,17 +64,20 @@ check. CI passed at `d789500`. runs/release-1.6.rst lists every run.
 
 - The re-acquisition trials re-armed one true lock in 3,900 hand-offs: a
   hand-off at +45 kHz that found the signal seven periods before the re-arm
-  was due (signoff/pending, `resweep-true-lock`).
-- Control mutants are 17 of 20 against this release's bar of 18: sign-off
-  counts the new survivor, `reached_q` without its reset, which `make
-  mutant-equivalence` proves equal to the RTL at the ports, so no test can
-  catch it (signoff/pending, `control-mutants-18`, a tool row).
-- Sign-off's own build of the bench read 49 to 56 s for the twelve runs
-  beside other runs, against 29.3 s for `make bench` alone.
+  was due. The fix tried for release 1.7 saves it but fails without noise
+  (signoff/pending, `resweep-true-lock`).
+- Without noise, about half of the alias locks at ±45 kHz hold and are not
+  re-armed, and a loop set 4 to 6 kHz off at lock holds 4.995 kHz from the
+  signal (`resweep-strong-alias`, `resweep-half-cycle`).
+- Control mutants are 17 of 20 against the bar of 18: sign-off counts
+  `reached_q` without its reset, which `make mutant-equivalence` proves
+  equal at the ports (`control-mutants-18`, a tool row).
 - Clock insertion moved against route-009 (clk_smp up to 0.49 ns later at
   ss), so the chip must be timed again with route-010's views.
 - Spares are 2.4% of the logic cells, under the plan's 2.7 to 3.5%, since
-  the long-reach kinds need few cells; every kind covers the logic area.
+  the long-reach kinds need few cells.
+- Sign-off's own bench build reads 44 to 56 s beside other runs (29.3 s
+  alone).
 - Known weaknesses are in the integration notes, and what the bench leaves
   out in the verification plan.
 
@@ -92,7 +99,7 @@ checkout before the first run.
 | `make netlist-stop-restart` | The stop-restart sweep on the routed netlist |
 | `make previous` | Route-008's routed DEF from release 1.4's commit, for the frozen check |
 | `make route-margin` | The route check with every layer's derate raised by 0.02 and 0.04 |
-| `python3 scripts/resweep_trials.py` | The re-acquisition model trials (runs/resweep-trials.txt) |
+| `python3 scripts/resweep_trials.py` | The re-acquisition model trials (runs/resweep-trials.rst, runs/resweep-signal.rst) |
 
 ## Releases
 
@@ -102,6 +109,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
+| 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
 | 1.6 | route-010 | `d789500` | re-acquisition in the sources, new held rule, every flop on a chain, new spares | runs/release-1.6.rst |
 | 1.5 | route-009 | `7b1bfb8` | re-acquisition as a placement-keeping ECO of route-008 | runs/release-1.5.rst |
 | 1.4 | route-008 | `247074e` | SRAM port clock gates, power 93.7 to 80.4 mW | runs/release-1.4.rst |
