@@ -830,13 +830,13 @@ Known weaknesses
 * With a strong beat and little noise, a lock at the 79.9 kHz alias can
   hold, and the receiver then stays there without sweeping again: at
   ±45 kHz and no noise about half the hand-offs at 100 and 127 LSB did so
-  in model trials. RX_STATUS shows lock while TRACK_FREQ lies about
-  79.9 kHz from the signal and no sync word is found. Watch for lock
-  without records, and start the sweep again by ACQ_START.
+  in model trials. RX_STATUS then shows lock although the loop sits
+  79.9 kHz from the signal, and only an ACQ_START write starts a new
+  sweep.
 * The loop can also hold lock 4.995 kHz from the signal, where the carrier
-  turns half a cycle per lock dump (specification, Re-acquisition). The
-  symbol decisions then alternate and no sync word is found, and no
-  automatic sweep follows. Model trials reached it with the loop set 4 to
+  turns half a cycle per lock dump (specification, Re-acquisition). Every
+  second symbol decision is then inverted, and no automatic sweep
+  follows. Model trials reached it with the loop set 4 to
   6 kHz off at lock; fades of 3 to 6 ms once lock had held did not leave a
   loop there (runs/resweep-signal.rst).
 * Sign-off's mutant check counts mutant 28 (27 in release 1.4's draw; the

@@ -611,9 +611,9 @@ and 300 of 600 at 127, and none of them was re-armed at its due period
 start. Second, the discriminator takes the angle modulo half a cycle, so the
 loop can also rest where the carrier turns by half a cycle over a lock
 dump, 4.995 kHz from the signal. There the prompt keeps about two thirds of
-its sum with alternating sign, e_p is small and the lock holds, although
-the symbol decisions alternate and no sync word is found. A loop set 5 kHz
-off at the first lock stayed there in every trial. Neither the phase error
+its sum, its sign turns with every lock dump, e_p is small and the lock
+holds, while every second symbol decision is inverted. A loop set 5 kHz off
+at the first lock stayed there in every trial. Neither the phase error
 nor the size of the prompt sums tells these locks from a true lock over the
 range of beat amplitudes, since an alias lock at 127 LSB gives larger
 prompt sums than a true lock at 8 LSB and −10 dB per sample.
