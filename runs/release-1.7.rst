@@ -47,6 +47,9 @@ Runs
        ``control-mutants-18``). The bench's twelve runs took 44 s beside
        the trials.
 
+CI at ``966dd39`` in a clean clone with an empty HOME (``.ci/run``): 6
+passed, 0 failed in 566 s.
+
 What changed
 ------------
 
