@@ -238,13 +238,16 @@ gates' latches are not on the chains.
      - 212
 
 To shift, hold test_mode and scan_en at 1 and drive one 25 MHz test clock
-into all four clock ports. test_mode holds every internal reset inactive and
+into all four clock ports. Hold rst_smp_n, rst_ref_n, rst_pay_n and
+rst_apb_n high while you shift and capture, since each reset port clears its
+eight synchronizer stages directly, whatever test_mode is, and those stages
+are on the chains. test_mode holds every internal reset inactive and
 deselects every SRAM, and scan_en opens the clock gates, those of the SRAM
-ports too. Shift 509 cycles to load or unload every chain (route-010). Every one of
-the 7,201 functional flops is on a chain, the re-acquisition flops
-included; the spare flops are not. For a capture cycle, drop scan_en for one clock
-with test_mode kept at 1. ``make check-scan`` flushes every chain of the
-routed netlist in simulation.
+ports too. Shift 509 cycles to load or unload every chain (route-010). Every
+one of the 7,201 functional flops is on a chain, the re-acquisition flops
+included; the spare flops are not. For a capture cycle, drop scan_en for one
+clock with test_mode kept at 1. ``make check-scan`` flushes every chain of
+the routed netlist in simulation.
 
 Spare cells
 -----------

@@ -89,8 +89,9 @@ order of the table, bits ascending.
    * - apb_pslverr
      - out
      - clk_apb
-     - The access ends with an error. A write that ends with an error has
-       changed nothing.
+     - The access ends with an error. A bridged write that ends with an
+       error may have taken effect (Bridged accesses). Any other has changed
+       nothing.
    * - rec_data[63:0]
      - out
      - clk_pay
@@ -108,7 +109,8 @@ order of the table, bits ascending.
      - in
      - static
      - 0 in functional mode, 1 in scan shift. Holds every internal reset
-       inactive and every SRAM deselected.
+       inactive and every SRAM deselected, but not the reset ports'
+       synchronizer stages (integration notes, Scan).
    * - scan_en
      - in
      - static
@@ -217,7 +219,8 @@ given under Stop detection below.
    * - clk_apb
      - Tracking, the time count and the record link go on. Each far half
        that sees the stop closes its bridge. An access that was in progress
-       ends with PSLVERR at the first clk_apb edge after the restart, even
+       ends with PSLVERR in the cycle that the first clk_apb edge after the
+       restart starts, even
        if the far domain had acted on its write during the stop, so read
        such a register back. The bridge reopens as given below.
 
@@ -676,7 +679,7 @@ clk_smp registers
      - R
      - 0
      - [9:0] PHASE of the peak, [25:16] BIN index of the peak, [31]
-       DETECTED
+       DETECTED, the same flag as RX_STATUS[3]
    * - 0x0A8
      - ACQ_PEAK
      - R
@@ -826,14 +829,18 @@ Windows
 
 Code memory, 0x400 to 0x7FF. Word w (address 0x400 + 4w) holds chips 32k to
 32k + 31 of partner p, where w = 32p + k, with chip 32k + j in bit j. A chip
-bit of 0 is +1 and a bit of 1 is -1. Reads are always allowed. A write to one
-of the 32 words of PARTNER while ENABLE is 1 ends with PSLVERR. A write to
-another partner's words is allowed at any time.
+bit of 0 is +1 and a bit of 1 is -1. Reads are always allowed. A write to
+one of the 32 words of PARTNER while ENABLE is 1 ends with PSLVERR. A write
+to another partner's words is allowed at any time. For two clk_apb cycles
+after rst_smp_n asserts, a write to the partner that was in use can still be
+refused.
 
 Snapshot, 0x800 to 0xFFF. The word at 0x800 + 4m holds samples 4m to 4m + 3
 of the last capture, sample 4m in bits 7:0. Samples 2i and 2i + 1 are the
-first and second sample of the i-th pair captured. A read ends with PSLVERR
-unless SNAP_COMPLETE is 1 and SNAP_BUSY is 0. Writes end with PSLVERR.
+first and second sample of the i-th pair captured. A capture holds the first
+1,024 pairs with smp_valid high taken from edge a + 1 on, a being the cycle
+of the SNAP_START pulse. A read ends with PSLVERR unless SNAP_COMPLETE is 1
+and SNAP_BUSY is 0. Writes end with PSLVERR.
 
 Bridged accesses
 ~~~~~~~~~~~~~~~~
@@ -900,6 +907,8 @@ Outcomes where requests meet
        prevents the arming, and no later automatic arming follows until a
        new hand-off. The specification's Re-acquisition section gives the
        cycles.
+   * - ACQ_START and STOP in one RX_CMD write
+     - As ACQ_START alone.
    * - STOP or ENABLE = 0 during a sweep
      - The sweep ends with ACQ_DONE and DETECTED at 0, no hand-off, and the
        state returns to idle, also while the sweep goes on after a detected

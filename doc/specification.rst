@@ -297,7 +297,9 @@ have without the stop.
 PERIODS is cleared at the end of the period in which the sweep was armed and
 counts one at the end of each period that correlates. A sweep stopped by the
 decision on bin s shows (s + 1) · P, so one that reaches its last bin shows
-B · P, and one ended by STOP or ENABLE = 0 the periods it completed.
+B · P, and one ended by STOP or ENABLE = 0 the periods it completed. A
+period whose last cycle holds the STOP pulse, or the first cycle with
+ENABLE = 0, is not counted.
 
 The state returns to idle after the decision that stops the sweep, unless a
 bin was detected and AUTO_HANDOFF is 1. In that case the cycle after the
@@ -346,12 +348,13 @@ code period after the change to lock. The sums of the cycles from the
 previous boundary, or from t0, up to t − 1 are dumped, and cycle t starts
 the next sums. The dump leaves tracking in cycle d = t + 4: PROMPT_I and
 PROMPT_Q show it from cycle d, and the delay-lock loop and the carrier loop
-start on it. A STOP, ENABLE = 0 or ACQ_START drops a dump that has not left
-tracking yet. A dump that has left still passes through the delay-lock loop
-and the carrier loop, and a slip that it flags counts in SLIPS. Its code rate
-and carrier word are never applied, since the NCO holds and the word is that
-of idle or acquisition, and the next hand-off sets r, w and the offset
-afresh.
+start on it. A STOP, ENABLE = 0 or ACQ_START in cycle t + 3 or earlier drops
+the dump from both loops. PROMPT_I and PROMPT_Q still show it from cycle d
+unless the command came in cycle t + 1 or earlier. A dump that has left
+still passes through the delay-lock loop and the carrier loop, and a slip
+that it flags counts in SLIPS. Its code rate and carrier word are never
+applied, since the NCO holds and the word is that of idle or acquisition,
+and the next hand-off sets r, w and the offset afresh.
 
 After each dump the delay-lock loop forms, with abs() for the magnitude
 of a 24-bit sum:
@@ -368,7 +371,8 @@ cycle h + 1 after a hand-off.
 The receiver state is idle, acquiring, pull-in or lock. The carrier loop
 gives e_p of each dump in cycle d + 21. In pull-in, a dump with abs(e_p) < 2^12
 (a sixteenth of a cycle) is good and any other restarts the count. The
-LOCK_COUNT-th good dump in a row (the first for LOCK_COUNT = 0) changes the
+LOCK_COUNT-th good dump in a row (the first for LOCK_COUNT = 0), with
+LOCK_COUNT as it is in cycle d + 21, changes the
 state to lock at edge d + 22, and lock dumps start at the next code period.
 In lock, the fourth dump in a row with abs(e_p) ≥ 2^13 returns to pull-in at
 edge d + 22. STOP and ENABLE = 0 return to idle at the edge after their
@@ -437,19 +441,27 @@ CARR_NOM + offset at edge d + 23, within the 24 cycles that the filter gains
 are designed for. The first pair mixed with it is taken at edge d + 24, so
 the baseband carries it from cycle d + 30.
 
-In a lock dump, abs(e_p) > SLIP_LIMIT flags a cycle slip in cycle d + 21.
+In a lock dump, abs(e_p) > SLIP_LIMIT flags a cycle slip in cycle d + 21,
+with SLIP_LIMIT as it is in cycle d + 20.
 SLIPS counts it at edge d + 22, wrapping, and the next record captured from
 cycle d + 21 on carries SLIP = 1.
 
 Typical settings are chosen for the weakest beat that the block serves,
 −10 dB per sample (amplitude 8 in uniform noise of ±32). They are G1 = 10,
 G2 = 8 and GF = 10 in pull-in and G1 = 10, G2 = 7 and GF = 0 in lock
-(CARR_GAINS = 0x0007_AA8A), with KC = 2, LOCK_COUNT = 48 and
-SLIP_LIMIT = 0x2000. While neither error wraps, the e_f terms of a pull-in
-interval add up to GF times its phase change, so the loop's proportional
-gain is G1 + GF in effect. With G1 = 10 the offset swings by only ±2.5 kHz
-as e_p wraps, and GF = 10 corrects a sixteenth of the frequency error on
-every pull-in dump.
+(CARR_GAINS = 0x0007_AA8A), with KC = 3, LOCK_COUNT = 48 and
+SLIP_LIMIT = 0x2000. e_c is about 2048 times the code error in chips, so
+over a lock dump of 8,192 cycles r moves the code by 2^(3 − KC) times the
+error, applied during the next dump. With that loop gain g and one dump of
+delay the error follows z² + (g/2 − 1) · z + g/2 = 0, whose roots lie on
+the unit circle at g = 2 (KC = 2), so the error rings and does not decay,
+and inside it at g = 1 (KC = 3), so the error is damped. In pull-in KC = 3
+gives a gain of 1/16 per 512-cycle dump.
+
+While neither error wraps, the e_f terms of a pull-in interval add up to GF
+times its phase change, so the loop's proportional gain is G1 + GF in
+effect. With G1 = 10 the offset swings by only ±2.5 kHz as e_p wraps, and GF
+= 10 corrects a sixteenth of the frequency error on every pull-in dump.
 
 The pull-in gains decide how far the offset lies from the signal when lock
 begins, and the lock loop tolerates little. A lock dump spans a code period
@@ -475,7 +487,7 @@ discriminator's range, 97% (80 to 84%), because the narrower loop rarely
 carries the offset back across the alias by noise. These figures come from
 ``scripts/carrier_lock.py``, which follows the receiver model of the
 testbench cycle by cycle with the testbench's samples (output committed as
-runs/carrier-lock.txt).
+runs/carrier-lock.txt), run with KC = 2.
 
 For a beat of +5 dB per sample or more, the faster setting
 CARR_GAINS = 0x0007_ACAA with LOCK_COUNT = 16 locks about 3.4 times sooner.
@@ -602,6 +614,8 @@ trials at −10 dB per sample. Noise alone gives a good lock dump about one
 time in four, so sixteen good lock dumps in a row come by chance about once
 in 4 · 10^9, while a true lock at −10 dB per sample keeps abs(e_p) far below
 2^12 once its frequency error has settled.
+
+The figures of this section come from model trials run with KC = 2.
 
 The rule has two limits, measured in model trials (the resweep-signal run
 record). It relies on noise at the alias: without noise the signal cancels

@@ -41,13 +41,13 @@ bars (runs/release-1.7.rst). Route-010 stays the layout.
 
 | Target | Limit | Route-010 | Run |
 |---|---|---|---|
-| Power on the workload (goal) | 84.6 mW | 80.9 mW | record run |
+| Power on the workload (goal), estimate | 84.6 mW | 80.9 mW | record run |
 | Throughput, acquisition rate | 2 samples a cycle, 1 phase per correlator per period and bin | 2.0, 1.0 | bench `workload` |
-| Setup, 5% OCV | 0 ns | func +1.163 (ss), +4.388 (tt), +4.718 (ff); shift +7.399, +9.547, +10.438 ns | record run |
-| Hold, every corner | 0 ns | func +0.460, +0.232, +0.142; shift +0.419, +0.164, +0.070 ns | record run |
+| Setup, 5% OCV, estimate | 0 ns | func +1.163 (ss), +4.388 (tt), +4.718 (ff); shift +7.399, +9.547, +10.438 ns | record run |
+| Hold, every corner, estimate | 0 ns | func +0.460, +0.232, +0.142; shift +0.419, +0.164, +0.070 ns | record run |
 | Recovery, removal | 0 ns | +5.234 ns (ss), +0.142 ns (ff) | record run |
 | Clock skew, insertion | 0.6 ns, 3.5 ns | 0.240 ns, 2.902 ns (clk_smp, ss) | `make check-clocks` |
-| Hand-off views against flat timing | 20 ps | 6.4 ps | `make check-views` |
+| Hand-off views against flat timing, estimate | 20 ps | 6.4 ps | `make check-views` |
 | Die, pins, pin order | route-008's | unchanged | sign-off frozen check |
 | DRC, LVS, antennas, IR drop | 0, clean, 0, 3% | 0, clean, 0, 0.04% | record run |
 | Route check margin (derate +0.02, +0.04) | 0 edges over at +0 | 1, 2 edges (route-008: 1, 3) | `make route-margin` |
@@ -59,6 +59,11 @@ bars (runs/release-1.7.rst). Route-010 stays the layout.
 | Coverage | 90% (99% this release) | 100% lines, 99.5% branches | record run |
 | Mutants | 26 of 30, 18 of 20 this release | 26 of 30, 17 of 20 | record run |
 | Stop-restart, routed netlist | every run matches the model | 16 of 16 | `make netlist-stop-restart` |
+
+The rows marked as estimates rest, through the SRAMs, on the kit's typical-
+only SRAM model scaled to the corners by factors taken from standard cells,
+which were not measured on the SRAMs (integration notes, SRAM timing at the
+corners).
 
 ## Open
 
