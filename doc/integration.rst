@@ -804,8 +804,8 @@ Known weaknesses
   loop). Between the two, use the typical setting.
 * A bridged write whose domain clock pauses for about the stop time-out and
   then resumes can take effect just before its access ends with PSLVERR
-  (5 of 36 pause lengths in the APB unit bench's ``+pause`` run, a listed
-  miss of ``make units``). Read such a register back.
+  (5 of 36 pause lengths in the APB unit bench's ``+pause`` run). Read such
+  a register back.
 * In silicon, a bridged register write and a CAPTURE land in clk_smp one
   cycle later than in the RTL when the synchronizer's first stage misses an
   edge, and a record's TIME can read one count lower.

@@ -244,10 +244,20 @@ module orr_apb_tb;
   logic smp_strobe;
   assign smp_strobe = dut.u_smp_target.strobe_q;
 
+  // watch REF_SCRATCH once a paused write has ended
+  logic [31:0] ref_scratch;
+  bit          scratch_frozen = 1'b0;
+  assign ref_scratch = dut.u_ref_regs.scratch;
+
+  always @(ref_scratch) begin
+    if (scratch_frozen) check(1'b0, $sformatf("REF_SCRATCH changed to %h after the access ended", ref_scratch));
+  end
+
   // count failures
   int failures = 0;
   int accesses = 0;
   int worst_cycles = 0;
+  event access_ended;
 
   task automatic check(input bit ok, input string what);
     if (!ok) begin
@@ -289,6 +299,7 @@ module orr_apb_tb;
     rdata = prdata;
     error = pslverr;
     @(posedge clk_apb);
+    -> access_ended;
     #1;
     psel = 1'b0;
     penable = 1'b0;
@@ -426,14 +437,28 @@ module orr_apb_tb;
       $display("short pauses of clk_ref after the request");
       begin
         int limited;
+        int lengths;
+        int refused;
+        int resumed;
         int late;
+        realtime restart;
+        realtime ended;
+        bit ran_again;
+        logic [31:0] at_end;
+        logic [31:0] first_read;
+        logic [31:0] second_read;
         apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
         limited = int'(rdata[31:16]);
+        lengths = 0;
+        refused = 0;
+        resumed = 0;
         late = 0;
         for (int pause = 100; pause < 700; pause += 17) begin
           old_value = random32();
           value = ~old_value;
           write_ok(12'h108, old_value);
+
+          // stop clk_ref, note its first edge after the pause and the access end
           fork
             apb(12'h108, 1'b1, value, rdata, error, cycles);
             begin
@@ -442,16 +467,54 @@ module orr_apb_tb;
               run_ref = 1'b0;
               #(pause);
               run_ref = 1'b1;
+              @(clk_ref);
+              restart = $realtime;
+            end
+            begin
+              @(access_ended);
+              ended = $realtime;
+              at_end = ref_scratch;
+              scratch_frozen = 1'b1;
             end
           join
+          ran_again = restart < ended;
+          lengths++;
+
+          // read back at once and again about 200 clk_ref cycles later
           repeat (10) @(posedge clk_apb);
-          poll_until_ok(12'h108, 30, rdata, tries);
-          if (error && rdata == value) late++;
-          check(rdata == (error ? old_value : value),
-                $sformatf("pause %0d: err %0d cycle %0d read %h old %h new %h", pause, error, cycles, rdata, old_value, value));
+          poll_until_ok(12'h108, 30, first_read, tries);
+          repeat (125) @(posedge clk_apb);
+          poll_until_ok(12'h108, 30, second_read, tries);
+          scratch_frozen = 1'b0;
+
+          if (error) begin
+            refused++;
+            if (ran_again) resumed++;
+            if (first_read == value) begin
+              late++;
+              $display("  pause %0d: PSLVERR in cycle %0d, clk_ref ran again %0d, write took effect", pause, cycles, ran_again);
+            end
+          end
+          if (!error) begin
+            check(at_end == value && first_read == value && second_read == value,
+                  $sformatf("pause %0d: write ended in cycle %0d without error, at end %h, read %h then %h, new %h",
+                            pause, cycles, at_end, first_read, second_read, value));
+          end else if (!ran_again) begin
+            check(at_end == old_value && first_read == old_value && second_read == old_value,
+                  $sformatf("pause %0d: write ended with PSLVERR in cycle %0d, clk_ref still stopped, at end %h, read %h then %h, old %h",
+                            pause, cycles, at_end, first_read, second_read, old_value));
+          end else begin
+            check((at_end == old_value || at_end == value) && first_read == at_end && second_read == at_end,
+                  $sformatf("pause %0d: write ended with PSLVERR in cycle %0d after clk_ref ran again, at end %h, read %h then %h, old %h new %h",
+                            pause, cycles, at_end, first_read, second_read, old_value, value));
+          end
         end
+        check(lengths == 36, $sformatf("%0d pause lengths run", lengths));
+        check(refused < lengths && resumed > 0 && refused > resumed, "pauses cover every outcome");
         apb(12'h008, 1'b0, 32'd0, rdata, error, cycles);
-        $display("  %0d accesses ended by the limit, %0d refused writes took effect", int'(rdata[31:16]) - limited, late);
+        $display("  %0d pause lengths, %0d accesses ended by the limit", lengths, int'(rdata[31:16]) - limited);
+        $display("  %0d writes ended with PSLVERR, %0d of them after clk_ref ran again, %0d took effect",
+                 refused, resumed, late);
       end
       finish_run();
     end

@@ -6,8 +6,8 @@ UNIT_BENCHES := orr_frontend_tb orr_acq_tb orr_track_tb orr_carrier_tb orr_time_
 UNIT_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 UNIT_MODELS := $(wildcard tb/models/*.sv)
 
-# Runs that fail on the present design and stay in as listed misses
-UNIT_MISSES := orr_apb_tb+pause
+# Runs that fail on the present design and stay in as listed misses, none at present
+UNIT_MISSES :=
 
 .PHONY: units $(addprefix unit-,$(UNIT_BENCHES))
 
