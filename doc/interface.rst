@@ -833,14 +833,20 @@ bit of 0 is +1 and a bit of 1 is -1. Reads are always allowed. A write to
 one of the 32 words of PARTNER while ENABLE is 1 ends with PSLVERR. A write
 to another partner's words is allowed at any time. For two clk_apb cycles
 after rst_smp_n asserts, a write to the partner that was in use can still be
-refused.
+refused. A code write or a snapshot read whose setup cycle is the first or
+second clk_apb cycle after rst_apb_n waits with apb_pready low until the
+fourth cycle, so that ENABLE, PARTNER, SNAP_BUSY and SNAP_COMPLETE judge it
+as clk_smp holds them.
 
 Snapshot, 0x800 to 0xFFF. The word at 0x800 + 4m holds samples 4m to 4m + 3
 of the last capture, sample 4m in bits 7:0. Samples 2i and 2i + 1 are the
 first and second sample of the i-th pair captured. A capture holds the first
 1,024 pairs with smp_valid high taken from edge a + 1 on, a being the cycle
-of the SNAP_START pulse. A read ends with PSLVERR unless SNAP_COMPLETE is 1
-and SNAP_BUSY is 0. Writes end with PSLVERR.
+of the SNAP_START pulse. SNAP_BUSY falls and SNAP_COMPLETE rises at the
+second clk_smp edge after the edge that takes the last pair (edge a + 1027
+when every pair is valid), once both memories have written that pair, and
+STATUS shows them two clk_apb edges later. A read ends with PSLVERR unless
+SNAP_COMPLETE is 1 and SNAP_BUSY is 0. Writes end with PSLVERR.
 
 Bridged accesses
 ~~~~~~~~~~~~~~~~
@@ -920,8 +926,9 @@ Outcomes where requests meet
    * - FIFO full and empty
      - FIFO_LEVEL and PAY_LEVEL count the records in the rec memory, up to
        64. The link's output register holds one more, so with rec_ready low
-       65 captures are committed before the next is refused. A record is
-       taken by the clk_pay side only when all four words are committed.
+       65 captures are committed before the next is refused. The clk_pay
+       side takes a record only after all four of its words have been
+       written to the memory.
    * - APB access against a reset or stop of its domain
      - Ends with PSLVERR as above; never acted on later.
    * - Resets together, in any order and overlap

@@ -219,9 +219,10 @@ and odd phases in grid1, at address φ >> 1.
 
 When the last period of a bin ends, the peak search takes the W phases of
 the bin in the order they were tested (START, START + 1 and so on) and forms
-PEAK = the largest G, PHASE = its phase (the first on a tie) and
-MEAN = floor(Σ G / W), the sum taken in 40 bits. The bin is detected when
-16 · PEAK ≥ R · MEAN, with R = ACQ_THRESHOLD.
+PEAK = the largest G, PHASE = its phase (the first on a tie) and MEAN =
+floor(Σ G / W), the sum taken in 40 bits. The bin is detected when PEAK is
+above 0 and 16 · PEAK ≥ R · MEAN, with R = ACQ_THRESHOLD, so a bin that
+received no energy is never detected.
 
 The decision on a bin comes in the cycle with E = 2n + 60 of the period
 after the bin's last period, n being the number of phases that the last
@@ -230,7 +231,11 @@ decision cycle drops the decision, also that of a sweep's last bin, so a
 sweep armed then runs all its bins. One in the decision cycle itself lets
 the decision take effect, with the results, ACQ_DONE and DETECTED as below
 (an ACQ_START then clears ACQ_DONE and DETECTED at the end of that cycle),
-but no hand-off follows.
+but no hand-off follows. One in the hand-off cycle h, the cycle after the
+decision, cancels the hand-off in the same way: tracking does not start, the
+code NCO holds, and the carrier word is CARR_NOM alone from cycle h + 1 as
+after a decision without hand-off (an ACQ_START's bin 0 applies from
+cycle h + 2).
 
 A bin is a new best when it is detected and no earlier bin of the sweep was,
 or when it is detected with a PEAK larger than that of the best detected bin
@@ -728,12 +733,16 @@ rises on edge 4 or 5.
 
 The FIFO holds 64 records of four words in the rec memory. The write side
 writes the four words, then commits the record by advancing its 7-bit record
-pointer, which crosses to clk_pay as a Gray code. The pointer and its Gray
-code advance on the same edge, the one that also writes the last word, so a
-record that is counted in RECORDS is visible to the read half even if
-clk_smp stops right after that edge. The read side reads the
-four words of a committed record into held registers, and a load strobe
-moves them into the link's output register, which sends them as two beats.
+pointer, which crosses to clk_pay as a Gray code. The memory takes each word
+at a rising edge and writes it at the falling edge after, so the pointer and
+its Gray code advance together on the edge after the one at which the memory
+takes the last word, edge c + 8 for a CAPTURE in cycle c that finds the FIFO
+empty and open. A record that is counted in RECORDS is therefore whole in
+the memory before the read half can see it, and stays visible to the read
+half if clk_smp stops, in either level, right after that edge. The read side
+reads the four words of a committed record into held registers, and a load
+strobe moves them into the link's output register, which sends them as two
+beats.
 
 Memories
 --------

@@ -21,6 +21,11 @@ package orr_model_pkg;
   localparam int BRIDGE_LIMIT_CYCLES = 16;
   localparam int BRIDGE_REOPEN_CYCLES = 30;
 
+  // A code write or snapshot read whose setup cycle is one of the first two
+  // clk_apb cycles out of rst_apb_n ends in the fourth of those cycles, with
+  // up to two wait states, so that it is judged by the levels in clk_smp.
+  localparam int LEVEL_WAIT_CYCLES = 2;
+
   // clk_apb registers
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -223,7 +228,9 @@ package orr_model_pkg;
     return info;
   endfunction
 
-  // Error rules of an access, from the state the bench holds
+  // Error rules of an access, from the state the bench holds. ENABLE,
+  // PARTNER, SNAP_BUSY and SNAP_COMPLETE are the levels in clk_smp, also for
+  // an access that starts right after rst_apb_n.
 
   function automatic bit access_refused(
     input logic [11:0] address,

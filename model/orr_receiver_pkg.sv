@@ -534,7 +534,7 @@ package orr_receiver_pkg;
         end
       end
       result.mean = total / window_length;
-      result.detected = (16 * result.peak >= longint'(threshold) * result.mean);
+      result.detected = (16 * result.peak >= longint'(threshold) * result.mean) && result.peak > 0;
       bin_results.push_back(result);
       due.cycle = cycle + 2 * last_count + 60;
       due.kind = DUE_DECISION;
@@ -1006,6 +1006,12 @@ package orr_receiver_pkg;
       while (write_index < writes.size() && writes[write_index].cycle <= cycle) begin
         if (writes[write_index].cycle == cycle) apply_write(writes[write_index].address, writes[write_index].data);
         write_index++;
+      end
+
+      // drop a hand-off whose own cycle holds STOP, ENABLE = 0 or ACQ_START, with the offset it gave that cycle
+      if (cycle == handoff_cycle && (stop_now || arm_now)) begin
+        handoff_cycle = -10;
+        offset = 32'h0;
       end
 
       // discriminator work, dumps leaving tracking, then command captures, all within the cycle

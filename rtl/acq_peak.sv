@@ -114,10 +114,10 @@ module acq_peak (
     end
   end
 
-  // detect when 16 PEAK >= R MEAN
+  // detect when 16 PEAK >= R MEAN and PEAK is above 0
   always_ff @(posedge clk) begin
     if (compare) begin
-      detected <= ({4'd0, bin_peak, 4'd0} >= product);
+      detected <= ({4'd0, bin_peak, 4'd0} >= product) & (bin_peak != 32'd0);
     end
   end
 

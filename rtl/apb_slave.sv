@@ -64,6 +64,13 @@ module apb_slave (
   logic [15:0] limits_q;
   logic [11:0] error_addr_q;
 
+  logic [1:0]  settle_q;
+  logic        held_q;
+
+  logic        setup;
+  logic        levels_ready;
+  logic        needs_levels;
+  logic        hold;
   logic        start;
   logic        aligned;
   logic [4:0]  index;
@@ -88,10 +95,29 @@ module apb_slave (
   logic [15:0] snap_now_q;
   logic [15:0] snap_last_q;
 
-  // start in the setup cycle, never in reset
-  // The reset gates the start so that no code write reaches the memory while
+  // find the setup cycle, never in reset
+  // The reset gates the setup so that no code write reaches the memory while
   // the flip-flops are held.
-  assign start = apb_psel & ~apb_penable & rst_n;
+  assign setup = apb_psel & ~apb_penable & rst_n;
+
+  // Hold a code write or a snapshot read with wait states until the
+  // synchronized clk_smp levels have been taken after rst_n. Their
+  // synchronizers read 0 for two edges after the release, and a judgement
+  // from that cleared copy would let a write to the partner in use through.
+  assign levels_ready = settle_q[1];
+  assign needs_levels = aligned & ((code_hit & apb_pwrite) | (snap_hit & ~apb_pwrite));
+  assign hold = setup & needs_levels & ~levels_ready;
+  assign start = (setup & ~hold) | (held_q & levels_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= 2'b00;
+      held_q <= 1'b0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+      held_q <= hold | (held_q & ~levels_ready);
+    end
+  end
 
   // decode the address
   assign aligned = apb_paddr[1:0] == 2'b00;

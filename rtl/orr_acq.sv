@@ -79,6 +79,7 @@ module orr_acq #(
   logic        finish;
   logic        found;
   logic        new_best;
+  logic        handoff_q;
 
   logic        period_valid;
   logic        period_first;
@@ -460,13 +461,13 @@ module orr_acq #(
     if (!rst_n) begin
       acq_done <= 1'b0;
       acq_detected <= 1'b0;
-      handoff <= 1'b0;
+      handoff_q <= 1'b0;
       result_phase <= 10'd0;
       result_bin <= 10'd0;
       peak <= 32'd0;
       mean <= 32'd0;
     end else begin
-      handoff <= finish & (found | peak_detected) & auto_handoff & ~abort;
+      handoff_q <= finish & (found | peak_detected) & auto_handoff & ~abort;
       if (sweep_start) begin
         acq_done <= 1'b0;
         acq_detected <= 1'b0;
@@ -482,6 +483,13 @@ module orr_acq #(
       end
     end
   end
+
+  // cancel the hand-off with a command in its own cycle, as in the decision cycle
+  // The re-arm is left out of the cancel because it cannot fire in a hand-off
+  // cycle, and its logic would otherwise sit ahead of the hand-off's wide fan-out.
+  assign handoff = handoff_q & ~acq_start & ~stop_cmd & enable;
+
+  assert property (@(posedge clk) disable iff (!rst_n) handoff_q |-> !rearm);
 
   // give tracking the prompt phase of the cycle after the hand-off
   always_ff @(posedge clk) begin

@@ -19,6 +19,8 @@ module orr_snap (
   logic       busy_q;
   logic       complete_q;
   logic       select_q;
+  logic       last_held_q;
+  logic       last_sent_q;
   logic       begin_capture;
   logic       take;
   logic       last;
@@ -29,24 +31,32 @@ module orr_snap (
   logic [7:0] second_q;
 
   assign begin_capture = snap_start && !busy_q;
-  assign take = busy_q && pair_valid;
+  assign take = busy_q && !last_held_q && !last_sent_q && pair_valid;
   assign last = index_q == 10'd1023;
 
   // track the capture levels
+  // The capture completes two edges after the last pair is registered: the
+  // memories take that pair at the next edge and write it at the falling edge
+  // after, so the APB window never reads a pair whose write is pending, also
+  // when clk_smp stops high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       complete_q <= 1'b0;
       select_q <= 1'b0;
+      last_held_q <= 1'b0;
+      last_sent_q <= 1'b0;
     end else begin
       if (begin_capture) begin
         busy_q <= 1'b1;
         complete_q <= 1'b0;
-      end else if (take && last) begin
+      end else if (last_sent_q) begin
         busy_q <= 1'b0;
         complete_q <= 1'b1;
       end
       select_q <= take;
+      last_held_q <= take && last;
+      last_sent_q <= last_held_q;
     end
   end
 

@@ -66,15 +66,18 @@ module record_fifo_write (
   assign pick_command = !sync_pending;
   assign accept = start && open_q && !full;
   assign refused = start && !accept;
-  assign commit = busy_q && step_q == 3'd4;
+  assign commit = busy_q && step_q == 3'd5;
 
   assign sync_release = (refused && !pick_command) || (commit && !command_q);
   assign command_release = (refused && pick_command) || (commit && command_q);
   assign committed = commit;
 
   // advance the pointer and its Gray code at the commit edge
-  // Both move on the same edge, so a clk_smp stop right after a commit still
-  // leaves that record visible to the read half.
+  // The commit comes one edge after the memory takes the last word, which it
+  // writes at the falling edge in between, so the read half never sees a slot
+  // whose last write is still pending, also when clk_smp stops high. Pointer
+  // and Gray code move on the same edge, so a record counted in RECORDS is
+  // visible to the read half even if clk_smp stops right after the commit.
   assign wr_ptr_next = commit ? wr_ptr_q + 7'd1 : wr_ptr_q;
 
   // open one cycle after the crossing reset releases
@@ -86,7 +89,7 @@ module record_fifo_write (
     end
   end
 
-  // write four words, then commit the record
+  // write four words, wait for the last write, then commit the record
   always_ff @(posedge clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       busy_q <= 1'b0;
@@ -107,7 +110,7 @@ module record_fifo_write (
       end
       wr_ptr_q <= wr_ptr_next;
       wr_gray_q <= wr_ptr_next ^ (wr_ptr_next >> 1);
-      select_q <= busy_q && !commit;
+      select_q <= busy_q && !step_q[2];
     end
   end
 

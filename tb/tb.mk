@@ -7,7 +7,8 @@ BENCH_MODEL_SOURCES := model/orr_model_pkg.sv model/orr_receiver_pkg.sv
 BENCH_TB_SOURCES := tb/orr_bench_pkg.sv tb/orr_signal_source.sv tb/orr_record_sink.sv tb/orr_apb_master.sv tb/digne_orr_tb.sv
 BENCH_SOURCES := $(BENCH_MODEL_SOURCES) $(BENCH_TB_SOURCES)
 BENCH_MODELS := $(wildcard tb/models/*.sv)
-BENCH_RUNS := workload registers bridges resets stop_smp stop_ref stop_pay stop_apb acquisition tracking snapshot strong_beat
+BENCH_RUNS := workload registers bridges resets stop_smp stop_ref stop_pay stop_apb acquisition tracking snapshot strong_beat \
+  handoff_commands partner_after_reset empty_sweep memory_stops
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 1
 BENCH_FLAGS ?=
@@ -17,7 +18,7 @@ MODEL_BREAKS ?= $(wildcard tests/cases/model_breaks/*.sed)
 bench_build = verilator --binary --timing --quiet-stats -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module digne_orr_tb -Itb -Irtl --Mdir $(1) $(BENCH_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(2) $(BENCH_TB_SOURCES)
 
-$(BENCH_BIN): $(BENCH_SOURCES) tb/orr_tb_runs.svh tb/orr_tb_windows.svh $(BENCH_RTL) $(BENCH_MODELS)
+$(BENCH_BIN): $(BENCH_SOURCES) tb/orr_tb_runs.svh tb/orr_tb_windows.svh tb/orr_tb_corners.svh $(BENCH_RTL) $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)
 	@start=$$(date +%s); \
 	$(call bench_build,$(BENCH_DIR)/obj,$(BENCH_MODEL_SOURCES)) > $(BENCH_DIR)/build.log 2>&1 || \
@@ -36,10 +37,10 @@ bench: $(BENCH_BIN)
 	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
 	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(BENCH_DIR)/$$run.log); \
 	  total=$$(echo "$$total + $$end - $$start" | bc); \
-	  printf '%-12s %6.2f s %9s cycles  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$cycles" "$$verdict"; \
+	  printf '%-20s %6.2f s %9s cycles  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$cycles" "$$verdict"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; \
-	printf '%-12s %6.2f s\n' total $$total; exit $$failed
+	printf '%-20s %6.2f s\n' total $$total; exit $$failed
 
 bench-one: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(RUN) +seed=$(BENCH_SEED) | tee $(BENCH_DIR)/$(RUN).log | grep -v '\] record seq' ; \
