@@ -92,13 +92,15 @@ proc sram_plan {core sizes} {
   set thinned [list [list [expr {$code_x - 5 * $gap}] [expr {$rec_y - 2.5 * $gap}] \
     [expr {$code_x + $gap}] $rec_y]]
 
-  # Eased ring west and south of the thinned box
-  # Cells kept out of the thinned box gathered at its west and south edges,
-  # where the global route then ran a track over, so the density steps down
-  # to the box through boxes of a middle cap.
+  # Eased ring west, south and north of the thinned box
+  # Cells kept out of the thinned box gathered at its edges, where the
+  # global route then ran a track over, so the density steps down to the
+  # box through boxes of a middle cap. The north box ends at the channel
+  # west of rec.
   set eased [list \
     [list [expr {$code_x - 8 * $gap}] [expr {$rec_y - 2.5 * $gap}] [expr {$code_x - 5 * $gap}] $rec_y] \
-    [list [expr {$code_x - 5 * $gap}] $cy0 [expr {$code_x + $gap}] [expr {$rec_y - 2.5 * $gap}]]]
+    [list [expr {$code_x - 5 * $gap}] $cy0 [expr {$code_x + $gap}] [expr {$rec_y - 2.5 * $gap}]] \
+    [list [expr {$code_x - 8 * $gap}] $rec_y [expr {$code_x - $gap}] [expr {$rec_y + $gap}]]]
 
   set spare [expr {$code_x - $grid1_x1 - $gap}]
   set band [expr {$snap0_y - $cy0}]

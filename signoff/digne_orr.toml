@@ -106,14 +106,14 @@ reason = "held read data and error of a bridged access, taken by the slave only 
 registers = ["u_frontend.phase_q"]
 reason = "synthesis joins the carrier phase's delay registers with the NCO phase bits that equal them from reset on; the equivalence step of the flow (make equivalence) proves the netlist equal to the RTL"
 
-# Route-010 replaces route-008 (and its ECO, route-009) in the chip without
-# a change at the top: the same die and core, the same pins in the same
-# order. make builds route-008's routed DEF from release 1.4's commit (make
-# previous).
+# Route-011 replaces route-008 (its ECO route-009, and route-010) in the
+# chip without a change at the top: the same die and core, the same pins in
+# the same order. make builds route-008's routed DEF from release 1.4's
+# commit (make previous).
 [frozen]
 start = "build/route-008/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "route-010 is a drop-in replacement for route-008 and route-009: die, core, pin shapes and pin order unchanged"
+reason = "route-011 is a drop-in replacement for route-008, route-009 and route-010: die, core, pin shapes and pin order unchanged"
 
 # Release 1.4's power target on the workload: release 1.3's 93.7 mW less a
 # fifth of the block's own 45.7 mW (the SRAM allowance of 48 mW unchanged).
