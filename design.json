@@ -122,11 +122,7 @@
       "+test=acquisition +seed=1",
       "+test=tracking +seed=1",
       "+test=snapshot +seed=1",
-      "+test=strong_beat +seed=1",
-      "+test=handoff_commands +seed=1",
-      "+test=partner_after_reset +seed=1",
-      "+test=empty_sweep +seed=1",
-      "+test=memory_stops +seed=1"
+      "+test=strong_beat +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -289,7 +289,12 @@ Runs
        register whole, ERRORS still 0 twenty cycles later) and across 64
        LOCK_CTRL writes, and last each
        reset pulsed with test_mode at 1 (bridges open, registers and the time
-       count untouched)
+       count untouched). Then eight rst_apb_n pulses of 40 to 80 ns with
+       ENABLE at 1, each followed by two code writes to the partner in use
+       whose first setup cycle is the first clk_apb cycle out of reset:
+       both end with PSLVERR and the words read back unchanged, while a
+       write to another partner placed the same way is accepted within 16
+       cycles and takes effect
      - R3, R4, S4
    * - stop_smp, stop_ref, stop_pay, stop_apb
      - Twenty stops and restarts of one clock within 50,000 clk_smp cycles,
@@ -358,7 +363,18 @@ Runs
        settings within 12 code periods, and TRACK_FREQ. The model, run again
        on the same samples with GF = 0 in pull-in, must not lock within
        twice the dumps, so this case needs the frequency term. Every read of
-       a modelled register against the receiver model.
+       a modelled register against the receiver model. Then, after a new
+       bring-up, one-bin sweeps (W drawn from 32 to 63, R = 200,
+       AUTO_HANDOFF 1) over a beat of partner 3 at one phase in the window,
+       with STOP, ENABLE = 0 or ACQ_START pulsing in the hand-off cycle h:
+       the decision took place (PHASE, detection, PERIODS), the state is
+       idle (acquiring after ACQ_START), TRACK_FREQ is 0, and TRACK_CODE
+       and PROMPT_I hold their values from before the sweep, also a code
+       period later; the sweep armed in h, fed noise alone, ends with
+       RX_STATUS 0x14. Last, three-bin sweeps with smp_valid low
+       throughout, W = 64 and R = 255, 96 and 170: still acquiring after
+       bin 1's decision, then RX_STATUS 0x14, ACQ_RESULT bin 0 at START and
+       not detected, PEAK and MEAN 0, PERIODS 3P, TRACK_CODE held.
      - R6
    * - tracking
      - A window of 35 phases from 520, whose hand-off meets a code read of
@@ -376,7 +392,14 @@ Runs
        sample bus, a read right after SNAP_START refused, SNAP_START during a
        capture ignored, rst_smp_n in a capture after an even and after an odd
        number of captures (reads refused, never complete), rst_apb_n during
-       a capture
+       a capture. Then, after a new bring-up, clk_smp held high for 3 us
+       right after each edge from c to c + 14 of a CAPTURE in cycle c (and
+       at c + 200): the record is either counted and delivered whole as the
+       model captures it, CARRIER_PHASE included, or neither counted nor
+       delivered; and a snapshot with clk_smp held after each edge from
+       a + 1022 to a + 1030: STATUS and words 0 and 508 to 511 read while
+       stopped are either refused or right, and all are right after the
+       restart
      - S6
    * - strong_beat
      - Beats on and between Doppler bins 60 kHz apart, with a window of N
@@ -393,38 +416,6 @@ Runs
        sweep against the sweep rule, and every read against the receiver
        model. Prints one ``CASE`` line per case.
      - R6
-   * - handoff_commands
-     - A one-bin sweep (W drawn from 32 to 63, R = 200, AUTO_HANDOFF 1) over a
-       beat of partner 3 at one phase in the window, with STOP, ENABLE = 0
-       or ACQ_START pulsing in the hand-off cycle h. After each: the
-       decision took place (PHASE, detection, PERIODS), the state is idle
-       (acquiring after ACQ_START), TRACK_FREQ is 0, and TRACK_CODE and
-       PROMPT_I hold their values from before the sweep, also a code period
-       later. The sweep armed in h is then fed noise alone and must end
-       with RX_STATUS 0x14.
-     -
-   * - partner_after_reset
-     - Eight rst_apb_n pulses of 40 to 80 ns with ENABLE at 1, each followed
-       by two code writes to the partner in use whose first setup cycle is
-       the first clk_apb cycle out of reset: both end with PSLVERR and the
-       words read back unchanged. A write to another partner placed the same
-       way is accepted within 16 cycles and takes effect.
-     -
-   * - empty_sweep
-     - Three-bin sweeps with smp_valid low throughout, W = 64 and R = 255,
-       96 and 170: still acquiring after bin 1's decision, then RX_STATUS
-       0x14, ACQ_RESULT bin 0 at START and not detected, PEAK and MEAN 0,
-       PERIODS 3P, TRACK_CODE held and TRACK_FREQ 0.
-     -
-   * - memory_stops
-     - clk_smp held high for 3 us right after each edge from c to c + 14 of
-       a CAPTURE in cycle c (and at c + 200): the record is either counted
-       and delivered whole as the model captures it, CARRIER_PHASE
-       included, or neither counted nor delivered. A snapshot with clk_smp
-       held after each edge from a + 1022 to a + 1030: STATUS and words 0
-       and 508 to 511 read while stopped are either refused or right, and
-       all are right after the restart.
-     -
 
 The carrier discriminator's angle depends on its input's last bit for
 only about 0.3% of dumps, so a fault in its normalizing shift or rounding
@@ -1369,7 +1360,7 @@ Not covered
 Bench time
 ----------
 
-Sign-off runs the sixteen runs again for every mutant and gate-level start,
+Sign-off runs the twelve runs again for every mutant and gate-level start,
 so together they must stay under 40 s. On this machine (15 cores, AMD EPYC,
 each run single-threaded) release 1.5's bench took 70.4 and 70.6 s alone,
 and 71.0 s in a new measurement beside the present one. The present bench

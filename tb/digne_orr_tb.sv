@@ -666,9 +666,7 @@ module digne_orr_tb;
       "strong_beat": watchdog_ns = 18.0e6;
       "stop_apb": watchdog_ns = 6.0e6;
       "workload": watchdog_ns = 8.0e6;
-      "acquisition": watchdog_ns = 6.0e6;
-      "handoff_commands": watchdog_ns = 6.0e6;
-      "empty_sweep": watchdog_ns = 6.0e6;
+      "acquisition": watchdog_ns = 10.0e6;
       default: watchdog_ns = 4.0e6;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -715,8 +713,7 @@ module digne_orr_tb;
 
   initial begin
     if (!(run_name() inside {"workload", "registers", "bridges", "resets", "stop_smp", "stop_ref", "stop_pay", "stop_apb",
-                             "acquisition", "tracking", "strong_beat", "snapshot", "handoff_commands",
-                             "partner_after_reset", "empty_sweep", "memory_stops"})) begin
+                             "acquisition", "tracking", "strong_beat", "snapshot"})) begin
       prepare_run();
       fail($sformatf("unknown run %s", test_name));
       finish_run();
@@ -753,6 +750,7 @@ module digne_orr_tb;
     if (run_name() == "resets") begin
       prepare_run();
       run_resets();
+      run_partner_after_reset();
       finish_run();
     end
   end
@@ -793,6 +791,8 @@ module digne_orr_tb;
     if (run_name() == "acquisition") begin
       prepare_run();
       run_acquisition();
+      run_handoff_commands();
+      run_empty_sweep();
       finish_run();
     end
   end
@@ -817,37 +817,6 @@ module digne_orr_tb;
     if (run_name() == "snapshot") begin
       prepare_run();
       run_snapshot();
-      finish_run();
-    end
-  end
-
-  initial begin
-    if (run_name() == "handoff_commands") begin
-      prepare_run();
-      run_handoff_commands();
-      finish_run();
-    end
-  end
-
-  initial begin
-    if (run_name() == "partner_after_reset") begin
-      prepare_run();
-      run_partner_after_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    if (run_name() == "empty_sweep") begin
-      prepare_run();
-      run_empty_sweep();
-      finish_run();
-    end
-  end
-
-  initial begin
-    if (run_name() == "memory_stops") begin
-      prepare_run();
       run_memory_stops();
       finish_run();
     end

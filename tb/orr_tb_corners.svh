@@ -1,3 +1,16 @@
+  // Cases run after another run's own
+
+  // Bring the design up again within a run
+  // These cases follow another run's cases in the same process, so the
+  // bench's logs and register model are cleared as each domain's reset
+  // clears them, before the resets, so that the model starts afresh.
+  task automatic bring_up_again();
+    area_e areas [4] = '{AREA_SMP, AREA_REF, AREA_PAY, AREA_APB};
+    foreach (areas[a]) reset_outcome(areas[a]);
+    bring_up();
+    fifo_settle_ns = $realtime;
+  endtask
+
   // Commands in the hand-off cycle
 
   localparam int HANDOFF_PARTNER = 3;
@@ -144,7 +157,7 @@
   endtask
 
   task automatic run_handoff_commands();
-    bring_up();
+    bring_up_again();
     exact_timing = 1;
     source_mode = 0;
     valid_mode = 0;
@@ -192,7 +205,7 @@
     string where;
     int errors_before;
 
-    bring_up();
+    bring_up_again();
     load_codes(0, 7);
     for (int trial = 0; trial < 8; trial++) begin
       errors_before = errors;
@@ -260,7 +273,7 @@
     string where;
     int errors_before;
 
-    bring_up();
+    bring_up_again();
     source_mode = 0;
     valid_mode = 1;
     load_codes(HANDOFF_PARTNER, HANDOFF_PARTNER);
@@ -476,7 +489,7 @@
     int found;
     bit placed;
 
-    bring_up();
+    bring_up_again();
     exact_timing = 1;
     valid_mode = 0;
     source_mode = 1;

@@ -7,8 +7,7 @@ BENCH_MODEL_SOURCES := model/orr_model_pkg.sv model/orr_receiver_pkg.sv
 BENCH_TB_SOURCES := tb/orr_bench_pkg.sv tb/orr_signal_source.sv tb/orr_record_sink.sv tb/orr_apb_master.sv tb/digne_orr_tb.sv
 BENCH_SOURCES := $(BENCH_MODEL_SOURCES) $(BENCH_TB_SOURCES)
 BENCH_MODELS := $(wildcard tb/models/*.sv)
-BENCH_RUNS := workload registers bridges resets stop_smp stop_ref stop_pay stop_apb acquisition tracking snapshot strong_beat \
-  handoff_commands partner_after_reset empty_sweep memory_stops
+BENCH_RUNS := workload registers bridges resets stop_smp stop_ref stop_pay stop_apb acquisition tracking snapshot strong_beat
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 1
 BENCH_FLAGS ?=

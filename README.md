@@ -99,7 +99,7 @@ checkout before the first run.
 | `make ci` | The test command: sign-off's function checks, the flow through placement, equivalence, the early sign-off run and the floorplan checks |
 | `make signoff` | The flow to GDS, the views, the sign-off command and every project check |
 | `make gds`, `make views` | The layout; its GDS, LEF, Liberty, netlists, SPEF and SDC by corner |
-| `make bench`, `make units` | The testbench's sixteen runs with their times and cycles; the unit testbenches |
+| `make bench`, `make units` | The testbench's twelve runs with their times and cycles; the unit testbenches |
 | `make bench-model-breaks` | The bench against the model broken at each re-acquisition rule |
 | `make netlist-stop-restart` | The stop-restart sweep on the routed netlist |
 | `make previous` | Route-008's routed DEF from release 1.4's commit, for the frozen check |
