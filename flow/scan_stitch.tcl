@@ -200,12 +200,22 @@ foreach {domain count} $::env(SCAN_CHAINS) {
   set placed [lsort -real -index {1 1} $placed]
 
   # Cut into bands of equal flop counts
+  # A synchronizer unit of eight that crosses a cut goes to the side that
+  # leaves the band nearer its share, else two bands can differ by more
+  # than a unit.
   set taken 0
   set band {}
   set bands {}
   foreach item $placed {
+    set size [llength [lindex $item 0]]
+    set share [expr {$total * ([llength $bands] + 1) / double($count)}]
+    if {[llength $bands] < $count - 1 && [llength $band] && $taken + $size > $share
+        && $share - $taken < $taken + $size - $share} {
+      lappend bands $band
+      set band {}
+    }
     lappend band $item
-    incr taken [llength [lindex $item 0]]
+    incr taken $size
     if {$taken >= $total * ([llength $bands] + 1) / double($count) && [llength $bands] < $count - 1} {
       lappend bands $band
       set band {}
