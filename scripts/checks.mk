@@ -260,7 +260,7 @@ check-views-selftest:
 	  tail -20 $(CHECK_DIR)/views/bad/check.log; echo "check-views-selftest: the bad views were not caught"; exit 1; \
 	fi
 
-# Survivor 100 of the mutant draw, resweep_control's reached_q never reset,
+# Survivor 99 of the mutant draw, resweep_control's reached_q never reset,
 # proved equal to the RTL at the ports by property-directed reachability,
 # from any start after one reset cycle, in both forms the mutant can take.
 # The proof must also fail on a real fault of the same register.
