@@ -50,13 +50,13 @@ the turned grid SRAMs. The block's static IR analysis feeds every strap along
 its whole length, which is what your grid gives when it crosses or overlays
 each strap with met5 or joins it from above. Feeding only the strap ends
 would add drop along 1.2 mm of met5 that the block's figure does not include.
-On the workload the block takes 80.4 mW at tt_025C_1v80 on route-008
-(release 1.4), with the SRAMs at their typical model's power and the 8 mW
-per SRAM that sign-off adds for their arrays, and its own drop is at most
-0.04% (0.72 mV) on route-008. Your grid's drop adds to that. Release 1.3
-(route-007) took 93.7 mW; release 1.4 clocks each SRAM port only in the
-cycles that select it, which the SRAM Liberty counts as 13.1 mW less. In the
-acquisition sweep the block takes 88.8 mW, in pull-in and tracking 79.2 mW.
+On the workload the block takes 80.6 mW at tt_025C_1v80 on route-011,
+with the SRAMs at their typical model's power and the 8 mW per SRAM that
+sign-off adds for their arrays, and its own drop is at most 0.04%
+(0.72 mV). Your grid's drop adds to that. Release 1.3 (route-007) took
+93.7 mW; release 1.4 clocks each SRAM port only in the cycles that select
+it, which the SRAM Liberty counts as 13.1 mW less. On route-008 the block
+took 88.8 mW in the acquisition sweep and 79.2 mW in pull-in and tracking.
 
 Clocks
 ------
@@ -94,79 +94,80 @@ is.
 
 Each clock has its own tree from its port. Each SRAM port's clock pin sits
 behind a clock gate of its own, opened only in the cycles that select the
-port (specification, Memories). On route-010 the insertion delay is at most
-2.90 ns and the skew at most 0.24 ns (both clk_smp at ss_100C_1v60), SRAM
-clock pins included, against limits of 3.5 and 0.6 ns.
+port (specification, Memories). On route-011 the insertion delay is at most
+2.46 ns (clk_smp) and the skew at most 0.38 ns (clk_apb in shift mode), both
+at ss_100C_1v60 with SRAM clock pins included, against limits of 3.5 and
+0.6 ns.
 
-Route-010 moves insertion delays against route-009 (and route-008, whose
-trees route-009 kept within 22 ps). The port budgets count from the mean
-clock arrival at the block's registers, so a chip whose trees were balanced
-to route-008 or route-009 must take in these changes: clk_smp arrives 0.45
-to 0.49 ns later at ss_100C_1v60, 0.24 to 0.26 ns later at tt_025C_1v80 and
-0.14 to 0.18 ns later at ff_n40C_1v95, and clk_apb 0.14 to 0.16, 0.08 and
-0.05 to 0.06 ns later. clk_ref and clk_pay moved by 17 ps or less. The tree
-builder made the clk_smp tree three levels deeper than route-008's (11
-against 9) on the new placement, and two trials with other clustering and
-buffer distances came out later still (runs/route-010.rst). Register clock
-arrival in ns, earliest to latest (``make check-clocks``):
+Route-011 moves insertion delays against route-010, whose trees in turn
+arrived later than route-008's and route-009's. The port budgets count from
+the mean clock arrival at the block's registers, so a chip whose trees were
+balanced to an earlier layout must take in the change: against route-010,
+clk_smp arrives 0.35 to 0.44 ns earlier at ss_100C_1v60, 0.20 to 0.23 ns at
+tt_025C_1v80 and 0.14 ns at ff_n40C_1v95, clk_ref 0.12 to 0.14, 0.08 to
+0.09 and 0.06 ns earlier, clk_apb's earliest registers 0.46, 0.24 and
+0.15 ns earlier and its latest 0.05 to 0.18 ns earlier, and clk_pay 0.18 to
+0.20, 0.09 and 0.05 ns later. The tree builder built each tree afresh on
+route-011's placement (runs/route-011.rst). Register clock arrival in ns,
+earliest to latest, in functional mode (``make check-clocks``):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - route-009
      - route-010
+     - route-011
    * - clk_smp
      - ss_100C_1v60
-     - 2.196 to 2.413
      - 2.662 to 2.902
+     - 2.312 to 2.458
    * - clk_smp
      - tt_025C_1v80
-     - 1.215 to 1.343
      - 1.476 to 1.582
+     - 1.278 to 1.353
    * - clk_smp
      - ff_n40C_1v95
-     - 0.814 to 0.907
      - 0.989 to 1.049
+     - 0.854 to 0.911
    * - clk_ref
      - ss_100C_1v60
-     - 1.796 to 1.818
      - 1.795 to 1.816
+     - 1.652 to 1.699
    * - clk_ref
      - tt_025C_1v80
-     - 0.988 to 1.012
      - 0.986 to 1.022
+     - 0.903 to 0.933
    * - clk_ref
      - ff_n40C_1v95
-     - 0.659 to 0.685
      - 0.664 to 0.698
+     - 0.603 to 0.633
    * - clk_pay
      - ss_100C_1v60
-     - 1.392 to 1.454
      - 1.376 to 1.437
+     - 1.579 to 1.621
    * - clk_pay
      - tt_025C_1v80
-     - 0.767 to 0.796
      - 0.755 to 0.798
+     - 0.850 to 0.889
    * - clk_pay
      - ff_n40C_1v95
-     - 0.516 to 0.543
      - 0.512 to 0.551
+     - 0.565 to 0.598
    * - clk_apb
      - ss_100C_1v60
-     - 1.882 to 1.953
      - 2.022 to 2.110
+     - 1.563 to 1.929
    * - clk_apb
      - tt_025C_1v80
-     - 1.020 to 1.083
      - 1.105 to 1.161
+     - 0.867 to 1.078
    * - clk_apb
      - ff_n40C_1v95
-     - 0.673 to 0.732
      - 0.731 to 0.778
+     - 0.583 to 0.730
 
-The hand-off views of route-010 carry these arrivals in their arcs; time the
+The hand-off views of route-011 carry these arrivals in their arcs; time the
 chip again with them.
 
 Resets
@@ -229,7 +230,7 @@ gates' latches are not on the chains.
      - 508 to 509
    * - 12, 13
      - clk_apb
-     - 195, 196
+     - 200, 194
    * - 14
      - clk_pay
      - 496
@@ -243,8 +244,8 @@ rst_apb_n high while you shift and capture, since each reset port clears its
 eight synchronizer stages directly, whatever test_mode is, and those stages
 are on the chains. test_mode holds every internal reset inactive and
 deselects every SRAM, and scan_en opens the clock gates, those of the SRAM
-ports too. Shift 509 cycles to load or unload every chain (route-010). Every
-one of the 7,201 functional flops is on a chain, the re-acquisition flops
+ports too. Shift 509 cycles to load or unload every chain (route-011). Every
+one of the 7,206 functional flops is on a chain, the re-acquisition flops
 included; the spare flops are not. For a capture cycle, drop scan_en for one
 clock with test_mode kept at 1. ``make check-scan`` flushes every chain of
 the routed netlist in simulation.
@@ -415,15 +416,16 @@ file's flops. Its CLK is on the domain's tree and SCE on scan_en, as every
 register's gate is, and GATE is tied low, so that its flops take no clock
 edge in functional mode until a fix joins GATE to a load strobe. In shift
 mode scan_en opens it, and the clock check measures the gated flops there
-with the rest of the domain (``make check-clocks``). On route-010 the skew
-with every spare is at most 0.240 ns (clk_smp at ss_100C_1v60) against the
+with the rest of the domain (``make check-clocks``). On route-011 the skew
+with every spare is at most 0.377 ns (clk_apb at ss_100C_1v60) against the
 0.6 ns limit.
 
-On route-010 the spares are 904 cells of 8,199 um2, 2.4% of the logic
-cells, 307 of them ties (``scripts/spare_report``). Against a trial
-layout of the same RTL with route-008's spare plan, the new plan cost
-8,300 um2 of cells with their repair (1.0 point of utilization) and 1.2 mW
-on the flow's own vectorless estimate (runs/route-010.rst). A metal fix uses
+On route-011 the spares are 906 cells of 8,227 um2, 305 of them ties
+(``scripts/spare_report``), 1.9% of the 438,392 um2 of logic cells (taps
+and fill left out). Against a trial layout with route-008's spare
+plan, the plan cost 8,300 um2 of cells with their repair (1.0 point of
+utilization) and 1.2 mW on the flow's own vectorless estimate, measured on
+route-010 (runs/route-010.rst). A metal fix uses
 them as follows.
 
 * A gate: cut its inputs from the pod's tie net (``spare_pG_NNN_lo``) and
@@ -818,9 +820,10 @@ Known weaknesses
   edge and 8 mW per SRAM for the arrays. Release 1.4's saving is that of
   the clock edges the gates stop; what the arrays take per access is not
   modelled, so the real saving may differ.
-* Route-010's clock insertion differs from route-009's by up to 0.49 ns
-  (clk_smp at ss; see Clocks). A chip timed with route-008's or route-009's
-  views must be timed again with route-010's.
+* Route-011's clock insertion differs from route-010's by up to 0.46 ns
+  (clk_apb at ss; see Clocks), and route-010's from route-009's by up to
+  0.49 ns. A chip timed with an earlier layout's views must be timed again
+  with route-011's.
 * Re-acquisition re-armed one true lock in 3,900 model trials: a hand-off
   at +45 kHz that sat at the 79.9 kHz alias and found the signal only seven
   periods before the re-arm was due. Any rule that re-arms every false lock

@@ -1363,9 +1363,11 @@ Bench time
 Sign-off runs the twelve runs again for every mutant and gate-level start,
 so together they must stay under 40 s. On this machine (15 cores, AMD EPYC,
 each run single-threaded) release 1.5's bench took 70.4 and 70.6 s alone,
-and 71.0 s in a new measurement beside the present one. The present bench
-takes 30.6, 31.1 and 30.9 s (median 30.9 s) in three ``make bench`` runs,
-with a load average of about 2, that is one run and little else.
+and 71.0 s in a new measurement beside release 1.6's, which took 30.6,
+31.1 and 30.9 s. Release 1.8's bench, with the fault cases in three of its
+runs, takes 20.42, 20.15 and 20.96 s (median 20.42 s) in three ``make
+bench`` runs alone (15 cores, AMD EPYC, load average under 1). That host
+was not the one of release 1.6's figures, so the two are not compared.
 
 A minimal top that only runs the design with its four clocks and no bench
 takes 4.4 us per clk_smp cycle. Release 1.5's bench took 22 to 28 us per

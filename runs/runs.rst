@@ -158,3 +158,19 @@ figure that the stage reached does not give yet.
      - 0 (route check; 0, 1 and 2 edges at derates +0, +0.02, +0.04)
      - 0
      - 443,142
+   * - route-011, first netlist run
+     - global route (release 1.8's RTL, route-010's flow; slack and hold at placement)
+     - +0.453
+     - 0.000
+     - +0.161
+     - 2 edges over (route check), north of the thinned box
+     - \-
+     - \-
+   * - route-011
+     - GDS, full sign-off (from the sources, eased box north of rec's corner, scan bands cut to the nearer side)
+     - +0.993
+     - 0.000
+     - +0.086
+     - 0 (route check; 0, 1 and 29 edges at derates +0, +0.02, +0.04)
+     - 0
+     - 438,392

@@ -2,19 +2,19 @@ name,figure,value
 digne_orr,bench_acq_phases_per_correlator_period,1
 digne_orr,bench_cycles,577248
 digne_orr,bench_samples_per_cycle,2
-digne_orr,cell_area_um2,443141
+digne_orr,cell_area_um2,438392
 digne_orr,core_area_um2,2.59005e+06
 digne_orr,die_area_um2,2.66176e+06
-digne_orr,excepted_endpoints,2960
+digne_orr,excepted_endpoints,2966
 digne_orr,exceptions,34
-digne_orr,hold_slack_ns,0.069531
+digne_orr,hold_slack_ns,0.07835
 digne_orr,max_delays_ns,96.6
 digne_orr,period_ns,12.2
-digne_orr,power_mw,80.9494
-digne_orr,setup_slack_ns,1.16337
-digne_orr,synth_cells,29710
-digne_orr,timed_endpoints,30965
-digne_orr,wire_length_um,1.64339e+06
+digne_orr,power_mw,80.6353
+digne_orr,setup_slack_ns,1.24391
+digne_orr,synth_cells,29693
+digne_orr,timed_endpoints,30990
+digne_orr,wire_length_um,1.63747e+06
 digne_orr_eco,bench_acq_phases_per_correlator_period,1
 digne_orr_eco,bench_samples_per_cycle,2
 digne_orr_eco,cell_area_um2,436521
