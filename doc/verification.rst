@@ -453,6 +453,27 @@ decision stops it, PERIODS must be (s + 1) · P for that bin s, and
 ACQ_RESULT, ACQ_PEAK and ACQ_MEAN must show the bin that the rule gives.
 This covers the sweeps of the workload, acquisition and tracking runs too.
 
+The cases that follow the acquisition, resets and snapshot runs' own cases
+leave out the following.
+
+* Cycle h is not read. A command in cycle h shows as idle, or acquiring,
+  only through TRACK_CODE holding its value from before the sweep, which
+  one cycle of pull-in would change. That ACQ_DONE and DETECTED stay set
+  after a STOP or ENABLE = 0 in cycle h is not checked.
+* The hand-off and memory cases run with N = 32 only.
+* While clk_smp is held, the snapshot reads cover words 0 and 508 to 511
+  alone, and the record case checks the records through the receiver
+  model without its register reads.
+* Two outcomes were reasoned and not simulated: with clk_smp stopped high
+  right after the edge that takes a record's last word and the FIFO then
+  cleared, that word is still written at the first falling edge after the
+  restart, into a slot that is not committed; and a code write to a
+  partner not in use whose take edge comes just before clk_apb stops high
+  and rst_apb_n asserts still completes, although its access never ended.
+* In the APB unit testbench, a bridge target that ignores its stop flags
+  passed the +pause run, and a REF_SCRATCH load six clk_ref cycles late
+  passed the plain run (the +pause run fails on it).
+
 Strong beats
 ~~~~~~~~~~~~
 

@@ -12,51 +12,51 @@ grid, the record FIFO and a snapshot of the samples. With PULL_LIMIT above 0
 the receiver sweeps again by itself when lock does not hold after a
 hand-off, so a pass goes on ranging while clk_apb is stopped in safe mode.
 
-<img src="doc/layout.png" alt="Route-010" width="480">
+<img src="doc/layout.png" alt="Route-011" width="480">
 
-Route-010 (`make pictures`): the logic forms an inverted T under the six
+Route-011 (`make pictures`): the logic forms an inverted T under the six
 SRAMs.
 
 ## Status
 
-Release 1.6 is layout route-010 at commit `d789500`, a full-layer revision
-built from the sources alone. It replaces route-008 and route-009 in the
-chip with the same die, core, pins and pin order (sign-off's frozen check
-against route-008), SRAM places and power grid, but its clock insertion
-moves (integration notes, Clocks). Re-acquisition is ordinary RTL, model
-and bench, lock counts as held only after 16 good lock dumps in a row,
-every functional flop is on a scan chain, and the spares follow a plan
-that a metal-only fix can use.
+Release 1.8 is layout route-011 at commit `6532911`, built from the
+sources alone. It mends four RTL faults: a STOP, ENABLE = 0 or ACQ_START in
+the hand-off cycle now cancels the hand-off, code writes and snapshot reads
+in the first two clk_apb cycles after rst_apb_n wait until the clk_smp
+levels that judge them have crossed, a bin whose PEAK is 0 is never
+detected, and a record or a snapshot becomes visible to the other clock
+only after the SRAM's falling-edge write of its last word. Route-011
+replaces route-008, route-009 and route-010 in the chip with the same die,
+core, pins and pin order (sign-off's frozen check against route-008), SRAM
+places and power grid, but its clock insertion moves (integration notes,
+Clocks).
 
 Its record run (`signoff run signoff/digne_orr.toml --record` at
-`b6ab92d`, rows `digne_orr` of runs/signoff.csv) ends SIGNOFF PASS with 30
-checks passed. Its release run (`--release` at `d789500`) ends SIGNOFF PASS with 31, and
-`make signoff` from a clean clone at `d789500` ends SIGNOFF PASS with 30,
-rebuilds route-010 and route-008 byte for byte and passes every project
-check. CI passed at `d789500`. runs/release-1.6.rst lists every run.
+`04eb768`, rows `digne_orr` of runs/signoff.csv) ends SIGNOFF PASS with
+30 checks passed. Its release run (`--release` at `6532911`) and `make
+signoff` from a clean clone at `6532911` both end SIGNOFF PASS with 31; the
+clean clone rebuilds route-011 and route-008 (their DEFs byte for byte,
+the GDS but for its header timestamps) and passes every project check.
+runs/release-1.8.rst lists every run.
 
-Release 1.7, a metal-only fix of the re-arm on route-010's spares, was not
-made, since no rule on the size of the prompt sums met the model trials'
-bars (runs/release-1.7.rst). Route-010 stays the layout.
-
-| Target | Limit | Route-010 | Run |
+| Target | Limit | Route-011 | Run |
 |---|---|---|---|
-| Power on the workload (goal), estimate | 84.6 mW | 80.9 mW | record run |
+| Power on the workload (goal), estimate | 84.6 mW | 80.6 mW | record run |
 | Throughput, acquisition rate | 2 samples a cycle, 1 phase per correlator per period and bin | 2.0, 1.0 | bench `workload` |
-| Setup, 5% OCV, estimate | 0 ns | func +1.163 (ss), +4.388 (tt), +4.718 (ff); shift +7.399, +9.547, +10.438 ns | record run |
-| Hold, every corner, estimate | 0 ns | func +0.460, +0.232, +0.142; shift +0.419, +0.164, +0.070 ns | record run |
-| Recovery, removal | 0 ns | +5.234 ns (ss), +0.142 ns (ff) | record run |
-| Clock skew, insertion | 0.6 ns, 3.5 ns | 0.240 ns, 2.902 ns (clk_smp, ss) | `make check-clocks` |
-| Hand-off views against flat timing, estimate | 20 ps | 6.4 ps | `make check-views` |
+| Setup, 5% OCV, estimate | 0 ns | func +1.244 (ss), +3.783 (tt), +4.341 (ff); shift +6.875, +9.291, +10.287 ns | record run |
+| Hold, every corner, estimate | 0 ns | func +0.585, +0.277, +0.142; shift +0.403, +0.178, +0.078 ns | record run |
+| Recovery, removal | 0 ns | +4.386 ns (ss), +0.137 ns (ff) | record run |
+| Clock skew, insertion | 0.6 ns, 3.5 ns | 0.377 ns (clk_apb, shift), 2.458 ns (clk_smp), at ss | `make check-clocks` |
+| Hand-off views against flat timing, estimate | 20 ps | 5.6 ps | `make check-views` |
 | Die, pins, pin order | route-008's | unchanged | sign-off frozen check |
 | DRC, LVS, antennas, IR drop | 0, clean, 0, 3% | 0, clean, 0, 0.04% | record run |
-| Route check margin (derate +0.02, +0.04) | 0 edges over at +0 | 1, 2 edges (route-008: 1, 3) | `make route-margin` |
-| Scan | every functional flop on a chain | 7,201 of 7,201 on 16 chains | floorplan check, `make check-scan` |
-| Spares within reach | every point of the logic area | every kind, 904 cells | floorplan check |
+| Route check margin (derate +0.02, +0.04) | 0 edges over at +0 | 1, 29 edges (route-010: 1, 2) | `make route-margin` |
+| Scan | every functional flop on a chain | 7,206 of 7,206 on 16 chains | floorplan check, `make check-scan` |
+| Spares within reach | every point of the logic area | every kind, 906 cells | floorplan check |
 | Re-acquisition, −10 dB per sample | false locks re-armed on time, no true lock re-armed | 613 of 613; 1 of 3,287 re-armed | runs/resweep-trials.rst |
 | Re-acquisition, no noise, 100 and 127 LSB, ±45 kHz | false locks re-armed on time | 311, 300 of 600 | runs/resweep-signal.rst |
-| Bench time | 40 s | 29.3 s, median of three alone (15 cores, AMD EPYC) | `make bench` |
-| Coverage | 90% (99% this release) | 100% lines, 99.5% branches | record run |
+| Bench time | 40 s | 20.4 s, median of three alone (15 cores, AMD EPYC); 26.2 s in the record run | `make bench` |
+| Coverage | 90% (99% this release) | 100% lines, 99.8% branches | record run |
 | Mutants | 26 of 30, 18 of 20 this release | 26 of 30, 17 of 20 | record run |
 | Stop-restart, routed netlist | every run matches the model | 16 of 16 | `make netlist-stop-restart` |
 
@@ -77,12 +77,15 @@ corners).
 - Control mutants are 17 of 20 against the bar of 18: sign-off counts
   `reached_q` without its reset, which `make mutant-equivalence` proves
   equal at the ports (`control-mutants-18`, a tool row).
-- Clock insertion moved against route-009 (clk_smp up to 0.49 ns later at
-  ss), so the chip must be timed again with route-010's views.
-- Spares are 2.4% of the logic cells, under the plan's 2.7 to 3.5%, since
-  the long-reach kinds need few cells.
-- Sign-off's own bench build reads 44 to 56 s beside other runs (29.3 s
-  alone).
+- Clock insertion moved against route-010 (clk_smp up to 0.44 ns and
+  clk_apb up to 0.46 ns earlier at ss, clk_pay up to 0.20 ns later), so the
+  chip must be timed again with route-011's views.
+- Spares are 8,227 um2, 1.9% of the logic cell area, under the plan's 2.7
+  to 3.5%, since the long-reach kinds need few cells.
+- The route check's margin at a derate of +0.04 fell to 29 edges over
+  (route-010: 2); at +0 and +0.02 it is 0 and 1.
+- The re-acquisition figures come from model trials with KC = 2, the
+  typical setting until release 1.8; they were not taken again at KC = 3.
 - Known weaknesses are in the integration notes, and what the bench leaves
   out in the verification plan.
 
@@ -114,6 +117,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
+| 1.8 | route-011 | `6532911` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
 | 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
 | 1.6 | route-010 | `d789500` | re-acquisition in the sources, new held rule, every flop on a chain, new spares | runs/release-1.6.rst |
 | 1.5 | route-009 | `7b1bfb8` | re-acquisition as a placement-keeping ECO of route-008 | runs/release-1.5.rst |
