@@ -293,8 +293,8 @@ Runs
        ENABLE at 1, each followed by two code writes to the partner in use
        whose first setup cycle is the first clk_apb cycle out of reset:
        both end with PSLVERR and the words read back unchanged, while a
-       write to another partner placed the same way is accepted within 16
-       cycles and takes effect
+       write to another partner placed the same way ends without error by
+       its fourth cycle and takes effect
      - R3, R4, S4
    * - stop_smp, stop_ref, stop_pay, stop_apb
      - Twenty stops and restarts of one clock within 50,000 clk_smp cycles,

@@ -190,8 +190,8 @@
     rises = rises_between(AREA_APB, rise_ns, apb.setup_ns);
     $display("[%0t] %s: write of word %0d, setup after clk_apb edge %0d, %0d cycles, PSLVERR %0d", $realtime, where, word,
              rises, cycles, error);
-    check(cycles <= BRIDGE_LIMIT_CYCLES, $sformatf("%s: write of code word %0d ended in cycle %0d, beyond %0d", where, word,
-                                                   cycles, BRIDGE_LIMIT_CYCLES));
+    check(cycles <= 2 + LEVEL_WAIT_CYCLES, $sformatf("%s: write of code word %0d ended in cycle %0d, beyond %0d", where,
+                                                      word, cycles, 2 + LEVEL_WAIT_CYCLES));
   endtask
 
   task automatic run_partner_after_reset();
