@@ -103,6 +103,12 @@ Runs
        netlist-stop-restart 16 of 16, check-views at 5.6 ps, units with
        the +pause run); exit 0, 23 minutes.
 
+CI in a clean clone with an empty HOME (``.ci/run``): at ``e1ef3b8``, 6
+passed, 0 failed; at ``e8cf9e8``, which adds the bench's bound on the code
+writes after rst_apb_n, 6 passed, 0 failed in 461 s (sign-off's function
+checks with mutants and coverage, placement, equivalence, the early run,
+the floorplan check and its self-test).
+
 
 Timing and power (record run)
 -----------------------------

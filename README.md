@@ -37,7 +37,7 @@ Its record run (`signoff run signoff/digne_orr.toml --record` at
 signoff` from a clean clone at `6532911` both end SIGNOFF PASS with 31; the
 clean clone rebuilds route-011 and route-008 (their DEFs byte for byte,
 the GDS but for its header timestamps) and passes every project check.
-runs/release-1.8.rst lists every run.
+CI passed at `e8cf9e8`. runs/release-1.8.rst lists every run.
 
 | Target | Limit | Route-011 | Run |
 |---|---|---|---|
