@@ -7,8 +7,9 @@ and builds layout route-011 from the sources (runs/route-011.rst). It also
 restores the APB unit testbench's pause run to the interface's rule and
 corrects the documents. Route-011 replaces route-008, route-009 and
 route-010 with the same die, core, pins and pin order. The layout is that
-of commit ``04eb768``; commit ``6532911`` adds the records and is
-the release commit. No ECO was made, so no ECO script is left behind;
+of commit ``04eb768``; commit ``6532911`` adds the records, and commit
+``6133142``, whose only other change is a tighter bench bound on the code
+writes after rst_apb_n, is the release commit. No ECO was made, so no ECO script is left behind;
 release 1.5's ECO of route-008 is rebuilt from ``7b1bfb8``.
 
 Faults and their cases
@@ -102,6 +103,27 @@ Runs
        check-floorplan and its self-test, bench-stop-restart,
        netlist-stop-restart 16 of 16, check-views at 5.6 ps, units with
        the +pause run); exit 0, 23 minutes.
+
+At the release commit ``6133142`` both were run again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run
+     - Commit
+     - Verdict
+   * - ``signoff run signoff/digne_orr.toml --release`` (checkout)
+     - ``6133142``
+     - SIGNOFF PASS, 31 passed; mutants 26 of 30 and 17 of 20, as in the
+       record run.
+   * - ``make signoff THREADS=8`` in a clean clone beside the checkout,
+       build/ linked to an empty folder, HOME empty
+     - ``6133142``
+     - SIGNOFF PASS, 31 passed; the same DEFs byte for byte and the same
+       GDS but for its header timestamps; every project check passed
+       (netlist-stop-restart 16 of 16, check-views 5.6 ps, units with the
+       +pause run); exit 0, 1,443 s.
 
 CI in a clean clone with an empty HOME (``.ci/run``): at ``e1ef3b8``, 6
 passed, 0 failed; at ``e8cf9e8``, which adds the bench's bound on the code

@@ -19,7 +19,7 @@ SRAMs.
 
 ## Status
 
-Release 1.8 is layout route-011 at commit `6532911`, built from the
+Release 1.8 is layout route-011 at commit `6133142`, built from the
 sources alone. It mends four RTL faults: a STOP, ENABLE = 0 or ACQ_START in
 the hand-off cycle now cancels the hand-off, code writes and snapshot reads
 in the first two clk_apb cycles after rst_apb_n wait until the clk_smp
@@ -33,8 +33,8 @@ Clocks).
 
 Its record run (`signoff run signoff/digne_orr.toml --record` at
 `04eb768`, rows `digne_orr` of runs/signoff.csv) ends SIGNOFF PASS with
-30 checks passed. Its release run (`--release` at `6532911`) and `make
-signoff` from a clean clone at `6532911` both end SIGNOFF PASS with 31; the
+30 checks passed. Its release run (`--release` at `6133142`) and `make
+signoff` from a clean clone at `6133142` both end SIGNOFF PASS with 31; the
 clean clone rebuilds route-011 and route-008 (their DEFs byte for byte,
 the GDS but for its header timestamps) and passes every project check.
 CI passed at `e8cf9e8`. runs/release-1.8.rst lists every run.
@@ -117,7 +117,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
-| 1.8 | route-011 | `6532911` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
+| 1.8 | route-011 | `6133142` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
 | 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
 | 1.6 | route-010 | `d789500` | re-acquisition in the sources, new held rule, every flop on a chain, new spares | runs/release-1.6.rst |
 | 1.5 | route-009 | `7b1bfb8` | re-acquisition as a placement-keeping ECO of route-008 | runs/release-1.5.rst |
