@@ -834,16 +834,16 @@ one of the 32 words of PARTNER while ENABLE is 1 ends with PSLVERR. A write
 to another partner's words is allowed at any time. For two clk_apb cycles
 after rst_smp_n asserts, a write to the partner that was in use can still be
 refused. A code write or a snapshot read whose setup cycle is the first or
-second clk_apb cycle after rst_apb_n waits with apb_pready low until the
-fourth cycle, so that ENABLE, PARTNER, SNAP_BUSY and SNAP_COMPLETE judge it
-as clk_smp holds them.
+second clk_apb cycle after rst_apb_n proceeds as if set up in the third,
+with apb_pready low until then, so that ENABLE, PARTNER, SNAP_BUSY and
+SNAP_COMPLETE judge it as clk_smp holds them.
 
 Snapshot, 0x800 to 0xFFF. The word at 0x800 + 4m holds samples 4m to 4m + 3
 of the last capture, sample 4m in bits 7:0. Samples 2i and 2i + 1 are the
 first and second sample of the i-th pair captured. A capture holds the first
 1,024 pairs with smp_valid high taken from edge a + 1 on, a being the cycle
 of the SNAP_START pulse. SNAP_BUSY falls and SNAP_COMPLETE rises at the
-second clk_smp edge after the edge that takes the last pair (edge a + 1027
+third clk_smp edge after the edge that takes the last pair (edge a + 1027
 when every pair is valid), once both memories have written that pair, and
 STATUS shows them two clk_apb edges later. A read ends with PSLVERR unless
 SNAP_COMPLETE is 1 and SNAP_BUSY is 0. Writes end with PSLVERR.

@@ -461,6 +461,11 @@ leave out the following.
   one cycle of pull-in would change. That ACQ_DONE and DETECTED stay set
   after a STOP or ENABLE = 0 in cycle h is not checked.
 * The hand-off and memory cases run with N = 32 only.
+* Only code writes are placed in the first clk_apb cycles after rst_apb_n.
+  A snapshot read so placed is not simulated by the bench; that it ends in
+  the sixth cycle, two cycles after a code write, comes from reading
+  apb_slave, where a snapshot read takes two cycles more than a code write
+  from any setup.
 * While clk_smp is held, the snapshot reads cover words 0 and 508 to 511
   alone, and the record case checks the records through the receiver
   model without its register reads.

@@ -22,8 +22,9 @@ package orr_model_pkg;
   localparam int BRIDGE_REOPEN_CYCLES = 30;
 
   // A code write or snapshot read whose setup cycle is one of the first two
-  // clk_apb cycles out of rst_apb_n ends in the fourth of those cycles, with
-  // up to two wait states, so that it is judged by the levels in clk_smp.
+  // clk_apb cycles out of rst_apb_n proceeds as if set up in the third, so
+  // that it is judged by the levels in clk_smp. LEVEL_WAIT_CYCLES is the
+  // most cycles that adds: a code write set up in the first ends in the fourth.
   localparam int LEVEL_WAIT_CYCLES = 2;
 
   // clk_apb registers
