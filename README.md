@@ -19,6 +19,14 @@ SRAMs.
 
 ## Status
 
+Release 1.8.1 is release 1.8's design and layout route-011 with two
+interface sentences corrected: the snapshot completes at the third clk_smp
+edge after the edge that takes the last pair, and a code write or snapshot
+read set up in the first two clk_apb cycles after rst_apb_n proceeds as if
+set up in the third (runs/release-1.8.1.rst). rtl/, the flow, the
+constraints and the bench are unchanged, so every figure below is release
+1.8's.
+
 Release 1.8 is layout route-011 at commit `6133142`, built from the
 sources alone. It mends four RTL faults: a STOP, ENABLE = 0 or ACQ_START in
 the hand-off cycle now cancels the hand-off, code writes and snapshot reads
@@ -76,7 +84,8 @@ corners).
   signal (`resweep-strong-alias`, `resweep-half-cycle`).
 - Control mutants are 17 of 20 against the bar of 18: sign-off counts
   `reached_q` without its reset, which `make mutant-equivalence` proves
-  equal at the ports (`control-mutants-18`, a tool row).
+  equal at the ports (`control-mutants-18`, a tool row; tried again with
+  sign-off 1.6d for release 1.8.1, with the same result).
 - Clock insertion moved against route-010 (clk_smp up to 0.44 ns and
   clk_apb up to 0.46 ns earlier at ss, clk_pay up to 0.20 ns later), so the
   chip must be timed again with route-011's views.
@@ -117,6 +126,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
+| 1.8.1 | route-011 | release commit in runs/release-1.8.1.rst | two interface sentences corrected | runs/release-1.8.1.rst |
 | 1.8 | route-011 | `6133142` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
 | 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
 | 1.6 | route-010 | `d789500` | re-acquisition in the sources, new held rule, every flop on a chain, new spares | runs/release-1.6.rst |
