@@ -64,8 +64,35 @@ Runs
      - ``66ec4a7``
      - 6 passed, 0 failed, 497 s
 
-The release commit is the one that adds this record; the runs at it are
-added below once they have ended.
+The release commit is ``48c2620``, which adds this record. Runs at it and
+at ``66ec4a7``, whose sources are the same but for this record and the
+README:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run
+     - Commit
+     - Verdict
+   * - ``make signoff THREADS=8`` in a clean clone beside the checkout,
+       build/ linked to an empty folder, HOME empty
+     - ``66ec4a7``
+     - SIGNOFF PASS, 31 passed; not applicable: rebuilt, levels, faults.
+       Route-011's and route-008's routed DEFs equal to the checkout's
+       byte for byte, route-011's GDS equal but for the timestamps of its
+       693 library and structure headers; every project check passed
+       (check-clocks, check-scan with 16 chains of 194 to 509 flops,
+       check-xprop, check-floorplan and its self-test, bench-stop-restart,
+       netlist-stop-restart 16 of 16, check-views at +5.6 ps, units with
+       the +pause run); exit 0, 1,480 s.
+   * - ``signoff run signoff/digne_orr.toml --release`` (checkout, the
+       layout of release 1.8)
+     - ``48c2620``
+     - SIGNOFF PASS, 31 passed (lock and record among them); not
+       applicable: rebuilt, levels, faults. Setup +1.244 ns, hold
+       +0.078 ns, power 80.635 mW, 29,693 synthesized cells; mutants 26
+       of 30 and 17 of 20, as in release 1.8's record run.
 
 Not done and open
 -----------------

@@ -25,7 +25,10 @@ edge after the edge that takes the last pair, and a code write or snapshot
 read set up in the first two clk_apb cycles after rst_apb_n proceeds as if
 set up in the third (runs/release-1.8.1.rst). rtl/, the flow, the
 constraints and the bench are unchanged, so every figure below is release
-1.8's.
+1.8's. At release 1.8.1's commit `48c2620` the release run ends SIGNOFF PASS
+with 31 checks passed, and `make signoff` from a clean clone at `66ec4a7`
+(the same sources) ends SIGNOFF PASS with 31 and every project check
+passing; CI passed at `66ec4a7`.
 
 Release 1.8 is layout route-011 at commit `6133142`, built from the
 sources alone. It mends four RTL faults: a STOP, ENABLE = 0 or ACQ_START in
@@ -126,7 +129,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
-| 1.8.1 | route-011 | release commit in runs/release-1.8.1.rst | two interface sentences corrected | runs/release-1.8.1.rst |
+| 1.8.1 | route-011 | `48c2620` | two interface sentences corrected | runs/release-1.8.1.rst |
 | 1.8 | route-011 | `6133142` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
 | 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
 | 1.6 | route-010 | `d789500` | re-acquisition in the sources, new held rule, every flop on a chain, new spares | runs/release-1.6.rst |
