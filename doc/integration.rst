@@ -529,10 +529,11 @@ Note the following when you time the block at your level:
 * The kit gives the SRAMs a typical model (TT, 1.8 V, 25 C) only. The
   constraints scale it to each corner as SRAM timing at the corners
   describes, and each model's header gives the factors of its corner.
-* A timing model leaves out clock uncertainty, and with it the hold bound
-  that the constraints add at the SRAM clock pins. The models carry that
-  bound instead as an early derate of the SRAMs' own hold checks (0.893 at
-  tt and ss, 0.571 at ff), which gives the same hold requirement.
+* A timing model leaves out clock uncertainty, and with it the setup
+  uncertainty and the hold bound that the constraints set at the SRAM clock
+  pins. The models carry the hold bound instead as an early derate of the
+  SRAMs' own hold checks (0.893 at tt and ss, 0.571 at ff), which gives the
+  same hold requirement.
 * The setup and hold arcs already include the block's on-chip-variation
   derate (1.05 late, 0.95 early). The clock-to-output arcs include none, so
   you must apply ``set_timing_derate -cell_delay`` at your level, as the
@@ -599,6 +600,15 @@ The factors come from these points:
   pins. An early check derate below 1 would give the same, but sign-off's
   constraint check reads any early check derate below 1 as a relief, since
   it takes check values to be positive.
+* Setup uncertainty at the same pins. OpenSTA takes an uncertainty set on
+  a pin in place of its clock's, for setup and hold alike, so each SRAM
+  clock pin that a clock reaches also carries that clock's setup
+  uncertainty (0.37 ns for clk_smp up to 1.0 ns for clk_apb in functional
+  mode, 1.0 ns in scan shift). The constraints find the clock at each pin;
+  grid0's and grid1's second ports, whose clock pins are tied off, carry no
+  uncertainty. The placed timing by mode (``flow/mode_timing.tcl``, in
+  ``make place``) stops where a pin with an uncertainty of its own lacks a
+  setup or a hold value, or has less than a clock that reaches it.
 
 The standard cells are a fair bound for the SRAMs because an SRAM's access
 outside the bit-cell array runs through the same 1.8 V devices of the kit

@@ -52,6 +52,55 @@ if {[llength $gaps]} {
   error "mode_timing: $mode: [llength $gaps] constraint gaps, first [lindex $gaps 0]"
 }
 
+# Clock uncertainty on pins
+# An uncertainty set on a pin replaces its clocks' there, for setup and hold
+# alike, so a pin that has one must have both, each no less than that of
+# any clock that reaches the pin. Read from the constraints as written out.
+set written [file rootname $report_file].sdc
+write_sdc -no_timestamp $written
+set written_text [read [set channel [open $written]]][close $channel]
+set clock_values {}
+set pin_values {}
+foreach line [split $written_text \n] {
+  if {![string match "set_clock_uncertainty*" $line]} {
+    continue
+  }
+  if {[regexp {^set_clock_uncertainty (-setup |-hold |)(-?[0-9.]+) (\w+)$} $line -> kind value clock]} {
+    set kinds [expr {$kind eq "" ? {setup hold} : [string range [string trim $kind] 1 end]}]
+    foreach k $kinds {
+      dict set clock_values $clock $k $value
+    }
+  } elseif {[regexp {^set_clock_uncertainty (-setup |-hold |)(-?[0-9.]+) \[get_pins \{([^\}]+)\}\]$} $line -> kind value pins]} {
+    set kinds [expr {$kind eq "" ? {setup hold} : [string range [string trim $kind] 1 end]}]
+    foreach pin $pins {
+      foreach k $kinds {
+        dict set pin_values $pin $k $value
+      }
+    }
+  } else {
+    close $out
+    error "mode_timing: $mode: cannot read \"$line\" in $written"
+  }
+}
+dict for {pin values} $pin_values {
+  foreach k {setup hold} {
+    if {![dict exists $values $k]} {
+      close $out
+      error "mode_timing: $mode: the clock uncertainty at $pin has no -$k value, so its clocks' are lost there"
+    }
+    foreach clock [get_property [get_pins $pin] clocks] {
+      set name [get_name $clock]
+      set least [expr {[dict exists $clock_values $name $k] ? [dict get $clock_values $name $k] : 0.0}]
+      if {[dict get $values $k] < $least} {
+        close $out
+        error "mode_timing: $mode: $k uncertainty [dict get $values $k] at $pin is less than $name's $least"
+      }
+    }
+  }
+  puts $out "uncertainty: $pin setup [dict get $values setup] hold [dict get $values hold]"
+}
+puts "mode_timing: $mode: [dict size $pin_values] pins with their own clock uncertainty, each with setup and hold"
+
 # Clock pins without a clock, such as tied-off SRAM ports, are listed
 with_output_to_variable unclocked {
   check_setup -verbose -no_clock
