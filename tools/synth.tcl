@@ -43,6 +43,21 @@ set_keep_hierarchy {*}$::env(SYNTH_UNITS)
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn reads a clock uncertainty set on a pin for every clock, where it
+# is larger (SDC-002). The SDC sets each SRAM clock pin the setup
+# uncertainty of its own clock, which would raise every clock to the
+# largest of them, clk_apb's 1.0 ns. Set each clock's own value again, from
+# the SDC's table, so that synthesis times the clocks as the SDC does.
+set channel [open $::env(SYNTH_SDC)]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^set setup_uncertainty \{([^\}]+)\}$} $sdc_text -> setup_uncertainty]} {
+  error "synth: $::env(SYNTH_SDC) has no setup_uncertainty table"
+}
+dict for {clock value} $setup_uncertainty {
+  set_clock_uncertainty -setup $value [get_clocks $clock]
+}
+
 # Instantiated clock gates stay, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
