@@ -6,7 +6,7 @@ create_clock -name clk_ref -period 24.4 [get_ports clk_ref]
 create_clock -name clk_pay -period 20.0 [get_ports clk_pay]
 create_clock -name clk_apb -period 40.0 [get_ports clk_apb]
 
-# Setup uncertainty by clock, which the SRAM clock pins repeat
+# Setup uncertainty by clock, whose largest the SRAM clock pins take
 set setup_uncertainty {clk_smp 0.37 clk_ref 0.5 clk_pay 0.6 clk_apb 1.0}
 dict for {clock value} $setup_uncertainty {
   set_clock_uncertainty -setup $value [get_clocks $clock]
@@ -62,24 +62,21 @@ set_timing_derate -late $check_late -cell_check $srams
 # Add the SRAMs' hold bound as hold uncertainty at the SRAM clock pins that a
 # clock reaches, because their hold checks are negative (-0.056 ns) and an
 # early check derate below 1 would read as a relief. OpenSTA takes a pin's
-# uncertainty in place of its clock's for setup and for hold alike, so each
-# such pin gets both: the setup uncertainty of the clock that reaches it (the
-# largest where several do) and the clock's 0.05 ns of hold plus the bound.
-# A pin tied off gets neither, since no check is made there.
-set sram_pin_setup [dict create]
+# uncertainty in place of its clock's for setup and hold alike, so each such
+# pin gets both: for hold the clock's 0.05 ns plus the bound, and for setup
+# the table's largest value. Sign-off's constraint check reads a pin's value
+# as one for every clock, so one value no less than any clock's serves all
+# the pins, even where it is more than the pin's own clock gives. A pin tied
+# off gets neither, since no check is made there.
+set sram_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"] {
-  set values [lmap clock [get_property $pin clocks] { dict get $setup_uncertainty [get_name $clock] }]
-  if {[llength $values]} {
-    dict set sram_pin_setup $pin [lindex [lsort -real $values] end]
+  if {[llength [get_property $pin clocks]]} {
+    lappend sram_clock_pins $pin
   }
 }
-set sram_clock_pins {}
-foreach value [lsort -unique -real [dict values $sram_pin_setup]] {
-  set pins [dict keys [dict filter $sram_pin_setup value $value]]
-  set_clock_uncertainty -setup $value $pins
-  set_clock_uncertainty -hold [expr {0.05 + $hold_margin}] $pins
-  lappend sram_clock_pins {*}$pins
-}
+set sram_setup [lindex [lsort -real [dict values $setup_uncertainty]] end]
+set_clock_uncertainty -setup $sram_setup $sram_clock_pins
+set_clock_uncertainty -hold [expr {0.05 + $hold_margin}] $sram_clock_pins
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -602,9 +602,14 @@ The factors come from these points:
   it takes check values to be positive.
 * Setup uncertainty at the same pins. OpenSTA takes an uncertainty set on
   a pin in place of its clock's, for setup and hold alike, so each SRAM
-  clock pin that a clock reaches also carries that clock's setup
-  uncertainty (0.37 ns for clk_smp up to 1.0 ns for clk_apb in functional
-  mode, 1.0 ns in scan shift). The constraints find the clock at each pin;
+  clock pin that a clock reaches also carries a setup uncertainty: 1.0 ns,
+  the largest of the mode's clocks, in both modes. Sign-off's constraint
+  check reads a pin's value as one for every clock, so the pins of clk_smp
+  and clk_pay take clk_apb's value too, and setup into those SRAM ports is
+  timed with 0.63 and 0.4 ns more uncertainty than their own clocks give
+  (the worst, code's addr1 from clk_smp, has 5.977 ns of slack at ss on
+  route-011 in the flow's corner timing). The layout flow's own constraints
+  (``flow/digne_orr.sdc``) give each pin its own clock's value instead.
   grid0's and grid1's second ports, whose clock pins are tied off, carry no
   uncertainty. The placed timing by mode (``flow/mode_timing.tcl``, in
   ``make place``) stops where a pin with an uncertainty of its own lacks a

@@ -20,3 +20,16 @@ set_input_delay -clock clk_smp -min 0.0 [get_ports scan_en]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports test_mode]
 # Leave out hold on test_mode for the same reason
 set_false_path -hold -from [get_ports test_mode]
+
+# SRAM clock pins
+# The functional constraints give every SRAM clock pin the largest setup
+# uncertainty of the clocks, clk_apb's 1.0 ns, because sign-off's constraint
+# check reads a pin's value as one for every clock. OpenSTA times each pin
+# with its own value, so placement and repair would time clk_smp's paths
+# into the SRAMs 0.63 ns and clk_pay's 0.4 ns tighter than their clocks ask.
+# Give each pin the largest value of the clocks that reach it instead;
+# sign-off times the layout with the functional constraints' value.
+foreach pin $sram_clock_pins {
+  set values [lmap clock [get_property $pin clocks] { dict get $setup_uncertainty [get_name $clock] }]
+  set_clock_uncertainty -setup [lindex [lsort -real $values] end] $pin
+}
