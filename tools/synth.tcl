@@ -44,10 +44,10 @@ read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # gatesyn reads a clock uncertainty set on a pin for every clock, where it
-# is larger (SDC-002). The SDC sets each SRAM clock pin the setup
-# uncertainty of its own clock, which would raise every clock to the
-# largest of them, clk_apb's 1.0 ns. Set each clock's own value again, from
-# the SDC's table, so that synthesis times the clocks as the SDC does.
+# is larger (SDC-002). The SDC gives the SRAM clock pins the largest setup
+# uncertainty of its clocks, clk_apb's 1.0 ns, which would raise every
+# clock to it. Set each clock's own value again, from the SDC's table, so
+# that synthesis times the clocks' registers as the SDC does.
 set channel [open $::env(SYNTH_SDC)]
 set sdc_text [read $channel]
 close $channel
