@@ -831,6 +831,11 @@ Known weaknesses
   standard cells (SRAM timing at the corners), which bound the SRAMs but
   were not measured on them. The views' clock-to-output arcs carry no
   on-chip-variation derate (see Hand-off views).
+* The constraints and the hand-off SDC give every SRAM clock pin that a
+  clock reaches clk_apb's setup uncertainty, 1.0 ns, so setup into the
+  clk_smp and clk_pay SRAM ports is timed 0.63 and 0.4 ns tighter than
+  those clocks ask (SRAM timing at the corners). The layout was built with
+  each pin's own clock's value and meets both.
 * The SRAM power in the figures is the kit's Liberty's: a charge per clock
   edge and 8 mW per SRAM for the arrays. Release 1.4's saving is that of
   the clock edges the gates stop; what the arrays take per access is not

@@ -174,3 +174,27 @@ figure that the stage reached does not give yet.
      - 0 (route check; 0, 1 and 29 edges at derates +0, +0.02, +0.04)
      - 0
      - 438,392
+   * - route-011, SRAM clock pins with their own clocks' setup values
+     - global route (release 1.8.2's first constraints, synthesis 30,437 cells; slack and hold at placement)
+     - +0.633
+     - 0.000
+     - +0.166
+     - 3 edges over (route check), south-east of snap0 and under grid1
+     - \-
+     - \-
+   * - route-011, SRAM clock pins at 1.0 ns in the flow too
+     - global route (synthesis 29,693 cells again; slack and hold at placement)
+     - +0.284
+     - 0.000
+     - +0.128
+     - 1 edge over (route check), in the channel between grid0 and grid1
+     - \-
+     - \-
+   * - route-011, release 1.8.2
+     - GDS (flow constraints give each SRAM clock pin its own clocks' value); DEF, netlist and GDS as route-011's
+     - +0.993
+     - 0.000
+     - +0.086
+     - 0 (route check)
+     - 0
+     - 438,392

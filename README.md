@@ -19,16 +19,18 @@ SRAMs.
 
 ## Status
 
-Release 1.8.1 is release 1.8's design and layout route-011 with two
-interface sentences corrected: the snapshot completes at the third clk_smp
-edge after the edge that takes the last pair, and a code write or snapshot
-read set up in the first two clk_apb cycles after rst_apb_n proceeds as if
-set up in the third (runs/release-1.8.1.rst). rtl/, the flow, the
-constraints and the bench are unchanged, so every figure below is release
-1.8's. At release 1.8.1's commit `48c2620` the release run ends SIGNOFF PASS
-with 31 checks passed, and `make signoff` from a clean clone at `66ec4a7`
-(the same sources) ends SIGNOFF PASS with 31 and every project check
-passing; CI passed at `66ec4a7`.
+Release 1.8.2 is release 1.8's design and layout route-011 with the clock
+uncertainty at the SRAM clock pins corrected: both modes' constraints gave
+those pins a hold value alone, so that setup into the SRAMs was timed with
+no setup uncertainty. Every SRAM clock pin that a clock reaches now has both
+values, the setup one clk_apb's 1.0 ns, and the placed timing by mode stops
+on a pin that lacks either (runs/release-1.8.2.rst). The flow rebuilds
+route-011 byte for byte, so every figure below is release 1.8's; setup into
+the SRAMs is now timed with the pins' 1.0 ns (worst 5.977 ns at ss, code's
+addr1, in the flow's corner timing). `make signoff` in the checkout at `1d3c967` ends SIGNOFF PASS with 31
+checks passed and every project check passing.
+
+Release 1.8.1 corrected two interface sentences (runs/release-1.8.1.rst).
 
 Release 1.8 is layout route-011 at commit `6133142`, built from the
 sources alone. It mends four RTL faults: a STOP, ENABLE = 0 or ACQ_START in
@@ -129,6 +131,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
+| 1.8.2 | route-011 | pending | setup and hold uncertainty at the SRAM clock pins | runs/release-1.8.2.rst |
 | 1.8.1 | route-011 | `48c2620` | two interface sentences corrected | runs/release-1.8.1.rst |
 | 1.8 | route-011 | `6133142` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
 | 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
