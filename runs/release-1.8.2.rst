@@ -101,7 +101,40 @@ Runs
        release 1.8's record run. Every project check passed
        (netlist-stop-restart 16 of 16, check-views +5.6 ps).
 
+The release commit is ``6d2472f``, which adds this record. Runs at it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run
+     - Commit
+     - Verdict
+   * - ``make signoff THREADS=8`` in a clean clone beside the checkout,
+       build/ linked to an empty folder, HOME empty
+     - ``6d2472f``
+     - SIGNOFF PASS, 31 passed; not applicable: rebuilt, levels, faults.
+       Route-011's and route-008's routed DEFs and route-011's final
+       netlist equal to the checkout's byte for byte, route-011's GDS
+       equal but for the timestamps of its 693 library and structure
+       headers; every project check passed (netlist-stop-restart 16 of
+       16, check-views +5.6 ps, units with the +pause run); exit 0,
+       1,388 s.
+   * - ``signoff run signoff/digne_orr.toml --release`` (checkout)
+     - ``6d2472f``
+     - SIGNOFF PASS, 31 passed (lock, sdc with 23 of 23 items, and record
+       among them); not applicable: rebuilt, levels, faults. Setup
+       +1.244 ns, hold +0.078 ns, power 80.635 mW, 29,693 synthesized
+       cells; mutants 26 of 30 and 17 of 20, lines 100%, branches 99.8%,
+       as in release 1.8's record run.
+   * - CI in a clean clone with an empty HOME (``.ci/run``)
+     - ``6d2472f``
+     - 6 passed, 0 failed, 390 s; the placed timing by mode reported 10
+       SRAM clock pins with both values in each mode
+
 Not done and open
 -----------------
 
-Release 1.8's open items stand unchanged (README, Open).
+Release 1.8's open items stand unchanged (README, Open). The tool row
+``control-mutants-18`` was run again inside the release run, with the same
+17 of 20. The kit's own rules on constraints were not run here.

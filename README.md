@@ -27,8 +27,11 @@ values, the setup one clk_apb's 1.0 ns, and the placed timing by mode stops
 on a pin that lacks either (runs/release-1.8.2.rst). The flow rebuilds
 route-011 byte for byte, so every figure below is release 1.8's; setup into
 the SRAMs is now timed with the pins' 1.0 ns (worst 5.977 ns at ss, code's
-addr1, in the flow's corner timing). `make signoff` in the checkout at `1d3c967` ends SIGNOFF PASS with 31
-checks passed and every project check passing.
+addr1, in the flow's corner timing). At release 1.8.2's commit `6d2472f`
+the release run ends SIGNOFF PASS with 31 checks passed, and `make signoff`
+from a clean clone at the same commit ends SIGNOFF PASS with 31, rebuilds
+route-011 and route-008 and passes every project check; CI passed at
+`6d2472f`.
 
 Release 1.8.1 corrected two interface sentences (runs/release-1.8.1.rst).
 
@@ -131,7 +134,7 @@ and signs it off.
 
 | Release | Layout | Commit | What changed | Record |
 |---|---|---|---|---|
-| 1.8.2 | route-011 | pending | setup and hold uncertainty at the SRAM clock pins | runs/release-1.8.2.rst |
+| 1.8.2 | route-011 | `6d2472f` | setup and hold uncertainty at the SRAM clock pins | runs/release-1.8.2.rst |
 | 1.8.1 | route-011 | `48c2620` | two interface sentences corrected | runs/release-1.8.1.rst |
 | 1.8 | route-011 | `6133142` | four RTL faults mended, APB unit pause run checked to the interface, documents corrected | runs/release-1.8.rst |
 | 1.7 | none (route-010) | `6226da4` | re-arm fix tried in model trials, not made | runs/release-1.7.rst |
